@@ -1,0 +1,133 @@
+Positioning reference processor: plan
+=====================================
+
+The positioning reference processor measures two-way ranges to up to eight
+sidelink peers in each positioning occasion. The sample clock captures an
+occasion into a ping-pong buffer, the core clock replays it once for every
+peer and lag window, and four correlator partitions (``prp_corr``, placed as
+``u_corr0`` to ``u_corr3``) each test one Doppler hypothesis against it. The
+top (``prp``) reads the delay profiles back, finds the first path and reports
+a range over the host link.
+
+This document is the specification of both levels together with their
+floorplan and clocking. What is seen at the ports, the registers and the host
+packets is specified in the interface specification (``doc/interface.rst``).
+
+.. contents::
+   :local:
+
+Datapath arithmetic
+-------------------
+
+The reference model (``model/``) follows this section bit for bit.
+
+Quantizer
+~~~~~~~~~
+
+``fe_i`` and ``fe_q`` are 12-bit two's complement. Each is shifted right
+arithmetically by ``CAP_CFG.shift`` (0 to 8, floor) and saturated to the
+4-bit range -8 to +7. A sample is the byte ``{i[3:0], q[3:0]}``. Four samples
+make a 32-bit capture word, the first sample in bits 7:0. A capture half
+holds 2,048 samples in 512 words, in the order in which they were captured.
+
+References
+~~~~~~~~~~
+
+A reference symbol is a 2-bit quadrant index ``k``, whose value is ``j^k``.
+Sixteen symbols make a 32-bit word, the first in bits 1:0. A peer's sequence
+is 2,048 symbols in 128 words. Peers 0 to 3 are held in ``u_ref_ram0`` at
+word ``peer * 128 + n / 16`` and peers 4 to 7 in ``u_ref_ram1`` likewise.
+
+Rotator
+~~~~~~~
+
+For each pass the partition latches ``hyp_phase_step`` (16 bits, unsigned).
+The phase of sample ``n`` of the pass is ``phase(n) = n * step mod 2^16``, so
+sample 0 has phase 0. The table index is ``idx = phase(n)[15:8]`` and the
+table holds
+
+* ``C(idx) = floor(127 * cos(2 * pi * idx / 256) + 0.5)``
+* ``S(idx) = floor(127 * sin(2 * pi * idx / 256) + 0.5)``
+
+The sample is derotated by the phase, with arithmetic shifts (floor):
+
+* ``i' = (i * C + q * S + 16) >>> 5``
+* ``q' = (q * C - i * S + 16) >>> 5``
+
+Both lie within -45 to +45, and are carried as 8-bit two's complement.
+
+Lag correlation
+~~~~~~~~~~~~~~~
+
+A pass with lag base ``B`` computes lags ``L = B + l`` for ``l = 0`` to
+``LAGS - 1``. Replay sends reference ``r(n - B)`` together with sample ``n``.
+A reference with a negative index does not exist, and the partition marks it
+invalid as it enters the reference delay line, so lag cell ``l`` sees
+``r(n - B - l)`` and accumulates only where that index is 0 or more. For
+reference quadrant ``k`` the cell adds the sample multiplied by ``j^-k``:
+
+====  ============  ============
+k     add to I      add to Q
+====  ============  ============
+0     ``+i'``       ``+q'``
+1     ``+q'``       ``-i'``
+2     ``-i'``       ``-q'``
+3     ``-q'``       ``+i'``
+====  ============  ============
+
+The accumulators are 18-bit two's complement and are cleared at the first
+sample of each pass. The largest sum is 45 times 2,048, so they never wrap.
+In exact terms
+
+``acc_I(L) + j * acc_Q(L) = sum over n = L .. 2047 of x'(n) * j^-r(n - L)``
+
+Power and profile
+~~~~~~~~~~~~~~~~~
+
+At the end of the pass each lag is drained through the squarer:
+``P(L) = (acc_I^2 + acc_Q^2) >> 4``. The sum of squares has 36 bits, and bits
+35 to 4 are kept. A pass either overwrites its profile entries with ``P`` or
+adds ``P`` to them, saturating at ``2^32 - 1`` (``pass_accumulate``).
+
+The profile store holds 32 peer slots of 64 lags. Entry ``slot * 64 + lag``
+(the 11-bit ``prof_rd_addr``) lies in ``u_prof_ram0`` for slots 0 to 15 and
+``u_prof_ram1`` for slots 16 to 31, at word ``{slot[3:0], lag[5:1]}``, in bits
+31:0 for an even lag and 63:32 for an odd one.
+
+Lag windows
+~~~~~~~~~~~
+
+A peer's 64-lag window takes ``ceil(64 / LAGS)`` passes. Pass ``j`` has lag
+base ``min(j * LAGS, 64 - LAGS)``, so no lag past 63 is computed. Where the
+last pass overlaps the one before it, the lags that were computed already are
+stored by the first pass only: a partition stores lag ``L`` of a pass only if
+``L >= ceil(B / LAGS) * LAGS``. At ``LAGS = 32`` there is no overlap.
+
+First path
+~~~~~~~~~~
+
+For a peer slot the top reads the 64 entries of all four partitions and forms
+the combined profile ``p(L)``, the largest of the four at each lag, noting the
+hypothesis that gave it (the lowest partition number on a tie). Then
+
+* noise ``N = (sum of p(L) over the 64 lags) >> 6``
+* threshold ``T = (N * THRESHOLD.factor) >> 4`` (factor 8 bits, 4 of them fractional)
+* first bin ``F``, the smallest ``L`` with ``p(L) > T``; if there is none the
+  peer is reported as not detected
+* first path in 1/64 sample, interpolated linearly at the threshold crossing:
+  ``FP = 0`` if ``F = 0``, else
+  ``FP = 64 * (F - 1) + floor(64 * (T - p(F - 1)) / (p(F) - p(F - 1)))``
+
+Since ``p(F - 1) <= T < p(F)``, the fraction lies in 0 to 63.
+
+Range
+~~~~~
+
+Times are in 1/64 of a sample period. The arrival is
+``t_rx = 64 * start_time + FP - CAL_OFFSET``, where ``start_time`` is the
+sample time base at the first captured sample of the occasion. With the last
+transmit stamp ``t_tx`` (the time base at ``fe_tx_event``) and the peer's
+reply delay ``t_reply`` from its peer-state word, the round trip is
+``rt = t_rx - 64 * t_tx - t_reply`` (32 bits, wrapping) and the range is
+``rt >>> 1`` (signed). The range is valid only if a transmit stamp of the
+current epoch exists and the peer was detected.
