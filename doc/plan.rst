@@ -131,3 +131,46 @@ reply delay ``t_reply`` from its peer-state word, the round trip is
 ``rt = t_rx - 64 * t_tx - t_reply`` (32 bits, wrapping) and the range is
 ``rt >>> 1`` (signed). The range is valid only if a transmit stamp of the
 current epoch exists and the peer was detected.
+
+Partition protocol
+------------------
+
+Every port of ``prp_corr`` other than clock, reset and scan control is
+registered inside the partition, and all of them are on ``clk_core``.
+
+* **Pass descriptor.** ``pass_start`` is a one-cycle pulse, with
+  ``pass_peer`` (profile slot 0 to 31), ``pass_lag_base``, ``pass_accumulate``
+  and ``hyp_phase_step`` valid in that cycle. The descriptor, hypothesis
+  included, enters a queue in ``corr_front`` and is never lost, also while the
+  gated tree is stopped or waking up. The top sends a pass's stream only after
+  the partition has answered ``pass_done`` for the previous pass, so at most
+  two descriptors are outstanding.
+* **Stream.** ``bc_valid`` qualifies each sample. ``bc_first`` marks sample 0
+  and ``bc_last`` sample 2047 of a pass, both only with ``bc_valid``.
+  ``bc_valid`` can be low in any cycle inside a pass, and the phase advances
+  and the reference delay line shifts only on valid samples. A stream begins
+  at least one cycle after its ``pass_start``.
+* **Pass done.** ``pass_done`` pulses for one cycle once the pass's last
+  profile write has been made.
+* **Abort.** ``pass_abort`` is a one-cycle pulse. It discards the pass in
+  progress (stream or drain) and every queued descriptor, and no
+  ``pass_done`` is sent for them. Queued readout requests are kept. The next
+  ``pass_start`` comes at least one cycle later.
+* **Readout.** ``prof_rd_valid`` with ``prof_rd_addr = {slot, lag}`` asks for
+  one 32-bit profile entry. The top holds eight credits for each partition and
+  sends a request only with a credit in hand, and the request queue in
+  ``corr_front`` has eight entries. Data return in request order as
+  ``prof_rd_data`` with ``prof_rd_data_valid`` for one cycle, and
+  ``prof_rd_credit`` pulses in the same cycle. The profile store serves one
+  request at a time, with a drain's read-modify-write ahead of readout.
+  Readout may run while a stream is in progress.
+* **Busy.** ``busy`` is high while any descriptor or readout request is queued
+  or in progress.
+* **Reset.** The partition synchronizes ``rst_core_n`` itself on its ungated
+  front end, and its root clock gate is held open while in reset.
+* **Clock gate.** One ``prp_clock_gate`` at the root of the partition's tree
+  is enabled by ``corr_front``, whose registers are on the ungated clock. It is
+  open in reset, while anything is queued or in progress, and for the wake-up,
+  and closed when the partition is idle. Its test enable is ``scan_en``.
+* **Scan.** ``scan_in`` and ``scan_out`` are declared in the RTL, which ties
+  ``scan_out`` low. The four chains are stitched after synthesis.
