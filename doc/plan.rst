@@ -174,3 +174,132 @@ registered inside the partition, and all of them are on ``clk_core``.
   and closed when the partition is idle. Its test enable is ``scan_en``.
 * **Scan.** ``scan_in`` and ``scan_out`` are declared in the RTL, which ties
   ``scan_out`` low. The four chains are stitched after synthesis.
+
+Top units
+---------
+
+The top's units talk over the signals named in ``rtl/prp.sv``. This section
+gives the rules that each side can rely on.
+
+Clocks, resets and reset links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``prp_clocks`` holds the root multiplexers (``prp_clock_mux``, ``clk_scan``
+when ``scan_mode`` is 1), one ``prp_clock_gate`` for each gated unit (test
+enable ``scan_en``), one ``prp_reset_sync`` for each domain, and two reset
+links (``prp_reset_link``), one between the sample and core domains and one
+between the host and core domains.
+
+A reset link gives each of its two domains a ``hold`` level. Hold is high in
+a domain while a reset of either domain is being handed over. A domain's own
+reset sets its hold at once. The other domain learns of it through a
+synchronizer, raises its own hold, clears the registers that it shares with
+the link and acknowledges through a second synchronizer. The request and the
+acknowledge are four-phase levels, so neither side can miss a short reset,
+and both holds fall only once both sides have seen the request and the
+acknowledge return to 0. While hold is high a unit clears every register that
+it shares with the link (toggles, Gray pointers, held-data flags, packet
+state) synchronously to its reset value and accepts no transfer over the
+link. Since both sides end the hold with the same values, a toggle never
+shows a false event after a reset.
+
+A gated unit computes its own clock enable from registers on the ungated
+clock of its domain. The enable is high while the unit has work, while a
+toggle or request waits for it, and while its hold is high.
+
+Sample time base
+~~~~~~~~~~~~~~~~
+
+``prp_timebase`` counts ``clk_smp`` cycles in a 32-bit counter that only
+``rst_smp_n`` clears (``time_smp``). A Gray-coded copy crosses to the core
+and is converted back (``time_core``). A rising edge of ``fe_tx_event``
+stores ``time_smp`` as the transmit stamp and flips a toggle. A level can
+rise at most every second cycle, so events are at least two ``clk_smp``
+cycles apart and the held stamp is stable for the core's synchronizer. The
+core side takes the stamp at each toggle change and sets ``tx_stamp_valid``.
+The core-domain ``epoch`` counts the sample-domain resets that the core has
+seen (rising edges of the core's hold), and hold clears ``tx_stamp_valid``.
+
+Capture
+~~~~~~~
+
+``prp_capture`` registers the ``fe_`` inputs, quantizes, packs four samples
+to a word and writes the next free half. The capture configuration
+(``cap_cfg_data``: bits 3:0 ``shift``, 4 ``arm``, 5 ``cancel``) is held data
+qualified by ``cap_cfg_req_toggle``. The capture unit takes it at a toggle
+change and answers by flipping ``cap_cfg_ack_toggle``, and the core sends no
+new update until then. Each arm adds one to a count of pending arms (at most
+3). Cancel clears the count and abandons a capture in progress. The halves
+are filled alternately, half 0 first after reset. At the 512th word of a
+half the capture unit stores the half's start time (``time_smp`` at its first
+sample) in ``half_start_timeN``, flips ``half_full_toggle[N]`` and takes
+one arm off the count. The half is free again when ``half_release_toggle[N]``
+changes. Only its owner frees a half: capture on its own hold, replay by the
+toggle.
+
+Replay and broadcast
+~~~~~~~~~~~~~~~~~~~~
+
+``prp_replay`` takes full halves in order. It starts an occasion when a half
+is full and the first path has finished reading the previous occasion
+(``fp_busy`` low). At the start it latches ``occ_peers``, ``occ_slot_bank``,
+``occ_accumulate``, ``occ_hyp_steps``, the half's start time and ``epoch``,
+and pulses ``occ_start``. Each pass reads the capture half and the reference
+RAM in every cycle, repeating the address for the samples of a word, so that
+each sample and its reference reach the partitions' input registers exactly
+five cycles after their SRAM read. The stages are the SRAM's own output, a
+register row at the macro's pins, the select, a spine register at the band
+centre, a spine register within 300 um of the partition pins and the
+partition's input register. A pass's descriptor may go out early, but its
+stream starts only after every partition has answered ``pass_done`` for the
+previous pass. After the last reference read of the occasion the unit pulses
+``occ_refs_free``, after the last sample read it flips
+``half_release_toggle``, and after the last ``pass_done`` it pulses
+``fp_start`` with ``fp_peers``, ``fp_slot_bank``, ``occ_start_time`` and
+``occ_epoch``, which stay until the next ``fp_start``. On hold during an
+occasion it pulses ``pass_abort`` and ``occ_lost`` and drops the occasion.
+Reference writes from ``prp_config`` are accepted (``ref_wr_ready``) when no
+pass is streaming. ``ref_wr_addr`` is ``{ram, word[8:0]}``.
+
+Configuration
+~~~~~~~~~~~~~
+
+``prp_config`` decodes inbound packets, holds the registers and owns the
+occasion state. It looks at a header while it is still at the head of the
+inbound FIFO, so that a REF_LOAD waits there while references are locked
+(from ARM until ``occ_refs_free`` of the last armed occasion) and a
+PEER_LOAD while peer state is locked (while an occasion is armed or running,
+until ``occ_done``). On host hold it drops a partial packet and expects a
+header. ARM, CANCEL and a write of CAP_CFG each send one capture update, and
+the capture configuration is sent again after every sample hold. The timeout
+counts while an arm is pending. When it expires, a cancel is sent, and if no
+``occ_start`` has come four cycles after the acknowledge, the occasion is
+reported lost (``lost_valid``, reason 0). An ``occ_lost`` from replay gives
+reason 2. ``occasion_running`` is high from ``occ_start`` to ``occ_done``.
+
+First path, ranging and reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``prp_first_path`` starts at ``fp_start`` and reads the 64 lags of each slot
+``fp_slot_bank * 8 + p`` from all four partitions, holding eight credits for
+each, and hands one result per peer to ``prp_ranging`` (``fp_valid`` and
+``fp_ready``). ``fp_busy`` is high from ``fp_start`` until its last read is
+back. ``prp_ranging`` latches ``occ_start_time`` and ``occ_epoch`` at
+``fp_start``, reads the peer-state word of the slot, computes the range,
+writes the range back when it is valid and hands the result to
+``prp_report``. It pulses ``occ_done`` after the last peer's result is taken.
+Peer-state writes from ``prp_config`` are accepted when no occasion is being
+ranged. ``prp_report`` writes whole packets into the outbound FIFO, one
+source at a time: RESET first after a core reset, then LOST, RANGE and
+REGISTER. On host hold it drops the packet it is writing.
+
+Host link
+~~~~~~~~~
+
+``prp_host_link`` registers the host ports and holds two asynchronous FIFOs of
+16 words in flip-flops with Gray-coded pointers, inbound (host to core) and
+outbound (core to host). The core side reads the inbound FIFO as first-word
+fall-through (``in_word`` is valid with ``in_valid``). On its hold the host
+side refuses inbound words and, if the host has taken part of a report, pads
+it with zero words to its stated length before dropping the rest of the
+outbound FIFO, so the host side tracks each report's length from its header.

@@ -1,0 +1,261 @@
+Positioning reference processor: interface
+==========================================
+
+This is what the integrator and the testbench see of ``prp`` and of its
+partition ``prp_corr``: ports, timing, host packets, registers, reports, and
+the behaviour at resets and where requests meet. The arithmetic behind the
+reports is in the plan (``doc/plan.rst``, "Datapath arithmetic").
+
+Top ports
+---------
+
+======================  =====  =====  ====================================================
+Port                    Dir    Edge   Description
+======================  =====  =====  ====================================================
+``clk_core``            in     north  core clock, 120 MHz
+``rst_core_n``          in     north  core reset, asynchronous, active low
+``clk_smp``             in     west   sample clock, 30.72 MHz
+``rst_smp_n``           in     west   sample-domain reset, asynchronous, active low
+``fe_i[11:0]``          in     west   in-phase sample, two's complement
+``fe_q[11:0]``          in     west   quadrature sample, two's complement
+``fe_valid``            in     west   sample valid
+``fe_symbol_start``     in     west   first sample of a symbol, with ``fe_valid``
+``fe_tx_event``         in     west   transmit event, level; its rising edge is the event
+``clk_host``            in     east   host clock, 100 MHz
+``rst_host_n``          in     east   host-domain reset, asynchronous, active low
+``host_in_data[31:0]``  in     east   inbound word
+``host_in_valid``       in     east   inbound word valid
+``host_in_ready``       out    east   inbound word taken
+``host_out_data[31:0]`` out    east   outbound word
+``host_out_valid``      out    east   outbound word valid
+``host_out_ready``      in     east   outbound word taken
+``clk_scan``            in     south  scan clock, 25 MHz
+``scan_mode``           in     south  1 in scan mode
+``scan_en``             in     south  1 while shifting
+``scan_in[23:0]``       in     south  scan chain inputs
+``scan_out[23:0]``      out    south  scan chain outputs, low in functional mode
+======================  =====  =====  ====================================================
+
+The ``fe_`` inputs are valid 14.6 ns after the rising edge of ``clk_smp``.
+The ``host_`` ports have 5.0 ns of input and output delay on ``clk_host``.
+In shift mode every port is timed against ``clk_scan`` with 16 ns. A word
+crosses the host link in a cycle in which both valid and ready are 1, and
+valid, once raised, stays high with its data until the word is taken.
+
+Chains 0 to 15 belong to the partitions (``u_corrN`` owns chains ``4N`` to
+``4N + 3``). Chains 16 to 23 are the top's own, each within one clock domain.
+
+Modes
+~~~~~
+
+=========  ==============  ============  ==========================================
+Mode       ``scan_mode``   ``scan_en``   Clocks
+=========  ==============  ============  ==========================================
+func       0               0             ``clk_core``, ``clk_smp``, ``clk_host``
+shift      1               1             ``clk_scan`` at every root
+=========  ==============  ============  ==========================================
+
+In scan mode every SRAM is disabled and every reset synchronizer passes its
+reset port straight through.
+
+Host packets
+------------
+
+Every packet in either direction starts with a header word, followed by as
+many payload words as the header's length field says.
+
+=======  =========  ================================================
+Bits     Field      Meaning
+=======  =========  ================================================
+31:24    opcode     packet kind
+23:16    index      register address, peer, slot or report argument
+15:0     length     number of payload words that follow
+=======  =========  ================================================
+
+Inbound packets
+~~~~~~~~~~~~~~~
+
+======  ===========  =========  =======  ===========================================================
+Opcode  Name         Index      Length   Action
+======  ===========  =========  =======  ===========================================================
+0x01    WRITE        address    n        writes n registers from ``index`` upwards, one a word
+0x02    READ         address    0        answers with a REGISTER report
+0x03    REF_LOAD     peer 0-7   128      loads the peer's 2,048 reference symbols, word ``n`` holding
+                                         symbols ``16n`` to ``16n + 15``, the first in bits 1:0
+0x04    PEER_LOAD    slot 0-63  2        writes a peer-state word, low half first
+0x05    ARM          0          0        arms the next occasion
+0x06    CANCEL       0          0        cancels an armed occasion that has not completed its capture
+======  ===========  =========  =======  ===========================================================
+
+Any other opcode, and a REF_LOAD or PEER_LOAD whose index or length is out of
+range, is dropped together with its payload, and ``STATUS.bad_packets`` counts
+it. A WRITE to a read-only or unused address writes nothing.
+
+Reports
+~~~~~~~
+
+======  ==========  ========  =======  =============================================================
+Opcode  Name        Index     Length   Payload
+======  ==========  ========  =======  =============================================================
+0x81    RANGE       slot      4        status word, range, peak power, noise
+0x82    LOST        reason    0        an occasion was lost: 0 timeout, 1 cancel, 2 sample-domain reset
+0x83    RESET       0         0        the core has come out of reset
+0x84    REGISTER    address   1        the register's value
+======  ==========  ========  =======  =============================================================
+
+The RANGE status word:
+
+=======  ================  =============================================================
+Bits     Field             Meaning
+=======  ================  =============================================================
+31       detected          a bin above the threshold was found
+30       range_valid       detected, and a transmit stamp of the current epoch exists
+29       last              last peer of the occasion
+27:26    hypothesis        partition whose hypothesis gave the peak at the first bin
+23:16    epoch             sample-domain epoch of the occasion
+11:0     first_path        first path in 1/64 sample
+=======  ================  =============================================================
+
+Other bits are 0. The range is the signed round trip over two in 1/64
+sample, and is 0 when ``range_valid`` is 0. Peak power is ``p(F)`` and noise
+is ``N``, both 0 when the peer is not detected. RANGE reports of one
+occasion come in peer order, one per configured peer.
+
+Registers
+---------
+
+All registers are 32 bits on ``clk_core``. Fields not listed read as 0.
+
+=======  ==============  ====  =========  ==================================================
+Address  Name            Type  Reset      Fields
+=======  ==============  ====  =========  ==================================================
+0x00     ID              RO    0x50525001  block identifier
+0x01     CAP_CFG         RW    0x4        3:0 ``shift`` (values above 8 act as 8)
+0x02     OCC_CFG         RW    0x8        3:0 ``peers`` (1 to 8; 0 acts as 1, above 8 as 8),
+                                          5:4 ``slot_bank``, 8 ``accumulate``
+0x03     THRESHOLD       RW    0x40       7:0 ``factor``, 4 fractional bits
+0x04     CAL_OFFSET      RW    0x0        15:0 in 1/64 sample
+0x05     TIMEOUT         RW    0x40       15:0 in units of 1,024 core cycles, 0 for none
+0x08     HYP_STEP0       RW    0x0        15:0 phase step of ``u_corr0``
+0x09     HYP_STEP1       RW    0x0        15:0 phase step of ``u_corr1``
+0x0A     HYP_STEP2       RW    0x0        15:0 phase step of ``u_corr2``
+0x0B     HYP_STEP3       RW    0x0        15:0 phase step of ``u_corr3``
+0x10     STATUS          RO    0x0        0 ``armed``, 1 ``running``, 2 ``refs_locked``,
+                                          7:4 partitions busy, 15:8 ``epoch``,
+                                          16 ``tx_stamp_valid``, 31:24 ``bad_packets``
+0x11     OCCASIONS       RO    0x0        15:0 completed occasions, 31:16 lost occasions
+=======  ==============  ====  =========  ==================================================
+
+The counters wrap. The peer-state word of slot ``s`` (0 to 31 used, 64 words
+present) holds the peer's reply delay ``t_reply`` in bits 31:0, in 1/64
+sample, and ranging writes the last valid range into bits 63:32.
+
+Occasions
+---------
+
+An occasion runs as follows.
+
+1. The host writes the registers and loads the references of the peers it
+   will use.
+2. ARM arms the capture unit. At the next ``fe_symbol_start`` with
+   ``fe_valid`` it captures 2,048 valid samples into the next free half of the
+   capture buffer, the first being that symbol-start sample.
+3. The core replays the half once for each pass: peer ``p`` (0 to
+   ``peers - 1``) in slot ``slot_bank * 8 + p``, each with the lag windows of
+   the plan. The settings in OCC_CFG, CAP_CFG and HYP_STEP are taken when
+   the replay of the occasion starts. The first pass of a slot overwrites it,
+   unless ``accumulate`` is set.
+4. The half is released once its last pass has read its last sample, and
+   the first path and the range of every peer follow, each reported by a
+   RANGE report.
+
+One ARM captures one occasion. A second ARM while the first is still
+capturing is taken once the first has completed its capture. Two halves let
+the next occasion be captured while the current one is replayed.
+
+Where requests meet
+-------------------
+
+* **References and peer state.** A REF_LOAD or PEER_LOAD that arrives while
+  an occasion is armed or running waits at the head of the inbound FIFO,
+  which back-pressures the link, until the occasion's last pass has read its
+  last reference word (peer state: until its last RANGE report is queued).
+  The packets behind it wait too.
+* **Hypothesis and occasion settings.** A WRITE takes effect at once in the
+  register and reaches the partitions at the next occasion start, so an
+  occasion never mixes settings.
+* **Timeout and cancel.** With TIMEOUT not 0, an occasion that has been armed
+  for longer than the timeout without completing its capture is cancelled and
+  reported as LOST with reason 0, and waiting packets are released. CANCEL
+  does the same with reason 1. A capture that completed before the cancel
+  was taken runs on and is reported normally, with no LOST report.
+* **Profile store.** Inside a partition a drain's read-modify-write goes
+  ahead of readout, and readout waits.
+* **Reports.** Reports leave in the order in which their events occur, and
+  a RANGE report is never split by another.
+
+Resets
+------
+
+Each reset is asserted asynchronously and acts only in its own domain. The
+other domain sees it through a synchronizer as a held request, clears the
+logic that it shares with the reset domain synchronously, and acknowledges.
+No port accepts a transfer while the logic behind it is in reset or the
+handshake is in progress.
+
+==================  ============================================================================
+Reset alone         Outcome
+==================  ============================================================================
+``rst_smp_n``       Capture is cleared and the occasion in capture or replay is abandoned: the
+                    partitions get ``pass_abort``, and a LOST report with reason 2 follows.
+                    Both halves become free. The time base restarts at 0 and the epoch
+                    advances, so a transmit stamp taken before the reset is never used.
+                    The capture configuration is sent again before the next ARM takes effect.
+``rst_core_n``      Every core-domain unit and partition is cleared, registers return to their
+                    reset values and references must be loaded again. Capture abandons its
+                    occasion. On the host side the report being sent is padded with zero words
+                    to its stated length and the rest of the outbound FIFO is dropped. The
+                    first report after the reset is RESET.
+``rst_host_n``      The host side of both FIFOs is cleared. The core drops the rest of an
+                    inbound packet that was cut off, and treats the next word as a header.
+                    Reports not yet taken by the host are dropped.
+==================  ============================================================================
+
+After any reset ends, the first word that the host offers is a header, and
+``host_in_ready`` rises once the link handshake has completed.
+
+Partition ports
+---------------
+
+=======================  =====  ===========================================================
+Port                     Dir    Description
+=======================  =====  ===========================================================
+``clk_core``             in     core clock, ``clk_scan`` in shift mode
+``rst_core_n``           in     asynchronous reset, synchronized inside
+``bc_valid``             in     broadcast sample valid
+``bc_sample[7:0]``       in     quantized sample ``{i[3:0], q[3:0]}``
+``bc_ref[1:0]``          in     reference quadrant sent with the sample
+``bc_first``             in     sample 0 of a pass
+``bc_last``              in     sample 2047 of a pass
+``pass_start``           in     pass descriptor strobe
+``pass_peer[4:0]``       in     profile slot
+``pass_lag_base[5:0]``   in     first lag of the pass
+``pass_accumulate``      in     add to the slot instead of overwriting it
+``pass_abort``           in     discard the pass in progress and queued descriptors
+``hyp_phase_step[15:0]`` in     Doppler hypothesis, latched with the descriptor
+``pass_done``            out    the pass's last profile write is done
+``prof_rd_valid``        in     profile readout request
+``prof_rd_addr[10:0]``   in     ``{slot[4:0], lag[5:0]}``
+``prof_rd_data[31:0]``   out    profile entry
+``prof_rd_data_valid``   out    readout data valid
+``prof_rd_credit``       out    one readout credit returned
+``busy``                 out    pass, drain or readout queued or in progress
+``scan_mode``            in     scan mode
+``scan_en``              in     scan shift enable
+``scan_in[3:0]``         in     scan chain inputs
+``scan_out[3:0]``        out    scan chain outputs
+=======================  =====  ===========================================================
+
+Their protocol is given in the plan ("Partition protocol"). Every partition
+port other than clock, reset and scan control is registered inside the
+partition.
