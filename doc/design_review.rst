@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later on the plan as it then
+stood. Each finding below has the case that failed, its severity, the fix now
+in the plan or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg (``tb/prp_tb.sv`` at the
+top, ``tb/prp_corr_tb.sv`` for the partition).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Only 32 lags divide the 64-lag window. At 38 lags the second pass of a
+       peer computes lags 38 to 75, and 64 to 75 are thrown away.
+     - serious
+     - The last pass of a peer starts at lag ``64 - LAGS``, and a lag that two
+       passes compute is stored by the first only. The cost of the chosen
+       LAGS in cells and cycles is recorded in ``runs/``.
+     - partition bench run ``workload`` checks all 64 lags of a peer by
+       readout; top run ``workload``; sizing record in ``runs/``
+   * - R2
+     - The first outline gave the top 40% utilization, not 50%.
+     - serious
+     - The outline is solved from 52%, 50% and 3:2 together, and the band is
+       planned with the capture SRAMs side by side.
+     - floorplan check ``scripts/check_floorplan.py``
+   * - R3
+     - The capture SRAM's port B read (6.6 ns, 6.9 ns derated) leaves no time
+       for a trip to the die centre.
+     - serious
+     - A register row at every SRAM's pin edge and a broadcast of exactly five
+       cycles.
+     - slow-corner timing of the capture read paths; latency assertion in
+       ``prp_replay``
+   * - R4
+     - A reference load during pass 9 makes passes 9 to 16 use new
+       references, and a hypothesis write between two passes of a peer splits
+       its lags.
+     - serious
+     - Reference and peer-state writes wait in the inbound FIFO, and
+       hypotheses are shadowed to the occasion start and latched at
+       ``pass_start``.
+     - top run ``midpass``
+   * - R5
+     - ``rst_smp_n`` during pass 3 let capture refill the half that replay was
+       reading.
+     - serious
+     - Capture and replay are cleared as a pair through the reset link, the
+       occasion is reported lost, and a half is freed only by its owner.
+     - top runs ``reset_smp`` and ``reset_core``
+   * - R6
+     - ``rst_core_n`` in the middle of a reference load made the decoder read
+       a payload word as a header.
+     - serious
+     - The side out of reset tracks packet length, an interrupted report is
+       padded to its length, and a RESET report follows a core reset.
+     - top runs ``reset_core`` and ``reset_host``
+   * - R7
+     - Two capture settings in consecutive core cycles flipped the request
+       toggle twice within one sample period.
+     - serious
+     - Request and acknowledge toggles with one update in flight, and
+       ``fe_tx_event`` taken by its rising edge.
+     - top run ``cfg_events``
+   * - R8
+     - Readout over registered ready lost beats, and a stopped partition held
+       ready high.
+     - serious
+     - Credits and an eight-entry request queue on the ungated front end.
+     - partition bench run ``readout``
+   * - R9
+     - The time base stopped with the capture clock gate, and restarted at 0
+       after a sample-domain reset.
+     - serious
+     - An ungated time base, an epoch that counts sample-domain resets, and
+       ranging that uses only a stamp of the current epoch.
+     - top run ``tx_epoch``
+   * - R10
+     - In shift mode the three trees' port registers arrived up to 3.3 ns
+       apart, against a window of 1.2 ns.
+     - serious
+     - The ``clk_scan`` legs into the sample and host roots are delayed to the
+       core tree, and crossing exceptions are written on pins.
+     - shift-mode sign-off timing at the slow and fast corners
+   * - m1
+     - A 512x64 macro (784.48 um) did not fit half a partition.
+     - minor
+     - An SRAM column sized from the macro.
+     - floorplan check
+   * - m2
+     - Drain, prefill and fill added 77 cycles, not 52.
+     - minor
+     - The reference line is cleared, not refilled, at ``bc_first``, and a
+       pass must stay at 2,200 cycles or fewer.
+     - sign-off goal ``bench_pass_cycles``
+   * - m3
+     - A 32-bit profile wrapped after four accumulations of a strong peer.
+     - minor
+     - Bits 35 to 4 of the square are kept, and the add saturates.
+     - partition bench run ``workload`` (saturation pass)
+   * - m4
+     - A reset synchronizer behind the root gate never saw an edge.
+     - minor
+     - The synchronizer sits on the ungated front end, and the gate is open in
+       reset.
+     - partition bench, every run starts from reset
+   * - m5
+     - Host and ranging writes to one peer-state word were lost between
+       ranging's read and write.
+     - minor
+     - Ranging owns peer state during an occasion.
+     - top run ``midpass``
+   * - m6
+     - SRAM clocks balanced on their own branch cost 0.46 ns of OCV.
+     - minor
+     - Each SRAM is clocked from its output registers' leaf.
+     - clock tree reports
+   * - m7
+     - Partition port registers on either side of the root gate spread by
+       1.3 ns.
+     - minor
+     - The front-end registers are delay-matched to the gated tree.
+     - clock tree reports
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Replay read a capture word every fourth cycle, so samples 1 to 3 of a
+       word reached the partitions 6 to 8 cycles after the read.
+     - serious
+     - Port B is read in every cycle with the address repeated for the four
+       samples of a word, so each sample arrives exactly five cycles after
+       its own read.
+     - latency assertion in ``prp_replay``
+   * - S2
+     - A sample-domain reset in mid-pass left the partitions in that pass,
+       and every later profile went to the wrong slot.
+     - serious
+     - A registered ``pass_abort`` input discards the pass and queued
+       descriptors, and replay asserts it when it drops an occasion.
+     - top run ``reset_smp``; partition bench run ``abort``
+   * - S3
+     - After a reset of one side, the host read a RESET header as part of the
+       old report, and the core read payload as a header.
+     - serious
+     - The host side pads an interrupted report to its length, and the core
+       drops the rest of a cut inbound packet.
+     - top runs ``reset_core`` and ``reset_host``
+   * - S4
+     - A reference load behind an armed occasion that never completes blocked
+       the link for good.
+     - serious
+     - A TIMEOUT register cancels the occasion, reports it lost and releases
+       waiting packets. A sample-domain reset releases them too.
+     - top run ``timeout``
+   * - S5
+     - A reset asserted asynchronously into a running domain could clear
+       replay's outputs just before a core edge, so partitions disagreed.
+     - serious
+     - Each reset acts only in its own domain. The other domain gets a held,
+       acknowledged request through a synchronizer and clears its side
+       synchronously.
+     - top reset runs; sign-off crossing check
+   * - S6
+     - After a reset of one side, a toggle crossing showed a false event or
+       dropped the capture configuration, depending on the toggle's parity.
+     - serious
+     - Both sides of every crossing are cleared under the reset link's hold,
+       and the capture configuration is sent again after every sample-domain
+       reset.
+     - top runs ``reset_smp`` and ``tx_epoch``
