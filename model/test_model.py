@@ -4,6 +4,7 @@ import math
 import random
 import unittest
 
+import prp_host as h
 import prp_model as m
 
 
@@ -228,6 +229,47 @@ class RangeTest(unittest.TestCase):
         self.assertEqual(m.range_value(round_trip), -2)
         wrapped = m.round_trip(0x0400_0000, 0, 0, 0x03FF_FFFF, 0)
         self.assertEqual(wrapped, 64)
+
+
+class PacketTest(unittest.TestCase):
+    def test_headers(self):
+        self.assertEqual(h.header(h.REF_LOAD, 5, 128), 0x03050080)
+        self.assertEqual(h.split_header(0x81180004), (h.RANGE, 24, 4))
+        self.assertEqual(h.write_packet(h.THRESHOLD, [0x5C]), [0x01030001, 0x5C])
+        self.assertEqual(h.peer_load_packet(9, 0x1_0000_1F79), [0x04090002, 0x1F79, 1])
+
+    def test_reference_load(self):
+        symbols = [3] * m.PASS_SAMPLES
+        packet = h.ref_load_packet(7, symbols)
+        self.assertEqual(len(packet), 129)
+        self.assertEqual(packet[0], 0x03070080)
+        self.assertEqual(set(packet[1:]), {0xFFFFFFFF})
+
+    def test_range_report(self):
+        status = h.range_status(True, True, False, 2, 3, 650)
+        self.assertEqual(status, 0xC803028A)
+        words = h.range_report(24, status, -7, 2000, 145)
+        self.assertEqual(words[2], 0xFFFFFFF9)
+        ((opcode, index, payload),) = h.split_packets(words)
+        self.assertEqual((opcode, index), (h.RANGE, 24))
+        report = h.decode_range(payload)
+        self.assertEqual((report["range"], report["hypothesis"], report["first_path"]), (-7, 2, 650))
+
+    def test_registers(self):
+        processor = h.Processor(32)
+        reports = processor.host_packets(
+            h.write_packet(h.ID, [0, 0x1F, 0x1F0]) + [h.header(0x7F, 0, 1), 0] + h.read_packet(h.ID)
+            + h.read_packet(h.CAP_CFG) + h.read_packet(h.STATUS))
+        self.assertEqual(reports, [0x84000001, h.ID_VALUE, 0x84010001, 0xF, 0x84100001, 0x01000000])
+        settings = processor.settings()
+        self.assertEqual((settings["shift"], settings["peers"], settings["slot_bank"]), (8, 1, 3))
+        self.assertTrue(settings["accumulate"])
+
+    def test_dropped_loads(self):
+        processor = h.Processor(32)
+        processor.host_packets([h.header(h.REF_LOAD, 8, 128)] + [0] * 128 + [h.header(h.PEER_LOAD, 64, 2), 0, 0]
+                               + [h.header(h.PEER_LOAD, 1, 1), 0])
+        self.assertEqual(processor.bad_packets, 3)
 
 
 if __name__ == "__main__":

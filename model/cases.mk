@@ -1,0 +1,15 @@
+# Reference model, its unit tests and the generated testbench cases
+PYTHON ?= python3
+
+.PHONY: cases cases-check model-test
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -x README.rst build/cases tests/cases
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
