@@ -1,12 +1,12 @@
 # Reference model, its unit tests and the generated testbench cases
 PYTHON ?= python3
 
-.PHONY: cases cases-check model-test
+.PHONY: cases check model-test
 
 cases:
 	$(PYTHON) model/gen_cases.py
 
-cases-check:
+check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r -x README.rst build/cases tests/cases
