@@ -57,7 +57,7 @@ def random_references(generator):
 
 
 def random_channel(generator, amplitude, first_delay=None):
-    """A line-of-sight path and two later, stronger or weaker, reflections."""
+    """A direct path, then a stronger reflection and a weaker one."""
     delay = first_delay if first_delay is not None else generator.uniform(2.0, 30.0)
     paths = [(delay, amplitude, generator.uniform(0, 2 * math.pi))]
     paths.append((delay + generator.uniform(1.5, 8.0), amplitude * generator.uniform(1.2, 2.2),
@@ -219,6 +219,7 @@ def build_cases(out, lags):
     stream += h.read_packet(h.ID) + h.arm_packet()
     host_streams.append(stream)
 
+    # Unknown opcode, dropped with its payload
     stream = [h.header(0x7F, 0, 2), 0x1234_5678, 0x9ABC_DEF0]
     stream += h.read_packet(h.STATUS) + h.read_packet(h.OCCASIONS)
     stream += h.write_packet(h.OCC_CFG, [h.occ_cfg(8, slot_bank, True)]) + h.arm_packet()
