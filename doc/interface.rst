@@ -89,7 +89,12 @@ Opcode  Name         Index      Length   Action
 
 Any other opcode, and a REF_LOAD or PEER_LOAD whose index or length is out of
 range, is dropped together with its payload, and ``STATUS.bad_packets`` counts
-it. A WRITE to a read-only or unused address writes nothing.
+it. A READ, ARM or CANCEL with a length other than 0 acts as usual and its
+payload is skipped without being counted. A WRITE to a read-only or unused
+address writes nothing, and a WRITE of several words goes on past such an
+address, dropping any word beyond address 0xFF. A register reads back the
+field values written, masked to the listed bits, even where a value acts as
+another (``shift`` above 8, ``peers`` of 0 or above 8).
 
 Reports
 ~~~~~~~
@@ -116,7 +121,8 @@ Bits     Field             Meaning
 11:0     first_path        first path in 1/64 sample
 =======  ================  =============================================================
 
-Other bits are 0. The range is the signed round trip over two in 1/64
+Other bits are 0, and ``first_path`` and ``hypothesis`` are 0 when the peer
+is not detected. The range is the signed round trip over two in 1/64
 sample, and is 0 when ``range_valid`` is 0. Peak power is ``p(F)`` and noise
 is ``N``, both 0 when the peer is not detected. RANGE reports of one
 occasion come in peer order, one per configured peer.
@@ -211,7 +217,8 @@ Reset alone         Outcome
                     Both halves become free. The time base restarts at 0 and the epoch
                     advances, so a transmit stamp taken before the reset is never used.
                     The capture configuration is sent again before the next ARM takes effect.
-``rst_core_n``      Every core-domain unit and partition is cleared, registers return to their
+``rst_core_n``      Every core-domain unit and partition is cleared (a power-on reset included),
+                    the epoch returns to 0, registers return to their
                     reset values and references must be loaded again. Capture abandons its
                     occasion. On the host side the report being sent is padded with zero words
                     to its stated length and the rest of the outbound FIFO is dropped. The

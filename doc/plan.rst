@@ -35,8 +35,8 @@ References
 
 A reference symbol is a 2-bit quadrant index ``k``, whose value is ``j^k``.
 Sixteen symbols make a 32-bit word, the first in bits 1:0. A peer's sequence
-is 2,048 symbols in 128 words. Peers 0 to 3 are held in ``u_ref_ram0`` at
-word ``peer * 128 + n / 16`` and peers 4 to 7 in ``u_ref_ram1`` likewise.
+is 2,048 symbols in 128 words. Peers 0 to 3 are held in ``u_ref_ram0`` and
+peers 4 to 7 in ``u_ref_ram1``, at word ``(peer mod 4) * 128 + n / 16``.
 
 Rotator
 ~~~~~~~
@@ -101,7 +101,9 @@ A peer's 64-lag window takes ``ceil(64 / LAGS)`` passes. Pass ``j`` has lag
 base ``min(j * LAGS, 64 - LAGS)``, so no lag past 63 is computed. Where the
 last pass overlaps the one before it, the lags that were computed already are
 stored by the first pass only: a partition stores lag ``L`` of a pass only if
-``L >= ceil(B / LAGS) * LAGS``. At ``LAGS = 32`` there is no overlap.
+``L >= ceil(B / LAGS) * LAGS``. At ``LAGS = 32`` there is no overlap. Replay
+never sends a base above ``64 - LAGS``, and a partition computes whatever
+base it is given.
 
 First path
 ~~~~~~~~~~
@@ -110,8 +112,11 @@ For a peer slot the top reads the 64 entries of all four partitions and forms
 the combined profile ``p(L)``, the largest of the four at each lag, noting the
 hypothesis that gave it (the lowest partition number on a tie). Then
 
-* noise ``N = (sum of p(L) over the 64 lags) >> 6``
-* threshold ``T = (N * THRESHOLD.factor) >> 4`` (factor 8 bits, 4 of them fractional)
+* noise ``N = (sum of p(L) over the 64 lags) >> 6`` (the sum has 38 bits and
+  ``N`` 32)
+* threshold ``T = (N * THRESHOLD.factor) >> 4`` (factor 8 bits, 4 of them
+  fractional), kept at its full 36 bits and compared with ``p(L)`` at that
+  width
 * first bin ``F``, the smallest ``L`` with ``p(L) > T``; if there is none the
   peer is reported as not detected
 * first path in 1/64 sample, interpolated linearly at the threshold crossing:
@@ -125,12 +130,19 @@ Range
 
 Times are in 1/64 of a sample period. The arrival is
 ``t_rx = 64 * start_time + FP - CAL_OFFSET``, where ``start_time`` is the
-sample time base at the first captured sample of the occasion. With the last
-transmit stamp ``t_tx`` (the time base at ``fe_tx_event``) and the peer's
+sample time base at the first captured sample of the occasion. With the
+transmit stamp ``t_tx`` that is current when ranging of the occasion starts
+(``fp_start``) and the peer's
 reply delay ``t_reply`` from its peer-state word, the round trip is
 ``rt = t_rx - 64 * t_tx - t_reply`` (32 bits, wrapping) and the range is
 ``rt >>> 1`` (signed). The range is valid only if a transmit stamp of the
 current epoch exists and the peer was detected.
+
+Both times are taken at the same depth behind the ports: the start time and
+the transmit stamp are the value of ``time_smp`` at the ``clk_smp`` edge that
+registers the symbol-start sample or the rising ``fe_tx_event`` level in the
+port registers. A sample present at the ports 112 cycles after a transmit
+edge therefore has ``start_time - t_tx = 112``.
 
 Partition protocol
 ------------------
