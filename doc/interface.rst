@@ -9,32 +9,32 @@ reports is in the plan (``doc/plan.rst``, "Datapath arithmetic").
 Top ports
 ---------
 
-======================  =====  =====  ====================================================
-Port                    Dir    Edge   Description
-======================  =====  =====  ====================================================
-``clk_core``            in     north  core clock, 120 MHz
-``rst_core_n``          in     north  core reset, asynchronous, active low
-``clk_smp``             in     west   sample clock, 30.72 MHz
-``rst_smp_n``           in     west   sample-domain reset, asynchronous, active low
-``fe_i[11:0]``          in     west   in-phase sample, two's complement
-``fe_q[11:0]``          in     west   quadrature sample, two's complement
-``fe_valid``            in     west   sample valid
-``fe_symbol_start``     in     west   first sample of a symbol, with ``fe_valid``
-``fe_tx_event``         in     west   transmit event, level; its rising edge is the event
-``clk_host``            in     east   host clock, 100 MHz
-``rst_host_n``          in     east   host-domain reset, asynchronous, active low
-``host_in_data[31:0]``  in     east   inbound word
-``host_in_valid``       in     east   inbound word valid
-``host_in_ready``       out    east   inbound word taken
-``host_out_data[31:0]`` out    east   outbound word
-``host_out_valid``      out    east   outbound word valid
-``host_out_ready``      in     east   outbound word taken
-``clk_scan``            in     south  scan clock, 25 MHz
-``scan_mode``           in     south  1 in scan mode
-``scan_en``             in     south  1 while shifting
-``scan_in[23:0]``       in     south  scan chain inputs
-``scan_out[23:0]``      out    south  scan chain outputs, low in functional mode
-======================  =====  =====  ====================================================
+=========================  =====  =====  ====================================================
+Port                       Dir    Edge   Description
+=========================  =====  =====  ====================================================
+``clk_core``               in     north  core clock, 120 MHz
+``rst_core_n``             in     north  core reset, asynchronous, active low
+``clk_smp``                in     west   sample clock, 30.72 MHz
+``rst_smp_n``              in     west   sample-domain reset, asynchronous, active low
+``fe_i[11:0]``             in     west   in-phase sample, two's complement
+``fe_q[11:0]``             in     west   quadrature sample, two's complement
+``fe_valid``               in     west   sample valid
+``fe_symbol_start``        in     west   first sample of a symbol, with ``fe_valid``
+``fe_tx_event``            in     west   transmit event, level; its rising edge is the event
+``clk_host``               in     east   host clock, 100 MHz
+``rst_host_n``             in     east   host-domain reset, asynchronous, active low
+``host_in_data[31:0]``     in     east   inbound word
+``host_in_valid``          in     east   inbound word valid
+``host_in_ready``          out    east   inbound word taken
+``host_out_data[31:0]``    out    east   outbound word
+``host_out_valid``         out    east   outbound word valid
+``host_out_ready``         in     east   outbound word taken
+``clk_scan``               in     south  scan clock, 25 MHz
+``scan_mode``              in     south  1 in scan mode
+``scan_en``                in     south  1 while shifting
+``scan_in[23:0]``          in     south  scan chain inputs
+``scan_out[23:0]``         out    south  scan chain outputs, low in functional mode
+=========================  =====  =====  ====================================================
 
 The ``fe_`` inputs are valid 14.6 ns after the rising edge of ``clk_smp``.
 The ``host_`` ports have 5.0 ns of input and output delay on ``clk_host``.
@@ -132,25 +132,25 @@ Registers
 
 All registers are 32 bits on ``clk_core``. Fields not listed read as 0.
 
-=======  ==============  ====  =========  ==================================================
-Address  Name            Type  Reset      Fields
-=======  ==============  ====  =========  ==================================================
-0x00     ID              RO    0x50525001  block identifier
-0x01     CAP_CFG         RW    0x4        3:0 ``shift`` (values above 8 act as 8)
-0x02     OCC_CFG         RW    0x8        3:0 ``peers`` (1 to 8; 0 acts as 1, above 8 as 8),
-                                          5:4 ``slot_bank``, 8 ``accumulate``
-0x03     THRESHOLD       RW    0x40       7:0 ``factor``, 4 fractional bits
-0x04     CAL_OFFSET      RW    0x0        15:0 in 1/64 sample
-0x05     TIMEOUT         RW    0x40       15:0 in units of 1,024 core cycles, 0 for none
-0x08     HYP_STEP0       RW    0x0        15:0 phase step of ``u_corr0``
-0x09     HYP_STEP1       RW    0x0        15:0 phase step of ``u_corr1``
-0x0A     HYP_STEP2       RW    0x0        15:0 phase step of ``u_corr2``
-0x0B     HYP_STEP3       RW    0x0        15:0 phase step of ``u_corr3``
-0x10     STATUS          RO    0x0        0 ``armed``, 1 ``running``, 2 ``refs_locked``,
-                                          7:4 partitions busy, 15:8 ``epoch``,
-                                          16 ``tx_stamp_valid``, 31:24 ``bad_packets``
-0x11     OCCASIONS       RO    0x0        15:0 completed occasions, 31:16 lost occasions
-=======  ==============  ====  =========  ==================================================
+=======  ==============  ====  ===========  ==================================================
+Address  Name            Type  Reset        Fields
+=======  ==============  ====  ===========  ==================================================
+0x00     ID              RO    0x50525001   block identifier
+0x01     CAP_CFG         RW    0x4          3:0 ``shift`` (values above 8 act as 8)
+0x02     OCC_CFG         RW    0x8          3:0 ``peers`` (1 to 8; 0 acts as 1, above 8 as 8),
+                                            5:4 ``slot_bank``, 8 ``accumulate``
+0x03     THRESHOLD       RW    0x40         7:0 ``factor``, 4 fractional bits
+0x04     CAL_OFFSET      RW    0x0          15:0 in 1/64 sample
+0x05     TIMEOUT         RW    0x40         15:0 in units of 1,024 core cycles, 0 for none
+0x08     HYP_STEP0       RW    0x0          15:0 phase step of ``u_corr0``
+0x09     HYP_STEP1       RW    0x0          15:0 phase step of ``u_corr1``
+0x0A     HYP_STEP2       RW    0x0          15:0 phase step of ``u_corr2``
+0x0B     HYP_STEP3       RW    0x0          15:0 phase step of ``u_corr3``
+0x10     STATUS          RO    0x0          0 ``armed``, 1 ``running``, 2 ``refs_locked``,
+                                            7:4 partitions busy, 15:8 ``epoch``,
+                                            16 ``tx_stamp_valid``, 31:24 ``bad_packets``
+0x11     OCCASIONS       RO    0x0          15:0 completed occasions, 31:16 lost occasions
+=======  ==============  ====  ===========  ==================================================
 
 The counters wrap. The peer-state word of slot ``s`` (0 to 31 used, 64 words
 present) holds the peer's reply delay ``t_reply`` in bits 31:0, in 1/64
@@ -234,34 +234,34 @@ After any reset ends, the first word that the host offers is a header, and
 Partition ports
 ---------------
 
-=======================  =====  ===========================================================
-Port                     Dir    Description
-=======================  =====  ===========================================================
-``clk_core``             in     core clock, ``clk_scan`` in shift mode
-``rst_core_n``           in     asynchronous reset, synchronized inside
-``bc_valid``             in     broadcast sample valid
-``bc_sample[7:0]``       in     quantized sample ``{i[3:0], q[3:0]}``
-``bc_ref[1:0]``          in     reference quadrant sent with the sample
-``bc_first``             in     sample 0 of a pass
-``bc_last``              in     sample 2047 of a pass
-``pass_start``           in     pass descriptor strobe
-``pass_peer[4:0]``       in     profile slot
-``pass_lag_base[5:0]``   in     first lag of the pass
-``pass_accumulate``      in     add to the slot instead of overwriting it
-``pass_abort``           in     discard the pass in progress and queued descriptors
-``hyp_phase_step[15:0]`` in     Doppler hypothesis, latched with the descriptor
-``pass_done``            out    the pass's last profile write is done
-``prof_rd_valid``        in     profile readout request
-``prof_rd_addr[10:0]``   in     ``{slot[4:0], lag[5:0]}``
-``prof_rd_data[31:0]``   out    profile entry
-``prof_rd_data_valid``   out    readout data valid
-``prof_rd_credit``       out    one readout credit returned
-``busy``                 out    pass, drain or readout queued or in progress
-``scan_mode``            in     scan mode
-``scan_en``              in     scan shift enable
-``scan_in[3:0]``         in     scan chain inputs
-``scan_out[3:0]``        out    scan chain outputs
-=======================  =====  ===========================================================
+==========================  =====  ===========================================================
+Port                        Dir    Description
+==========================  =====  ===========================================================
+``clk_core``                in     core clock, ``clk_scan`` in shift mode
+``rst_core_n``              in     asynchronous reset, synchronized inside
+``bc_valid``                in     broadcast sample valid
+``bc_sample[7:0]``          in     quantized sample ``{i[3:0], q[3:0]}``
+``bc_ref[1:0]``             in     reference quadrant sent with the sample
+``bc_first``                in     sample 0 of a pass
+``bc_last``                 in     sample 2047 of a pass
+``pass_start``              in     pass descriptor strobe
+``pass_peer[4:0]``          in     profile slot
+``pass_lag_base[5:0]``      in     first lag of the pass
+``pass_accumulate``         in     add to the slot instead of overwriting it
+``pass_abort``              in     discard the pass in progress and queued descriptors
+``hyp_phase_step[15:0]``    in     Doppler hypothesis, latched with the descriptor
+``pass_done``               out    the pass's last profile write is done
+``prof_rd_valid``           in     profile readout request
+``prof_rd_addr[10:0]``      in     ``{slot[4:0], lag[5:0]}``
+``prof_rd_data[31:0]``      out    profile entry
+``prof_rd_data_valid``      out    readout data valid
+``prof_rd_credit``          out    one readout credit returned
+``busy``                    out    pass, drain or readout queued or in progress
+``scan_mode``               in     scan mode
+``scan_en``                 in     scan shift enable
+``scan_in[3:0]``            in     scan chain inputs
+``scan_out[3:0]``           out    scan chain outputs
+==========================  =====  ===========================================================
 
 Their protocol is given in the plan ("Partition protocol"). Every partition
 port other than clock, reset and scan control is registered inside the
