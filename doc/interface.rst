@@ -168,8 +168,10 @@ An occasion runs as follows.
    capture buffer, the first being that symbol-start sample.
 3. The core replays the half once for each pass: peer ``p`` (0 to
    ``peers - 1``) in slot ``slot_bank * 8 + p``, each with the lag windows of
-   the plan. The settings in OCC_CFG, CAP_CFG and HYP_STEP are taken when
-   the replay of the occasion starts. The first pass of a slot overwrites it,
+   the plan. The settings in OCC_CFG and HYP_STEP are taken when the replay
+   of the occasion starts. CAP_CFG is sent to the capture unit when it is
+   written, so an occasion is quantized with the shift in force when its
+   capture starts. The first pass of a slot overwrites it,
    unless ``accumulate`` is set.
 4. The half is released once its last pass has read its last sample, and
    the first path and the range of every peer follow, each reported by a

@@ -230,6 +230,7 @@ module prp (
   logic        lost_ready;
   logic [1:0]  lost_reason;
   logic        occasion_running;
+  logic [PARTITIONS-1:0] corr_busy;
 
   prp_config u_config (
     .core_clk           (core_clk),
@@ -383,7 +384,6 @@ module prp (
   logic [PARTITIONS*32-1:0] prof_rd_data;
   logic [PARTITIONS-1:0]    prof_rd_data_valid;
   logic [PARTITIONS-1:0]    prof_rd_credit;
-  logic [PARTITIONS-1:0]    corr_busy;
   logic [PARTITIONS*4-1:0]  corr_scan_out;
 
   prp_corr u_corr0 (
