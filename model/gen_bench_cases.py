@@ -34,6 +34,8 @@ OCCASIONS = [
     ("packets_overwrite", dict(capture=4, cap_cfg=0xF, occ_cfg=0x022, factor=0x70, cal=0x200, hyp=0)),
     ("packets_accumulate", dict(capture=1, cap_cfg=5, occ_cfg=0x120, factor=0x5C, cal=0x200, hyp=0,
                                 after="packets_overwrite")),
+    ("workload_one_peer", dict(capture=2, cap_cfg=5, occ_cfg=0x001, factor=0x5C, cal=0x140, hyp=1)),
+    ("workload_two_peers", dict(capture=3, cap_cfg=5, occ_cfg=0x012, factor=0x5C, cal=0x140, hyp=1)),
 ]
 OCCASION_WORDS = 48
 

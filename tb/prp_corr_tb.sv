@@ -16,7 +16,7 @@ module prp_corr_tb;
 
   // Ports
   logic        clk_core = 1'b0;
-  logic        rst_core_n = 1'b0;
+  logic        rst_core_n = 1'b1;
   logic        bc_valid = 1'b0;
   logic [7:0]  bc_sample = '0;
   logic [1:0]  bc_ref = '0;
@@ -854,6 +854,9 @@ module prp_corr_tb;
     for (int base = 0; base < WINDOW_LAGS; base += LAGS)
       bases.push_back(base + LAGS > WINDOW_LAGS ? WINDOW_LAGS - LAGS : base);
 
+    // Reset falls only once the reset synchronizer has run a few cycles, so
+    // that each asynchronous reset below it sees a falling edge
+    #50;
     rst_core_n = 1'b0;
     repeat (5) @(posedge clk_core);
     #1;

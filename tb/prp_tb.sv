@@ -6,7 +6,7 @@ module prp_tb;
   localparam string CASES = "tests/cases/bench/";
   localparam int CAPTURES = 5;
   localparam int OCCASION_WORDS = 48;
-  localparam int OCCASION_COUNT = 15;
+  localparam int OCCASION_COUNT = 17;
 
   // Occasions of tests/cases/bench/occasions.hex
   localparam int WORKLOAD_FIRST = 0;
@@ -24,6 +24,8 @@ module prp_tb;
   localparam int TIMEOUT_LATE_CANCEL = 12;
   localparam int PACKETS_OVERWRITE = 13;
   localparam int PACKETS_ACCUMULATE = 14;
+  localparam int WORKLOAD_ONE_PEER = 15;
+  localparam int WORKLOAD_TWO_PEERS = 16;
 
   // Opcodes and registers
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -193,6 +195,8 @@ module prp_tb;
   bit          inbound_header [$];
   bit          in_taken = 0;
   int unsigned in_accepted = 0;
+  longint unsigned in_last_cycle = 0;
+  realtime     in_stall_end = 0;
   bit          in_gaps = 0;
   bit          host_in_reset = 1;
   int          out_mode = 1;
@@ -206,7 +210,8 @@ module prp_tb;
   // Reset windows in which the port rules below are relaxed
   realtime core_reset_time = 0;
   realtime host_release_time = 0;
-  bit      core_in_reset = 1;
+  bit      core_in_reset = 0;
+  bit      checks_on = 0;
   longint unsigned relax_until = 0;
   bit      last_out_valid = 0;
   bit      last_out_ready = 0;
@@ -268,6 +273,8 @@ module prp_tb;
 
   // Values 1 ns before the edge decide the transfers at that edge
   task automatic host_sample();
+    if (!checks_on)
+      return;
     if (scan_out !== '0)
       fail($sformatf("scan_out is %h in functional mode", scan_out));
 
@@ -282,8 +289,12 @@ module prp_tb;
     if (!core_in_reset_window_open() && core_in_reset && host_in_ready !== 1'b0)
       fail("host_in_ready is high while rst_core_n is asserted");
 
-    if (host_in_valid && host_in_ready === 1'b1)
+    if (host_in_valid && host_in_ready === 1'b1) begin
       in_taken = 1;
+      if (host_cycle > in_last_cycle + 100)
+        in_stall_end = $realtime + 1.0;
+      in_last_cycle = host_cycle;
+    end
 
     if (rst_host_n && host_cycle > relax_until && last_out_valid && !last_out_ready) begin
       if (host_out_valid !== 1'b1)
@@ -822,12 +833,18 @@ module prp_tb;
   endtask
 
   // Capture an occasion once the ARM has reached the capture unit
-  task automatic capture(input int occasion);
+  task automatic start_capture(input int occasion);
     wait_inbound();
     wait_smp(64);
     cap_capture = int'(occasion_word(occasion, 0));
     cap_stop_at = PASS_SAMPLES;
     cap_request = 1;
+    while (cap_request || (cap_active && cap_sample == 0))
+      wait_smp(1);
+  endtask
+
+  task automatic capture(input int occasion);
+    start_capture(occasion);
     wait_capture();
   endtask
 
@@ -937,15 +954,17 @@ module prp_tb;
   endtask
 
   task automatic power_on();
-    // The resets fall after time 0, so that every asynchronous reset sees its edge
+    // The resets fall only once every reset synchronizer has run a few
+    // cycles, so that each asynchronous reset below them sees a falling edge
     reset_registers();
-    #1;
+    #200;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     rst_host_n = 1'b0;
     host_in_reset = 1;
     core_in_reset = 1;
-    core_reset_time = 0;
+    core_reset_time = $realtime;
+    checks_on = 1;
     expect_reset = 1;
     wait_smp(4);
     @(posedge clk_smp);
@@ -965,6 +984,8 @@ module prp_tb;
     longint start_second;
     realtime end_first;
     realtime first_done;
+    realtime release_one;
+    realtime release_two;
     int occasion_cycles;
     int passes;
 
@@ -1002,6 +1023,7 @@ module prp_tb;
       wait_host(1);
     first_done = last_range_time;
     wait_reports();
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
     completed = 2;
     read_status();
     read_occasions();
@@ -1009,12 +1031,39 @@ module prp_tb;
 
     // clk_core cycles from the edge that registers the first occasion's last
     // sample to the edge at which the host takes the last word of its last RANGE report
-    passes = PEERS_MAX * ((WINDOW_LAGS + LAGS - 1) / LAGS);
     occasion_cycles = int'((first_done - end_first) / core_period + 0.5);
     $display("FIGURE occasion_cycles %0d", occasion_cycles);
-    $display("FIGURE pass_cycles %0d", occasion_cycles / passes);
     $display("second occasion ended %0d clk_core cycles after the first",
              int'((last_range_time - first_done) / core_period + 0.5));
+
+    // One pass: two occasions of one and two peers, each with a reference load
+    // waiting behind it. The load is let go when the last pass has read its
+    // last reference, so the difference of the two release times is two peers'
+    // passes less one peer's, and the fixed latencies cancel.
+    occasion_release(WORKLOAD_ONE_PEER, release_one);
+    occasion_release(WORKLOAD_TWO_PEERS, release_two);
+    passes = (occasion_peers(WORKLOAD_TWO_PEERS) - occasion_peers(WORKLOAD_ONE_PEER))
+           * ((WINDOW_LAGS + LAGS - 1) / LAGS);
+    $display("FIGURE pass_cycles %0d", int'((release_two - release_one) / core_period / passes + 0.5));
+    $display("occasion cycles over passes: %0d",
+             occasion_cycles / (PEERS_MAX * ((WINDOW_LAGS + LAGS - 1) / LAGS)));
+  endtask
+
+  // Time from the edge that registers an occasion's last sample to the end
+  // of the stall of a reference load waiting behind it
+  task automatic occasion_release(input int occasion, output realtime released);
+    prepare(occasion);
+    send_arm();
+    start_capture(occasion);
+    send_ref_load(0, int'(occasion_word(occasion, 9) & 1));
+    send_read(REG_OCC_CFG, occasion_word(occasion, 2));
+    expect_occasion(occasion, cap_start_index, 1);
+    wait_capture();
+    wait_reports();
+    released = in_stall_end - cap_end_time;
+    if (in_stall_end < cap_end_time)
+      fail("bench: the reference load did not wait for the occasion");
+    completed++;
   endtask
 
   task automatic run_idle();
