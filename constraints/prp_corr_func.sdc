@@ -13,6 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_mode]
 # scan_en selects the scan data pins and the test enable of the root clock gate, and is low outside shift.
 set_case_analysis 0 [get_ports scan_en]
+# The test controller holds scan_in low outside scan mode, so the chain heads see a constant.
+set_case_analysis 0 [get_ports scan_in*]
 
 # Boundary
 set_load 0.020 [all_outputs]
