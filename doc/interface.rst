@@ -191,7 +191,10 @@ Where requests meet
   The packets behind it wait too.
 * **Hypothesis and occasion settings.** A WRITE takes effect at once in the
   register and reaches the partitions at the next occasion start, so an
-  occasion never mixes settings.
+  occasion never mixes settings. THRESHOLD is taken when the first path of an
+  occasion starts, and CAL_OFFSET, the transmit stamp and the epoch check
+  when its ranging starts, so a write while an occasion is being detected
+  applies from the next occasion.
 * **Timeout and cancel.** With TIMEOUT not 0, an occasion that has been armed
   for longer than the timeout without completing its capture is cancelled and
   reported as LOST with reason 0, and waiting packets are released. CANCEL
