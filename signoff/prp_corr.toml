@@ -22,3 +22,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en low"
+
+# Port budgets derived from the top's clock plan (doc/plan.rst)
+[[timing.port]]
+name = ["bc_*", "pass_*", "hyp_*", "prof_*", "busy"]
+input_ns = [-0.6, 2.5]
+output_ns = [-0.7, 2.5]
+
+[[timing.port]]
+name = ["rst_core_n", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.6, 20.0]
+output_ns = [-0.7, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-stage prp_reset_sync on the ungated front end"
