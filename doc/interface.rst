@@ -42,7 +42,8 @@ In shift mode every port is timed against ``clk_scan`` with 16 ns. A word
 crosses the host link in a cycle in which both valid and ready are 1, and
 valid, once raised, stays high with its data until the word is taken.
 
-Chains 0 to 15 belong to the partitions (``u_corrN`` owns chains ``4N`` to
+The test controller holds ``scan_in`` low outside scan mode. Chains 0 to 15
+belong to the partitions (``u_corrN`` owns chains ``4N`` to
 ``4N + 3``). Chains 16 to 23 are the top's own, each within one clock domain.
 
 Modes
