@@ -183,6 +183,7 @@ module prp_corr_tb;
   pass_entry_t start_entry;
   bit          abort_request = 0;
   bit          abort_driven = 0;
+  bit          abort_strict = 0;
   bit          stream_active = 0;
   int          stream_index = 0;
   int          stream_pass = 0;
@@ -390,8 +391,17 @@ module prp_corr_tb;
                      store_value[address], store_either[address] ? $sformatf(" or %08x", store_new[address]) : ""));
   endtask
 
-  // An aborted drain leaves each of its entries old or new
+  // An aborted drain leaves each of its entries old or new. An abort in the
+  // cycle after bc_last comes before the last sample has left the rotator,
+  // so no entry may change.
   task automatic abort_passes();
+    int address;
+    if (abort_strict && passes.size() > 0 && passes[0].streamed)
+      for (int lag = 0; lag < WINDOW_LAGS; lag++) begin
+        address = int'(passes[0].slot) * WINDOW_LAGS + lag;
+        store_either[address] = 0;
+      end
+    abort_strict = 0;
     passes.delete();
     stream_pass = 0;
   endtask
@@ -619,22 +629,32 @@ module prp_corr_tb;
     read_slot(3);
     wait_reads();
 
-    // Saturation: eight strong passes reach 2^32 at lag 0 only, a ninth everywhere
+    // Strong passes: four reach 2^31 at lag 0, eight saturate lag 0 only, a ninth every lag
     foreach (bases[index]) begin
       run_pass(5, 9, bases[index], 0);
       wait_passes();
+      run_pass(5, 25, bases[index], 0);
+      wait_passes();
     end
-    for (int count = 1; count < 8; count++) begin
+    for (int count = 1; count < 4; count++) begin
       run_pass(5, 9, 0, 1);
       wait_passes();
     end
     read_slot(9);
     wait_reads();
-    if (store_value[9 * WINDOW_LAGS] !== 32'hFFFF_FFFF || store_value[9 * WINDOW_LAGS + 1] === 32'hFFFF_FFFF)
+    if (store_value[9 * WINDOW_LAGS] !== 32'h8000_0000)
+      fail("bench: the strong passes lost their point");
+    for (int count = 1; count < 8; count++) begin
+      run_pass(5, 25, 0, 1);
+      wait_passes();
+    end
+    read_slot(25);
+    wait_reads();
+    if (store_value[25 * WINDOW_LAGS] !== 32'hFFFF_FFFF || store_value[25 * WINDOW_LAGS + 1] === 32'hFFFF_FFFF)
       fail("bench: the saturation case lost its point");
-    run_pass(5, 9, 0, 1);
+    run_pass(5, 25, 0, 1);
     wait_passes();
-    read_slot(9);
+    read_slot(25);
     wait_reads();
   endtask
 
@@ -763,16 +783,24 @@ module prp_corr_tb;
     read_slot(2);
     wait_reads();
 
-    // Mid-drain at several depths, with readouts queued across the abort
-    for (int part = 0; part < 3; part++) begin
-      issue_pass(4, 2, WINDOW_LAGS - LAGS, part == 1);
+    // Right after the stream and mid-drain at several depths. Readouts
+    // queued across the abort are kept, and with none the partition must
+    // go quiet at once.
+    for (int part = 0; part < 6; part++) begin
+      int eighths [6] = '{0, 1, 3, 5, 1, 3};
+      int offset;
+      offset = drain * eighths[part] / 8;
+      issue_pass(4, 2, WINDOW_LAGS - LAGS, part == 2);
       wait_cycles(2);
       begin_stream(0);
       wait_stream();
-      wait_until(last_cycle + 1 + (drain * (1 + 2 * part)) / 8);
-      for (int lag = 0; lag < 6; lag++)
-        read_entry(22, lag);
+      wait_until(last_cycle + 1 + offset);
+      if (part < 4)
+        for (int lag = 0; lag < 6; lag++)
+          read_entry(22, lag);
+      abort_strict = part == 0;
       abort();
+      wait_cycles(8);
       read_slot(2);
       wait_reads();
       if (done_cycle > last_cycle)
