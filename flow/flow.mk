@@ -1,0 +1,85 @@
+# Physical flow of prp_corr and prp through placement, on OpenROAD-flow-scripts
+FLOW_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PRP_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+include $(FLOW_MK_DIR)/sources.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Partition and top SDC, one flow SDC a level with scan_mode and scan_en left free
+PRP_CORR_SDC ?= $(PRP_ROOT)/constraints/prp_corr.func.sdc
+PRP_SDC ?= $(PRP_ROOT)/constraints/prp.func.sdc
+
+ORFS = $(MAKE) --no-print-directory -C $(PRP_ROOT) -f $(FLOW_HOME)/Makefile
+ORFS_prp_corr = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp_corr/config.mk SDC_FILE=$(PRP_CORR_SDC)
+ORFS_prp = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp/config.mk SDC_FILE=$(PRP_SDC)
+
+STAGE = cd $(PRP_ROOT) && flow/stage.sh
+STAMPS = build/stamps
+RESULTS_prp_corr = build/prp_corr/results/ihp-sg13g2/prp_corr/base
+RESULTS_prp = build/prp/results/ihp-sg13g2/prp/base
+LOGS_prp_corr = build/prp_corr/logs/ihp-sg13g2/prp_corr/base
+
+FLOW_COMMON = flow/common.mk flow/sources.mk flow/stage.sh
+FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl
+PLACE_COMMON = flow/post_global_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
+
+.PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr abstract-prp_corr \
+        synth-prp floorplan-prp place-prp flow-images ci-prp_corr
+
+# Partition
+synth-prp_corr:
+	$(STAGE) $(STAMPS)/prp_corr-synth.sha256 $(RESULTS_prp_corr)/1_synth.odb \
+	  $(FLOW_COMMON) flow/synth.tcl flow/prp_corr/config.mk $(PRP_CORR_RTL:$(PRP_ROOT)/%=%) $(PRP_CORR_SDC) -- \
+	  $(ORFS_prp_corr) do-yosys do-1_synth
+
+floorplan-prp_corr: synth-prp_corr
+	$(STAGE) $(STAMPS)/prp_corr-floorplan.sha256 $(RESULTS_prp_corr)/2_floorplan.odb \
+	  $(STAMPS)/prp_corr-synth.sha256 $(FLOORPLAN_COMMON) $(wildcard $(PRP_ROOT)/flow/prp_corr/*) -- \
+	  $(ORFS_prp_corr) do-floorplan
+
+place-prp_corr: floorplan-prp_corr
+	$(STAGE) $(STAMPS)/prp_corr-place.sha256 $(RESULTS_prp_corr)/3_place.odb \
+	  $(STAMPS)/prp_corr-floorplan.sha256 $(PLACE_COMMON) -- \
+	  $(ORFS_prp_corr) do-place
+
+# Abstract of the placed partition, one corner a session so that no view takes
+# another corner's clock-to-output
+abstract-prp_corr: place-prp_corr
+	$(STAGE) $(STAMPS)/prp_corr-abstract.sha256 $(RESULTS_prp_corr)/prp_corr.lef \
+	  $(STAMPS)/prp_corr-place.sha256 -- \
+	  sh -c '$(ORFS_prp_corr) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract && \
+	         $(ORFS_prp_corr) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract && \
+	         $(ORFS_prp_corr) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract'
+
+# Top, with the four partitions as the placed abstract
+synth-prp:
+	$(STAGE) $(STAMPS)/prp-synth.sha256 $(RESULTS_prp)/1_synth.odb \
+	  $(FLOW_COMMON) flow/synth.tcl flow/prp/config.mk $(PRP_RTL:$(PRP_ROOT)/%=%) $(PRP_SDC) -- \
+	  $(ORFS_prp) do-yosys do-1_synth
+
+floorplan-prp: synth-prp abstract-prp_corr
+	$(STAGE) $(STAMPS)/prp-floorplan.sha256 $(RESULTS_prp)/2_floorplan.odb \
+	  $(STAMPS)/prp-synth.sha256 $(STAMPS)/prp_corr-abstract.sha256 $(FLOORPLAN_COMMON) \
+	  $(wildcard $(PRP_ROOT)/flow/prp/*) -- \
+	  $(ORFS_prp) do-floorplan
+
+place-prp: floorplan-prp
+	$(STAGE) $(STAMPS)/prp-place.sha256 $(RESULTS_prp)/3_place.odb \
+	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) -- \
+	  $(ORFS_prp) do-place
+
+# Pictures of the placed levels
+flow-images: place-prp_corr place-prp
+	cd $(PRP_ROOT) && flow/image.sh prp_corr $(RESULTS_prp_corr)/3_place.odb build/prp_corr/prp_corr_placed.png
+	cd $(PRP_ROOT) && flow/image.sh prp $(RESULTS_prp)/3_place.odb build/prp/prp_placed.png
+
+# CI: the partition through global placement, failing on an unconstrained
+# endpoint, an SDC object that matches nothing, an illegal macro or an
+# unconnected supply
+ci-prp_corr: floorplan-prp_corr
+	$(STAGE) $(STAMPS)/prp_corr-ci.sha256 $(RESULTS_prp_corr)/3_3_place_gp.odb \
+	  $(STAMPS)/prp_corr-floorplan.sha256 $(PLACE_COMMON) -- \
+	  $(ORFS_prp_corr) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_prp_corr) RUN_SCRIPT=$(PRP_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check run
+

@@ -1,0 +1,14 @@
+# Timing repair once the tree is built
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC works out only when it is read with a built tree. SDC_FILE is no
+# longer set at this stage, so the flow passes the path as PRP_SDC_FILE.
+set ::clock_tree_built 1
+source $::env(PRP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+source $::env(FLOW_DIR)/supply_connect.tcl
+check_placement -verbose

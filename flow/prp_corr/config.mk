@@ -1,0 +1,28 @@
+# Correlator partition, hardened once and placed four times in prp
+export DESIGN_NAME = prp_corr
+export DESIGN_NICKNAME = prp_corr
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(PRP_CORR_RTL)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/prp_corr.func.sdc
+
+# Profile SRAM views
+PROFILE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(call sram_lef,$(PROFILE_SRAM))
+export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(PROFILE_SRAM),slow_1p08V_125C)
+export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(PROFILE_SRAM),fast_1p32V_m55C)
+export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(PROFILE_SRAM),typ_1p20V_25C)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Outline from flow/outline.py, on the 0.48 um site and 3.78 um row grid
+export DIE_AREA = 0 0 1494.72 767.34
+export CORE_AREA = 4.80 3.78 1489.92 763.56
+export MACRO_HALO = 20
+export FOOTPRINT_TCL = $(FLOW_DIR)/prp_corr/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp_corr/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/prp_corr/pdn.tcl
+
+# Placement and repair
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 0.06
+export SETUP_SLACK_MARGIN = 0.0
