@@ -315,3 +315,76 @@ fall-through (``in_word`` is valid with ``in_valid``). On its hold the host
 side refuses inbound words and, if the host has taken part of a report, pads
 it with zero words to its stated length before dropping the rest of the
 outbound FIFO, so the host side tracks each report's length from its header.
+
+Sizes and margins
+-----------------
+
+Pass and occasion
+~~~~~~~~~~~~~~~~~
+
+A pass streams 2,048 samples at one a cycle. The partition adds its input
+register, the rotator's two stages and the accumulate (four edges from its
+ports), then drains ``LAGS`` lags through the three-stage squarer and the
+profile store's read-modify-write. At ``LAGS = 32`` the partition answers
+``pass_done`` 2,086 cycles after the cycle that carries ``bc_first`` (39
+cycles after ``bc_last``). Replay then needs two cycles to issue the next read
+and five more for the broadcast, so passes follow each other about every
+2,100 cycles, well inside the 2,200 that the specification allows.
+
+An eight-peer occasion with 64-lag windows needs ``8 * ceil(64 / LAGS)``
+passes: 16 at 32 lags (about 33,700 cycles) and 24 below 32 (about 50,300
+cycles). The first path then reads 64 lags of each slot twice, once for the
+noise sum and once for the search, and ranging and the reports follow, which
+adds about 2,300 cycles for eight peers. The whole occasion takes about
+36,000 cycles of the 60,000 in a slot.
+
+Datapath widths
+~~~~~~~~~~~~~~~
+
+The quantized sample has 4 bits a component, and after derotation a
+component lies within -45 to +45 (8-bit register). An accumulator adds at
+most 2,048 of them, so it stays below 92,160 and an 18-bit register cannot
+wrap. The sum of two squares stays below 2^35, and bits 35 to 4 are kept, so
+the 32-bit power is exact to 16 and the profile add saturates only after many
+strong accumulations.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The specification allows 5.1 ns of ``clk_core`` insertion from the port, of
+which at most 2.7 ns lie within a partition, so the top's trunk to the four
+partition clock pins gets 2.4 ns. The top's own core sinks are delayed to the
+partitions' register arrival, and skew across the whole core domain, flat, is
+at most 0.7 ns. ``clk_smp`` and ``clk_host`` get 2.7 ns of insertion and
+0.7 ns of skew.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port delays count from the partition's mean register arrival. The top
+registers each signal within 300 um of the partition's pin, and its register
+can be clocked up to 0.7 ns early or late (the flat skew).
+
+===================  ========================================================  ================
+Ports                Derivation                                                Budget (min, max)
+===================  ========================================================  ================
+inputs               0.7 skew, 0.5 clock to output, 0.4 for 300 um of wire;    -0.6, 2.5 ns
+                     early: -0.7 skew and 0.15 fast clock to output
+outputs              0.7 skew, 0.4 wire and 0.2 setup at the top's register;   -0.7, 2.5 ns
+                     early: the top's register may be 0.7 ns late
+reset, scan (shift)  16 ns at the top's port, top wiring and skew               -0.6, 20 ns
+===================  ========================================================  ================
+
+The 2.5 ns maximum leaves the top about 0.9 ns of margin on its side and the
+partition 5.58 ns of the 8.333 ns period.
+
+Power, drop and hold budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop is 2.5% per rail in all. The levels' drops add, so each level
+gets 1.25% (15 mV at the typical 1.2 V). Hold buffers stay under 10% of the
+standard-cell area at each level in both modes. Idle power of the standard
+cells (clocks running, configuration loaded, no occasion armed) stays at or
+below 15% of their power at full load (back-to-back occasions). The partition
+stops its whole tree at the root gate when idle, and the top stops every unit
+but the host link, the time base and the gate enables.
