@@ -153,12 +153,8 @@ module prp_tb;
   // Bookkeeping
   string test = "workload";
   int errors = 0;
-  longint unsigned core_cycle = 0;
   longint unsigned host_cycle = 0;
   longint unsigned smp_edge = 0;
-
-  always @(posedge clk_core)
-    core_cycle <= core_cycle + 1;
 
   task automatic fail(input string text);
     errors++;
@@ -201,7 +197,6 @@ module prp_tb;
   bit          host_in_reset = 1;
   int          out_mode = 1;
   bit          out_take_one = 0;
-  longint unsigned out_words = 0;
 
   localparam int OUT_STALL = 0;
   localparam int OUT_ALWAYS = 1;
@@ -308,7 +303,6 @@ module prp_tb;
 
     if (host_out_valid === 1'b1 && host_out_ready) begin
       out_take_one = 0;
-      out_words++;
       receive_word(host_out_data);
     end
   endtask
@@ -1324,6 +1318,7 @@ module prp_tb;
   endtask
 
   task automatic run_tx_epoch();
+    in_gaps = 1;
     power_on();
     prepare(TX_EPOCH_FIRST);
     wait_inbound();
@@ -1395,6 +1390,7 @@ module prp_tb;
     if (lost_at < armed_at + 1024 * core_period || lost_at > armed_at + 3500 * core_period)
       fail($sformatf("LOST after %0d clk_core cycles with TIMEOUT 2", int'((lost_at - armed_at) / core_period)));
     lost++;
+    arms_pending = 0;
     wait_reports();
     read_status();
     read_occasions();
@@ -1409,6 +1405,7 @@ module prp_tb;
     expect_lost_report(1);
     lost++;
     wait_reports();
+    arms_pending = 0;
 
     // Cancel in the middle of a capture: nothing is replayed
     send_arm();
@@ -1422,6 +1419,7 @@ module prp_tb;
     expect_lost_report(1);
     lost++;
     wait_capture();
+    arms_pending = 0;
     wait_reports();
     wait_ns(45_000);
     read_occasions();
@@ -1442,6 +1440,7 @@ module prp_tb;
   task automatic run_packets();
     logic [31:0] ones [$];
 
+    in_gaps = 1;
     power_on();
     for (int address = 0; address <= 8'h11; address++)
       if (address <= 5 || (address >= 8 && address <= 8'h0B) || address >= 8'h10)
@@ -1507,7 +1506,10 @@ module prp_tb;
     wait_reports();
     completed++;
     configure(PACKETS_ACCUMULATE);
-    send_arm();
+    send_header(OP_ARM, 0, 1);
+    send(header(OP_READ, REG_ID, 0));
+    arms_pending++;
+    decoys_on = 0;
     capture(PACKETS_ACCUMULATE);
     expect_occasion(PACKETS_ACCUMULATE, cap_start_index, 1);
     wait_reports();
