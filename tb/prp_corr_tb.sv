@@ -184,6 +184,7 @@ module prp_corr_tb;
   bit          abort_request = 0;
   bit          abort_driven = 0;
   bit          abort_strict = 0;
+  bit          abort_after_last = 0;
   bit          stream_active = 0;
   int          stream_index = 0;
   int          stream_pass = 0;
@@ -291,6 +292,8 @@ module prp_corr_tb;
       last_cycle = cycle;
       stream_active = 0;
       mark_drain(stream_pass);
+      abort_request = abort_after_last;
+      abort_after_last = 0;
     end
     stream_index++;
   endtask
@@ -581,8 +584,9 @@ module prp_corr_tb;
     checks_on = 1;
   endtask
 
+  // Cycles from the one that carries bc_last at the ports to the one with pass_done
   function automatic int drain_length();
-    return int'(done_cycle) - int'(last_cycle + 1);
+    return int'(done_cycle) - int'(last_cycle);
   endfunction
 
   // Runs
@@ -591,10 +595,11 @@ module prp_corr_tb;
   task automatic run_workload();
     int unsigned pass_cycles;
 
-    // First pass alone, measured
+    // First pass alone, measured from the cycle that carries bc_first at the
+    // ports to the one in which pass_done is high
     run_pass(0, 3, bases[0], 0);
     wait_passes();
-    pass_cycles = done_cycle - (first_cycle + 1);
+    pass_cycles = done_cycle - first_cycle;
     $display("FIGURE pass_cycles %0d", pass_cycles);
     $display("pass_done %0d cycles after bc_last", drain_length());
 
@@ -686,7 +691,7 @@ module prp_corr_tb;
       wait_cycles(1);
       begin_stream(0);
       wait_stream();
-      wait_until(last_cycle + 1 + drain + offset);
+      wait_until(last_cycle + drain + offset);
       read_entry(28, 40 + offset);
       read_entry(12, 50 - offset);
       wait_passes();
@@ -788,18 +793,18 @@ module prp_corr_tb;
     // go quiet at once.
     for (int part = 0; part < 6; part++) begin
       int eighths [6] = '{0, 1, 3, 5, 1, 3};
-      int offset;
-      offset = drain * eighths[part] / 8;
       issue_pass(4, 2, WINDOW_LAGS - LAGS, part == 2);
       wait_cycles(2);
+      abort_strict = part == 0;
+      abort_after_last = part == 0;
       begin_stream(0);
       wait_stream();
-      wait_until(last_cycle + 1 + offset);
+      wait_until(last_cycle + drain * eighths[part] / 8);
       if (part < 4)
         for (int lag = 0; lag < 6; lag++)
           read_entry(22, lag);
-      abort_strict = part == 0;
-      abort();
+      if (part > 0)
+        abort();
       wait_cycles(8);
       read_slot(2);
       wait_reads();
