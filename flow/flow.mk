@@ -7,8 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # Partition and top SDC, one flow SDC a level with scan_mode and scan_en left free
-PRP_CORR_SDC ?= $(PRP_ROOT)/constraints/prp_corr.func.sdc
-PRP_SDC ?= $(PRP_ROOT)/constraints/prp.func.sdc
+PRP_CORR_SDC ?= $(PRP_ROOT)/constraints/prp_corr_func.sdc
+PRP_SDC ?= $(PRP_ROOT)/constraints/prp_func.sdc
 
 ORFS = $(MAKE) --no-print-directory -C $(PRP_ROOT) -f $(FLOW_HOME)/Makefile
 ORFS_prp_corr = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp_corr/config.mk SDC_FILE=$(PRP_CORR_SDC)
@@ -22,7 +22,7 @@ LOGS_prp_corr = build/prp_corr/logs/ihp-sg13g2/prp_corr/base
 
 FLOW_COMMON = flow/common.mk flow/sources.mk flow/stage.sh
 FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl
-PLACE_COMMON = flow/post_global_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
+PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr abstract-prp_corr \
         synth-prp floorplan-prp place-prp flow-images ci-prp_corr
@@ -70,9 +70,11 @@ place-prp: floorplan-prp
 	  $(ORFS_prp) do-place
 
 # Pictures of the placed levels
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PRP_ROOT)/flow/image.tcl
+
 flow-images: place-prp_corr place-prp
-	cd $(PRP_ROOT) && flow/image.sh prp_corr $(RESULTS_prp_corr)/3_place.odb build/prp_corr/prp_corr_placed.png
-	cd $(PRP_ROOT) && flow/image.sh prp $(RESULTS_prp)/3_place.odb build/prp/prp_placed.png
+	IMAGE_ODB=$(PRP_ROOT)/$(RESULTS_prp_corr)/3_place.odb IMAGE_PNG=$(PRP_ROOT)/build/prp_corr/prp_corr_placed.png $(IMAGE)
+	IMAGE_ODB=$(PRP_ROOT)/$(RESULTS_prp)/3_place.odb IMAGE_PNG=$(PRP_ROOT)/build/prp/prp_placed.png $(IMAGE)
 
 # CI: the partition through global placement, failing on an unconstrained
 # endpoint, an SDC object that matches nothing, an illegal macro or an

@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = prp_corr
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export VERILOG_FILES = $(PRP_CORR_RTL)
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/prp_corr.func.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/prp_corr_func.sdc
 
 # Profile SRAM views
 PROFILE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -15,8 +15,8 @@ export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(PROFILE_SRAM),typ_1p20V_25C)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Outline from flow/outline.py, on the 0.48 um site and 3.78 um row grid
-export DIE_AREA = 0 0 1494.72 767.34
-export CORE_AREA = 4.80 3.78 1489.92 763.56
+export DIE_AREA = 0 0 1500.96 774.90
+export CORE_AREA = 4.80 3.78 1496.16 771.12
 export MACRO_HALO = 20
 export FOOTPRINT_TCL = $(FLOW_DIR)/prp_corr/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp_corr/macros.tcl
