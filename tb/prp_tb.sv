@@ -345,6 +345,8 @@ module prp_tb;
   bit      parse_checked = 0;
   bit      pad_allowed = 0;
   bit      padding = 0;
+  int      padded = 0;
+  int      pad_real_left = 0;
 
   function automatic logic [31:0] expected_payload(input report_t entry, input int position);
     case (position)
@@ -443,16 +445,22 @@ module prp_tb;
     if (parse_current.opcode == OP_REGISTER)
       register_value = word;
     if (padding) begin
+      padded++;
       if (word != 0)
         fail($sformatf("padding word %08x after a core reset is not 0", word));
+    end else if (pad_allowed && pad_real_left == 0 && word != 0) begin
+      fail($sformatf("word %08x of a report cut by a core reset is not padding", word));
     end else if (parse_checked && (word & mask) != (expected & mask)) begin
-      if (pad_allowed && word == 0)
+      if (pad_allowed && word == 0) begin
         padding = 1;
-      else
+        padded++;
+      end else
         fail($sformatf("%s report %02x word %0d is %08x, expected %08x (mask %08x)",
                        report_name(parse_current.opcode), parse_current.index, parse_position + 1, word,
                        expected, mask));
     end
+    if (pad_real_left > 0)
+      pad_real_left--;
     parse_position++;
     parse_remaining--;
     if (parse_remaining == 0)
@@ -886,7 +894,9 @@ module prp_tb;
     core_in_reset = 1;
     core_reset_time = $realtime;
     relax_until = host_cycle + 1_000_000;
+    // Only the word already on the port may still arrive as itself
     pad_allowed = parse_remaining > 0;
+    pad_real_left = last_out_valid ? 1 : 0;
     cut_inbound_packet();
     expect_range.delete();
     expect_register.delete();
@@ -1171,6 +1181,8 @@ module prp_tb;
     send_read(REG_ID, ID_VALUE);
     out_mode = OUT_ALWAYS;
     wait_reports();
+    if (padded < 2)
+      fail($sformatf("%0d zero words padded the cut RANGE report", padded));
 
     // Everything loads again after the reset
     prepare(RESET_CORE_AFTER);
