@@ -980,6 +980,10 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
+
+    // The sample side shows no end of its reset handshake, so the front end
+    // waits well past it before its first transmit event
+    wait_smp(100);
   endtask
 
   // Runs
