@@ -9,6 +9,8 @@ export FLOW_HOME
 # Partition and top SDC, one flow SDC a level with scan_mode and scan_en left free
 PRP_CORR_SDC ?= $(PRP_ROOT)/constraints/prp_corr_func.sdc
 PRP_SDC ?= $(PRP_ROOT)/constraints/prp_func.sdc
+PRP_CROSSINGS_SDC ?= $(PRP_ROOT)/constraints/prp_crossings.sdc
+PRP_CORR_VIEW_SDC ?= $(PRP_ROOT)/constraints/prp_corr_views.sdc
 
 ORFS = $(MAKE) --no-print-directory -C $(PRP_ROOT) -f $(FLOW_HOME)/Makefile
 ORFS_prp_corr = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp_corr/config.mk SDC_FILE=$(PRP_CORR_SDC)
@@ -43,25 +45,28 @@ place-prp_corr: floorplan-prp_corr
 	  $(STAMPS)/prp_corr-floorplan.sha256 $(PLACE_COMMON) -- \
 	  $(ORFS_prp_corr) do-place
 
-# Abstract of the placed partition, one corner a session so that no view takes
-# another corner's clock-to-output
+# Abstract of the placed partition, one corner a session
+ABSTRACT = $(ORFS_prp_corr) VIEW_SDC_FILE=$(PRP_CORR_VIEW_SDC) RUN_SCRIPT=$(PRP_ROOT)/flow/abstract.tcl
+
 abstract-prp_corr: place-prp_corr
-	$(STAGE) $(STAMPS)/prp_corr-abstract.sha256 $(RESULTS_prp_corr)/prp_corr.lef \
-	  $(STAMPS)/prp_corr-place.sha256 -- \
-	  sh -c '$(ORFS_prp_corr) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract && \
-	         $(ORFS_prp_corr) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract && \
-	         $(ORFS_prp_corr) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract'
+	$(STAGE) $(STAMPS)/prp_corr-abstract.sha256 $(RESULTS_prp_corr)/prp_corr_typ.lib \
+	  $(STAMPS)/prp_corr-place.sha256 flow/abstract.tcl $(PRP_CORR_VIEW_SDC) -- \
+	  sh -c '$(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow run && \
+	         $(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast run && \
+	         $(ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run'
 
 # Top, with the four partitions as the placed abstract
-synth-prp:
+# The top's SDC sources the crossing bounds from its own folder, and the flow
+# reads it as a copy in the results folder, so the bounds go there too
+synth-prp: abstract-prp_corr
 	$(STAGE) $(STAMPS)/prp-synth.sha256 $(RESULTS_prp)/1_synth.odb \
-	  $(FLOW_COMMON) flow/synth.tcl flow/prp/config.mk $(PRP_RTL:$(PRP_ROOT)/%=%) $(PRP_SDC) -- \
-	  $(ORFS_prp) do-yosys do-1_synth
+	  $(FLOW_COMMON) flow/synth.tcl flow/prp/config.mk $(PRP_RTL:$(PRP_ROOT)/%=%) $(PRP_SDC) \
+	  $(PRP_CROSSINGS_SDC) $(STAMPS)/prp_corr-abstract.sha256 -- \
+	  sh -c '$(ORFS_prp) do-yosys && cp $(PRP_CROSSINGS_SDC) $(RESULTS_prp)/ && $(ORFS_prp) do-1_synth'
 
-floorplan-prp: synth-prp abstract-prp_corr
+floorplan-prp: synth-prp
 	$(STAGE) $(STAMPS)/prp-floorplan.sha256 $(RESULTS_prp)/2_floorplan.odb \
-	  $(STAMPS)/prp-synth.sha256 $(STAMPS)/prp_corr-abstract.sha256 $(FLOORPLAN_COMMON) \
-	  $(wildcard $(PRP_ROOT)/flow/prp/*) -- \
+	  $(STAMPS)/prp-synth.sha256 $(FLOORPLAN_COMMON) $(wildcard $(PRP_ROOT)/flow/prp/*) -- \
 	  $(ORFS_prp) do-floorplan
 
 place-prp: floorplan-prp

@@ -20,7 +20,8 @@ PARTITION_UTILIZATION = 0.52
 TOP_UTILIZATION = 0.50
 ASPECT = 1.5
 CHANNEL = 40.0
-DIE_MARGIN = 10.08
+# The core's lower edge must lie on the row grid counted from the die's origin
+DIE_MARGIN = (10.08, 11.34)
 PARTITION_MARGIN = (4.80, 3.78)
 SITE = 0.48
 ROW = 3.78
@@ -105,10 +106,10 @@ def main():
     # Die at 3:2 around four footprints and the top at 50%
     core_area = 4 * footprint + (top_cell_area + top_sram_area) / TOP_UTILIZATION
     core_width = math.sqrt(ASPECT * core_area)
-    die_width = snap_up(core_width + 2 * DIE_MARGIN, 2 * SITE)
+    die_width = snap_up(core_width + 2 * DIE_MARGIN[0], 2 * SITE)
     die_height = snap_up(die_width / ASPECT, ROW)
-    core_width = die_width - 2 * DIE_MARGIN
-    core_height = die_height - 2 * DIE_MARGIN
+    core_width = die_width - 2 * DIE_MARGIN[0]
+    core_height = die_height - 2 * DIE_MARGIN[1]
 
     # Two partitions across the core with a channel of at most 40 um, then the band
     partition_width = snap_up((core_width - CHANNEL) / 2, SITE)
@@ -152,8 +153,8 @@ def main():
           f"{partition_width - PARTITION_MARGIN[0]:.2f} {partition_height - PARTITION_MARGIN[1]:.2f}")
     print("flow/prp/config.mk:")
     print(f"  DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}")
-    print(f"  CORE_AREA = {DIE_MARGIN:.2f} {DIE_MARGIN:.2f} "
-          f"{die_width - DIE_MARGIN:.2f} {die_height - DIE_MARGIN:.2f}")
+    print(f"  CORE_AREA = {DIE_MARGIN[0]:.2f} {DIE_MARGIN[1]:.2f} "
+          f"{die_width - DIE_MARGIN[0]:.2f} {die_height - DIE_MARGIN[1]:.2f}")
 
 
 if __name__ == "__main__":

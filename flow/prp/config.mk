@@ -1,0 +1,29 @@
+# Top of the positioning reference processor, with four placed prp_corr partitions
+export DESIGN_NAME = prp
+export DESIGN_NICKNAME = prp
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(PRP_RTL)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/prp_func.sdc
+
+# SRAM views and the partition's abstract
+TOP_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PARTITION = $(PROJECT_ROOT)/build/prp_corr/results/ihp-sg13g2/prp_corr/base/prp_corr
+export ADDITIONAL_LEFS = $(call sram_lef,$(TOP_SRAMS)) $(PARTITION).lef
+export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(TOP_SRAMS),slow_1p08V_125C) $(PARTITION)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(TOP_SRAMS),fast_1p32V_m55C) $(PARTITION)_fast.lib
+export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(TOP_SRAMS),typ_1p20V_25C) $(PARTITION)_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Outline from flow/outline.py, on the 0.48 um site and 3.78 um row grid
+export DIE_AREA = 0 0 3144.00 2097.90
+export CORE_AREA = 10.08 11.34 3133.92 2086.56
+export MACRO_HALO = 20
+export FOOTPRINT_TCL = $(FLOW_DIR)/prp/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/prp/pdn.tcl
+
+# Placement and repair
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
