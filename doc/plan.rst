@@ -254,15 +254,17 @@ Replay and broadcast
 
 ``prp_replay`` takes full halves in order. It starts an occasion when a half
 is full and the first path has finished reading the previous occasion
-(``fp_busy`` low). At the start it latches ``occ_peers``, ``occ_slot_bank``,
-``occ_accumulate``, ``occ_hyp_steps``, the half's start time and ``epoch``,
-and pulses ``occ_start``. Each pass reads the capture half and the reference
-RAM in every cycle, repeating the address for the samples of a word, so that
-each sample and its reference reach the partitions' input registers exactly
-five cycles after their SRAM read. The stages are the SRAM's own output, a
-register row at the macro's pins, the select, a spine register at the band
-centre, a spine register within 300 um of the partition pins and the
-partition's input register. A pass's descriptor may go out early, but its
+(``fp_busy`` low). It pulses ``occ_captured`` in the cycle in which it first
+sees a half full, also when the half must wait for the occasion in replay or
+for ``fp_busy`` to fall. At the start it latches ``occ_peers``,
+``occ_slot_bank``, ``occ_accumulate``, ``occ_hyp_steps``, the half's start
+time and ``epoch``, and pulses ``occ_start``. Each pass reads the capture half
+and the reference RAM in every cycle, repeating the address for the samples of
+a word, so that each sample and its reference reach the partitions' input
+registers exactly five cycles after their SRAM read. The stages are the SRAM's
+own output, a register row at the macro's pins, the select, a spine register
+at the band centre, a spine register within 300 um of the partition pins and
+the partition's input register. A pass's descriptor may go out early, but its
 stream starts only after every partition has answered ``pass_done`` for the
 previous pass. After the last reference read of the occasion the unit pulses
 ``occ_refs_free``, after the last sample read it flips
@@ -278,16 +280,20 @@ Configuration
 
 ``prp_config`` decodes inbound packets, holds the registers and owns the
 occasion state. It looks at a header while it is still at the head of the
-inbound FIFO, so that a REF_LOAD waits there while references are locked
-(from ARM until ``occ_refs_free`` of the last armed occasion) and a
-PEER_LOAD while peer state is locked (while an occasion is armed or running,
-until ``occ_done``). On host hold it drops a partial packet and expects a
-header. ARM, CANCEL and a write of CAP_CFG each send one capture update, and
-the capture configuration is sent again after every sample hold. The timeout
-counts while an arm is pending. When it expires, a cancel is sent, and if no
-``occ_start`` has come four cycles after the acknowledge, the occasion is
-reported lost (``lost_valid``, reason 0). An ``occ_lost`` from replay gives
-reason 2. ``occasion_running`` is high from ``occ_start`` to ``occ_done``.
+inbound FIFO, so that a REF_LOAD waits there while references are locked (from
+ARM until ``occ_refs_free`` of the last armed occasion) and a PEER_LOAD while
+peer state is locked (while an occasion is armed or running, until
+``occ_done``). On host hold it drops a partial packet and expects a header.
+ARM, CANCEL and a write of CAP_CFG each send one capture update, and the
+capture configuration is sent again after every sample hold. An arm is pending
+until replay reports its capture (``occ_captured``). The timeout counts while
+an arm is pending and starts again for the next pending arm at each capture.
+When it expires, a cancel is sent, and every arm still pending four cycles
+after the acknowledge is reported lost (``lost_valid``, reason 0). A CANCEL
+loses the pending arms in the same way with reason 1, and a captured occasion
+that waits for replay is not affected by either. An ``occ_lost`` from replay
+gives reason 2. ``occasion_running`` is high from ``occ_start`` to
+``occ_done``.
 
 First path, ranging and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -210,6 +210,7 @@ module prp (
   logic [63:0] occ_hyp_steps;
   logic [7:0]  threshold_factor;
   logic [15:0] cal_offset;
+  logic        occ_captured;
   logic        occ_start;
   logic        occ_refs_free;
   logic        occ_done;
@@ -251,6 +252,7 @@ module prp (
     .occ_hyp_steps      (occ_hyp_steps),
     .threshold_factor   (threshold_factor),
     .cal_offset         (cal_offset),
+    .occ_captured       (occ_captured),
     .occ_start          (occ_start),
     .occ_refs_free      (occ_refs_free),
     .occ_done           (occ_done),
@@ -355,6 +357,7 @@ module prp (
     .occ_slot_bank       (occ_slot_bank),
     .occ_accumulate      (occ_accumulate),
     .occ_hyp_steps       (occ_hyp_steps),
+    .occ_captured        (occ_captured),
     .occ_start           (occ_start),
     .occ_refs_free       (occ_refs_free),
     .occ_lost            (occ_lost),

@@ -28,6 +28,7 @@ module prp_config
   output logic [63:0]           occ_hyp_steps,
   output logic [7:0]            threshold_factor,
   output logic [15:0]           cal_offset,
+  input  logic                  occ_captured,
   input  logic                  occ_start,
   input  logic                  occ_refs_free,
   input  logic                  occ_done,
@@ -85,10 +86,12 @@ module prp_config
   localparam logic [1:0] LOST_CANCEL = 2'd1;
   localparam logic [1:0] LOST_SAMPLE_RESET = 2'd2;
 
-  // Capture keeps at most this many arms
-  localparam logic [1:0] ARMS_MAX = 2'd3;
+  // ARM waits while this many occasions are armed or captured and not yet
+  // started. Capture keeps no more arms than that, and a sample hold then
+  // loses no more occasions than the LOST queue holds.
+  localparam logic [2:0] OCCASIONS_AHEAD_MAX = 3'd3;
 
-  // Cycles after a cancel's acknowledge in which an occ_start still counts
+  // Cycles after a cancel's acknowledge in which an occ_captured still counts
   localparam logic [1:0] CANCEL_WINDOW_LAST = 2'd3;
 
   typedef enum logic [2:0] {
@@ -121,21 +124,22 @@ module prp_config
   // Occasion events
   // The pulses come from other gated units and may arrive while our clock is
   // stopped, so each one is held on the ungated clock until we have run.
-  logic [3:0] event_pulse;
-  logic [3:0] event_flag_q;
-  logic [3:0] occasion_event;
+  logic [4:0] event_pulse;
+  logic [4:0] event_flag_q;
+  logic [4:0] occasion_event;
   logic       start_event;
   logic       refs_free_event;
   logic       done_event;
   logic       lost_event;
+  logic       captured_event;
 
-  assign event_pulse = {occ_lost, occ_done, occ_refs_free, occ_start};
+  assign event_pulse = {occ_captured, occ_lost, occ_done, occ_refs_free, occ_start};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      event_flag_q <= 4'b0000;
+      event_flag_q <= 5'b00000;
     end else if (clk_en_q) begin
-      event_flag_q <= 4'b0000;
+      event_flag_q <= 5'b00000;
     end else begin
       event_flag_q <= event_flag_q | event_pulse;
     end
@@ -146,6 +150,7 @@ module prp_config
   assign refs_free_event = occasion_event[1];
   assign done_event = occasion_event[2];
   assign lost_event = occasion_event[3];
+  assign captured_event = occasion_event[4];
 
   // Registers
   logic [3:0]  cap_shift_q;
@@ -161,15 +166,33 @@ module prp_config
 
   // Occasion state
   logic [1:0] arms_pending_q;
+  logic [1:0] captures_waiting_q;
   logic [1:0] occasions_active_q;
   logic       refs_in_use_q;
+  logic [2:0] occasions_ahead;
+  logic       occasion_armed;
   logic       refs_locked;
   logic       peer_locked;
-  logic [1:0] arms_after_start;
+  logic [1:0] arms_after_capture;
+  logic [1:0] waiting_after_start;
 
-  assign refs_locked = (arms_pending_q != 2'd0) || refs_in_use_q;
-  assign peer_locked = (arms_pending_q != 2'd0) || (occasions_active_q != 2'd0);
-  assign arms_after_start = (start_event && arms_pending_q != 2'd0) ? arms_pending_q - 2'd1 : arms_pending_q;
+  assign occasions_ahead = {1'b0, arms_pending_q} + {1'b0, captures_waiting_q};
+  assign occasion_armed = occasions_ahead != 3'd0;
+  assign refs_locked = occasion_armed || refs_in_use_q;
+  assign peer_locked = occasion_armed || (occasions_active_q != 2'd0);
+  assign arms_after_capture = (captured_event && arms_pending_q != 2'd0) ? arms_pending_q - 2'd1 :
+                              arms_pending_q;
+
+  // A capture and its start can arrive together
+  always_comb begin
+    waiting_after_start = captures_waiting_q;
+    if (captured_event && waiting_after_start != 2'd3) begin
+      waiting_after_start = waiting_after_start + 2'd1;
+    end
+    if (start_event && waiting_after_start != 2'd0) begin
+      waiting_after_start = waiting_after_start - 2'd1;
+    end
+  end
 
   function automatic logic [31:0] register_value(input logic [7:0] address);
     case (address)
@@ -184,7 +207,7 @@ module prp_config
       ADDR_HYP_STEP2:  return {16'd0, occ_hyp_steps[47:32]};
       ADDR_HYP_STEP3:  return {16'd0, occ_hyp_steps[63:48]};
       ADDR_STATUS:     return {bad_packets_q, 7'd0, tx_stamp_valid, epoch, corr_busy, 1'b0,
-                               refs_locked, occasion_running, arms_pending_q != 2'd0};
+                               refs_locked, occasion_running, occasion_armed};
       ADDR_OCCASIONS:  return {lost_count_q, completed_count_q};
       default:         return 32'd0;
     endcase
@@ -243,7 +266,7 @@ module prp_config
 
   assign ref_load_valid = (index < 8'd8) && (length == REF_LOAD_WORDS);
   assign peer_load_valid = (index < 8'd64) && (length == PEER_LOAD_WORDS);
-  assign arm_allowed = channel_free && (arms_pending_q != ARMS_MAX) && !lost_valid;
+  assign arm_allowed = channel_free && (occasions_ahead < OCCASIONS_AHEAD_MAX) && !lost_valid;
   assign ref_slot_free = !ref_wr_valid || ref_wr_ready;
   assign write_cap_cfg = !rx_addr_q[8] && (rx_addr_q[7:0] == ADDR_CAP_CFG);
 
@@ -490,7 +513,8 @@ module prp_config
         cap_cfg_req_toggle <= !cap_cfg_req_toggle;
         cap_cfg_q <= {2'b00, shift_limited};
         resend_q <= 1'b0;
-      end else if (!update_in_flight && timeout_expired_q && cancel_state_q == CANCEL_IDLE) begin
+      end else if (!update_in_flight && timeout_expired_q && !captured_event &&
+                   cancel_state_q == CANCEL_IDLE) begin
         cap_cfg_req_toggle <= !cap_cfg_req_toggle;
         cap_cfg_q <= {2'b10, shift_limited};
         cancel_state_q <= CANCEL_WAIT_ACK;
@@ -521,7 +545,7 @@ module prp_config
   logic [15:0] timeout_units_q;
   logic        timeout_counting;
 
-  assign timeout_counting = (arms_pending_q != 2'd0) && (timeout_q != 16'd0) && !start_event &&
+  assign timeout_counting = (arms_pending_q != 2'd0) && (timeout_q != 16'd0) && !captured_event &&
                             !timeout_expired_q && (cancel_state_q == CANCEL_IDLE) && !smp_hold;
 
   always_ff @(posedge config_gclk or negedge core_rst_n) begin
@@ -542,7 +566,9 @@ module prp_config
         end
       end
 
-      if (smp_hold || cancel_state_q != CANCEL_IDLE || arms_after_start == 2'd0) begin
+      // A capture that arrives after expiry but before the cancel is sent ends
+      // the expiry. The next pending arm then starts a fresh timeout.
+      if (smp_hold || cancel_state_q != CANCEL_IDLE || captured_event) begin
         timeout_expired_q <= 1'b0;
       end
     end
@@ -555,9 +581,9 @@ module prp_config
     arms_lost = 3'd0;
     lost_push_reason = LOST_SAMPLE_RESET;
     if (smp_hold) begin
-      arms_lost = {1'b0, arms_after_start};
+      arms_lost = {1'b0, arms_after_capture} + {1'b0, waiting_after_start};
     end else if (cancel_resolve) begin
-      arms_lost = {1'b0, arms_after_start};
+      arms_lost = {1'b0, arms_after_capture};
       lost_push_reason = cancel_reason_q;
     end
     lost_push_count = arms_lost + {2'b00, lost_event};
@@ -566,6 +592,7 @@ module prp_config
   always_ff @(posedge config_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       arms_pending_q <= 2'd0;
+      captures_waiting_q <= 2'd0;
       occasions_active_q <= 2'd0;
       occasion_running <= 1'b0;
       refs_in_use_q <= 1'b0;
@@ -577,9 +604,16 @@ module prp_config
       if (smp_hold || cancel_resolve) begin
         arms_pending_q <= 2'd0;
       end else if (send_arm) begin
-        arms_pending_q <= arms_after_start + 2'd1;
+        arms_pending_q <= arms_after_capture + 2'd1;
       end else begin
-        arms_pending_q <= arms_after_start;
+        arms_pending_q <= arms_after_capture;
+      end
+
+      // Waiting halves are dropped on a sample hold
+      if (smp_hold) begin
+        captures_waiting_q <= 2'd0;
+      end else begin
+        captures_waiting_q <= waiting_after_start;
       end
 
       active = occasions_active_q;
@@ -641,7 +675,7 @@ module prp_config
   assign wake = host_hold || smp_hold || in_valid || (rx_state_q != RX_HEADER) || ref_wr_valid ||
                 peer_wr_valid || reg_rd_valid || lost_valid || update_in_flight || resend_q ||
                 timeout_expired_q || (cancel_state_q != CANCEL_IDLE) ||
-                ((arms_pending_q != 2'd0) && (timeout_q != 16'd0)) || (occasion_event != 4'b0000);
+                ((arms_pending_q != 2'd0) && (timeout_q != 16'd0)) || (occasion_event != 5'b00000);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -40,6 +40,7 @@ module prp_replay
   input  logic [1:0]            occ_slot_bank,
   input  logic                  occ_accumulate,
   input  logic [63:0]           occ_hyp_steps,
+  output logic                  occ_captured,
   output logic                  occ_start,
   output logic                  occ_refs_free,
   output logic                  occ_lost,
@@ -132,12 +133,16 @@ module prp_replay
     .sync_out (half_full_sync)
   );
 
+  logic [1:0] captured_seen_q;
+  logic       next_captured_q;
+  logic       half_captured;
   logic [1:0] half_seen_q;
   logic       next_half_q;
   logic       half_ready;
   logic [1:0] settle_q;
   logic       start_occasion;
 
+  assign half_captured = half_full_sync[next_captured_q] != captured_seen_q[next_captured_q];
   assign half_ready = half_full_sync[next_half_q] != half_seen_q[next_half_q];
   assign start_occasion = (state_q == REPLAY_IDLE) && half_ready && !fp_busy &&
                           (settle_q == 2'd0) && !smp_hold;
@@ -184,16 +189,20 @@ module prp_replay
     if (!core_rst_n) begin
       state_q <= REPLAY_IDLE;
       settle_q <= 2'd0;
+      captured_seen_q <= 2'b00;
+      next_captured_q <= 1'b0;
       half_seen_q <= 2'b00;
       next_half_q <= 1'b0;
       half_q <= 1'b0;
       half_release_toggle <= 2'b00;
+      occ_captured <= 1'b0;
       occ_start <= 1'b0;
       occ_refs_free <= 1'b0;
       occ_lost <= 1'b0;
       pass_abort <= 1'b0;
       fp_start <= 1'b0;
     end else begin
+      occ_captured <= 1'b0;
       occ_start <= 1'b0;
       occ_refs_free <= 1'b0;
       occ_lost <= 1'b0;
@@ -202,6 +211,14 @@ module prp_replay
 
       if (settle_q != 2'd0) begin
         settle_q <= settle_q - 2'd1;
+      end
+
+      // Report a capture as soon as its half is seen full. The half may then
+      // wait behind a whole occasion before it starts.
+      if (half_captured && !smp_hold) begin
+        occ_captured <= 1'b1;
+        captured_seen_q[next_captured_q] <= half_full_sync[next_captured_q];
+        next_captured_q <= !next_captured_q;
       end
 
       case (state_q)
@@ -247,6 +264,8 @@ module prp_replay
 
       // The sample-domain side clears its toggles under the same hold
       if (smp_hold) begin
+        captured_seen_q <= 2'b00;
+        next_captured_q <= 1'b0;
         half_seen_q <= 2'b00;
         next_half_q <= 1'b0;
         half_release_toggle <= 2'b00;
@@ -475,8 +494,8 @@ module prp_replay
   // Clock enable
   logic wake;
 
-  assign wake = smp_hold || ref_wr_valid || (half_ready && !fp_busy) || (state_q != REPLAY_IDLE) ||
-                (settle_q != 2'd0) || pass_abort || occ_lost;
+  assign wake = smp_hold || ref_wr_valid || half_captured || (half_ready && !fp_busy) ||
+                (state_q != REPLAY_IDLE) || (settle_q != 2'd0) || pass_abort || occ_lost;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
