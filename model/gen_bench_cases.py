@@ -11,7 +11,7 @@ import prp_model as m
 ROOT = Path(__file__).resolve().parent.parent
 SEED = 0xBE7C_2026
 
-HYP_STEPS = ([0xFFE8, 0xFFF8, 0x0008, 0x0018], [0xFFF0, 0x0000, 0x0010, 0x0020])
+HYP_STEPS = ([0xFFE8, 0xFFF8, 0x0008, 0x0018], [0xFFF3, 0x0001, 0x000F, 0x001D])
 REFERENCE_SETS = 3
 
 # Top occasions: capture, CAP_CFG and OCC_CFG as written, threshold, CAL_OFFSET,

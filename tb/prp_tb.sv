@@ -193,6 +193,7 @@ module prp_tb;
   int unsigned in_accepted = 0;
   longint unsigned in_last_cycle = 0;
   realtime     in_stall_end = 0;
+  realtime     in_last_time = 0;
   bit          in_gaps = 0;
   bit          host_in_reset = 1;
   int          out_mode = 1;
@@ -289,6 +290,7 @@ module prp_tb;
       if (host_cycle > in_last_cycle + 100)
         in_stall_end = $realtime + 1.0;
       in_last_cycle = host_cycle;
+      in_last_time = $realtime + 1.0;
     end
 
     if (rst_host_n && host_cycle > relax_until && last_out_valid && !last_out_ready) begin
@@ -321,6 +323,7 @@ module prp_tb;
     logic [31:0] word2;
     logic [31:0] word3;
     logic [31:0] mask0;
+    logic [31:0] mask1;
     logic        optional;
   } report_t;
 
@@ -441,7 +444,8 @@ module prp_tb;
     logic [31:0] expected;
     logic [31:0] mask;
     expected = expected_payload(parse_current, parse_position);
-    mask = (parse_position == 0 && parse_current.opcode == OP_REGISTER) ? parse_current.mask0 : 32'hFFFF_FFFF;
+    mask = parse_position == 0 && parse_current.opcode == OP_REGISTER ? parse_current.mask0
+         : parse_position == 1 && parse_current.opcode == OP_RANGE ? parse_current.mask1 : 32'hFFFF_FFFF;
     if (parse_current.opcode == OP_REGISTER)
       register_value = word;
     if (padding) begin
@@ -503,6 +507,8 @@ module prp_tb;
   longint      cap_start_index = 0;
   realtime     cap_end_time = 0;
   int          cap_stop_at = PASS_SAMPLES;
+  bit          cap_repeat = 0;
+  bit          cap_framed = 0;
   bit          decoys_on = 1;
   int          arms_pending = 0;
   bit          smp_access = 0;
@@ -559,14 +565,17 @@ module prp_tb;
       end else begin
         fe_valid = 1'b1;
         {fe_i, fe_q} = capture_samples[cap_capture * PASS_SAMPLES + cap_sample];
-        fe_symbol_start = cap_sample == 0 || cap_sample == 700 || cap_sample == PASS_SAMPLES - 1;
+        fe_symbol_start = cap_sample == 0 || (!cap_framed && (cap_sample == 700 || cap_sample == PASS_SAMPLES - 1));
         if (cap_sample == 0)
           cap_start_index = index;
         if (cap_sample == PASS_SAMPLES - 1)
           cap_end_time = $realtime + (SMP_PERIOD - FE_DELAY);
         cap_sample++;
-        if (cap_sample >= cap_stop_at) begin
+        if (cap_sample >= cap_stop_at && cap_repeat) begin
+          cap_sample = 0;
+        end else if (cap_sample >= cap_stop_at) begin
           cap_active = 0;
+          cap_framed = 0;
           decoys_on = arms_pending == 0;
         end
       end
@@ -874,6 +883,7 @@ module prp_tb;
       entry.word1 = range_valid ? {round_trip[31], round_trip[31:1]} : 32'h0;
       entry.word2 = occasion_word(occasion, 17 + 4 * peer);
       entry.word3 = occasion_word(occasion, 18 + 4 * peer);
+      entry.mask1 = 32'hFFFF_FFFF;
       entry.optional = optional;
       expect_range.push_back(entry);
     end
@@ -1000,7 +1010,9 @@ module prp_tb;
     power_on();
     prepare(WORKLOAD_FIRST);
     load_peer_state(WORKLOAD_SECOND);
+    load_peer_state(WORKLOAD_ONE_PEER);
     transmit_once();
+    send_arm();
     send_arm();
     send_arm();
     wait_inbound();
@@ -1027,12 +1039,29 @@ module prp_tb;
     start_second = cap_start_index;
     expect_occasion(WORKLOAD_SECOND, start_second, 1);
 
+    // A third occasion is armed while both halves are taken. Its frame
+    // repeats with a symbol start at its first sample, so that whichever
+    // frame it takes once a half is free, it holds the same samples. Its
+    // range depends on that frame and is not compared.
+    cap_capture = int'(occasion_word(WORKLOAD_ONE_PEER, 0));
+    cap_repeat = 1;
+    cap_framed = 1;
+    cap_request = 1;
+    expect_occasion(WORKLOAD_ONE_PEER, 0, 1);
+    expect_range[$].mask1 = 32'h0;
+
     while (range_count < occasion_peers(WORKLOAD_FIRST) && $realtime < end_first + 600_000)
       wait_host(1);
     first_done = last_range_time;
+    write_register(REG_OCC_CFG, occasion_word(WORKLOAD_ONE_PEER, 2));
+    while (range_count < occasion_peers(WORKLOAD_FIRST) + occasion_peers(WORKLOAD_SECOND)
+           && $realtime < first_done + 600_000)
+      wait_host(1);
+    cap_repeat = 0;
+    wait_capture();
     wait_reports();
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    completed = 2;
+    completed = 3;
     read_status();
     read_occasions();
     wait_reports();
@@ -1393,7 +1422,7 @@ module prp_tb;
     decoys_on = 0;
     send_arm();
     wait_inbound();
-    armed_at = $realtime;
+    armed_at = in_last_time;
     send_ref_load(0, 0);
     send_read(REG_ID, ID_VALUE);
     registers_before = register_count;
@@ -1403,7 +1432,8 @@ module prp_tb;
     lost_at = $realtime;
     if (register_count != registers_before)
       fail("the read behind the waiting reference load was answered before the timeout");
-    if (lost_at < armed_at + 1024 * core_period || lost_at > armed_at + 3500 * core_period)
+    // Armed for longer than two units, and at most one unit of counting granularity later
+    if (lost_at < armed_at + 2048 * core_period || lost_at > armed_at + (3072 + 256) * core_period)
       fail($sformatf("LOST after %0d clk_core cycles with TIMEOUT 2", int'((lost_at - armed_at) / core_period)));
     lost++;
     arms_pending = 0;
