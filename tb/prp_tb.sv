@@ -897,7 +897,7 @@ module prp_tb;
     expect_lost.push_back(entry);
   endtask
 
-  // Resets. Each is asserted between edges and released 1 ns after an edge of its own clock.
+  // Each reset is asserted between edges and released 1 ns after an edge of its own clock
   task automatic core_reset_assert();
     #(0.37 * core_period);
     rst_core_n = 1'b0;
@@ -1166,7 +1166,7 @@ module prp_tb;
     int payload_before;
     longint start;
 
-    // Reset in the middle of an inbound reference load, whose remaining words the host still sends
+    // Reset in the middle of an inbound reference load, after which the host starts over with a header
     power_on();
     write_register(REG_THRESHOLD, 32'h33);
     send_ref_load(2, 2);
