@@ -1023,6 +1023,7 @@ module prp_tb;
     capture(WORKLOAD_FIRST);
     start_first = cap_start_index;
     end_first = cap_end_time;
+    $display("FIGURE workload_start_ns %0d", int'(end_first));
     expect_occasion(WORKLOAD_FIRST, start_first, 1);
     wait_smp(12);
     cap_capture = int'(occasion_word(WORKLOAD_SECOND, 0));
