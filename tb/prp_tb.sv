@@ -1002,6 +1002,7 @@ module prp_tb;
     longint start_second;
     realtime end_first;
     realtime first_done;
+    realtime second_done;
     realtime release_one;
     realtime release_two;
     int occasion_cycles;
@@ -1058,6 +1059,7 @@ module prp_tb;
     while (range_count < occasion_peers(WORKLOAD_FIRST) + occasion_peers(WORKLOAD_SECOND)
            && $realtime < first_done + 600_000)
       wait_host(1);
+    second_done = last_range_time;
     cap_repeat = 0;
     wait_capture();
     wait_reports();
@@ -1072,7 +1074,7 @@ module prp_tb;
     occasion_cycles = int'((first_done - end_first) / core_period + 0.5);
     $display("FIGURE occasion_cycles %0d", occasion_cycles);
     $display("second occasion ended %0d clk_core cycles after the first",
-             int'((last_range_time - first_done) / core_period + 0.5));
+             int'((second_done - first_done) / core_period + 0.5));
 
     // One pass: two occasions of one and two peers, each with a reference load
     // waiting behind it. The load is let go when the last pass has read its
