@@ -1,12 +1,12 @@
 // First-path detector over the four partitions' delay profiles
 //
-// Each peer slot is read twice from all four partitions. The first sweep sums
-// the combined profile into the noise and threshold, and the second finds the
-// first bin above the threshold and keeps the bin before it. Requests go to
-// all four partitions at once, at most four lags ahead of the combiner, and
-// the beats wait in a four-entry queue per partition, so the partitions may
-// answer at different times. A serial divider then interpolates the crossing
-// to 1/64 sample.
+// Each peer slot is read twice from all four partitions, once to sum the
+// combined profile into the noise and threshold and once to find the first
+// bin above the threshold. Up to eight lags are requested ahead, and each beat
+// waits in its port register until all four partitions have answered, so a
+// partition that runs ahead makes the reads repeat one lag at a time. Shift-add
+// and shift-subtract loops form the threshold and interpolate the crossing to
+// 1/64 sample.
 module prp_first_path
   import prp_pkg::*;
 (
@@ -37,12 +37,8 @@ module prp_first_path
   output logic                     fp_busy
 );
 
+  // Credits per partition, also the lags in flight
   localparam int CREDITS = 8;
-
-  // Four lags in flight cover about half the readout round trip. Eight would
-  // make the sweeps nearly twice as fast for twice the queue area.
-  localparam int QUEUE_DEPTH = 4;
-  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
 
   typedef enum logic [2:0] {
     RESULT_FREE,
@@ -68,24 +64,27 @@ module prp_first_path
   logic          issue_search_q;
   logic [5:0]    issue_lag_q;
   logic [3:0]    credits_q [PARTITIONS];
-  logic [INDEX_BITS:0] outstanding_q;
+  logic [3:0]    outstanding_q;
   logic          credit_in_hand;
   logic          reads_back;
+  logic          window_full;
+  logic          sweep_ready;
   logic          issue;
   logic          issue_last;
   logic          request_valid_q;
   logic [10:0]   request_addr_q;
 
+  logic          replay_q;
+  logic          single_lag_q;
+  logic          overrun;
+  logic          rewind;
+
   logic [31:0]   beat_data_q [PARTITIONS];
   logic [PARTITIONS-1:0] beat_valid_q;
   logic [PARTITIONS-1:0] credit_q;
 
-  logic [31:0]   queue_q [PARTITIONS][QUEUE_DEPTH];
-  logic [INDEX_BITS:0] queue_write_q [PARTITIONS];
-  logic [INDEX_BITS:0] queue_read_q [PARTITIONS];
-  logic [31:0]   head [PARTITIONS];
-  logic          queues_ready;
-  logic          search_wait;
+  logic [PARTITIONS-1:0] held_q;
+  logic [PARTITIONS-1:0] beat_ready;
   logic          pop;
 
   logic [2:0]    pop_peer_q;
@@ -121,8 +120,9 @@ module prp_first_path
   logic          sum_finish_q;
   logic [31:0]   noise;
 
-  logic [1:0]    product_stage_q;
-  logic [35:0]   partial_q [2];
+  logic          multiply_q;
+  logic [2:0]    multiply_count_q;
+  logic [32:0]   product_sum;
   logic [35:0]   threshold_q;
   logic          threshold_armed_q;
 
@@ -138,12 +138,10 @@ module prp_first_path
   logic [1:0]    result_hyp_q;
   logic [11:0]   result_value_q;
   logic [31:0]   result_peak_q;
-  logic [31:0]   result_noise_q;
   logic [31:0]   lower_q;
-  logic [31:0]   divisor_q;
   logic [2:0]    divide_count_q;
-  logic [32:0]   shifted_remainder;
-  logic [32:0]   trial;
+  logic [32:0]   minuend;
+  logic [32:0]   difference;
 
   // Wake-up on the ungated clock
   assign take_start = start_pending_q & ~running_q;
@@ -190,10 +188,15 @@ module prp_first_path
     end
   end
 
-  // Lags are counted from issue to pop as well as by credit, so that no queue
-  // overflows when one partition answers ahead of the others or the search
-  // waits for its threshold.
-  assign issue = issue_active_q & credit_in_hand & (outstanding_q != (INDEX_BITS+1)'(QUEUE_DEPTH));
+  // Nothing stalls once a beat is combined, so a sweep's first lag waits
+  // instead. The noise sum waits until the previous result has been taken,
+  // because fp_noise reads the sum registers, and the search waits for its
+  // threshold. With at most eight lags in flight the previous search has
+  // begun by then, so RESULT_FREE means taken.
+  assign sweep_ready = (issue_lag_q != 6'd0)
+                     | ((result_state_q == RESULT_FREE) & (threshold_armed_q | ~issue_search_q));
+  assign window_full = single_lag_q ? (outstanding_q != 4'd0) : (outstanding_q == 4'(CREDITS));
+  assign issue = issue_active_q & ~replay_q & credit_in_hand & sweep_ready & ~window_full;
   assign issue_last = issue_search_q & (issue_lag_q == 6'd63) & (issue_peer_q == last_peer_q);
 
   always_ff @(posedge first_path_gclk or negedge core_rst_n) begin
@@ -202,7 +205,6 @@ module prp_first_path
       reading_q <= 1'b0;
       last_peer_q <= 3'd0;
       bank_q <= 2'd0;
-      factor_q <= 8'd0;
       issue_active_q <= 1'b0;
       issue_peer_q <= 3'd0;
       issue_search_q <= 1'b0;
@@ -216,7 +218,6 @@ module prp_first_path
         reading_q <= 1'b1;
         last_peer_q <= start_last_peer;
         bank_q <= fp_slot_bank;
-        factor_q <= threshold_factor;
         issue_active_q <= 1'b1;
         issue_peer_q <= 3'd0;
         issue_search_q <= 1'b0;
@@ -225,10 +226,15 @@ module prp_first_path
         if (result_taken && result_last_q) begin
           running_q <= 1'b0;
         end
-        if (!issue_active_q && reads_back) begin
+        if (!issue_active_q && reads_back && !replay_q) begin
           reading_q <= 1'b0;
         end
-        if (issue) begin
+        if (rewind) begin
+          issue_active_q <= 1'b1;
+          issue_peer_q <= pop_peer_q;
+          issue_search_q <= pop_search_q;
+          issue_lag_q <= pop_lag_q;
+        end else if (issue) begin
           request_addr_q <= {bank_q, issue_peer_q, issue_lag_q};
           issue_lag_q <= issue_lag_q + 6'd1;
           if (issue_lag_q == 6'd63) begin
@@ -248,18 +254,22 @@ module prp_first_path
   assign prof_rd_valid = {PARTITIONS{request_valid_q}};
   assign prof_rd_addr = request_addr_q;
 
-  // Credits and queue space
+  // Credits and lags in flight
   always_ff @(posedge first_path_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         credits_q[p] <= 4'(CREDITS);
       end
-      outstanding_q <= '0;
+      outstanding_q <= 4'd0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
         credits_q[p] <= credits_q[p] + {3'd0, credit_q[p]} - {3'd0, issue};
       end
-      outstanding_q <= outstanding_q + (INDEX_BITS+1)'(issue) - (INDEX_BITS+1)'(pop);
+      if (rewind) begin
+        outstanding_q <= 4'd0;
+      end else begin
+        outstanding_q <= outstanding_q + {3'd0, issue} - {3'd0, pop};
+      end
     end
   end
 
@@ -274,55 +284,54 @@ module prp_first_path
     end
   end
 
+  // Data registers, loaded with each beat
   always_ff @(posedge first_path_gclk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      beat_data_q[p] <= prof_rd_data[p*32 +: 32];
-    end
-  end
-
-  // Beat queues, one per partition
-  always_ff @(posedge first_path_gclk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (beat_valid_q[p]) begin
-        queue_q[p][queue_write_q[p][INDEX_BITS-1:0]] <= beat_data_q[p];
+      if (prof_rd_data_valid[p]) begin
+        beat_data_q[p] <= prof_rd_data[p*32 +: 32];
       end
     end
   end
 
-  always_comb begin
-    queues_ready = 1'b1;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      head[p] = queue_q[p][queue_read_q[p][INDEX_BITS-1:0]];
-      if (queue_write_q[p] == queue_read_q[p]) begin
-        queues_ready = 1'b0;
-      end
-    end
-  end
-
-  // The first search beat of a peer may leave one cycle before its threshold
-  // is written, because it reaches the comparison two cycles after the pop.
-  assign pop_first_search = pop_search_q & (pop_lag_q == 6'd0);
-  assign search_wait = pop_first_search & ~(threshold_armed_q & (result_state_q == RESULT_FREE));
-  assign pop = queues_ready & ~search_wait;
+  // The partitions answer together, but the protocol lets one run ahead, and
+  // its next beat then overwrites one not yet combined. Nothing more is
+  // combined until every read is back, and the reads resume from the pop
+  // position one lag at a time for the rest of the occasion, which cannot
+  // overrun.
+  assign beat_ready = beat_valid_q | held_q;
+  assign overrun = (|(beat_valid_q & held_q)) & ~replay_q;
+  assign pop = (&beat_ready) & ~overrun & ~replay_q;
+  assign rewind = replay_q & reads_back;
 
   always_ff @(posedge first_path_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        queue_write_q[p] <= '0;
-        queue_read_q[p] <= '0;
+      held_q <= '0;
+      replay_q <= 1'b0;
+      single_lag_q <= 1'b0;
+    end else begin
+      held_q <= beat_ready & ~{PARTITIONS{pop | overrun | replay_q}};
+      if (overrun) begin
+        replay_q <= 1'b1;
+      end else if (rewind) begin
+        replay_q <= 1'b0;
       end
+      if (take_start) begin
+        single_lag_q <= 1'b0;
+      end else if (rewind) begin
+        single_lag_q <= 1'b1;
+      end
+    end
+  end
+
+  // Pop position
+  assign pop_first_search = pop_search_q & (pop_lag_q == 6'd0);
+
+  always_ff @(posedge first_path_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       pop_peer_q <= 3'd0;
       pop_search_q <= 1'b0;
       pop_lag_q <= 6'd0;
     end else begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        if (beat_valid_q[p]) begin
-          queue_write_q[p] <= queue_write_q[p] + 1'b1;
-        end
-        if (pop) begin
-          queue_read_q[p] <= queue_read_q[p] + 1'b1;
-        end
-      end
       if (take_start) begin
         pop_peer_q <= 3'd0;
         pop_search_q <= 1'b0;
@@ -350,24 +359,20 @@ module prp_first_path
     end
   end
 
-  assign upper_first_pair = head[1] > head[0];
-  assign upper_second_pair = head[3] > head[2];
+  assign upper_first_pair = beat_data_q[1] > beat_data_q[0];
+  assign upper_second_pair = beat_data_q[3] > beat_data_q[2];
   assign upper_pair = pair_q[1] > pair_q[0];
 
   always_ff @(posedge first_path_gclk) begin
-    if (pop) begin
-      pair_q[0] <= upper_first_pair ? head[1] : head[0];
-      pair_q[1] <= upper_second_pair ? head[3] : head[2];
-      pair_upper_q <= {upper_second_pair, upper_first_pair};
-      pair_search_q <= pop_search_q;
-      pair_lag_q <= pop_lag_q;
-    end
-    if (pair_valid_q) begin
-      power_q <= upper_pair ? pair_q[1] : pair_q[0];
-      power_hyp_q <= upper_pair ? {1'b1, pair_upper_q[1]} : {1'b0, pair_upper_q[0]};
-      power_search_q <= pair_search_q;
-      power_lag_q <= pair_lag_q;
-    end
+    pair_q[0] <= upper_first_pair ? beat_data_q[1] : beat_data_q[0];
+    pair_q[1] <= upper_second_pair ? beat_data_q[3] : beat_data_q[2];
+    pair_upper_q <= {upper_second_pair, upper_first_pair};
+    pair_search_q <= pop_search_q;
+    pair_lag_q <= pop_lag_q;
+    power_q <= upper_pair ? pair_q[1] : pair_q[0];
+    power_hyp_q <= upper_pair ? {1'b1, pair_upper_q[1]} : {1'b0, pair_upper_q[0]};
+    power_search_q <= pair_search_q;
+    power_lag_q <= pair_lag_q;
   end
 
   // Noise sum
@@ -383,22 +388,6 @@ module prp_first_path
   assign high_sum = (first_beat ? 18'd0 : sum_high_q + {17'd0, sum_carry_q}) + {6'd0, power_q[31:20]};
   assign noise = {sum_high_q, sum_low_q[19:6]};
 
-  always_ff @(posedge first_path_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      sum_finish_q <= 1'b0;
-      product_stage_q <= 2'd0;
-      threshold_armed_q <= 1'b0;
-    end else begin
-      sum_finish_q <= sum_beat & last_beat;
-      product_stage_q <= {product_stage_q[0], sum_finish_q};
-      if (sum_finish_q) begin
-        threshold_armed_q <= 1'b1;
-      end else if (pop && pop_first_search) begin
-        threshold_armed_q <= 1'b0;
-      end
-    end
-  end
-
   always_ff @(posedge first_path_gclk) begin
     if (sum_beat) begin
       sum_low_q <= low_sum[19:0];
@@ -410,18 +399,38 @@ module prp_first_path
     end
   end
 
-  // Threshold, 32 by 8 bits in two stages
-  always_ff @(posedge first_path_gclk) begin
-    if (product_stage_q[0]) begin
-      for (int k = 0; k < 2; k++) begin
-        partial_q[k] <= ({36{factor_q[4*k]}} & {4'd0, noise})
-                      + ({36{factor_q[4*k+1]}} & {3'd0, noise, 1'd0})
-                      + ({36{factor_q[4*k+2]}} & {2'd0, noise, 2'd0})
-                      + ({36{factor_q[4*k+3]}} & {1'd0, noise, 3'd0});
+  // Threshold, one factor bit a cycle from the least significant. The
+  // factor register turns once around, so it is whole again for the next peer.
+  assign product_sum = {1'b0, threshold_q[35:4]} + {1'b0, factor_q[0] ? noise : 32'd0};
+
+  always_ff @(posedge first_path_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      factor_q <= 8'd0;
+      sum_finish_q <= 1'b0;
+      multiply_q <= 1'b0;
+      multiply_count_q <= 3'd0;
+      threshold_armed_q <= 1'b0;
+    end else begin
+      sum_finish_q <= sum_beat & last_beat;
+      if (take_start) begin
+        factor_q <= threshold_factor;
+      end else if (multiply_q) begin
+        factor_q <= {factor_q[0], factor_q[7:1]};
       end
-    end
-    if (product_stage_q[1]) begin
-      threshold_q <= {4'd0, partial_q[0][35:4]} + partial_q[1];
+      if (sum_finish_q) begin
+        multiply_q <= 1'b1;
+        multiply_count_q <= 3'd0;
+      end else if (multiply_q) begin
+        multiply_count_q <= multiply_count_q + 3'd1;
+        if (multiply_count_q == 3'd7) begin
+          multiply_q <= 1'b0;
+        end
+      end
+      if (multiply_q && multiply_count_q == 3'd7) begin
+        threshold_armed_q <= 1'b1;
+      end else if (pop && pop_first_search) begin
+        threshold_armed_q <= 1'b0;
+      end
     end
   end
 
@@ -429,10 +438,44 @@ module prp_first_path
   assign above = (threshold_q[35:32] == 4'd0) & (power_q > threshold_q[31:0]);
   assign hit = search_beat & above & ~result_found_q;
 
-  // Result, divider and hand-over
+  // One subtractor takes lower_q from the threshold at the crossing, from
+  // the peak at the finish and from the shifted remainder while dividing.
+  // The threshold is not needed after the crossing, so its register then
+  // holds T - p(F - 1) and the remainder, and lower_q holds the divisor
+  // p(F) - p(F - 1). Since p(F - 1) <= T < p(F), the remainder stays below
+  // the divisor and bit 32 of the difference is its borrow.
+  always_comb begin
+    case (result_state_q)
+      RESULT_FINISH: minuend = {1'b0, result_peak_q};
+      RESULT_DIVIDE: minuend = {threshold_q[31:0], 1'b0};
+      default: minuend = {1'b0, threshold_q[31:0]};
+    endcase
+  end
+
+  assign difference = minuend - {1'b0, lower_q};
+
+  always_ff @(posedge first_path_gclk) begin
+    if (sum_finish_q) begin
+      threshold_q <= 36'd0;
+    end else if (multiply_q) begin
+      threshold_q <= {product_sum, threshold_q[3:1]};
+    end else if (hit) begin
+      threshold_q[31:0] <= difference[31:0];
+    end else if (result_state_q == RESULT_DIVIDE) begin
+      threshold_q[31:0] <= difference[32] ? minuend[31:0] : difference[31:0];
+    end
+  end
+
+  always_ff @(posedge first_path_gclk) begin
+    if (search_beat && !result_found_q && !above) begin
+      lower_q <= power_q;
+    end else if (result_state_q == RESULT_FINISH) begin
+      lower_q <= difference[31:0];
+    end
+  end
+
+  // Result and hand-over
   assign result_taken = (result_state_q == RESULT_DONE) & fp_ready;
-  assign shifted_remainder = {lower_q, 1'b0};
-  assign trial = shifted_remainder - {1'b0, divisor_q};
 
   always_ff @(posedge first_path_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -444,7 +487,6 @@ module prp_first_path
       result_hyp_q <= 2'd0;
       result_value_q <= 12'd0;
       result_peak_q <= 32'd0;
-      result_noise_q <= 32'd0;
       divide_count_q <= 3'd0;
     end else begin
       case (result_state_q)
@@ -458,7 +500,6 @@ module prp_first_path
             result_hyp_q <= 2'd0;
             result_value_q <= 12'd0;
             result_peak_q <= 32'd0;
-            result_noise_q <= noise;
           end
         end
         RESULT_SEARCH: begin
@@ -475,17 +516,14 @@ module prp_first_path
         end
         RESULT_FINISH: begin
           divide_count_q <= 3'd0;
-          if (!result_found_q) begin
-            result_noise_q <= 32'd0;
-            result_state_q <= RESULT_DONE;
-          end else if (result_zero_bin_q) begin
+          if (!result_found_q || result_zero_bin_q) begin
             result_state_q <= RESULT_DONE;
           end else begin
             result_state_q <= RESULT_DIVIDE;
           end
         end
         RESULT_DIVIDE: begin
-          result_value_q[5:0] <= {result_value_q[4:0], ~trial[32]};
+          result_value_q[5:0] <= {result_value_q[4:0], ~difference[32]};
           divide_count_q <= divide_count_q + 3'd1;
           if (divide_count_q == 3'd5) begin
             result_state_q <= RESULT_DONE;
@@ -503,27 +541,12 @@ module prp_first_path
     end
   end
 
-  // One register holds the power of the bin before the current one until the
-  // crossing, then the division remainder. Since p(F - 1) <= T < p(F), the
-  // threshold fits 32 bits here and the remainder stays below the divisor, so
-  // bit 32 of the trial difference is its borrow.
-  always_ff @(posedge first_path_gclk) begin
-    if (hit) begin
-      lower_q <= threshold_q[31:0] - lower_q;
-      divisor_q <= power_q - lower_q;
-    end else if (search_beat && !result_found_q) begin
-      lower_q <= power_q;
-    end else if (result_state_q == RESULT_DIVIDE) begin
-      lower_q <= trial[32] ? shifted_remainder[31:0] : trial[31:0];
-    end
-  end
-
   assign fp_valid = result_state_q == RESULT_DONE;
   assign fp_slot = result_slot_q;
   assign fp_detected = result_found_q;
   assign fp_value = result_value_q;
   assign fp_hyp = result_hyp_q;
   assign fp_peak = result_peak_q;
-  assign fp_noise = result_noise_q;
+  assign fp_noise = result_found_q ? noise : 32'd0;
 
 endmodule
