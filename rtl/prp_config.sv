@@ -113,6 +113,7 @@ module prp_config
 
   // Acknowledge toggle from the sample domain
   logic cap_cfg_ack_sync;
+  logic cap_cfg_ack_core_q;
 
   prp_sync u_cap_cfg_ack_sync (
     .clk      (core_clk),
@@ -120,6 +121,16 @@ module prp_config
     .async_in (cap_cfg_ack_toggle),
     .sync_out (cap_cfg_ack_sync)
   );
+
+  // One register past the synchronizer, so that a toggle cleared by a sample
+  // reset is seen no earlier than the hold that the same reset raises
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cap_cfg_ack_core_q <= 1'b0;
+    end else begin
+      cap_cfg_ack_core_q <= cap_cfg_ack_sync;
+    end
+  end
 
   // Occasion events
   // The pulses come from other gated units and may arrive while our clock is
@@ -224,7 +235,7 @@ module prp_config
   logic          channel_free;
   logic [3:0]    shift_limited;
 
-  assign update_in_flight = cap_cfg_req_toggle != cap_cfg_ack_sync;
+  assign update_in_flight = cap_cfg_req_toggle != cap_cfg_ack_core_q;
   assign channel_free = !update_in_flight && !smp_hold && !resend_q && !timeout_expired_q &&
                         (cancel_state_q == CANCEL_IDLE);
   assign shift_limited = (cap_shift_q > 4'd8) ? 4'd8 : cap_shift_q;

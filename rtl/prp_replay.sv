@@ -123,6 +123,7 @@ module prp_replay
 
   // Half-full toggles
   logic [1:0] half_full_sync;
+  logic [1:0] half_full_core_q;
 
   prp_sync #(
     .WIDTH (2)
@@ -133,6 +134,16 @@ module prp_replay
     .sync_out (half_full_sync)
   );
 
+  // One register past the synchronizer, so that a toggle cleared by a sample
+  // reset is seen no earlier than the hold that the same reset raises
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      half_full_core_q <= 2'b00;
+    end else begin
+      half_full_core_q <= half_full_sync;
+    end
+  end
+
   logic [1:0] captured_seen_q;
   logic       next_captured_q;
   logic       half_captured;
@@ -142,8 +153,8 @@ module prp_replay
   logic [1:0] settle_q;
   logic       start_occasion;
 
-  assign half_captured = half_full_sync[next_captured_q] != captured_seen_q[next_captured_q];
-  assign half_ready = half_full_sync[next_half_q] != half_seen_q[next_half_q];
+  assign half_captured = half_full_core_q[next_captured_q] != captured_seen_q[next_captured_q];
+  assign half_ready = half_full_core_q[next_half_q] != half_seen_q[next_half_q];
   assign start_occasion = (state_q == REPLAY_IDLE) && half_ready && !fp_busy &&
                           (settle_q == 2'd0) && !smp_hold;
 
@@ -217,7 +228,7 @@ module prp_replay
       // wait behind a whole occasion before it starts.
       if (half_captured && !smp_hold) begin
         occ_captured <= 1'b1;
-        captured_seen_q[next_captured_q] <= half_full_sync[next_captured_q];
+        captured_seen_q[next_captured_q] <= half_full_core_q[next_captured_q];
         next_captured_q <= !next_captured_q;
       end
 
@@ -228,7 +239,7 @@ module prp_replay
             occ_start <= 1'b1;
             half_q <= next_half_q;
             next_half_q <= !next_half_q;
-            half_seen_q[next_half_q] <= half_full_sync[next_half_q];
+            half_seen_q[next_half_q] <= half_full_core_q[next_half_q];
           end
         end
 
