@@ -48,7 +48,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_smp",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=midpass",
+      "+test=cfg_events",
+      "+test=tx_epoch",
+      "+test=timeout",
+      "+test=packets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/prp_model.py",

@@ -26,7 +26,12 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=readout",
+      "+test=abort",
+      "+test=reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/prp_model.py",

@@ -5,10 +5,12 @@ PYTHON ?= python3
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_bench_cases.py
 
 check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
+	$(PYTHON) model/gen_bench_cases.py --out build/cases/bench
 	diff -r -x README.rst build/cases tests/cases
 
 model-test:

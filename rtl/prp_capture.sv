@@ -272,8 +272,14 @@ module prp_capture (
   end
 
   always_ff @(posedge capture_gclk) begin
-    if (accept && position != 2'd3) begin
-      pack_q[8 * position +: 8] <= sample_byte;
+    // A case per byte: Yosys drops bytes of a variable part-select here
+    if (accept) begin
+      case (position)
+        2'd0: pack_q[7:0] <= sample_byte;
+        2'd1: pack_q[15:8] <= sample_byte;
+        2'd2: pack_q[23:16] <= sample_byte;
+        default: ;
+      endcase
     end
     if (word_done) begin
       wr_data_q <= {sample_byte, pack_q};
