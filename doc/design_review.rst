@@ -63,7 +63,8 @@ First review
      - ``rst_core_n`` in the middle of a reference load made the decoder read
        a payload word as a header.
      - serious
-     - The side out of reset tracks packet length, an interrupted report is
+     - The core drops the rest of an inbound packet cut by a host reset, the
+       host starts a new packet after a core reset, an interrupted report is
        padded to its length, and a RESET report follows a core reset.
      - top runs ``reset_core`` and ``reset_host``
    * - R7

@@ -153,7 +153,10 @@ Address  Name            Type  Reset        Fields
 0x11     OCCASIONS       RO    0x0          15:0 completed occasions, 31:16 lost occasions
 =======  ==============  ====  ===========  ==================================================
 
-The counters wrap. The peer-state word of slot ``s`` (0 to 31 used, 64 words
+The counters wrap, and an unused address reads as 0. ``armed`` counts an
+occasion from ARM until its replay starts. A sample-domain reset loses every
+occasion that is armed, captured or running, each with a LOST report of
+reason 2. The peer-state word of slot ``s`` (0 to 31 used, 64 words
 present) holds the peer's reply delay ``t_reply`` in bits 31:0, in 1/64
 sample, and ranging writes the last valid range into bits 63:32.
 
@@ -198,7 +201,8 @@ Where requests meet
   applies from the next occasion.
 * **Timeout and cancel.** With TIMEOUT not 0, an occasion that has been armed
   for longer than the timeout without completing its capture is cancelled and
-  reported as LOST with reason 0, and waiting packets are released. CANCEL
+  reported as LOST with reason 0, and waiting packets are released. The LOST
+  report follows within one more timeout unit. CANCEL
   does the same with reason 1. A capture that completed before the cancel
   was taken runs on and is reported normally, with no LOST report.
 * **Profile store.** Inside a partition a drain's read-modify-write goes
@@ -235,7 +239,17 @@ Reset alone         Outcome
 ==================  ============================================================================
 
 After any reset ends, the first word that the host offers is a header, and
-``host_in_ready`` rises once the link handshake has completed.
+``host_in_ready`` rises once the link handshake has completed. A core-side
+reset in the middle of an inbound packet cuts the packet, and the host starts
+a new packet after it. The word already shown on ``host_out_data`` when the
+host side learns of a core reset is still sent as it is, and the words after
+it are zero up to the report's length.
+
+The sample-domain handshake keeps the capture unit and the time base on hold
+for at least 32 ``clk_smp`` cycles after the end of ``rst_smp_n`` or
+``rst_core_n``, and it ends within 64. A symbol start or a transmit event
+during the hold is ignored. Capture is armed within 16 ``clk_smp`` cycles
+after the ARM header is taken.
 
 Partition ports
 ---------------

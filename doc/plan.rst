@@ -102,8 +102,8 @@ base ``min(j * LAGS, 64 - LAGS)``, so no lag past 63 is computed. Where the
 last pass overlaps the one before it, the lags that were computed already are
 stored by the first pass only: a partition stores lag ``L`` of a pass only if
 ``L >= ceil(B / LAGS) * LAGS``. At ``LAGS = 32`` there is no overlap. Replay
-never sends a base above ``64 - LAGS``, and a partition computes whatever
-base it is given.
+never sends a base above ``64 - LAGS``. A partition computes whatever base
+it is given and never stores a lag above 63.
 
 First path
 ~~~~~~~~~~
@@ -167,17 +167,23 @@ registered inside the partition, and all of them are on ``clk_core``.
 * **Abort.** ``pass_abort`` is a one-cycle pulse. It discards the pass in
   progress (stream or drain) and every queued descriptor, and no
   ``pass_done`` is sent for them. Queued readout requests are kept. The next
-  ``pass_start`` comes at least one cycle later.
+  ``pass_start`` comes at least one cycle later. An entry of an aborted drain
+  holds either its old or its new value, and an abort in the cycle after
+  ``bc_last`` changes no entry.
 * **Readout.** ``prof_rd_valid`` with ``prof_rd_addr = {slot, lag}`` asks for
   one 32-bit profile entry. The top holds eight credits for each partition and
   sends a request only with a credit in hand, and the request queue in
   ``corr_front`` has eight entries. Data return in request order as
   ``prof_rd_data`` with ``prof_rd_data_valid`` for one cycle, and
-  ``prof_rd_credit`` pulses in the same cycle. The profile store serves one
-  request at a time, with a drain's read-modify-write ahead of readout.
-  Readout may run while a stream is in progress.
+  ``prof_rd_credit`` pulses in the same cycle. ``prof_rd_data`` is not
+  defined between beats. The profile store serves one request at a time.
+  Readout may run while a stream is in progress, and from the cycle in which
+  ``bc_last`` reaches the partition it waits until the pass's last profile
+  write, so a request sent from then on returns the new value and one sent
+  earlier may return either.
 * **Busy.** ``busy`` is high while any descriptor or readout request is queued
-  or in progress.
+  or in progress. It rises within three cycles of a request and falls within
+  four of the last ``pass_done`` or data beat.
 * **Reset.** The partition synchronizes ``rst_core_n`` itself on its ungated
   front end, and its root clock gate is held open while in reset.
 * **Clock gate.** One ``prp_clock_gate`` at the root of the partition's tree
@@ -341,8 +347,8 @@ An eight-peer occasion with 64-lag windows needs ``8 * ceil(64 / LAGS)``
 passes: 16 at 32 lags (about 33,700 cycles) and 24 below 32 (about 50,300
 cycles). The first path then reads 64 lags of each slot twice, once for the
 noise sum and once for the search, and ranging and the reports follow, which
-adds about 2,300 cycles for eight peers. The whole occasion takes about
-36,000 cycles of the 60,000 in a slot.
+adds about 1,300 cycles for eight peers. The whole occasion takes about
+35,000 cycles of the 60,000 in a slot.
 
 Datapath widths
 ~~~~~~~~~~~~~~~
