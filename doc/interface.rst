@@ -196,9 +196,15 @@ Where requests meet
 * **Hypothesis and occasion settings.** A WRITE takes effect at once in the
   register and reaches the partitions at the next occasion start, so an
   occasion never mixes settings. THRESHOLD is taken when the first path of an
-  occasion starts, and CAL_OFFSET, the transmit stamp and the epoch check
-  when its ranging starts, so a write while an occasion is being detected
-  applies from the next occasion.
+  occasion starts and CAL_OFFSET when its ranging starts, so a write while an
+  occasion is being detected applies from the next occasion.
+* **Transmit stamp.** An occasion uses the transmit stamp, and its validity,
+  that are current when the core sees the occasion's capture complete. A
+  transmit event whose rising edge is at the ports in the cycle of the
+  occasion's last captured sample or earlier is used, and one that comes two
+  or more ``clk_smp`` cycles after that sample is left to the next occasion.
+  A transmit event during the replay therefore never changes the range being
+  computed.
 * **Timeout and cancel.** With TIMEOUT not 0, an occasion that has been armed
   for longer than the timeout without completing its capture is cancelled and
   reported as LOST with reason 0, and waiting packets are released. The LOST

@@ -131,12 +131,14 @@ Range
 Times are in 1/64 of a sample period. The arrival is
 ``t_rx = 64 * start_time + FP - CAL_OFFSET``, where ``start_time`` is the
 sample time base at the first captured sample of the occasion. With the
-transmit stamp ``t_tx`` that is current when ranging of the occasion starts
-(``fp_start``) and the peer's
-reply delay ``t_reply`` from its peer-state word, the round trip is
+transmit stamp ``t_tx`` that is current when the core sees the occasion's
+capture complete (``occ_captured``) and the peer's reply delay ``t_reply``
+from its peer-state word, the round trip is
 ``rt = t_rx - 64 * t_tx - t_reply`` (32 bits, wrapping) and the range is
-``rt >>> 1`` (signed). The range is valid only if a transmit stamp of the
-current epoch exists and the peer was detected.
+``rt >>> 1`` (signed). The range is valid only if the peer was detected and a
+transmit stamp of the current epoch existed at that moment. A transmit event
+during the replay belongs to the next exchange and leaves the occasion's range
+alone.
 
 Both times are taken at the same depth behind the ports: the start time and
 the transmit stamp are the value of ``time_smp`` at the ``clk_smp`` edge that
@@ -262,24 +264,26 @@ Replay and broadcast
 is full and the first path has finished reading the previous occasion
 (``fp_busy`` low). It pulses ``occ_captured`` in the cycle in which it first
 sees a half full, also when the half must wait for the occasion in replay or
-for ``fp_busy`` to fall. At the start it latches ``occ_peers``,
-``occ_slot_bank``, ``occ_accumulate``, ``occ_hyp_steps``, the half's start
-time and ``epoch``, and pulses ``occ_start``. Each pass reads the capture half
-and the reference RAM in every cycle, repeating the address for the samples of
-a word, so that each sample and its reference reach the partitions' input
-registers exactly five cycles after their SRAM read. The stages are the SRAM's
-own output, a register row at the macro's pins, the select, a spine register
-at the band centre, a spine register within 300 um of the partition pins and
-the partition's input register. A pass's descriptor may go out early, but its
-stream starts only after every partition has answered ``pass_done`` for the
-previous pass. After the last reference read of the occasion the unit pulses
-``occ_refs_free``, after the last sample read it flips
-``half_release_toggle``, and after the last ``pass_done`` it pulses
-``fp_start`` with ``fp_peers``, ``fp_slot_bank``, ``occ_start_time`` and
-``occ_epoch``, which stay until the next ``fp_start``. On hold during an
-occasion it pulses ``pass_abort`` and ``occ_lost`` and drops the occasion.
-Reference writes from ``prp_config`` are accepted (``ref_wr_ready``) when no
-pass is streaming. ``ref_wr_addr`` is ``{ram, word[8:0]}``.
+for ``fp_busy`` to fall, and in that cycle it keeps ``tx_stamp`` and
+``tx_stamp_valid`` for the half (one copy for each half). At the start it
+latches ``occ_peers``, ``occ_slot_bank``, ``occ_accumulate``,
+``occ_hyp_steps``, ``epoch`` and the half's start time and transmit stamp, and
+pulses ``occ_start``. Each pass reads the capture half and the reference RAM
+in every cycle, repeating the address for the samples of a word, so that each
+sample and its reference reach the partitions' input registers exactly five
+cycles after their SRAM read. The stages are the SRAM's own output, a register
+row at the macro's pins, the select, a spine register at the band centre, a
+spine register within 300 um of the partition pins and the partition's input
+register. A pass's descriptor may go out early, but its stream starts only
+after every partition has answered ``pass_done`` for the previous pass. After
+the last reference read of the occasion the unit pulses ``occ_refs_free``,
+after the last sample read it flips ``half_release_toggle``, and after the
+last ``pass_done`` it pulses ``fp_start`` with ``fp_peers``, ``fp_slot_bank``,
+``occ_start_time``, ``occ_epoch``, ``occ_tx_stamp`` and ``occ_tx_valid``,
+which stay until the next ``fp_start``. On hold during an occasion it pulses
+``pass_abort`` and ``occ_lost`` and drops the occasion. Reference writes from
+``prp_config`` are accepted (``ref_wr_ready``) when no pass is streaming.
+``ref_wr_addr`` is ``{ram, word[8:0]}``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -308,14 +312,14 @@ First path, ranging and reports
 ``fp_slot_bank * 8 + p`` from all four partitions, holding eight credits for
 each, and hands one result per peer to ``prp_ranging`` (``fp_valid`` and
 ``fp_ready``). ``fp_busy`` is high from ``fp_start`` until its last read is
-back. ``prp_ranging`` latches ``occ_start_time`` and ``occ_epoch`` at
-``fp_start``, reads the peer-state word of the slot, computes the range,
-writes the range back when it is valid and hands the result to
-``prp_report``. It pulses ``occ_done`` after the last peer's result is taken.
-Peer-state writes from ``prp_config`` are accepted when no occasion is being
-ranged. ``prp_report`` writes whole packets into the outbound FIFO, one
-source at a time: RESET first after a core reset, then LOST, RANGE and
-REGISTER. On host hold it drops the packet it is writing.
+back. ``prp_ranging`` latches ``occ_start_time``, ``occ_epoch``,
+``occ_tx_stamp`` and ``occ_tx_valid`` at ``fp_start``, reads the peer-state
+word of the slot, computes the range, writes the range back when it is valid
+and hands the result to ``prp_report``. It pulses ``occ_done`` after the last
+peer's result is taken. Peer-state writes from ``prp_config`` are accepted
+when no occasion is being ranged. ``prp_report`` writes whole packets into the
+outbound FIFO, one source at a time: RESET first after a core reset, then
+LOST, RANGE and REGISTER. On host hold it drops the packet it is writing.
 
 Host link
 ~~~~~~~~~

@@ -326,6 +326,8 @@ module prp (
   logic [1:0]            fp_slot_bank;
   logic [31:0]           occ_start_time;
   logic [7:0]            occ_epoch;
+  logic [31:0]           occ_tx_stamp;
+  logic                  occ_tx_valid;
   logic                  fp_busy;
 
   prp_replay u_replay (
@@ -339,6 +341,8 @@ module prp (
     .half_start_time1    (half_start_time1),
     .half_release_toggle (half_release_toggle),
     .epoch               (epoch),
+    .tx_stamp            (tx_stamp),
+    .tx_stamp_valid      (tx_stamp_valid),
     .cap_rd_enable       (cap_rd_enable),
     .cap_rd_addr         (cap_rd_addr),
     .cap_rd_data0        (cap_rd_data0),
@@ -378,7 +382,9 @@ module prp (
     .fp_peers            (fp_peers),
     .fp_slot_bank        (fp_slot_bank),
     .occ_start_time      (occ_start_time),
-    .occ_epoch           (occ_epoch)
+    .occ_epoch           (occ_epoch),
+    .occ_tx_stamp        (occ_tx_stamp),
+    .occ_tx_valid        (occ_tx_valid)
   );
 
   // Correlator partitions
@@ -566,10 +572,9 @@ module prp (
     .fp_peak         (fp_peak),
     .fp_noise        (fp_noise),
     .occ_start_time  (occ_start_time),
+    .occ_tx_stamp    (occ_tx_stamp),
+    .occ_tx_valid    (occ_tx_valid),
     .occ_epoch       (occ_epoch),
-    .tx_stamp        (tx_stamp),
-    .tx_stamp_valid  (tx_stamp_valid),
-    .epoch           (epoch),
     .cal_offset      (cal_offset),
     .occasion_running (occasion_running),
     .peer_wr_valid   (peer_wr_valid),

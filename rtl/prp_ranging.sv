@@ -1,12 +1,12 @@
 // Two-way range of each detected peer from its first path and peer state
 //
 // Every fp_start queues the occasion's timing context (the arrival offset,
-// epoch and peer count), so an occasion can wait while the reports of the one
-// before are held up. For each first-path result we read the slot's
-// peer-state word, subtract the reply delay, write a valid range back into the
-// word's upper half and offer the result to the reports. The first path holds
-// its result until the report has taken it, so its fields pass straight
-// through.
+// stamp validity, epoch and peer count), so an occasion can wait while the
+// reports of the one before are held up. For each first-path result we read
+// the slot's peer-state word, subtract the reply delay, write a valid range
+// back into the word's upper half and offer the result to the reports. The
+// first path holds its result until the report has taken it, so its fields
+// pass straight through.
 module prp_ranging (
   input  logic        core_clk,
   input  logic        ranging_gclk,
@@ -26,13 +26,10 @@ module prp_ranging (
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] occ_start_time,
+  input  logic [31:0] occ_tx_stamp,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        occ_tx_valid,
   input  logic [7:0]  occ_epoch,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] tx_stamp,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        tx_stamp_valid,
-  input  logic [7:0]  epoch,
   input  logic [15:0] cal_offset,
   input  logic        occasion_running,
 
@@ -152,7 +149,7 @@ module prp_ranging (
 
   // The arrival offset 64 * (start_time - t_tx) - CAL_OFFSET is taken once per
   // occasion, in 32 bits, so only the low 26 bits of each time matter.
-  assign start_offset = {occ_start_time[25:0], 6'd0} - {tx_stamp[25:0], 6'd0} - {16'd0, cal_offset};
+  assign start_offset = {occ_start_time[25:0], 6'd0} - {occ_tx_stamp[25:0], 6'd0} - {16'd0, cal_offset};
 
   assign context_ready = context_count_q != 2'd0;
   assign context_full = context_count_q == 2'(CONTEXTS);
@@ -165,7 +162,7 @@ module prp_ranging (
       context_offset_q[context_tail_q] <= start_offset;
       context_epoch_q[context_tail_q] <= occ_epoch;
       context_last_peer_q[context_tail_q] <= start_last_peer;
-      context_stamp_q[context_tail_q] <= tx_stamp_valid & (epoch == occ_epoch);
+      context_stamp_q[context_tail_q] <= occ_tx_valid;
     end
   end
 

@@ -19,6 +19,8 @@ module prp_replay
   input  logic [31:0]           half_start_time1,
   output logic [1:0]            half_release_toggle,
   input  logic [7:0]            epoch,
+  input  logic [31:0]           tx_stamp,
+  input  logic                  tx_stamp_valid,
 
   output logic [1:0]            cap_rd_enable,
   output logic [8:0]            cap_rd_addr,
@@ -63,7 +65,9 @@ module prp_replay
   output logic [3:0]            fp_peers,
   output logic [1:0]            fp_slot_bank,
   output logic [31:0]           occ_start_time,
-  output logic [7:0]            occ_epoch
+  output logic [7:0]            occ_epoch,
+  output logic [31:0]           occ_tx_stamp,
+  output logic                  occ_tx_valid
 );
 
   // Lag windows
@@ -151,10 +155,12 @@ module prp_replay
   logic       next_half_q;
   logic       half_ready;
   logic [1:0] settle_q;
+  logic       capture_seen;
   logic       start_occasion;
 
   assign half_captured = half_full_core_q[next_captured_q] != captured_seen_q[next_captured_q];
   assign half_ready = half_full_core_q[next_half_q] != half_seen_q[next_half_q];
+  assign capture_seen = half_captured && !smp_hold;
   assign start_occasion = (state_q == REPLAY_IDLE) && half_ready && !fp_busy &&
                           (settle_q == 2'd0) && !smp_hold;
 
@@ -185,6 +191,8 @@ module prp_replay
   logic                  fp_start_next;
   logic [31:0]           start_time_q;
   logic [7:0]            epoch_q;
+  logic [31:0]           tx_stamp_q;
+  logic                  tx_valid_q;
 
   assign descriptor_last_pass = (descriptor_window_q == LAST_WINDOW) && ({1'b0, descriptor_peer_q} == peers_q - 4'd1);
   assign stream_last_pass = (stream_window_q == LAST_WINDOW) && ({1'b0, stream_peer_q} == peers_q - 4'd1);
@@ -226,7 +234,7 @@ module prp_replay
 
       // Report a capture as soon as its half is seen full. The half may then
       // wait behind a whole occasion before it starts.
-      if (half_captured && !smp_hold) begin
+      if (capture_seen) begin
         occ_captured <= 1'b1;
         captured_seen_q[next_captured_q] <= half_full_core_q[next_captured_q];
         next_captured_q <= !next_captured_q;
@@ -284,14 +292,39 @@ module prp_replay
     end
   end
 
+  // Transmit stamp of each half, as it stands when the half is seen full. A
+  // TX event during the replay belongs to the next exchange, so each occasion
+  // carries its own stamp through to ranging.
+  logic [31:0] half_tx_stamp_q [2];
+  logic [1:0]  half_tx_valid_q;
+  logic        start_tx_bypass;
+
+  always_ff @(posedge replay_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      half_tx_stamp_q[0] <= '0;
+      half_tx_stamp_q[1] <= '0;
+      half_tx_valid_q <= 2'b00;
+    end else if (capture_seen) begin
+      half_tx_stamp_q[next_captured_q] <= tx_stamp;
+      half_tx_valid_q[next_captured_q] <= tx_stamp_valid;
+    end
+  end
+
+  // A half can be seen full and start in the same cycle
+  assign start_tx_bypass = capture_seen && (next_captured_q == next_half_q);
+
   // Start time, sampled only once the half's toggle has been synchronized
   always_ff @(posedge replay_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       start_time_q <= '0;
       epoch_q <= '0;
+      tx_stamp_q <= '0;
+      tx_valid_q <= 1'b0;
     end else if (start_occasion) begin
       start_time_q <= next_half_q ? half_start_time1 : half_start_time0;
       epoch_q <= epoch;
+      tx_stamp_q <= start_tx_bypass ? tx_stamp : half_tx_stamp_q[next_half_q];
+      tx_valid_q <= start_tx_bypass ? tx_stamp_valid : half_tx_valid_q[next_half_q];
     end
   end
 
@@ -304,6 +337,8 @@ module prp_replay
       hyp_phase_steps <= '0;
       occ_start_time <= '0;
       occ_epoch <= '0;
+      occ_tx_stamp <= '0;
+      occ_tx_valid <= 1'b0;
       fp_peers <= 4'd1;
       fp_slot_bank <= 2'd0;
     end else begin
@@ -318,6 +353,8 @@ module prp_replay
         fp_slot_bank <= slot_bank_q;
         occ_start_time <= start_time_q;
         occ_epoch <= epoch_q;
+        occ_tx_stamp <= tx_stamp_q;
+        occ_tx_valid <= tx_valid_q;
       end
     end
   end
