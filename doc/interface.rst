@@ -151,6 +151,8 @@ Address  Name            Type  Reset        Fields
                                             7:4 partitions busy, 15:8 ``epoch``,
                                             16 ``tx_stamp_valid``, 31:24 ``bad_packets``
 0x11     OCCASIONS       RO    0x0          15:0 completed occasions, 31:16 lost occasions
+0x12     TIME            RO    -            31:0 sample time base, lags the sample domain by
+                                            a few cycles
 =======  ==============  ====  ===========  ==================================================
 
 The counters wrap, and an unused address reads as 0. ``armed`` counts an

@@ -29,6 +29,7 @@ TIMEOUT = 0x05
 HYP_STEP = (0x08, 0x09, 0x0A, 0x0B)
 STATUS = 0x10
 OCCASIONS = 0x11
+TIME = 0x12
 
 ID_VALUE = 0x50525001
 
@@ -134,7 +135,8 @@ def reset_report():
 
 
 def register_report(address, value):
-    return [header(REGISTER, address, 1), value & 0xFFFFFFFF]
+    """A value of None stands for a word that depends on time, which the testbench masks."""
+    return [header(REGISTER, address, 1), None if value is None else value & 0xFFFFFFFF]
 
 
 def split_packets(words):
@@ -192,6 +194,8 @@ class Processor:
             return status_word(epoch=epoch, tx_stamp_valid=tx_stamp_valid, bad_packets=self.bad_packets)
         if address == OCCASIONS:
             return occasions_word(self.completed, self.lost)
+        if address == TIME:
+            return None
         return self.registers.get(address, 0)
 
     def host_packets(self, words, epoch=0, tx_stamp_valid=False):

@@ -275,6 +275,7 @@ module prp (
     .lost_reason        (lost_reason),
     .epoch              (epoch),
     .tx_stamp_valid     (tx_stamp_valid),
+    .time_core          (time_core),
     .corr_busy          (corr_busy)
   );
 

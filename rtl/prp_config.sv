@@ -53,6 +53,7 @@ module prp_config
 
   input  logic [7:0]            epoch,
   input  logic                  tx_stamp_valid,
+  input  logic [31:0]           time_core,
   input  logic [PARTITIONS-1:0] corr_busy
 );
 
@@ -76,6 +77,7 @@ module prp_config
   localparam logic [7:0] ADDR_HYP_STEP3 = 8'h0B;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
   localparam logic [7:0] ADDR_OCCASIONS = 8'h11;
+  localparam logic [7:0] ADDR_TIME = 8'h12;
 
   localparam logic [31:0] BLOCK_ID = 32'h5052_5001;
 
@@ -220,6 +222,7 @@ module prp_config
       ADDR_STATUS:     return {bad_packets_q, 7'd0, tx_stamp_valid, epoch, corr_busy, 1'b0,
                                refs_locked, occasion_running, occasion_armed};
       ADDR_OCCASIONS:  return {lost_count_q, completed_count_q};
+      ADDR_TIME:       return time_core;
       default:         return 32'd0;
     endcase
   endfunction
