@@ -643,6 +643,12 @@ module prp (
   );
 
   // Scan outputs
-  assign scan_out = {{TOP_SCAN_CHAINS{1'b0}}, corr_scan_out};
+  // A stitched chain's output follows its last flop in functional mode too,
+  // so every output is gated with scan_mode to stay low outside scan mode.
+  // The top's own chains are stitched after synthesis.
+  logic [TOP_SCAN_CHAINS-1:0] top_scan_out;
+
+  assign top_scan_out = '0;
+  assign scan_out = {top_scan_out, corr_scan_out} & {SCAN_CHAINS{scan_mode}};
 
 endmodule
