@@ -27,7 +27,8 @@ FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan
 PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr abstract-prp_corr \
-        synth-prp floorplan-prp place-prp flow-images ci-prp_corr
+        synth-prp floorplan-prp place-prp flow-images ci-prp_corr \
+        check-floorplan-prp_corr check-floorplan-prp
 
 # Partition
 synth-prp_corr:
@@ -73,6 +74,15 @@ place-prp: floorplan-prp
 	$(STAGE) $(STAMPS)/prp-place.sha256 $(RESULTS_prp)/3_place.odb \
 	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) -- \
 	  $(ORFS_prp) do-place
+
+# Placed levels against the plan's floorplan and scan targets
+CHECK_FLOORPLAN = RUN_SCRIPT=$(PRP_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+check-floorplan-prp_corr: place-prp_corr
+	$(ORFS_prp_corr) $(CHECK_FLOORPLAN)
+
+check-floorplan-prp: place-prp
+	$(ORFS_prp) $(CHECK_FLOORPLAN)
 
 # Pictures of the placed levels
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PRP_ROOT)/flow/image.tcl
