@@ -200,7 +200,8 @@ module prp (
     .in_ready       (in_ready),
     .out_word       (out_word),
     .out_valid      (out_valid),
-    .out_ready      (out_ready)
+    .out_ready      (out_ready),
+    .scan_en        (scan_en)
   );
 
   // Configuration

@@ -23,7 +23,9 @@ module prp_host_link (
   input  logic        in_ready,
   input  logic [31:0] out_word,
   input  logic        out_valid,
-  output logic        out_ready
+  output logic        out_ready,
+
+  input  logic        scan_en
 );
 
   localparam int DEPTH = 16;
@@ -55,7 +57,9 @@ module prp_host_link (
   logic        in_accept;
   logic [4:0]  in_write_q;
   logic [4:0]  in_write_gray_q;
-  logic [31:0] in_words_q [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][31:0] in_words_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]  in_read_gray_q;
   logic [4:0]  in_read_sync;
   logic [4:0]  in_read_host_q;
@@ -126,10 +130,24 @@ module prp_host_link (
   end
 
   // Words have no reset, so that a host reset never changes one that the
-  // core may be loading
-  always_ff @(posedge host_clk) begin
-    if (in_accept) begin
-      in_words_q[in_write_q[3:0]] <= in_port_data_q;
+  // core may be loading. Each row is clocked only when it is written, through
+  // its own gate. The enable is decoded from registers, and the cell latches
+  // it while the clock is low, so a decode glitch never reaches the row.
+  logic [DEPTH-1:0] in_row_write;
+  logic [DEPTH-1:0] in_row_clk;
+
+  for (genvar row = 0; row < DEPTH; row++) begin : g_in_rows
+    assign in_row_write[row] = in_accept && (in_write_q[3:0] == 4'(row));
+
+    prp_clock_gate u_clock_gate (
+      .clk         (host_clk),
+      .enable      (in_row_write[row]),
+      .test_enable (scan_en),
+      .gated_clk   (in_row_clk[row])
+    );
+
+    always_ff @(posedge in_row_clk[row]) begin
+      in_words_q[row] <= in_port_data_q;
     end
   end
 
@@ -193,7 +211,9 @@ module prp_host_link (
   assign in_word = in_word_q;
 
   // Outbound, core side
-  logic [31:0] out_words_q [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][31:0] out_words_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]  out_write_q;
   logic [4:0]  out_write_gray_q;
   logic [4:0]  out_read_gray_q;
@@ -232,9 +252,22 @@ module prp_host_link (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (out_push) begin
-      out_words_q[out_write_q[3:0]] <= out_word;
+  // Rows gated like the inbound ones
+  logic [DEPTH-1:0] out_row_write;
+  logic [DEPTH-1:0] out_row_clk;
+
+  for (genvar row = 0; row < DEPTH; row++) begin : g_out_rows
+    assign out_row_write[row] = out_push && (out_write_q[3:0] == 4'(row));
+
+    prp_clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (out_row_write[row]),
+      .test_enable (scan_en),
+      .gated_clk   (out_row_clk[row])
+    );
+
+    always_ff @(posedge out_row_clk[row]) begin
+      out_words_q[row] <= out_word;
     end
   end
 
