@@ -23,7 +23,10 @@ module prp (
   input  logic        clk_scan,
   input  logic        scan_mode,
   input  logic        scan_en,
+  // The top's own chain inputs have no load until the chains are stitched
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [23:0] scan_out
 );
 
