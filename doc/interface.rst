@@ -115,7 +115,7 @@ The RANGE status word:
 Bits     Field             Meaning
 =======  ================  =============================================================
 31       detected          a bin above the threshold was found
-30       range_valid       detected, and a transmit stamp of the current epoch exists
+30       range_valid       detected, and a transmit stamp existed when the capture was seen complete
 29       last              last peer of the occasion
 27:26    hypothesis        partition whose hypothesis gave the peak at the first bin
 23:16    epoch             sample-domain epoch of the occasion

@@ -37,6 +37,7 @@ module prp_capture (
 
   // Ungated control state, which also sets the clock enable
   logic       update_sync;
+  logic       update_sync_q;
   logic       update_seen_q;
   logic       update_taken_q;
   logic [1:0] release_sync;
@@ -83,7 +84,16 @@ module prp_capture (
     .sync_out (update_sync)
   );
 
-  assign update_event = (update_sync != update_seen_q) && !smp_hold;
+  // One register past the synchronizer, as for the release toggles below
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      update_sync_q <= 1'b0;
+    end else begin
+      update_sync_q <= update_sync;
+    end
+  end
+
+  assign update_event = (update_sync_q != update_seen_q) && !smp_hold;
   assign apply = update_taken_q && !smp_hold;
   assign arm = apply && update_arm_q;
   assign cancel = apply && update_cancel_q;
@@ -116,7 +126,7 @@ module prp_capture (
   logic update_pending;
   logic release_pending;
 
-  assign update_pending = update_sync != update_seen_q;
+  assign update_pending = update_sync_q != update_seen_q;
   assign release_pending = |(release_sync_q ^ release_seen_q);
 
   assign capture_clk_en = smp_hold | (arm_count_q != 2'd0) | capturing_q | complete_q |
@@ -209,7 +219,7 @@ module prp_capture (
     end else begin
       update_taken_q <= update_event;
       if (update_event) begin
-        update_seen_q <= update_sync;
+        update_seen_q <= update_sync_q;
       end
       release_seen_q <= release_seen_q ^ release_event;
       arm_count_q <= arm_count_next;
