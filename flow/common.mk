@@ -53,10 +53,10 @@ export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRP_SDC_FILE = $(SDC_FILE)
 
 # Routing and finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export SKIP_REPORT_METRICS ?= 0

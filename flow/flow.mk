@@ -6,7 +6,7 @@ include $(FLOW_MK_DIR)/sources.mk
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Partition and top SDC, one flow SDC a level with scan_mode and scan_en left free
+# Functional SDC of each level, and the partition's SDC for its timing views
 PRP_CORR_SDC ?= $(PRP_ROOT)/constraints/prp_corr_func.sdc
 PRP_SDC ?= $(PRP_ROOT)/constraints/prp_func.sdc
 PRP_CROSSINGS_SDC ?= $(PRP_ROOT)/constraints/prp_crossings.sdc
@@ -20,10 +20,9 @@ STAGE = cd $(PRP_ROOT) && flow/stage.sh
 STAMPS = build/stamps
 RESULTS_prp_corr = build/prp_corr/results/ihp-sg13g2/prp_corr/base
 RESULTS_prp = build/prp/results/ihp-sg13g2/prp/base
-LOGS_prp_corr = build/prp_corr/logs/ihp-sg13g2/prp_corr/base
 
 FLOW_COMMON = flow/common.mk flow/sources.mk flow/stage.sh
-FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl
+FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl flow/clock_cells.tcl
 PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr abstract-prp_corr \
@@ -56,9 +55,9 @@ abstract-prp_corr: place-prp_corr
 	         $(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast run && \
 	         $(ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run'
 
-# Top, with the four partitions as the placed abstract
-# The top's SDC sources the crossing bounds from its own folder, and the flow
-# reads it as a copy in the results folder, so the bounds go there too
+# Top, with the four partitions as the placed abstract. The top's SDC sources
+# the crossing bounds from its own folder, and the flow reads it as a copy in
+# the results folder, so the bounds go there too.
 synth-prp: abstract-prp_corr
 	$(STAGE) $(STAMPS)/prp-synth.sha256 $(RESULTS_prp)/1_synth.odb \
 	  $(FLOW_COMMON) flow/synth.tcl flow/prp/config.mk $(PRP_RTL:$(PRP_ROOT)/%=%) $(PRP_SDC) \

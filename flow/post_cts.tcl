@@ -3,6 +3,9 @@
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC works out only when it is read with a built tree. SDC_FILE is no
 # longer set at this stage, so the flow passes the path as PRP_SDC_FILE.
+source $::env(FLOW_DIR)/clock_cells.tcl
+keep_clock_cells 1
+
 set ::clock_tree_built 1
 source $::env(PRP_SDC_FILE)
 set_propagated_clock [all_clocks]
