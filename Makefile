@@ -6,9 +6,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := prp_corr prp
 
-.PHONY: all ci test cases check-cases model-test bench mutants early signoff \
+.PHONY: all ci test cases check-cases model-test bench mutants early signoff ci-function floorplan-test \
         $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
-        $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+        $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) $(addprefix ci-function-,$(LEVELS))
 
 all: ci
 
@@ -35,14 +35,14 @@ mutants: $(addprefix mutants-,$(LEVELS))
 $(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/$*.mutants
 
-# Constraints before routing
+# Constraints before routing: the partition's placed database, the top's netlist
 early: $(addprefix early-,$(LEVELS))
 
-early-prp_corr: place-prp_corr
-	$(SIGNOFF) run signoff/prp_corr.toml -j $(SIGNOFF_CORES) --early $(PRP_CORR_EARLY_DB)
+early-prp_corr: ci-prp_corr
+	$(SIGNOFF) run signoff/prp_corr.toml -j $(SIGNOFF_CORES) --early $(RESULTS_prp_corr)/3_3_place_gp.odb --out build/signoff/prp_corr.early
 
 early-prp: synth-prp
-	$(SIGNOFF) run signoff/prp.toml -j $(SIGNOFF_CORES) --early $(PRP_EARLY_NETLIST)
+	$(SIGNOFF) run signoff/prp.toml -j $(SIGNOFF_CORES) --early $(RESULTS_prp)/1_2_yosys.v --out build/signoff/prp.early
 
 # Whole sign-off, partition first
 signoff: signoff-prp_corr signoff-prp
@@ -54,4 +54,14 @@ signoff-prp: signoff-prp_corr
 	$(SIGNOFF) run signoff/prp.toml -j $(SIGNOFF_CORES)
 
 # Continuous integration
-ci test: model-test check-cases bench early-prp flow-ci early-prp_corr check-floorplan
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/$*.ci
+
+floorplan-test:
+	bash tests/floorplan/run.sh
+
+ci test: model-test check-cases ci-function early-prp_corr floorplan-test early-prp
