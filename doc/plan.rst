@@ -341,18 +341,29 @@ Pass and occasion
 A pass streams 2,048 samples at one a cycle. The partition adds its input
 register, the rotator's two stages and the accumulate (four edges from its
 ports), then drains ``LAGS`` lags through the three-stage squarer and the
-profile store's read-modify-write. At ``LAGS = 32`` the partition answers
-``pass_done`` 2,086 cycles after the cycle that carries ``bc_first`` (39
-cycles after ``bc_last``). Replay then needs two cycles to issue the next read
-and five more for the broadcast, so passes follow each other about every
-2,100 cycles, well inside the 2,200 that the specification allows.
+profile store's read-modify-write. The partition answers ``pass_done`` 2,078
+cycles after the cycle that carries ``bc_first`` at ``LAGS = 24`` (2,086 at
+32). Replay then needs two cycles to issue the next read and five more for
+the broadcast, so passes follow each other about every 2,086 cycles, inside
+the 2,200 that the specification allows.
 
 An eight-peer occasion with 64-lag windows needs ``8 * ceil(64 / LAGS)``
-passes: 16 at 32 lags (about 33,700 cycles) and 24 below 32 (about 50,300
+passes: 16 at 32 lags (about 33,700 cycles) and 24 at 24 lags (about 50,100
 cycles). The first path then reads 64 lags of each slot twice, once for the
 noise sum and once for the search, and ranging and the reports follow, which
-adds about 1,300 cycles for eight peers. The whole occasion takes about
-35,000 cycles of the 60,000 in a slot.
+adds about 1,300 cycles for eight peers. At the chosen ``LAGS = 24`` the
+occasion takes about 51,500 cycles of the 60,000 in a slot.
+
+Sizing
+~~~~~~
+
+``LAGS`` is set from the first synthesis and placement so that the partition
+comes nearest 16,000 placed cells. A lag costs about 312 logic cells. At
+``LAGS = 32`` the partition synthesized to 20,170 logic cells (without ABC
+buffers and ties) and placed as 24,070 cells, so even the smallest allowed
+value leaves it above 16,000, and ``LAGS = 24`` is the nearest. It costs eight
+more passes an occasion (about 17,000 cycles), which the slot still holds.
+The counts are recorded in ``runs/``.
 
 Datapath widths
 ~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 package prp_pkg;
 
   // Lags per partition per pass (24 to 40 allowed)
-  localparam int LAGS = 32;
+  localparam int LAGS = 24;
 
   localparam int WINDOW_LAGS = 64;
   localparam int PASS_SAMPLES = 2048;

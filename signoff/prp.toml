@@ -2,7 +2,7 @@ include = "signoff/prp.limits.toml"
 design = "designs/prp.json"
 
 [files]
-synth = "build/prp/results/ihp-sg13g2/prp/base/1_synth.v"
+synth = "build/prp/results/ihp-sg13g2/prp/base/1_2_yosys.v"
 odb = "build/prp/results/ihp-sg13g2/prp/base/6_final.odb"
 gds = "build/prp/results/ihp-sg13g2/prp/base/6_final.gds"
 

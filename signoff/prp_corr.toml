@@ -2,7 +2,7 @@ include = "signoff/prp_corr.limits.toml"
 design = "designs/prp_corr.json"
 
 [files]
-synth = "build/prp_corr/results/ihp-sg13g2/prp_corr/base/1_synth.v"
+synth = "build/prp_corr/results/ihp-sg13g2/prp_corr/base/1_2_yosys.v"
 odb = "build/prp_corr/results/ihp-sg13g2/prp_corr/base/6_final.odb"
 gds = "build/prp_corr/results/ihp-sg13g2/prp_corr/base/6_final.gds"
 
