@@ -146,11 +146,13 @@ module prp_corr_tb;
   endfunction
 
   // Expected profile store. An entry being drained, or left by an aborted
-  // drain, may read as its old or its new value.
+  // drain, may read as its old or its new value. A request sent from the
+  // cycle that carries its pass's bc_last on must see the new value.
   logic [31:0] store_value [0:ENTRIES-1];
   logic [31:0] store_new [0:ENTRIES-1];
   bit          store_either [0:ENTRIES-1];
   bit          store_known [0:ENTRIES-1];
+  bit          store_settling [0:ENTRIES-1];
 
   // Outstanding passes, in descriptor order
   typedef struct packed {
@@ -171,6 +173,7 @@ module prp_corr_tb;
     logic [31:0] new_value;
     logic        either;
     logic        known;
+    logic        settling;
     logic [31:0] issued;
   } read_entry_t;
 
@@ -250,6 +253,7 @@ module prp_corr_tb;
         entry.new_value = store_new[entry.addr];
         entry.either = store_either[entry.addr];
         entry.known = store_known[entry.addr];
+        entry.settling = store_settling[entry.addr];
         entry.issued = cycle;
         reads.push_back(entry);
         credits--;
@@ -313,6 +317,7 @@ module prp_corr_tb;
           ? saturating_add(store_value[address], stream_power(int'(entry.stream), lag))
           : stream_power(int'(entry.stream), lag);
         store_either[address] = 1;
+        store_settling[address] = 1;
       end
     end
   endtask
@@ -324,6 +329,7 @@ module prp_corr_tb;
         address = int'(entry.slot) * WINDOW_LAGS + lag;
         store_value[address] = store_new[address];
         store_either[address] = 0;
+        store_settling[address] = 0;
         store_known[address] = 1;
       end
     end
@@ -386,6 +392,12 @@ module prp_corr_tb;
     if (!entry.known || !store_known[address])
       return;
     compared++;
+    if (entry.settling) begin
+      if (prof_rd_data !== entry.new_value)
+        fail($sformatf("slot %0d lag %0d reads %08x, expected the new value %08x after bc_last", address / 64,
+                       address % 64, prof_rd_data, entry.new_value));
+      return;
+    end
     good = (prof_rd_data === entry.old_value) || (prof_rd_data === store_value[address])
         || (entry.either && prof_rd_data === entry.new_value)
         || (store_either[address] && prof_rd_data === store_new[address]);
@@ -399,6 +411,10 @@ module prp_corr_tb;
   // so no entry may change.
   task automatic abort_passes();
     int address;
+    for (address = 0; address < ENTRIES; address++)
+      store_settling[address] = 0;
+    foreach (reads[index])
+      reads[index].settling = 1'b0;
     if (abort_strict && passes.size() > 0 && passes[0].streamed)
       for (int lag = 0; lag < WINDOW_LAGS; lag++) begin
         address = int'(passes[0].slot) * WINDOW_LAGS + lag;
@@ -575,6 +591,7 @@ module prp_corr_tb;
       if (store_either[address]) begin
         store_known[address] = 0;
         store_either[address] = 0;
+        store_settling[address] = 0;
       end
     repeat (cycles) @(posedge clk_core);
     #1;
@@ -694,6 +711,20 @@ module prp_corr_tb;
       wait_until(last_cycle + drain + offset);
       read_entry(28, 40 + offset);
       read_entry(12, 50 - offset);
+      wait_passes();
+      wait_reads();
+    end
+
+    // Readout of the slot being drained, sent at eighths of the drain, with
+    // the streams alternating so that every entry read changes
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      issue_pass(eighth % 2 == 0 ? 7 : 8, 28, WINDOW_LAGS - LAGS, 0);
+      wait_cycles(1);
+      begin_stream(0);
+      wait_stream();
+      wait_until(last_cycle + drain * eighth / 8);
+      read_entry(28, WINDOW_LAGS - 1);
+      read_entry(28, WINDOW_LAGS - 2 - 2 * eighth);
       wait_passes();
       wait_reads();
     end
@@ -882,6 +913,7 @@ module prp_corr_tb;
       store_new[address] = '0;
       store_either[address] = 0;
       store_known[address] = 0;
+      store_settling[address] = 0;
     end
 
     for (int base = 0; base < WINDOW_LAGS; base += LAGS)
