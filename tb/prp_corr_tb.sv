@@ -651,6 +651,15 @@ module prp_corr_tb;
     read_slot(3);
     wait_reads();
 
+    // Bases that run past lag 63, on the lag grid and off it: nothing above
+    // 63 is stored, so the low lags of the slot keep their values
+    run_pass(4, 3, ((WINDOW_LAGS - 1) / LAGS) * LAGS, 0);
+    wait_passes();
+    run_pass(6, 3, WINDOW_LAGS - 1, 0);
+    wait_passes();
+    read_slot(3);
+    wait_reads();
+
     // Strong passes: four reach 2^31 at lag 0, eight saturate lag 0 only, a ninth every lag
     foreach (bases[index]) begin
       run_pass(5, 9, bases[index], 0);
