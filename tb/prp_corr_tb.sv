@@ -608,6 +608,7 @@ module prp_corr_tb;
 
   // Runs
   int bases [$];
+  int address_slots [10] = '{0, 1, 2, 4, 8, 16, 17, 18, 20, 24};
 
   task automatic run_workload();
     int unsigned pass_cycles;
@@ -651,8 +652,11 @@ module prp_corr_tb;
     read_slot(3);
     wait_reads();
 
-    // Bases that run past lag 63, on the lag grid and off it: nothing above
-    // 63 is stored, so the low lags of the slot keep their values
+    // An odd base that overwrites, and bases that run past lag 63, on the
+    // lag grid and off it. No lag outside the pass changes, and nothing
+    // above 63 is stored, so the low lags of the slot keep their values.
+    run_pass(8, 3, 5, 0);
+    wait_passes();
     run_pass(4, 3, ((WINDOW_LAGS - 1) / LAGS) * LAGS, 0);
     wait_passes();
     run_pass(6, 3, WINDOW_LAGS - 1, 0);
@@ -686,6 +690,16 @@ module prp_corr_tb;
     run_pass(5, 25, 0, 1);
     wait_passes();
     read_slot(25);
+    wait_reads();
+
+    // Slots one address bit apart in each SRAM, each from its own stream,
+    // then every slot read back
+    foreach (address_slots[index]) begin
+      run_pass(index, address_slots[index], 0, 0);
+      wait_passes();
+    end
+    for (int slot = 0; slot < ENTRIES / WINDOW_LAGS; slot++)
+      read_slot(slot);
     wait_reads();
   endtask
 
