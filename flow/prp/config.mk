@@ -16,8 +16,8 @@ export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(TOP_SRAMS),typ_1p20V_25C) $(PARTI
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Outline from flow/outline.py, on the 0.48 um site and 3.78 um row grid
-export DIE_AREA = 0 0 3104.64 2071.44
-export CORE_AREA = 10.08 11.34 3094.56 2060.10
+export DIE_AREA = 0 0 3008.64 2007.18
+export CORE_AREA = 10.08 11.34 2998.56 1995.84
 export MACRO_HALO = 20
 export FOOTPRINT_TCL = $(FLOW_DIR)/prp/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp/macros.tcl

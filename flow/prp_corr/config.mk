@@ -15,8 +15,8 @@ export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(PROFILE_SRAM),typ_1p20V_25C)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Outline from flow/outline.py, on the 0.48 um site and 3.78 um row grid
-export DIE_AREA = 0 0 1522.56 763.56
-export CORE_AREA = 4.80 3.78 1517.76 759.78
+export DIE_AREA = 0 0 1474.56 721.98
+export CORE_AREA = 4.80 3.78 1469.76 718.20
 export MACRO_HALO = 20
 export FOOTPRINT_TCL = $(FLOW_DIR)/prp_corr/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp_corr/macros.tcl
