@@ -839,8 +839,36 @@ module prp_tb;
   endtask
 
   task automatic transmit_once();
+    wait_late_stamp();
     transmit('{1'b1, 1'b1, 1'b1, 1'b0});
     tx_valid = 1;
+  endtask
+
+  // The core takes the stamp three of its edges after the one that follows
+  // the stamp's clk_smp edge. Returning 1 ns after the clk_smp edge two
+  // before a stamp edge that falls just after a clk_core edge puts that take
+  // past the next clk_smp edge, so the stamp must still be held there.
+  realtime core_edge_time = 0;
+  realtime core_step = 8.333;
+
+  always @(posedge clk_core) begin
+    if (core_edge_time > 0)
+      core_step = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  task automatic wait_late_stamp();
+    realtime stamp_edge;
+    realtime phase;
+    forever begin
+      @(posedge clk_smp);
+      #1;
+      stamp_edge = $realtime - 1.0 + 2 * SMP_PERIOD;
+      phase = stamp_edge - core_edge_time;
+      phase = phase - core_step * $floor(phase / core_step);
+      if (phase > 0.1 && phase < 0.7)
+        break;
+    end
   endtask
 
   // Capture an occasion once the ARM has reached the capture unit
