@@ -209,15 +209,16 @@ foreach domain $domains {
   while { [dict size $members] > 0 } {
     set nearest ""
     set nearest_distance 0
-    dict for {branch list} $members {
+    dict for {branch branch_flops} $members {
       set sum_x 0.0
       set sum_y 0.0
-      foreach flop $list {
+      foreach flop $branch_flops {
         lassign [$flop getLocation] fx fy
         set sum_x [expr {$sum_x + $fx}]
         set sum_y [expr {$sum_y + $fy}]
       }
-      set distance [expr {abs($sum_x / [llength $list] - $x) + abs($sum_y / [llength $list] - $y)}]
+      set count [llength $branch_flops]
+      set distance [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
       if { $nearest eq "" || $distance < $nearest_distance } {
         set nearest $branch
         set nearest_distance $distance
