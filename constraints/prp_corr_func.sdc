@@ -42,7 +42,8 @@ set_false_path -hold -from [get_ports rst_core_n] -to $reset_sync_pins
 source /opt/signoff/sdc.tcl
 set inside [at_mean_arrival clk_core]
 set inputs [get_ports -filter "direction == input" {bc_* pass_* hyp_* prof_*}]
-set outputs [get_ports -filter "direction == output" {pass_* prof_* busy}]
+# scan_out carries the last chain flop in functional mode too, and the top blocks it with scan_mode
+set outputs [get_ports -filter "direction == output" {pass_* prof_* busy scan_out*}]
 set_input_delay {*}$inside -max 2.5 $inputs
 set_input_delay {*}$inside -min -0.6 $inputs
 set_output_delay {*}$inside -max 2.5 $outputs

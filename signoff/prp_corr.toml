@@ -30,6 +30,11 @@ input_ns = [-0.6, 2.5]
 output_ns = [-0.7, 2.5]
 
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.7, 2.5]
+
+[[timing.port]]
 name = ["rst_core_n", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [-0.6, 20.0]
@@ -45,3 +50,8 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through the two-stage prp_reset_sync on the ungated front end"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches of different latency"
