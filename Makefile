@@ -13,6 +13,8 @@ LEVELS := prp_corr prp
 all: ci
 
 -include flow/flow.mk
+-include scripts/scan.mk
+-include scripts/checks.mk
 
 # Reference model and generated test cases
 cases:
@@ -64,4 +66,4 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 floorplan-test:
 	bash tests/floorplan/run.sh
 
-ci test: model-test check-cases ci-function early-prp_corr floorplan-test early-prp
+ci test: model-test check-cases ci-function early-prp_corr floorplan-test scan-sim-prp_corr scan-sim-test early-prp
