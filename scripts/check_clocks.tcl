@@ -88,7 +88,7 @@ if { [file exists $spef] } {
 }
 
 # Internal latency of the partition at this corner, from the clock pin's
-# min_clock_tree_path and max_clock_tree_path in its view
+# min_clock_tree_path and max_clock_tree_path in its view, which carry no derate
 set internal_min ""
 set internal_max ""
 if { [llength $partitions] > 0 } {
@@ -182,10 +182,15 @@ foreach clock [all_clocks] {
   set pin_arrivals {}
   foreach partition $partitions {
     set pin [get_pins $partition/clk_core]
-    set value [latency $pin]
-    if { $value ne "" } {
-      lappend pin_arrivals $value
+    if { [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $name] < 0 } {
+      continue
     }
+    set value [latency $pin]
+    if { $value eq "" } {
+      fail "$name: no arrival at $partition/clk_core"
+      continue
+    }
+    lappend pin_arrivals $value
   }
   if { [llength $pin_arrivals] == 0 } {
     continue
@@ -193,7 +198,7 @@ foreach clock [all_clocks] {
   set pin_min [tcl::mathfunc::min {*}$pin_arrivals]
   set pin_max [tcl::mathfunc::max {*}$pin_arrivals]
   row $name partition_pins [llength $pin_arrivals] $pin_min $pin_max $limit [expr {$pin_max - $pin_min}] $skew_limit
-  row $name partition_internal 1 $internal_min $internal_max $partition_limit - $skew_limit
+  row $name partition_view 1 $internal_min $internal_max $partition_limit - $skew_limit
   set shortest [expr {min($own_min, $pin_min + $internal_min)}]
   set longest [expr {max($own_max, $pin_max + $internal_max)}]
   row $name flat [expr {[llength $arrivals] + [llength $pin_arrivals]}] $shortest $longest $limit [expr {$longest - $shortest}] $skew_limit
