@@ -7,9 +7,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# scan_mode and scan_en are left free, so that one view carries the functional arcs, the scan data arcs
-# and the reset bypass, and the top's own case analysis chooses among them. Drivers, loads and derates
-# are left to the top as well, because the top applies its own to the view.
+# scan_mode is held low, so that the rst_core_n arc is the functional one into the reset synchronizer.
+# Left free, the scan-mode bypass to every flop made it a 3.4 ns setup arc, which the top's 2.5 ns bound
+# on its own wiring to this pin then failed in the functional mode. In shift mode that bypass is timed
+# here, against the 20 ns budget of prp_corr_shift.sdc.
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en is left free, so that one view carries both the functional and the scan data arcs, and the
+# top's case analysis chooses between them. Drivers, loads and derates are left to the top, which
+# applies its own to the view.
 
 # Reset
 set reset_sync_pins [get_pins *reset_sync*/sync_stage*_q*/RESET_B]

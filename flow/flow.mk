@@ -25,8 +25,9 @@ FLOW_COMMON = flow/common.mk flow/sources.mk flow/stage.sh
 FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl flow/clock_cells.tcl
 PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
 
-.PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr abstract-prp_corr \
+.PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr views-prp_corr \
         synth-prp floorplan-prp place-prp flow-images ci-prp_corr \
+        $(foreach stage,cts grt route final,$(stage)-prp_corr $(stage)-prp) \
         check-floorplan-prp_corr check-floorplan-prp
 
 # Partition
@@ -45,34 +46,51 @@ place-prp_corr: floorplan-prp_corr
 	  $(STAMPS)/prp_corr-floorplan.sha256 $(PLACE_COMMON) -- \
 	  $(ORFS_prp_corr) do-place
 
-# Abstract of the placed partition, one corner a session
-ABSTRACT = $(ORFS_prp_corr) VIEW_SDC_FILE=$(PRP_CORR_VIEW_SDC) RUN_SCRIPT=$(PRP_ROOT)/flow/abstract.tcl
+# Clock tree, routing and finishing of one level
+CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl
+ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl
 
-abstract-prp_corr: place-prp_corr
-	$(STAGE) $(STAMPS)/prp_corr-abstract.sha256 $(RESULTS_prp_corr)/prp_corr_typ.lib \
-	  $(STAMPS)/prp_corr-place.sha256 flow/abstract.tcl $(PRP_CORR_VIEW_SDC) -- \
-	  sh -c '$(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow run && \
-	         $(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast run && \
-	         $(ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ run'
+define finishing_stages
+cts-$(1): place-$(1)
+	$$(STAGE) $$(STAMPS)/$(1)-cts.sha256 $$(RESULTS_$(1))/4_cts.odb \
+	  $$(STAMPS)/$(1)-place.sha256 $$(CTS_COMMON) $(2) -- \
+	  $$(ORFS_$(1)) do-cts
 
-# Top, with the four partitions as the placed abstract. The top's SDC sources
-# the crossing bounds from its own folder, and the flow reads it as a copy in
-# the results folder, so the bounds go there too.
-synth-prp: abstract-prp_corr
-	$(STAGE) $(STAMPS)/prp-synth.sha256 $(RESULTS_prp)/1_synth.odb \
-	  $(FLOW_COMMON) flow/synth.tcl flow/prp/config.mk $(PRP_RTL:$(PRP_ROOT)/%=%) $(PRP_SDC) \
-	  $(PRP_CROSSINGS_SDC) $(STAMPS)/prp_corr-abstract.sha256 -- \
-	  sh -c '$(ORFS_prp) do-yosys && cp $(PRP_CROSSINGS_SDC) $(RESULTS_prp)/ && $(ORFS_prp) do-1_synth'
+grt-$(1): cts-$(1)
+	$$(STAGE) $$(STAMPS)/$(1)-grt.sha256 $$(RESULTS_$(1))/5_1_grt.odb \
+	  $$(STAMPS)/$(1)-cts.sha256 $$(ROUTE_COMMON) -- \
+	  $$(ORFS_$(1)) do-5_1_grt
 
-floorplan-prp: synth-prp
-	$(STAGE) $(STAMPS)/prp-floorplan.sha256 $(RESULTS_prp)/2_floorplan.odb \
-	  $(STAMPS)/prp-synth.sha256 $(FLOORPLAN_COMMON) $(wildcard $(PRP_ROOT)/flow/prp/*) -- \
-	  $(ORFS_prp) do-floorplan
+route-$(1): grt-$(1)
+	$$(STAGE) $$(STAMPS)/$(1)-route.sha256 $$(RESULTS_$(1))/5_route.odb \
+	  $$(STAMPS)/$(1)-grt.sha256 -- \
+	  $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-place-prp: floorplan-prp
-	$(STAGE) $(STAMPS)/prp-place.sha256 $(RESULTS_prp)/3_place.odb \
-	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) -- \
-	  $(ORFS_prp) do-place
+final-$(1): route-$(1)
+	$$(STAGE) $$(STAMPS)/$(1)-final.sha256 $$(RESULTS_$(1))/6_final.gds \
+	  $$(STAMPS)/$(1)-route.sha256 -- \
+	  $$(ORFS_$(1)) do-finish do-gds
+endef
+
+$(eval $(call finishing_stages,prp_corr,$(PRP_CORR_SDC)))
+$(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_CROSSINGS_SDC)))
+
+# Timing views and abstract of the partition, one corner a session, where
+# the top and sign-off read them. VIEW_STAGE=4_cts lets the top start on the
+# partition's tree before it is routed.
+VIEW_STAGE ?= 6_final
+VIEWS_prp_corr = build/prp_corr/views
+ABSTRACT = $(ORFS_prp_corr) VIEW_SDC_FILE=$(PRP_CORR_VIEW_SDC) VIEW_STAGE=$(VIEW_STAGE) \
+  VIEWS_DIR=$(PRP_ROOT)/$(VIEWS_prp_corr) RUN_SCRIPT=$(PRP_ROOT)/flow/abstract.tcl
+VIEW_INPUT = $(if $(filter 6_final,$(VIEW_STAGE)),final,cts)
+
+views-prp_corr: $(VIEW_INPUT)-prp_corr
+	mkdir -p $(VIEWS_prp_corr)
+	$(STAGE) $(STAMPS)/prp_corr-views.sha256 $(VIEWS_prp_corr)/prp_corr_typ.lib \
+	  $(STAMPS)/prp_corr-$(VIEW_INPUT).sha256 flow/abstract.tcl $(PRP_CORR_VIEW_SDC) -- \
+	  sh -c '$(ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run && \
+	         $(ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run && \
+	         $(ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=views_typ run'
 
 # Placed levels against the plan's floorplan and scan targets
 CHECK_FLOORPLAN = RUN_SCRIPT=$(PRP_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run

@@ -6,6 +6,9 @@
 source $::env(FLOW_DIR)/clock_cells.tcl
 keep_clock_cells 1
 
+source $::env(FLOW_DIR)/sram_clocks.tcl
+hang_sram_clocks $::env(SRAM_CLOCK_PINS)
+
 set ::clock_tree_built 1
 source $::env(PRP_SDC_FILE)
 set_propagated_clock [all_clocks]

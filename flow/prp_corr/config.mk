@@ -22,6 +22,9 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/prp_corr/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp_corr/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/prp_corr/pdn.tcl
 
+# Clock tree
+export SRAM_CLOCK_PINS = $(PROFILE_SRAM) A_CLK
+
 # Placement and repair
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.06

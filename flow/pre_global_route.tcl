@@ -1,0 +1,48 @@
+# Antenna diodes at the edge of each hardened partition
+
+# The partition's abstract has no antenna values, so check_antennas cannot see
+# a net that crosses its edge, and such nets broke the rule in the GDS. Each
+# partition input gets an sg13g2_antennanp beside its pin, and each gate that
+# a partition output drives gets one beside its input. SRAM LEFs carry their
+# own antenna values.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set places {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "prp_corr" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      lappend places [list $net $iterm]
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [$load getInst] ne $inst } {
+        lappend places [list $net $load]
+      }
+    }
+  }
+}
+
+set index 0
+foreach place $places {
+  lassign $place net iterm
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $block $diode partition_antenna_$index]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr index
+}
+utl::info FLW 907 "Placed $index antenna diodes at the partitions' edges"
+
+if { $index > 0 } {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}

@@ -1,0 +1,116 @@
+# SRAM clock pins on the leaves of their output registers
+
+# The tree builder gives the SRAMs a branch of their own, balanced to the
+# registers, and OCV then counts that whole branch against the read path. Each
+# SRAM clock pin therefore moves to the net one buffer above the leaf that
+# clocks most of its output registers, so it shares the trunk with them and
+# runs a buffer early, which its negative input setup allows. The branch left
+# without a load is removed.
+proc output_register_leaves { ram port depth } {
+  set leaves [dict create]
+  set nets {}
+  foreach iterm [$ram getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match ${port}_* [[$iterm getMTerm] getName]] } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  for { set level 0 } { $level < $depth && [llength $nets] > 0 } { incr level } {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set inst [$load getInst]
+        if { [dict exists $seen [$inst getName]] } {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          set clock [$inst findITerm CLK]
+          if { $clock ne "NULL" && [$clock getNet] ne "NULL" } {
+            dict incr leaves [[$clock getNet] getName]
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc load_count { net } {
+  return [expr {[llength [$net getITerms]] - ([net_driver $net] ne "NULL")}]
+}
+
+proc remove_dead_branch { net } {
+  while { $net ne "NULL" && [load_count $net] == 0 && [llength [$net getBTerms]] == 0 } {
+    set driver [net_driver $net]
+    odb::dbNet_destroy $net
+    if { $driver eq "NULL" } {
+      return
+    }
+    set inst [$driver getInst]
+    if { ![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]] } {
+      return
+    }
+    set net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc hang_sram_clocks { clock_pins } {
+  set block [ord::get_db_block]
+  foreach ram [$block getInsts] {
+    set master [[$ram getMaster] getName]
+    if { ![dict exists $clock_pins $master] } {
+      continue
+    }
+    set pin [dict get $clock_pins $master]
+    set leaves [output_register_leaves $ram [lindex [split $pin _] 0] 4]
+    if { [dict size $leaves] == 0 } {
+      utl::warn FLW 904 "[$ram getName]: no output registers found, clock left on its own branch"
+      continue
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set leaf_net [$block findNet $leaf]
+    set target $leaf_net
+    set buffer [net_driver $leaf_net]
+    if { $buffer ne "NULL" && [[$buffer getInst] findITerm A] ne "NULL" } {
+      set parent [[[$buffer getInst] findITerm A] getNet]
+      if { [load_count $parent] < 8 } {
+        set target $parent
+      }
+    }
+    if { [load_count $target] >= 8 } {
+      utl::warn FLW 905 "[$ram getName]: leaf $leaf is full, clock left on its own branch"
+      continue
+    }
+    set clock [$ram findITerm $pin]
+    set old [$clock getNet]
+    $clock disconnect
+    $clock connect $target
+    remove_dead_branch $old
+    utl::info FLW 906 "[$ram getName]: $pin on [$target getName], next to [dict get $leaves $leaf] output registers on $leaf"
+  }
+}
