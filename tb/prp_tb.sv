@@ -48,6 +48,7 @@ module prp_tb;
   localparam logic [7:0] REG_HYP_STEP0 = 8'h08;
   localparam logic [7:0] REG_STATUS = 8'h10;
   localparam logic [7:0] REG_OCCASIONS = 8'h11;
+  localparam logic [7:0] REG_TIME = 8'h12;
   localparam logic [31:0] ID_VALUE = 32'h5052_5001;
 
   // STATUS fields
@@ -777,6 +778,22 @@ module prp_tb;
     send_read(REG_OCCASIONS, {16'(lost), 16'(completed)});
   endtask
 
+  // TIME lags the sample counter, which starts at 0 two clk_smp edges after
+  // rst_smp_n rises, by a few cycles
+  longint smp_release_edge = 0;
+
+  task automatic read_time();
+    longint low;
+    longint high;
+    wait_inbound();
+    low = longint'(smp_edge) - smp_release_edge - 2 - 8;
+    send_read(REG_TIME, 32'h0, 32'h0);
+    wait_registers();
+    high = longint'(smp_edge) - smp_release_edge - 2;
+    if (longint'(register_value) < low || longint'(register_value) > high)
+      fail($sformatf("TIME reads %0d, expected %0d to %0d", register_value, low, high));
+  endtask
+
   task automatic read_register(input logic [7:0] address);
     send_read(address, register_model[address]);
   endtask
@@ -990,6 +1007,7 @@ module prp_tb;
     @(posedge clk_smp);
     #1;
     rst_smp_n = 1'b1;
+    smp_release_edge = longint'(smp_edge);
     smp_access = 1;
     epoch++;
     tx_valid = 0;
@@ -1012,6 +1030,7 @@ module prp_tb;
     @(posedge clk_smp);
     #1;
     rst_smp_n = 1'b1;
+    smp_release_edge = longint'(smp_edge);
     host_reset_release();
     core_reset_release();
     send_read(REG_ID, ID_VALUE);
@@ -1361,6 +1380,74 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
+    run_held_reports();
+  endtask
+
+  // Two captured occasions wait while the host holds up the reports of the
+  // one before them, so that both halves are full when replay is free again.
+  // They must be replayed in capture order. A cancel and then a read, made
+  // while the reports wait, are reported in that order.
+  task automatic run_held_reports();
+    longint start_first;
+    longint start_second;
+    int lost_before;
+    int registers_before;
+    int ranges_before;
+    realtime released;
+
+    prepare(MIDPASS_FIRST);
+    load_peer_state(TX_EPOCH_FIRST);
+    transmit_once();
+    send_arm();
+    send_arm();
+    send_arm();
+    capture(MIDPASS_FIRST);
+    expect_occasion(MIDPASS_FIRST, cap_start_index, 1);
+    poll_status(ST_RUNNING, ST_RUNNING);
+    released = $realtime + occasion_peers(MIDPASS_FIRST) * ((WINDOW_LAGS + LAGS - 1) / LAGS) * 2200 * core_period;
+
+    // Settings of the next two, then reports that fill the outbound FIFO
+    write_register(REG_OCC_CFG, occasion_word(TX_EPOCH_FIRST, 2));
+    out_mode = OUT_STALL;
+    for (int address = 1; address <= 5; address++)
+      read_register(8'(address));
+    for (int index = 0; index < 3; index++)
+      read_register(REG_HYP_STEP0 + 8'(index));
+    registers_before = register_count;
+    ranges_before = range_count;
+
+    capture(TX_EPOCH_FIRST);
+    start_first = cap_start_index;
+    if (released > $realtime)
+      wait_ns(released - $realtime);
+    capture(TX_EPOCH_SECOND);
+    start_second = cap_start_index;
+    expect_occasion(TX_EPOCH_FIRST, start_first, 1);
+    expect_occasion(TX_EPOCH_SECOND, start_second, 1);
+
+    // The LOST report of the cancel is due within one timeout unit
+    lost_before = lost_count;
+    send_arm();
+    send_cancel();
+    expect_lost_report(1);
+    lost++;
+    wait_inbound();
+    arms_pending = 0;
+    wait_core(1024 + 100);
+    send_read(REG_ID, ID_VALUE);
+    wait_inbound();
+    wait_core(100);
+    if (register_count != registers_before || range_count != ranges_before)
+      fail("bench: the host did not hold up the reports");
+
+    out_mode = OUT_ALWAYS;
+    wait_reports();
+    if (lost_count_at_register != lost_before + 1)
+      fail("the read made after a cancel was answered before its LOST report");
+    completed += 3;
+    read_status();
+    read_occasions();
+    wait_reports();
   endtask
 
   task automatic run_cfg_events();
@@ -1436,6 +1523,19 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
+
+    // Sample-domain resets until the epoch wraps, read whenever a bit of it
+    // first rises and at its last value
+    for (int count = 0; count < 256; count++) begin
+      smp_reset_assert();
+      wait_smp(2);
+      smp_reset_release();
+      wait_smp(70);
+      if ((epoch & (epoch - 1)) % 256 == 0 || epoch % 256 == 255) begin
+        read_status();
+        wait_reports();
+      end
+    end
   endtask
 
   task automatic run_timeout();
@@ -1512,6 +1612,59 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
+
+    // Cancel against the last sample of a capture, the sample coming one
+    // clk_smp cycle earlier at each try. The cancel wins while it reaches the
+    // capture unit first, and the first try that it loses must be replayed
+    // with no LOST report, also when the two meet in the same cycle.
+    fe_idle_valid = 0;
+    for (int delay = 8; delay >= 0; delay--) begin
+      int lost_before;
+      int ranges_before;
+      realtime stop;
+      send_arm();
+      wait_inbound();
+      wait_smp(64);
+      cap_capture = int'(occasion_word(TIMEOUT_LATE_CANCEL, 0));
+      cap_stop_at = PASS_SAMPLES - 1;
+      cap_request = 1;
+      wait_capture();
+      lost_before = lost_count;
+      ranges_before = range_count;
+      expect_lost_report(1);
+      expect_occasion(TIMEOUT_LATE_CANCEL, cap_start_index, 1, '0, 1);
+      send_cancel();
+      wait_inbound();
+      wait_smp(delay);
+      cap_stop_at = PASS_SAMPLES;
+      cap_active = 1;
+      wait_capture();
+
+      stop = $realtime + 300_000;
+      while (lost_count == lost_before && range_count == ranges_before && $realtime < stop)
+        wait_host(4);
+      if (range_count > ranges_before) begin
+        $display("the capture completed ahead of a cancel with the last sample %0d clk_smp cycles later", delay);
+        if (delay == 8)
+          fail("bench: the cancel never reached the capture unit ahead of the last sample");
+        expect_lost.delete();
+        completed++;
+        break;
+      end
+      if (lost_count == lost_before)
+        fail("neither LOST nor RANGE after a cancel at the end of a capture");
+      else
+        lost++;
+      expect_range.delete();
+      if (delay == 0)
+        fail("bench: the capture never completed ahead of the cancel");
+    end
+    arms_pending = 0;
+    fe_idle_valid = 1;
+    wait_ns(100_000);
+    read_status();
+    read_occasions();
+    wait_reports();
   endtask
 
   task automatic run_packets();
@@ -1538,8 +1691,8 @@ module prp_tb;
       if (address <= 5 || (address >= 8 && address <= 8'h0B) || address >= 8'h10)
         read_register(8'(address));
     send_read(8'h06, 32'h0, 32'h0);
-    send_read(8'h12, 32'h0, 32'h0);
     wait_reports();
+    read_time();
 
     // Dropped packets, whose payloads look like headers
     send_header(8'h00, 0, 2);
@@ -1627,6 +1780,7 @@ module prp_tb;
       "packets": run_packets();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    read_time();
     wait_host(50);
     if (reports_pending() || expect_range.size() > 0 && !expect_range[0].optional)
       fail("reports still expected at the end");
