@@ -1262,6 +1262,9 @@ module prp_tb;
       end
     join
     send_read(REG_ID, ID_VALUE);
+
+    // The host takes the rest only once the reset handshake is long over
+    wait_core(400);
     out_mode = OUT_ALWAYS;
     wait_reports();
     if (padded < 2)
