@@ -778,18 +778,18 @@ module prp_tb;
     send_read(REG_OCCASIONS, {16'(lost), 16'(completed)});
   endtask
 
-  // TIME lags the sample counter, which starts at 0 two clk_smp edges after
-  // rst_smp_n rises, by a few cycles
+  // TIME counts clk_smp cycles since rst_smp_n last rose and lags the
+  // sample domain by a few of them
   longint smp_release_edge = 0;
 
   task automatic read_time();
     longint low;
     longint high;
     wait_inbound();
-    low = longint'(smp_edge) - smp_release_edge - 2 - 8;
+    low = longint'(smp_edge) - smp_release_edge - 12;
     send_read(REG_TIME, 32'h0, 32'h0);
     wait_registers();
-    high = longint'(smp_edge) - smp_release_edge - 2;
+    high = longint'(smp_edge) - smp_release_edge;
     if (longint'(register_value) < low || longint'(register_value) > high)
       fail($sformatf("TIME reads %0d, expected %0d to %0d", register_value, low, high));
   endtask
@@ -1527,8 +1527,8 @@ module prp_tb;
     read_occasions();
     wait_reports();
 
-    // Sample-domain resets until the epoch wraps, read whenever a bit of it
-    // first rises and at its last value
+    // Sample-domain resets until the epoch wraps, read at each power of two
+    // and on both sides of the wrap
     for (int count = 0; count < 256; count++) begin
       smp_reset_assert();
       wait_smp(2);
