@@ -36,22 +36,19 @@ check_case() {
   fi
 }
 
-# Inputs: a tree built with the flow's settings on a copy of the placed
-# partition, and bad copies of the databases
-for file in $corr/3_place.odb $corr/3_place.sdc $top/3_place.odb; do
+# Inputs: a tree with hold repair on a copy of the placed partition, written
+# as a flow stage with its log, and bad copies of the databases
+for file in $corr/3_place.odb $top/3_place.odb; do
   if [[ ! -f $file ]]; then
     echo "FAIL missing $file"
     echo "0 passed, 1 failed"
     exit 1
   fi
 done
-tree=$work/tree/results/ihp-sg13g2/prp_corr/base
-mkdir -p "$tree"
-cp $corr/3_place.odb $corr/3_place.sdc "$tree/"
-if ! make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/prp_corr/config.mk" \
-    SDC_FILE="$PWD/constraints/prp_corr_func.sdc" WORK_HOME="$PWD/$work/tree" NUM_CORES=3 do-4_1_cts \
-    > "$work/tree.log" 2>&1; then
-  echo "FAIL clock tree of the test copy, see $work/tree.log"
+tree=$work/tree
+mkdir -p "$tree/logs"
+if ! IN_DB=$corr/3_place.odb OUT_DB=$tree/4_1_cts.odb $openroad_run tests/checks/build_tree.tcl > "$tree/logs/4_1_cts.log" 2>&1; then
+  echo "FAIL clock tree of the test copy, see $tree/logs/4_1_cts.log"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -75,10 +72,10 @@ check_case clocks_no_tree fail '^FAIL prp_corr: no clock tree' clocks "$corr/3_p
 hold_buffers() {
   CHECK_DB=$1 CHECK_LOGS=$2 $openroad_run scripts/check_hold_buffers.tcl
 }
-check_case hold_buffers_tree pass - hold_buffers "$tree/4_1_cts.odb" "$work/tree/logs/ihp-sg13g2/prp_corr/base"
+check_case hold_buffers_tree pass - hold_buffers "$tree/4_1_cts.odb" "$tree/logs"
 cp "$work/extra_hold_buffers.odb" "$work/4_1_cts.odb"
 check_case hold_buffers_extra fail '^hold buffer area .* FAIL$' \
-  hold_buffers "$work/4_1_cts.odb" "$work/tree/logs/ihp-sg13g2/prp_corr/base"
+  hold_buffers "$work/4_1_cts.odb" "$tree/logs"
 check_case hold_buffers_no_repair fail '^FAIL no hold repair' \
   hold_buffers "$corr/3_place.odb" build/prp_corr/logs/ihp-sg13g2/prp_corr/base
 
