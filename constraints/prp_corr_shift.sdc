@@ -25,6 +25,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# Reset
+set reset_sync_pins [get_pins *reset_sync*/sync_stage*_q*/RESET_B]
+# rst_core_n still clears the reset synchronizer in shift mode, but the bypass takes its output out of
+# the reset path, so the stages' removal checks are dropped as in the functional mode. Timing them
+# here asked for about 0.8 ns more on the wire that the functional mode bounds to 1.5 ns.
+set_false_path -hold -from [get_ports rst_core_n] -to $reset_sync_pins
+
 # Port budgets
 # The broadcast, descriptor and readout ports keep their functional budgets on the same tree. Scan and
 # reset ports run straight to top ports with 16 ns, and up to 1.3 mm of top wiring and 0.7 ns of skew

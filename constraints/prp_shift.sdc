@@ -28,6 +28,12 @@ set_timing_derate -late -net_delay 1.05
 # Crossings
 source [file join [file dirname [info script]] prp_crossings.sdc]
 
+# Resets
+set reset_sync_pins [get_pins *reset_sync*/sync_stage*_q*/RESET_B]
+# Each reset port still clears its synchronizer in shift mode, but the bypass takes the synchronizer's
+# output out of the reset path, so the stages' removal checks are dropped as in the functional mode.
+set_false_path -hold -from [get_ports rst_*_n] -to $reset_sync_pins
+
 # Port budgets against the mean register arrival
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival clk_scan]

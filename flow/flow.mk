@@ -11,10 +11,14 @@ PRP_CORR_SDC ?= $(PRP_ROOT)/constraints/prp_corr_func.sdc
 PRP_SDC ?= $(PRP_ROOT)/constraints/prp_func.sdc
 PRP_CROSSINGS_SDC ?= $(PRP_ROOT)/constraints/prp_crossings.sdc
 PRP_CORR_VIEW_SDC ?= $(PRP_ROOT)/constraints/prp_corr_views.sdc
+PRP_CORR_SHIFT_SDC ?= $(PRP_ROOT)/constraints/prp_corr_shift.sdc
+PRP_SHIFT_SDC ?= $(PRP_ROOT)/constraints/prp_shift.sdc
 
 ORFS = $(MAKE) --no-print-directory -C $(PRP_ROOT) -f $(FLOW_HOME)/Makefile
-ORFS_prp_corr = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp_corr/config.mk SDC_FILE=$(PRP_CORR_SDC)
-ORFS_prp = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp/config.mk SDC_FILE=$(PRP_SDC)
+ORFS_prp_corr = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp_corr/config.mk SDC_FILE=$(PRP_CORR_SDC) \
+  PRP_SHIFT_SDC_FILE=$(PRP_CORR_SHIFT_SDC)
+ORFS_prp = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp/config.mk SDC_FILE=$(PRP_SDC) \
+  PRP_SHIFT_SDC_FILE=$(PRP_SHIFT_SDC)
 
 STAGE = cd $(PRP_ROOT) && flow/stage.sh
 STAMPS = build/stamps
@@ -46,15 +50,42 @@ place-prp_corr: floorplan-prp_corr
 	  $(STAMPS)/prp_corr-floorplan.sha256 $(PLACE_COMMON) -- \
 	  $(ORFS_prp_corr) do-place
 
+# Top, with the four partitions as their views. The top's SDC sources the
+# crossing bounds from its own folder, and the flow reads it as a copy in the
+# results folder, so the bounds go there too. Synthesis takes only the
+# partition's ports and the floorplan only its abstract, so neither reruns
+# when just the partition's timing views change. Placement repairs setup on
+# whatever views there are, and the tree and everything after it rerun on new
+# ones.
+VIEWS_prp_corr = build/prp_corr/views
+
+synth-prp: views-prp_corr
+	$(STAGE) $(STAMPS)/prp-synth.sha256 $(RESULTS_prp)/1_synth.odb \
+	  $(FLOW_COMMON) flow/synth.tcl flow/prp/config.mk $(PRP_RTL:$(PRP_ROOT)/%=%) $(PRP_SDC) \
+	  $(PRP_CROSSINGS_SDC) $(STAMPS)/prp_corr-synth.sha256 -- \
+	  sh -c '$(ORFS_prp) do-yosys && cp $(PRP_CROSSINGS_SDC) $(RESULTS_prp)/ && $(ORFS_prp) do-1_synth'
+
+floorplan-prp: synth-prp
+	$(STAGE) $(STAMPS)/prp-floorplan.sha256 $(RESULTS_prp)/2_floorplan.odb \
+	  $(STAMPS)/prp-synth.sha256 $(VIEWS_prp_corr)/prp_corr.lef $(FLOORPLAN_COMMON) $(wildcard $(PRP_ROOT)/flow/prp/*) -- \
+	  $(ORFS_prp) do-floorplan
+
+place-prp: floorplan-prp
+	$(STAGE) $(STAMPS)/prp-place.sha256 $(RESULTS_prp)/3_place.odb \
+	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) -- \
+	  $(ORFS_prp) do-place
+
 # Clock tree, routing and finishing of one level
-CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl
+CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl flow/shift_hold.tcl
 ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl
 
 define finishing_stages
 cts-$(1): place-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-cts.sha256 $$(RESULTS_$(1))/4_cts.odb \
 	  $$(STAMPS)/$(1)-place.sha256 $$(CTS_COMMON) $(2) -- \
-	  $$(ORFS_$(1)) do-cts
+	  sh -c '$$(ORFS_$(1)) do-4_1_cts && \
+	         $$(ORFS_$(1)) RUN_SCRIPT=$$(PRP_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run && \
+	         $$(ORFS_$(1)) do-4_cts'
 
 grt-$(1): cts-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-grt.sha256 $$(RESULTS_$(1))/5_1_grt.odb \
@@ -72,14 +103,15 @@ final-$(1): route-$(1)
 	  $$(ORFS_$(1)) do-finish do-gds
 endef
 
-$(eval $(call finishing_stages,prp_corr,$(PRP_CORR_SDC)))
-$(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_CROSSINGS_SDC)))
+$(eval $(call finishing_stages,prp_corr,$(PRP_CORR_SDC) $(PRP_CORR_SHIFT_SDC)))
+$(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_SHIFT_SDC) $(PRP_CROSSINGS_SDC) \
+  flow/prp/clock_balance.tcl flow/prp/post_cts.tcl flow/prp/shift_hold.tcl \
+  $(foreach corner,slow typ fast,$(VIEWS_prp_corr)/prp_corr_$(corner).lib)))
 
 # Timing views and abstract of the partition, one corner a session, where
 # the top and sign-off read them. VIEW_STAGE=4_cts lets the top start on the
 # partition's tree before it is routed.
 VIEW_STAGE ?= 6_final
-VIEWS_prp_corr = build/prp_corr/views
 ABSTRACT = $(ORFS_prp_corr) VIEW_SDC_FILE=$(PRP_CORR_VIEW_SDC) VIEW_STAGE=$(VIEW_STAGE) \
   VIEWS_DIR=$(PRP_ROOT)/$(VIEWS_prp_corr) RUN_SCRIPT=$(PRP_ROOT)/flow/abstract.tcl
 VIEW_INPUT = $(if $(filter 6_final,$(VIEW_STAGE)),final,cts)

@@ -14,7 +14,14 @@ source $::env(PRP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Level's own clock balance
+set balance $::env(FLOW_DIR)/$::env(DESIGN_NAME)/post_cts.tcl
+if { [file exists $balance] } {
+  source $balance
+}
+
 repair_timing_helper
+
 detailed_placement
 source $::env(FLOW_DIR)/supply_connect.tcl
 check_placement -verbose

@@ -23,6 +23,12 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/prp/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/prp/pdn.tcl
 
+# Clock tree: the core-clock SRAM pins. The capture SRAMs' write port (A_CLK)
+# is on clk_smp and stays on the tree builder's branch.
+export SRAM_CLOCK_PINS = RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK \
+                         RM_IHPSG13_1P_512x32_c2_bm_bist A_CLK \
+                         RM_IHPSG13_1P_64x64_c2_bm_bist A_CLK
+
 # Placement and repair
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,19 @@
+# Scan legs of the top's root multiplexers in shift mode
+source $::env(FLOW_DIR)/prp/clock_balance.tcl
+
+# clk_scan reaches the sample and host trees about 2 ns before the core tree
+# and the partitions behind it. Their scan legs get delay cells until the
+# registers behind them arrive with the core domain's mean, so that every port
+# register in shift mode lies within the sign-off window.
+set core_mux u_clocks/u_core_clock_mux/u_cell
+set core_sinks {}
+foreach iterm [clock_sinks [[[[ord::get_db_block] findInst $core_mux] findITerm X] getNet]] {
+  set window_arrivals [sink_arrival $iterm]
+  if { $window_arrivals ne "" } {
+    lappend core_sinks [mean $window_arrivals]
+  }
+}
+set target [mean $core_sinks]
+foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
+  delay_scan_leg $mux $target 0.15 sg13g2_dlygate4sd3_1
+}
