@@ -67,7 +67,8 @@ synth-prp: views-prp_corr
 
 floorplan-prp: synth-prp
 	$(STAGE) $(STAMPS)/prp-floorplan.sha256 $(RESULTS_prp)/2_floorplan.odb \
-	  $(STAMPS)/prp-synth.sha256 $(VIEWS_prp_corr)/prp_corr.lef $(FLOORPLAN_COMMON) $(wildcard $(PRP_ROOT)/flow/prp/*) -- \
+	  $(STAMPS)/prp-synth.sha256 $(VIEWS_prp_corr)/prp_corr.lef $(FLOORPLAN_COMMON) \
+	  $(addprefix flow/prp/,config.mk macros.tcl pdn.tcl pins.tcl) -- \
 	  $(ORFS_prp) do-floorplan
 
 place-prp: floorplan-prp

@@ -1,6 +1,7 @@
 # Clock balance of the top after the tree builder, shared by both modes
 
-# Registers behind a clock net, through buffers, inverters and clock gates
+# Clock pins of registers, latches and macros behind a clock net, through
+# buffers, inverters, multiplexers and clock gates
 proc clock_sinks { net } {
   set sinks {}
   set nets [list $net]
@@ -18,10 +19,12 @@ proc clock_sinks { net } {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if { [$master isBlock] || [$master isSequential] } {
-          if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [$master getName] eq "prp_corr" || [$master isSequential] } {
-            lappend sinks $iterm
-          }
+        set gate [string match sg13g2_*lgcp_* [$master getName]]
+        if { [$master isBlock] || ([$master isSequential] && !$gate) } {
+          lappend sinks $iterm
+          continue
+        }
+        if { $gate && [[$iterm getMTerm] getName] ne "CLK" } {
           continue
         }
         foreach output [$inst getITerms] {
@@ -51,17 +54,61 @@ proc sink_arrival { iterm } {
   return [list $arrival $arrival]
 }
 
+# A buffer or delay cell in front of some loads of a net, placed at their
+# centre. insert_buffer crashed on this build's clock nets (signal 11), so
+# this edits the database.
+proc delay_loads { net loads cell } {
+  set block [ord::get_db_block]
+  set index [incr ::clock_balance_cells]
+  while { [$block findInst clock_balance_$index] ne "NULL" || [$block findNet clock_balance_net_$index] ne "NULL" } {
+    set index [incr ::clock_balance_cells]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$index]
+  set output [odb::dbNet_create $block clock_balance_net_$index]
+  $output setSigType CLOCK
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # The RTL's clock gates are kept do-not-touch, which also locks their pins
+    set owner [$load getInst]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
+    $load disconnect
+    $load connect $output
+    $owner setDoNotTouch $kept
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+}
+set ::clock_balance_cells 0
+
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc mean { values } {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Delays every leaf net whose earliest sink lies more than a window below the
-# latest one by a buffer in front of its loads, a pass at a time
+# Delays the sinks that lie more than a window below the latest one, by a
+# buffer in front of those on each net, a pass at a time. Only sinks move, so
+# a register hung on a trunk net does not take the trunk with it.
 proc balance_leaves { root window passes } {
   set block [ord::get_db_block]
   for { set pass 0 } { $pass < $passes } { incr pass } {
     estimate_parasitics -placement
-    set leaves [dict create]
+    set sinks {}
     set latest 0.0
     foreach iterm [clock_sinks [$block findNet $root]] {
       if { [[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne "prp_corr" } {
@@ -73,23 +120,21 @@ proc balance_leaves { root window passes } {
       }
       lassign $window_arrivals arrival last
       set latest [expr {max($latest, $last)}]
-      set net [[$iterm getNet] getName]
-      if { ![dict exists $leaves $net] || [dict get $leaves $net] > $arrival } {
-        dict set leaves $net $arrival
-      }
+      lappend sinks [list $iterm $arrival]
     }
-    set early {}
-    dict for {net arrival} $leaves {
+    set early [dict create]
+    foreach sink $sinks {
+      lassign $sink iterm arrival
       if { $arrival < $latest - $window } {
-        lappend early $net
+        dict lappend early [[$iterm getNet] getName] $iterm
       }
     }
-    utl::info FLW 908 "$root pass $pass: latest sink at [format %.3f $latest] ns, [llength $early] leaves earlier than [format %.3f [expr {$latest - $window}]] ns"
-    if { [llength $early] == 0 } {
+    utl::info FLW 908 "$root pass $pass: latest sink at [format %.3f $latest] ns, sinks on [dict size $early] nets earlier than [format %.3f [expr {$latest - $window}]] ns"
+    if { [dict size $early] == 0 } {
       return
     }
-    foreach net $early {
-      insert_buffer -net $net -buffer_cell sg13g2_buf_2
+    dict for {name loads} $early {
+      delay_loads [$block findNet $name] $loads sg13g2_buf_8
     }
   }
 }
@@ -116,7 +161,8 @@ proc delay_scan_leg { mux target step cell } {
     if { $shortfall < $step } {
       break
     }
-    insert_buffer -net [[$inst findITerm A1] getNet] -load_pins [get_pins $mux/A1] -buffer_cell $cell
+    set leg [$inst findITerm A1]
+    delay_loads [$leg getNet] [list $leg] $cell
   }
   utl::info FLW 909 "$mux: $count cells of $cell on the scan leg, registers at [format %.3f [mean $arrivals]] ns against $target"
 }

@@ -6,3 +6,5 @@ source $::env(FLOW_DIR)/prp/clock_balance.tcl
 # leaves. Early leaves, the partitions' pins among them, are delayed until
 # every register of the core domain, flat, lies within 0.55 ns of the latest.
 balance_leaves core_clk 0.55 4
+
+estimate_parasitics -placement

@@ -15,5 +15,5 @@ foreach iterm [clock_sinks [[[[ord::get_db_block] findInst $core_mux] findITerm 
 }
 set target [mean $core_sinks]
 foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
-  delay_scan_leg $mux $target 0.15 sg13g2_dlygate4sd3_1
+  delay_scan_leg $mux $target 0.15 sg13g2_dlygate4sd1_1
 }
