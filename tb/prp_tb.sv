@@ -855,7 +855,13 @@ module prp_tb;
     wait_smp(2);
   endtask
 
+  // The sample-domain hold ends within 64 clk_smp cycles of a core or sample
+  // reset, and a transmit event during it is ignored
+  longint smp_hold_end_edge = 0;
+
   task automatic transmit_once();
+    while (longint'(smp_edge) < smp_hold_end_edge)
+      wait_smp(1);
     wait_late_stamp();
     transmit('{1'b1, 1'b1, 1'b1, 1'b0});
     tx_valid = 1;
@@ -964,6 +970,7 @@ module prp_tb;
     @(posedge clk_core);
     #1;
     rst_core_n = 1'b1;
+    smp_hold_end_edge = longint'(smp_edge) + 64;
     #(HOST_PERIOD);
     core_in_reset = 0;
     relax_until = host_cycle + 40;
@@ -1008,6 +1015,7 @@ module prp_tb;
     #1;
     rst_smp_n = 1'b1;
     smp_release_edge = longint'(smp_edge);
+    smp_hold_end_edge = smp_release_edge + 64;
     smp_access = 1;
     epoch++;
     tx_valid = 0;
@@ -1228,6 +1236,11 @@ module prp_tb;
     core_reset_release();
     send_read(REG_STATUS, 32'h0);
     read_register(REG_THRESHOLD);
+
+    // A transmit event in the sample-domain hold that follows is ignored
+    transmit('{1'b1, 1'b1, 1'b0});
+    wait_smp(64);
+    read_status();
     wait_reports();
 
     // Reset while the host holds part of a report and the next occasion replays
