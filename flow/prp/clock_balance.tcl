@@ -87,6 +87,13 @@ proc delay_loads { net loads cell } {
 }
 set ::clock_balance_cells 0
 
+# A clock buffer ahead of every load of a net, placed at a given box
+proc buffer_net_at { net box cell } {
+  delay_loads $net [net_loads $net] $cell
+  set inst [[ord::get_db_block] findInst clock_balance_$::clock_balance_cells]
+  $inst setLocation [$box xMin] [$box yMin]
+}
+
 proc net_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {

@@ -1,6 +1,21 @@
 # Core clock balance of the top in functional mode
 source $::env(FLOW_DIR)/prp/clock_balance.tcl
 
+# Clock ports and root multiplexers
+# Each clock port drives a wire of 1 to 3.5 mm to its root multiplexers, and
+# each multiplexer (a kept sg13g2_mux2_2) drives the wire to the tree's root
+# buffer, which cost 0.7 ns at the slow corner. A strong buffer at each pin
+# and at each multiplexer's output takes those wires off the weak drivers.
+set block [ord::get_db_block]
+foreach port {clk_core clk_smp clk_host clk_scan} {
+  set pin [$block findBTerm $port]
+  buffer_net_at [$pin getNet] [[lindex [$pin getBPins] 0] getBBox] sg13g2_buf_16
+}
+foreach mux {u_clocks/u_core_clock_mux/u_cell u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
+  set inst [$block findInst $mux]
+  buffer_net_at [[$inst findITerm X] getNet] [$inst getBBox] sg13g2_buf_16
+}
+
 # The tree builder balances the top's registers to the partitions' longest
 # latency and leaves about 0.7 ns between its own earliest and latest
 # leaves. Early leaves, the partitions' pins among them, are delayed until
