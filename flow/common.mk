@@ -13,6 +13,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 sram_lef = $(foreach m,$(1),$(SRAM_DIR)/lef/$(m).lef)
 sram_lib = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_$(2).lib)
+sram_gds = $(foreach m,$(1),$(SRAM_DIR)/gds/$(m).gds)
 
 # The pad views come with FOOTPRINT_TCL unless this is 0, and neither level has pads
 export LOAD_ADDITIONAL_FILES = 0

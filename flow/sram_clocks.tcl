@@ -2,10 +2,11 @@
 
 # The tree builder gives the SRAMs a branch of their own, balanced to the
 # registers, and OCV then counts that whole branch against the read path. Each
-# SRAM clock pin therefore moves to the net one buffer above the leaf that
-# clocks most of its output registers, so it shares the trunk with them and
-# runs a buffer early, which its negative input setup allows. The branch left
-# without a load is removed.
+# SRAM clock pin therefore moves onto the leaf that clocks most of its output
+# registers and still has room under the fanout limit of 8, or else onto the
+# net a buffer above it, and the branch left without a load is removed. One
+# buffer above, the pin arrived 0.11 ns before the earliest register once
+# routed, which set the partition view's shortest clock path.
 proc output_register_leaves { ram port depth } {
   set leaves [dict create]
   set nets {}
@@ -92,18 +93,30 @@ proc hang_sram_clocks { clock_pins } {
       utl::warn FLW 904 "[$ram getName]: no output registers found, clock left on its own branch"
       continue
     }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set leaf_net [$block findNet $leaf]
-    set target $leaf_net
-    set buffer [net_driver $leaf_net]
-    if { $buffer ne "NULL" && [[$buffer getInst] findITerm A] ne "NULL" } {
-      set parent [[[$buffer getInst] findITerm A] getNet]
-      if { [load_count $parent] < 8 } {
-        set target $parent
+    set target "NULL"
+    set leaf ""
+    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+      set net [$block findNet $name]
+      if { $leaf eq "" } {
+        set leaf $name
+      }
+      if { [load_count $net] < 8 } {
+        set target $net
+        set leaf $name
+        break
       }
     }
-    if { [load_count $target] >= 8 } {
-      utl::warn FLW 905 "[$ram getName]: leaf $leaf is full, clock left on its own branch"
+    if { $target eq "NULL" } {
+      set buffer [net_driver [$block findNet $leaf]]
+      if { $buffer ne "NULL" && [[$buffer getInst] findITerm A] ne "NULL" } {
+        set parent [[[$buffer getInst] findITerm A] getNet]
+        if { [load_count $parent] < 8 } {
+          set target $parent
+        }
+      }
+    }
+    if { $target eq "NULL" } {
+      utl::warn FLW 905 "[$ram getName]: leaf $leaf and the net above it are full, clock left on its own branch"
       continue
     }
     set clock [$ram findITerm $pin]

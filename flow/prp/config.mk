@@ -10,6 +10,8 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/prp_func.sdc
 TOP_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 PARTITION = $(PROJECT_ROOT)/build/prp_corr/views/prp_corr
 export ADDITIONAL_LEFS = $(call sram_lef,$(TOP_SRAMS)) $(PARTITION).lef
+export ADDITIONAL_GDS = $(call sram_gds,$(TOP_SRAMS)) \
+  $(PROJECT_ROOT)/build/prp_corr/results/ihp-sg13g2/prp_corr/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(TOP_SRAMS),slow_1p08V_125C) $(PARTITION)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(TOP_SRAMS),fast_1p32V_m55C) $(PARTITION)_fast.lib
 export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(TOP_SRAMS),typ_1p20V_25C) $(PARTITION)_typ.lib

@@ -9,6 +9,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/prp_corr_func.sdc
 # Profile SRAM views
 PROFILE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(call sram_lef,$(PROFILE_SRAM))
+export ADDITIONAL_GDS = $(call sram_gds,$(PROFILE_SRAM))
 export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(PROFILE_SRAM),slow_1p08V_125C)
 export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(PROFILE_SRAM),fast_1p32V_m55C)
 export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(PROFILE_SRAM),typ_1p20V_25C)
