@@ -253,6 +253,13 @@ a new packet after it. The word already shown on ``host_out_data`` when the
 host side learns of a core reset is still sent as it is, and the words after
 it are zero up to the report's length.
 
+Each reset link keeps the domain that was reset on hold for at least 32 of
+its own cycles after its reset ends, so ``host_in_ready`` stays 0 for at
+least 32 ``clk_host`` cycles after ``rst_host_n`` rises. A partition takes
+requests from the third ``clk_core`` edge after ``rst_core_n`` rises, and the
+top sends it none earlier, since the top's own core logic is released
+through a synchronizer of the same depth.
+
 The sample-domain handshake keeps the capture unit and the time base on hold
 for at least 32 ``clk_smp`` cycles after the end of ``rst_smp_n`` or
 ``rst_core_n``, and it ends within 64. A symbol start or a transmit event
