@@ -318,6 +318,60 @@ result [expr {[llength $plain] == 0}] scan_flops "[llength $scan_flops] scan flo
 proc scan_pin { inst name } {
   return [$inst findITerm $name]
 }
+# The next chain element behind a net: the nearest scan data pin, partition
+# scan input or scan_out port, searched breadth first through the cells that
+# repair, hold fixing and stitching put on a chain (buffers, delay cells,
+# inverters, lockup latches and the scan_mode gates at the chain ends)
+proc next_chain_element { start } {
+  set frontier [list $start]
+  set seen [dict create [$start getName] 1]
+  for { set depth 0 } { $depth < 8 && [llength $frontier] > 0 } { incr depth } {
+    set further {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if { $pin eq "SCD" } {
+          return [list flop [[$inst findITerm Q] getNet]]
+        }
+        if { $master eq "prp_corr" && [regexp {^scan_in\[(\d+)\]$} $pin -> inner] } {
+          return [list block [[$inst findITerm "scan_out\[$inner\]"] getNet]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if { [regexp {^scan_out\[\d+\]$} [$bterm getName]] } {
+          return [list end [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { ![regexp {^sg13g2_(buf|inv|dlygate|dllrq|and2|nand2)_} $master] } {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            set next [$output getNet]
+            if { ![dict exists $seen [$next getName]] } {
+              dict set seen [$next getName] 1
+              lappend further $next
+            }
+          }
+        }
+      }
+    }
+    set frontier $further
+  }
+  return [list end ""]
+}
+
 set stitched 0
 foreach flop $scan_flops {
   if { [[scan_pin $flop SCD] getNet] ne "NULL" } {
@@ -344,36 +398,17 @@ if { $stitched == 0 && !$stitching } {
     set end ""
     while { $net ne "NULL" && $steps < 4 * [llength $scan_flops] + 100 } {
       incr steps
-      # A scan pin on the net wins over a buffer, which may be a functional one
-      set next "NULL"
-      set through_buffer "NULL"
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if { $pin eq "SCD" } {
-          set next [[scan_pin $inst Q] getNet]
-          incr length
-          break
-        } elseif { [[$inst getMaster] getName] eq "prp_corr" && [regexp {^scan_in\[(\d+)\]$} $pin -> inner] } {
-          set next [[$inst findITerm "scan_out\[$inner\]"] getNet]
-          break
-        } elseif { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-          set through_buffer [[$inst findITerm X] getNet]
-        }
-      }
-      if { $next eq "NULL" && [llength [$net getBTerms]] == 0 } {
-        set next $through_buffer
-      }
-      if { $next eq "NULL" } {
-        foreach out [$net getBTerms] {
-          set end [$out getName]
-        }
+      set found [next_chain_element $net]
+      set kind [lindex $found 0]
+      if { $kind eq "flop" } {
+        incr length
+        set net [lindex $found 1]
+      } elseif { $kind eq "block" } {
+        set net [lindex $found 1]
+      } else {
+        set end [lindex $found 1]
         break
       }
-      set net $next
     }
     incr visited $length
     set longest [expr {max($longest, $length)}]
