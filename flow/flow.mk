@@ -30,7 +30,7 @@ FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan
 PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr views-prp_corr \
-        synth-prp floorplan-prp place-prp flow-images ci-prp_corr \
+        synth-prp floorplan-prp place-prp flow-images routed-images ci-prp_corr \
         $(foreach stage,cts grt route final,$(stage)-prp_corr $(stage)-prp) \
         check-floorplan-prp_corr check-floorplan-prp
 
@@ -52,17 +52,16 @@ place-prp_corr: floorplan-prp_corr
 
 # Top, with the four partitions as their views. The top's SDC sources the
 # crossing bounds from its own folder, and the flow reads it as a copy in the
-# results folder, so the bounds go there too. Synthesis takes only the
-# partition's ports and the floorplan only its abstract, so neither reruns
-# when just the partition's timing views change. Placement repairs setup on
-# whatever views there are, and the tree and everything after it rerun on new
-# ones.
+# results folder, so the bounds go there too. The database that synthesis
+# writes holds the partition's abstract, so synthesis and everything after it
+# rerun on a new abstract. Placement repairs setup on whatever timing views
+# there are, and the tree and everything after it rerun on new ones.
 VIEWS_prp_corr = build/prp_corr/views
 
 synth-prp: views-prp_corr
 	$(STAGE) $(STAMPS)/prp-synth.sha256 $(RESULTS_prp)/1_synth.odb \
 	  $(FLOW_COMMON) flow/synth.tcl flow/prp/config.mk $(PRP_RTL:$(PRP_ROOT)/%=%) $(PRP_SDC) \
-	  $(PRP_CROSSINGS_SDC) $(STAMPS)/prp_corr-synth.sha256 -- \
+	  $(PRP_CROSSINGS_SDC) $(STAMPS)/prp_corr-synth.sha256 $(VIEWS_prp_corr)/prp_corr.lef -- \
 	  sh -c '$(ORFS_prp) do-yosys && cp $(PRP_CROSSINGS_SDC) $(RESULTS_prp)/ && $(ORFS_prp) do-1_synth'
 
 floorplan-prp: synth-prp
@@ -77,7 +76,8 @@ place-prp: floorplan-prp
 	  $(ORFS_prp) do-place
 
 # Clock tree, routing and finishing of one level
-CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl flow/shift_hold.tcl
+CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl flow/shift_hold.tcl \
+  flow/clock_fanout.tcl flow/port_hold.tcl
 ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl
 
 define finishing_stages
@@ -136,6 +136,15 @@ check-floorplan-prp: place-prp
 
 # Pictures of the placed levels
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PRP_ROOT)/flow/image.tcl
+
+# Routed pictures for runs/, drawn 900 pixels wide and cut to 64 colours so
+# that each stays small enough to commit
+routed-images: final-prp_corr final-prp
+	for level in prp_corr prp; do \
+	  IMAGE_ODB=$(PRP_ROOT)/build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb IMAGE_WIDTH=900 \
+	    IMAGE_PNG=$(PRP_ROOT)/build/$$level/$${level}_routed.png $(IMAGE) && \
+	  convert build/$$level/$${level}_routed.png -colors 64 PNG8:runs/$${level}_routed.png; \
+	done
 
 flow-images: place-prp_corr place-prp
 	IMAGE_ODB=$(PRP_ROOT)/$(RESULTS_prp_corr)/3_place.odb IMAGE_PNG=$(PRP_ROOT)/build/prp_corr/prp_corr_placed.png $(IMAGE)

@@ -1,3 +1,4 @@
-# Picture of a placed level, as the viewer draws it by default
+# Picture of a level, as the viewer draws it by default
 read_db $::env(IMAGE_ODB)
-save_image -width 1600 $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width $::env(IMAGE_PNG)

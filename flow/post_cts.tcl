@@ -9,10 +9,16 @@ keep_clock_cells 1
 source $::env(FLOW_DIR)/sram_clocks.tcl
 hang_sram_clocks $::env(SRAM_CLOCK_PINS)
 
+source $::env(FLOW_DIR)/clock_fanout.tcl
+split_clock_fanout 8
+
 set ::clock_tree_built 1
 source $::env(PRP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/port_hold.tcl
+port_hold_margin 0.2
 
 # Level's own clock balance
 set balance $::env(FLOW_DIR)/$::env(DESIGN_NAME)/post_cts.tcl

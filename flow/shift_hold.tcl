@@ -12,6 +12,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(PRP_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/port_hold.tcl
+port_hold_margin 0.2
 estimate_parasitics -placement
 
 # Level's own clock balance in this mode

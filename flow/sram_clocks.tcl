@@ -3,10 +3,12 @@
 # The tree builder gives the SRAMs a branch of their own, balanced to the
 # registers, and OCV then counts that whole branch against the read path. Each
 # SRAM clock pin therefore moves onto the leaf that clocks most of its output
-# registers and still has room under the fanout limit of 8, or else onto the
-# net a buffer above it, and the branch left without a load is removed. One
-# buffer above, the pin arrived 0.11 ns before the earliest register once
-# routed, which set the partition view's shortest clock path.
+# registers, so that it shares their whole path but the last buffer, and the
+# branch left without a load is removed. Where that leaf is full (the fanout
+# limit is 8), a copy of its buffer on the same parent net drives the SRAM
+# alone. Hung one buffer higher instead, the pin arrived 0.11 ns before the
+# earliest register once routed, which set the partition view's shortest
+# clock path.
 proc output_register_leaves { ram port depth } {
   set leaves [dict create]
   set nets {}
@@ -106,20 +108,25 @@ proc hang_sram_clocks { clock_pins } {
         break
       }
     }
+    set clock [$ram findITerm $pin]
     if { $target eq "NULL" } {
-      set buffer [net_driver [$block findNet $leaf]]
-      if { $buffer ne "NULL" && [[$buffer getInst] findITerm A] ne "NULL" } {
-        set parent [[[$buffer getInst] findITerm A] getNet]
-        if { [load_count $parent] < 8 } {
-          set target $parent
-        }
+      set buffer [[net_driver [$block findNet $leaf]] getInst]
+      set parent [[$buffer findITerm A] getNet]
+      if { [load_count $parent] < 8 } {
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$ram getName]_clock_buffer]
+        set target [odb::dbNet_create $block [$ram getName]_clock]
+        $target setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $target
+        set box [$clock getBBox]
+        $copy setLocation [$box xMin] [$box yMin]
+        $copy setPlacementStatus PLACED
       }
     }
     if { $target eq "NULL" } {
       utl::warn FLW 905 "[$ram getName]: leaf $leaf and the net above it are full, clock left on its own branch"
       continue
     }
-    set clock [$ram findITerm $pin]
     set old [$clock getNet]
     $clock disconnect
     $clock connect $target
