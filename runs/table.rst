@@ -40,3 +40,47 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - 338,106 (synthesis, scan flops counted)
      - ``prp_corr-place-lags32.rst``
+   * - placement, LAGS 24
+     - 4b94967
+     - prp_corr
+     - detailed placement
+     - -0.05
+     - -0.26
+     - not met (no tree)
+     - not run
+     - not run
+     - 266,960 (18,698 cells)
+     - ``prp_corr-place-lags24.rst``
+   * - tree, 200 um buffer distance
+     - 5d0b82f
+     - prp_corr
+     - clock tree
+     - -0.027
+     - -0.027
+     - +0.060 (fast)
+     - not run
+     - not run
+     - 286,430
+     - ``prp_corr-cts-tree.rst``
+   * - first route
+     - e09ac16
+     - prp_corr
+     - GDS, views, sign-off
+     - +0.473
+     - 0
+     - -0.146 (fast, ports)
+     - 0
+     - 0 (router)
+     - not kept
+     - ``prp_corr-route-first.rst``
+   * - tree on partition views
+     - 67f0dfe
+     - prp
+     - clock tree
+     - +0.025
+     - 0
+     - +0.051 (fast)
+     - not run
+     - not run
+     - not kept
+     - ``prp-cts-balance.rst``
