@@ -295,7 +295,7 @@ Port                        Dir    Description
 ``scan_mode``               in     scan mode
 ``scan_en``                 in     scan shift enable
 ``scan_in[3:0]``            in     scan chain inputs
-``scan_out[3:0]``           out    scan chain outputs
+``scan_out[3:0]``           out    scan chain outputs, low in functional mode
 ==========================  =====  ===========================================================
 
 Their protocol is given in the plan ("Partition protocol"). Every partition

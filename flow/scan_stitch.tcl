@@ -269,9 +269,9 @@ foreach chain $chains {
 }
 set chains $placed_chains
 
-# Stitching. Chain outputs at the top are held low outside scan mode, like
-# the partitions' chains, so each one ends in an AND with scan_mode.
-set gate_outputs [expr {[llength $partitions] > 0}]
+# Stitching. Chain outputs are held low outside scan mode at both levels, so
+# each chain ends in an AND with scan_mode.
+set gate_outputs 1
 set db [ord::get_db]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
