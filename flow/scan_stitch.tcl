@@ -271,7 +271,6 @@ set chains $placed_chains
 
 # Stitching. Chain outputs are held low outside scan mode at both levels, so
 # each chain ends in an AND with scan_mode.
-set gate_outputs 1
 set db [ord::get_db]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
@@ -335,19 +334,13 @@ foreach chain $chains index $free_chains {
     }
     odb::dbInst_destroy $driver
   }
-  if { $gate_outputs } {
-    set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
-    scan_connect $gate A $net
-    scan_connect $gate B $scan_mode
-    scan_connect $gate X $out_net
-    lassign [$previous getLocation] lx ly
-    $gate setLocation $lx $ly
-    $gate setPlacementStatus PLACED
-  } else {
-    $out_port disconnect
-    $out_port connect $net
-    odb::dbNet_destroy $out_net
-  }
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+  scan_connect $gate A $net
+  scan_connect $gate B $scan_mode
+  scan_connect $gate X $out_net
+  lassign [$previous getLocation] lx ly
+  $gate setLocation $lx $ly
+  $gate setPlacementStatus PLACED
 
   lassign [scan_port_centre $out_port] px py
   set wire [expr {$wire + abs($px - $x) + abs($py - $y)}]
