@@ -25,3 +25,21 @@ set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+
+# Obstructions over the whole outline
+# The abstract's obstructions end at the outermost routed shape, so their
+# edges moved with each route of the partition, and with them the top's
+# synthesis. They are widened to the outline on every layer they cover.
+set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+set file [open $lef]
+set text [read $file]
+close $file
+set die [[ord::get_db_block] getDieArea]
+set outline [format "RECT  %g %g %g %g ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set start [string first "  OBS" $text]
+set obstructions [string range $text $start end]
+regsub -all {RECT [^;]*;} $obstructions $outline obstructions
+set file [open $lef w]
+puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstructions"
+close $file
