@@ -365,6 +365,38 @@ value leaves it above 16,000, and ``LAGS = 24`` is the nearest. It costs eight
 more passes an occasion (about 17,000 cycles), which the slot still holds.
 The counts are recorded in ``runs/``.
 
+Outline
+~~~~~~~
+
+The outline follows from three rules at once: the partitions at 52% (cells
+and SRAMs over the footprint), the top at 50% (its own cells and SRAMs over
+the core less the four partition footprints), and a 3:2 die. Cell areas
+count every flop as its scan twin and leave out the buffers that synthesis
+adds. ``flow/outline.py`` solves them from the synthesized areas and writes
+the outlines into the flow's settings. At ``LAGS = 24``:
+
+=============================================  =====================
+Item                                           Value
+=============================================  =====================
+partition cells with scan                      252,580 um2
+partition SRAMs (two 512x64)                   300,205 um2
+partition footprint at 52%                     1,063,047 um2
+top cells with scan                            338,408 um2
+top SRAMs (two 2P 512x32, two 512x32, 64x64)   511,229 um2
+core                                           5,951,463 um2
+die, 3:2                                       3,008.64 by 2,007.18 um
+partition                                      1,474.56 by 721.98 um
+centre channel between partitions              39.36 um
+band                                           540.54 um
+=============================================  =====================
+
+The partition's SRAM column is as wide as a 512x64 macro and its 20 um
+halo. The band holds the capture SRAMs side by side along its north side at
+the west end, the reference SRAMs along its south side east of the centre,
+and the peer-state SRAM along its north side at the east end, where the
+south side has no room left beside the partition pins. The outline is fixed
+again at RTL freeze.
+
 Datapath widths
 ~~~~~~~~~~~~~~~
 
