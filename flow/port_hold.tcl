@@ -11,7 +11,7 @@ proc port_hold_margin { extra } {
   set nets {}
   foreach bterm [$block getBTerms] {
     if { [$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL"
-         && ![regexp {^(clk_|rst_|scan_)} [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+         && ![regexp {^(clk_|rst_|scan_en|scan_mode)} [$bterm getName]] && [$bterm getNet] ne "NULL" } {
       lappend nets [$bterm getNet]
     }
   }

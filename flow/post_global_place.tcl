@@ -67,4 +67,37 @@ proc share_ties { master_name pin limit bin } {
 share_ties sg13g2_tiehi L_HI 8 40.0
 share_ties sg13g2_tielo L_LO 8 40.0
 
+# Output buffers
+# The placement buffered every port before stitching, and the chain outputs'
+# AND gates with scan_mode that stitching adds then drive scan_out directly.
+# Each output port whose driver is not a buffer gets one at its pin.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+    continue
+  }
+  set driven_by_buffer 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+      set driven_by_buffer 1
+    }
+  }
+  if { $driven_by_buffer } {
+    continue
+  }
+  set name output_buffer_[$bterm getName]
+  regsub -all {[][]} $name _ name
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 source $::env(FLOW_DIR)/supply_connect.tcl

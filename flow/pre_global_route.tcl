@@ -29,12 +29,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A diode of a partition input goes 15 um out from the pin, away from the
+# partition's edge. Placed at the pins, the 240 of them crowded the pin rows
+# and global routing overflowed there on 143 edges.
+set offset [ord::microns_to_dbu 15.0]
 set index 0
 foreach place $places {
   lassign $place net iterm
   set box [$iterm getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set owner [$iterm getInst]
+  if { [[$owner getMaster] getName] eq "prp_corr" } {
+    set outline [$owner getBBox]
+    if { abs($y - [$outline yMin]) < abs($y - [$outline yMax]) } {
+      set y [expr {[$outline yMin] - $offset}]
+    } else {
+      set y [expr {[$outline yMax] + $offset}]
+    }
+  }
   set inst [odb::dbInst_create $block $diode partition_antenna_$index]
-  $inst setLocation [$box xMin] [$box yMin]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
   incr index

@@ -84,3 +84,25 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - not kept
      - ``prp-cts-balance.rst``
+   * - route with the sign-off fixes
+     - c83110f
+     - prp_corr
+     - GDS, views, sign-off
+     - +0.463
+     - 0
+     - -0.008 (fast, func)
+     - 0
+     - 0 (router)
+     - 294,876 (20,065 cells)
+     - ``prp_corr-route-fixes.rst``
+   * - global route on routed views
+     - c83110f
+     - prp
+     - global route (failed)
+     - not kept
+     - not kept
+     - not kept
+     - 143 edges
+     - not run
+     - not kept
+     - ``prp-grt-overflow.rst``
