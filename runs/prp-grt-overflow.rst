@@ -31,6 +31,10 @@ none                                                143
 Metal2 0.5, Metal3 0.35, above 0.1 (from 0.65,      144
 0.5, 0.15)
 input diodes 15 um out from the pins                135
+the same with ``-allow_congestion``                 stopped in the
+                                                    incremental route
+                                                    after repair
+                                                    (GRT-0232)
 ==================================================  ================
 
 More routing capacity everywhere changed nothing, and moving the 240
