@@ -70,7 +70,7 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - 0
      - -0.146 (fast, ports)
      - 0
-     - 0 (router)
+     - 0 (router and kit deck)
      - not kept
      - ``prp_corr-route-first.rst``
    * - tree on partition views
@@ -88,11 +88,11 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - c83110f
      - prp_corr
      - GDS, views, sign-off
-     - +0.463
+     - +0.310
      - 0
-     - -0.008 (fast, func)
+     - -0.258 (fast, shift, scan_out)
      - 0
-     - 0 (router)
+     - 0 (router and kit deck)
      - 294,876 (20,065 cells)
      - ``prp_corr-route-fixes.rst``
    * - global route on routed views
