@@ -391,10 +391,14 @@ band                                           540.54 um
 =============================================  =====================
 
 The partition's SRAM column is as wide as a 512x64 macro and its 20 um
-halo. The band holds the capture SRAMs side by side along its north side at
-the west end, the reference SRAMs along its south side east of the centre,
-and the peer-state SRAM along its north side at the east end, where the
-south side has no room left beside the partition pins. The outline is fixed
+halo. The band holds the two capture SRAMs at its west end, one along each
+side with its pins facing the other across the band, where the front-end
+pins and the capture logic lie. Side by side they would be 1,376 um long and
+reach under the pin row of the partition above, whose nets must leave the
+row downwards. The reference SRAMs lie along the south side east of the
+centre, and the peer-state SRAM along the north side at the east end, where
+the south side has no room left beside the partition pins. No SRAM comes
+within a halo of a partition's pin row. The outline is fixed
 again at RTL freeze.
 
 Datapath widths

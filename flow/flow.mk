@@ -31,7 +31,7 @@ PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr views-prp_corr \
         synth-prp floorplan-prp place-prp flow-images routed-images ci-prp_corr \
-        $(foreach stage,cts grt route final,$(stage)-prp_corr $(stage)-prp) \
+        $(foreach stage,cts grt route eco final,$(stage)-prp_corr $(stage)-prp) \
         check-floorplan-prp_corr check-floorplan-prp
 
 # Partition
@@ -79,6 +79,10 @@ place-prp: floorplan-prp
 CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl flow/shift_hold.tcl \
   flow/clock_fanout.tcl flow/port_hold.tcl
 ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl
+ECO_COMMON = flow/port_hold.tcl flow/fastroute.tcl flow/supply_connect.tcl
+# Hold margin of the ECO on the flow's own extraction. Against sign-off's
+# extraction the flow read the partition's SRAM input hold 0.05 ns better.
+ECO = ECO_HOLD_MARGIN=0.05 RUN_SCRIPT=$(PRP_ROOT)/flow/eco_hold.tcl
 
 define finishing_stages
 cts-$(1): place-$(1)
@@ -94,13 +98,21 @@ grt-$(1): cts-$(1)
 	  $$(ORFS_$(1)) do-5_1_grt
 
 route-$(1): grt-$(1)
-	$$(STAGE) $$(STAMPS)/$(1)-route.sha256 $$(RESULTS_$(1))/5_route.odb \
+	$$(STAGE) $$(STAMPS)/$(1)-route.sha256 $$(RESULTS_$(1))/5_3_fillcell.odb \
 	  $$(STAMPS)/$(1)-grt.sha256 -- \
-	  $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-final-$(1): route-$(1)
+# Timing ECO on the routed database, on extracted parasitics, first in the
+# functional mode and then in shift mode (flow/eco_hold.tcl)
+eco-$(1): route-$(1)
+	$$(STAGE) $$(STAMPS)/$(1)-eco.sha256 $$(RESULTS_$(1))/5_route.odb \
+	  $$(STAMPS)/$(1)-route.sha256 flow/eco_hold.tcl $$(ECO_COMMON) $(2) -- \
+	  sh -c '$$(ORFS_$(1)) $$(ECO) ECO_MODE=func ECO_IN=5_3_fillcell ECO_OUT=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func run && \
+	         $$(ORFS_$(1)) $$(ECO) ECO_MODE=shift ECO_IN=5_4_eco_func ECO_OUT=5_route RUN_LOG_NAME_STEM=5_5_eco_shift run'
+
+final-$(1): eco-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-final.sha256 $$(RESULTS_$(1))/6_final.gds \
-	  $$(STAMPS)/$(1)-route.sha256 -- \
+	  $$(STAMPS)/$(1)-eco.sha256 -- \
 	  $$(ORFS_$(1)) do-finish do-gds
 endef
 

@@ -263,30 +263,65 @@ if { $level eq "prp_corr" } {
       "pins off the band edge or over 200 um from the centre line: [llength $far] [lrange $far 0 3]"
   }
 
-  # Band SRAMs: capture on the north side at the west with pins south,
-  # references on the south side east of centre with pins north, peer state on
-  # the north side at the east end with pins south
-  foreach {master orientation side half} {
-    RM_IHPSG13_2P_512x32_c2_bm_bist R0 north west
-    RM_IHPSG13_1P_512x32_c2_bm_bist MX south east
-    RM_IHPSG13_1P_64x64_c2_bm_bist R0 north east
+  # Band SRAMs: capture at the west end, one on each side with its pins
+  # facing the band, references on the south side east of centre with pins
+  # north, peer state on the north side at the east end with pins south
+  set capture_sides {}
+  foreach {master orientations half} {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {R0 MX} west
+    RM_IHPSG13_1P_512x32_c2_bm_bist {MX} east
+    RM_IHPSG13_1P_64x64_c2_bm_bist {R0} east
   } {
     foreach sram [masters_of $srams $master] {
       lassign [box_um [$sram getBBox]] x1 y1 x2 y2
-      set ok [expr {[$sram getOrient] eq $orientation}]
-      if { $side eq "north" } {
+      set orientation [$sram getOrient]
+      # R0 puts the pins on the south edge, so the SRAM sits on the north side
+      set ok [expr {[lsearch $orientations $orientation] >= 0}]
+      if { $orientation eq "R0" } {
         set ok [expr {$ok && [near $y2 $band_top 0.5]}]
+        set side north
       } else {
         set ok [expr {$ok && [near $y1 $band_bottom 0.5]}]
+        set side south
       }
       if { $half eq "west" } {
         set ok [expr {$ok && $x2 < $centre_x}]
+        lappend capture_sides $side
       } else {
         set ok [expr {$ok && $x1 > $centre_x}]
       }
-      result $ok orientation_[$sram getName] "[$sram getOrient] at ($x1, $y1), plan $orientation on the band's $side side, $half of centre"
+      result $ok orientation_[$sram getName] "$orientation at ($x1, $y1) on the band's $side side, plan [join $orientations { or }] $half of centre"
     }
   }
+  result [expr {[lsort $capture_sides] eq {north south}}] capture_sides \
+    "capture SRAMs on the band's sides: [lsort $capture_sides], plan one north and one south"
+
+  # No SRAM within a halo of a partition's pin row along the band edge, where
+  # the pins' nets must leave the row
+  set blocked {}
+  foreach partition $partitions {
+    set xs {}
+    set row_y {}
+    foreach iterm [$partition getITerms] {
+      if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+        continue
+      }
+      lassign [box_um [$iterm getBBox]] x1 y1 x2 y2
+      lappend xs $x1 $x2
+      set row_y [expr {($y1 + $y2) / 2}]
+    }
+    set pin_x1 [tcl::mathfunc::min {*}$xs]
+    set pin_x2 [tcl::mathfunc::max {*}$xs]
+    foreach sram $srams {
+      lassign [box_um [$sram getBBox]] x1 y1 x2 y2
+      set beside [expr {abs($row_y - $y1) < $halo_target + 1.0 || abs($row_y - $y2) < $halo_target + 1.0}]
+      if { $beside && $x1 < $pin_x2 + $halo_target && $x2 > $pin_x1 - $halo_target } {
+        lappend blocked "[$sram getName] under [$partition getName]"
+      }
+    }
+  }
+  result [expr {[llength $blocked] == 0}] pin_rows_clear \
+    "SRAMs within $halo_target um of a partition's pin row: [llength $blocked] [lrange $blocked 0 3]"
 
   # Top pins
   set channel_x1 [expr {$centre_x - $channel_limit / 2}]

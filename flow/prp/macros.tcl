@@ -63,14 +63,17 @@ proc pin_span { name } {
   return [list [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$right]]
 }
 
-# Capture SRAMs side by side on the band's north side at the west, pins south
+# Capture SRAMs at the band's west end, one along each side, with their pins
+# facing each other across the band, where the capture logic and the front-end
+# pins lie. Side by side along the north side they reached 30 um under the pin
+# row of the partition above, and the readout nets of that row had no way out
+# between the SRAM and the partition (global route overflow on 143 edges).
 set capture [instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
 lassign [master_size RM_IHPSG13_2P_512x32_c2_bm_bist] capture_width capture_height
-set x $core_left
-foreach name $capture {
-  place_macro -macro_name $name -orientation R0 -location [list $x [expr {$band_top - $capture_height}]]
-  set x [expr {$x + $capture_width + $gap}]
-}
+place_macro -macro_name [lindex $capture 0] -orientation R0 \
+  -location [list $core_left [expr {$band_top - $capture_height}]]
+place_macro -macro_name [lindex $capture 1] -orientation MX \
+  -location [list $core_left $band_bottom]
 
 # Reference SRAMs on the band's south side, east of the pins of the partition
 # below, pins north. They feed the replay engine next to the centre line.

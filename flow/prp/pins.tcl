@@ -56,10 +56,12 @@ proc place_pin_line { patterns edge centre pitch } {
   }
 }
 
-# Front end, below the capture SRAMs
-set capture_bottom [expr {$band_top - [master_height RM_IHPSG13_2P_512x32_c2_bm_bist] - $halo}]
+# Front end, between the capture SRAMs
+set capture_height [master_height RM_IHPSG13_2P_512x32_c2_bm_bist]
+set capture_top [expr {$band_bottom + $capture_height + $halo}]
+set capture_bottom [expr {$band_top - $capture_height - $halo}]
 place_pin_line {clk_smp rst_smp_n fe_valid fe_symbol_start fe_tx_event fe_i* fe_q*} west \
-  [expr {($band_bottom + $capture_bottom) / 2}] 2.52
+  [expr {($capture_top + $capture_bottom) / 2}] 1.68
 
 # Host link, below the peer-state SRAM
 set peer_bottom [expr {$band_top - [master_height RM_IHPSG13_1P_64x64_c2_bm_bist] - $halo}]
