@@ -4,13 +4,16 @@
 #   ECO_IN     database to read, in RESULTS_DIR (without .odb)
 #   ECO_OUT    database to write, in RESULTS_DIR (without .odb)
 #   ECO_HOLD_MARGIN  hold margin in ns on the extracted parasitics
+#   ECO_SETUP_GUARD  functional setup slack in ns below which the shift
+#                    session leaves a net alone
+#   ECO_SETUP_GUARD_FILE  list of those nets, in RESULTS_DIR
 #
 # Extracts the routed database with the kit's OpenRCX rules and reports the
 # worst setup and hold slack of each corner. Where hold misses the margin or
-# setup is negative, it removes the fill, repairs on the extracted
-# parasitics, places only new and resized cells (the others are locked),
-# routes the changed nets globally again, and routes every net again in
-# detail on its guide, then puts the fill back. The mode's constraints cannot
+# setup is negative, it repairs on the extracted parasitics, places only new
+# and resized cells (the others are locked) and routes the changed nets
+# globally again. The fill comes out, and the flow's route step routes the
+# result in detail. The mode's constraints cannot
 # be taken out of a session again, so each mode has its own session.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -49,16 +52,52 @@ proc slack_summary { label } {
   }
 }
 
+# Nets on functional paths with little setup slack. The shift-mode session
+# cannot see functional setup, and in a first try its hold buffers on the
+# descriptor inputs took 0.75 ns from their functional setup slack, so the
+# functional session lists these nets and the shift session leaves them alone.
+set guard_file $::env(RESULTS_DIR)/$::env(ECO_SETUP_GUARD_FILE)
+proc write_setup_guard { file guard } {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $guard -group_path_count 1000000 -endpoint_path_count 4] {
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if { $net ne "NULL" && $net ne "" } {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set channel [open $file w]
+  puts $channel [join [dict keys $nets] \n]
+  close $channel
+  utl::info FLW 933 "[dict size $nets] nets on functional paths within $guard ns of setup written to [file tail $file]"
+}
+
+proc guard_nets { file } {
+  if { ![file exists $file] } {
+    utl::error FLW 934 "no functional setup guard [file tail $file]: run the functional session first"
+  }
+  set guarded {}
+  foreach name [split [string trim [read [open $file]]] \n] {
+    set net [get_nets -quiet $name]
+    if { $net ne "" } {
+      lappend guarded $net
+    }
+  }
+  set_dont_touch $guarded
+  utl::info FLW 935 "[llength $guarded] nets held from repair for functional setup"
+  return $guarded
+}
+
 extract $spef
 slack_summary "$mode before ECO"
 set worst_hold [sta::worst_slack -min]
 set worst_setup [sta::worst_slack -max]
 source $::env(FASTROUTE_TCL)
 
-if { $worst_hold >= $margin && $worst_setup >= 0 } {
-  utl::info FLW 931 "$mode: hold and setup met on the extracted database, no ECO"
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
-  exit
+set repair [expr {$worst_hold < $margin || $worst_setup < 0}]
+if { !$repair } {
+  utl::info FLW 931 "$mode: hold and setup met on the extracted database, nothing to repair"
 }
 
 # Pins and places of every net and every instance before the edit
@@ -93,10 +132,18 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 # Nets the edit leaves alone keep their extracted parasitics
 read_spef $spef
-if { $worst_setup < 0 } {
+if { $mode eq "shift" } {
+  set guarded [guard_nets $guard_file]
+}
+if { $repair && $worst_setup < 0 } {
   repair_timing -setup -verbose
 }
-repair_timing -hold -hold_margin $margin -verbose
+if { $repair } {
+  repair_timing -hold -hold_margin $margin -verbose
+}
+if { $mode eq "shift" } {
+  unset_dont_touch $guarded
+}
 
 # Only new and resized cells move
 set locked 0
@@ -117,11 +164,13 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# The detailed router reads an existing wire as a net still to route along
-# its guide (on this database, every net: 96,000 violations in a first try),
-# and stops on wires that end in an extended point at an off-grid pin
-# (DRT-1010). So every signal wire goes, the guides stay, and incremental
-# global routing gives the nets whose pins changed or moved new guides.
+# Wires of nets whose pins changed or moved go, and incremental global
+# routing gives those nets new guides. The shift session, the last, takes
+# every signal wire off, and the flow's own route step then routes the whole
+# level again on the guides. Detailed routing in this session left 5,000
+# minimum-area errors on Metal2 that it did not report itself, and on a
+# database read back it also stops on wires that end in an extended point at
+# an off-grid pin (DRT-1010).
 set changed 0
 set wires 0
 foreach net [$block getNets] {
@@ -129,31 +178,20 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if { ![dict exists $before $name] || [dict get $before $name] ne [net_signature $net] } {
+  set wire [$net getWire]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]}]
+  if { $moved } {
     incr changed
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
+  if { $wire ne "NULL" && ($moved || $mode eq "shift") } {
     odb::dbWire_destroy $wire
     incr wires
   }
 }
-utl::info FLW 932 "$mode: $locked cells locked, $changed nets changed, $wires wires to route again"
+utl::info FLW 932 "$mode: $locked cells locked, $changed nets changed, $wires wires taken off"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty OR_SEED] } {
-  lappend route_args -or_seed $::env(OR_SEED)
+if { $mode eq "func" } {
+  write_setup_guard $guard_file $::env(ECO_SETUP_GUARD)
 }
-detailed_route {*}$route_args
-if { ![design_is_routed] } {
-  error "$mode ECO: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-source $::env(FLOW_DIR)/supply_connect.tcl
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
-
-extract $spef
-slack_summary "$mode after ECO"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb

@@ -82,7 +82,8 @@ ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl
 ECO_COMMON = flow/port_hold.tcl flow/fastroute.tcl flow/supply_connect.tcl
 # Hold margin of the ECO on the flow's own extraction. Against sign-off's
 # extraction the flow read the partition's SRAM input hold 0.05 ns better.
-ECO = ECO_HOLD_MARGIN=0.05 RUN_SCRIPT=$(PRP_ROOT)/flow/eco_hold.tcl
+ECO = ECO_HOLD_MARGIN=0.05 ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_4_eco_setup_nets.txt \
+  RUN_SCRIPT=$(PRP_ROOT)/flow/eco_hold.tcl
 
 define finishing_stages
 cts-$(1): place-$(1)
@@ -103,12 +104,18 @@ route-$(1): grt-$(1)
 	  $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Timing ECO on the routed database, on extracted parasitics, first in the
-# functional mode and then in shift mode (flow/eco_hold.tcl)
+# functional mode and then in shift mode (flow/eco_hold.tcl). The flow's own
+# route step then routes the result again in a variant folder of its own.
 eco-$(1): route-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-eco.sha256 $$(RESULTS_$(1))/5_route.odb \
 	  $$(STAMPS)/$(1)-route.sha256 flow/eco_hold.tcl $$(ECO_COMMON) $(2) -- \
 	  sh -c '$$(ORFS_$(1)) $$(ECO) ECO_MODE=func ECO_IN=5_3_fillcell ECO_OUT=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func run && \
-	         $$(ORFS_$(1)) $$(ECO) ECO_MODE=shift ECO_IN=5_4_eco_func ECO_OUT=5_route RUN_LOG_NAME_STEM=5_5_eco_shift run'
+	         $$(ORFS_$(1)) $$(ECO) ECO_MODE=shift ECO_IN=5_4_eco_func ECO_OUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco_shift run && \
+	         rm -rf $$(RESULTS_$(1):base=eco) && mkdir -p $$(RESULTS_$(1):base=eco) && \
+	         cp $$(RESULTS_$(1))/5_5_eco.odb $$(RESULTS_$(1):base=eco)/5_1_grt.odb && \
+	         cp $$(RESULTS_$(1))/5_1_grt.sdc $$(RESULTS_$(1):base=eco)/5_1_grt.sdc && \
+	         $$(ORFS_$(1)) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell && \
+	         cp $$(RESULTS_$(1):base=eco)/5_3_fillcell.odb $$(RESULTS_$(1))/5_route.odb'
 
 final-$(1): eco-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-final.sha256 $$(RESULTS_$(1))/6_final.gds \

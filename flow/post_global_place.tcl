@@ -90,7 +90,10 @@ foreach bterm [$block getBTerms] {
   set name output_buffer_[$bterm getName]
   regsub -all {[][]} $name _ name
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
+  # The net on the port keeps the port's name. Left on the gate's side, that
+  # name made the netlist join the gate and the buffer on one net, in a loop.
+  $net rename ${name}_in
+  set port_net [odb::dbNet_create $block [$bterm getName]]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
