@@ -15,6 +15,11 @@ all: ci
 -include flow/flow.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
+-include scripts/proof.mk
+
+# The exception proof joins the own checks on the built databases
+checks: exception-proof
+checks-test: exception-proof-test
 
 # Reference model and generated test cases
 cases:
