@@ -61,6 +61,7 @@ module prp_tb;
   localparam realtime HOST_PERIOD = 10.0;
   localparam realtime FE_DELAY = 14.6;
   localparam realtime HOST_DELAY = 5.0;
+  localparam int HOLD_CYCLES = 32;
 
   // Case data
   logic [31:0] reference_words [0:3*1024-1];
@@ -206,6 +207,7 @@ module prp_tb;
 
   // Reset windows in which the port rules below are relaxed
   realtime core_reset_time = 0;
+  realtime core_release_time = 0;
   realtime host_release_time = 0;
   bit      core_in_reset = 0;
   bit      checks_on = 0;
@@ -280,9 +282,14 @@ module prp_tb;
         fail("host_in_ready is high while rst_host_n is asserted");
       if (host_out_valid !== 1'b0)
         fail("host_out_valid is high while rst_host_n is asserted");
-    end else if ($realtime < host_release_time + 2.5 * HOST_PERIOD && host_in_ready !== 1'b0) begin
-      fail("host_in_ready is high within two host cycles of rst_host_n ending");
+    end else if ($realtime < host_release_time + HOLD_CYCLES * HOST_PERIOD && host_in_ready !== 1'b0) begin
+      fail("host_in_ready is high within 32 clk_host cycles of rst_host_n ending");
     end
+
+    // The core stays on hold for 32 of its own cycles after its reset, and
+    // the inbound port takes nothing while the logic behind it is on hold
+    if (rst_core_n && $realtime < core_release_time + HOLD_CYCLES * core_period && host_in_ready !== 1'b0)
+      fail("host_in_ready is high within 32 clk_core cycles of rst_core_n ending");
     if (!core_in_reset_window_open() && core_in_reset && host_in_ready !== 1'b0)
       fail("host_in_ready is high while rst_core_n is asserted");
 
@@ -970,6 +977,7 @@ module prp_tb;
     @(posedge clk_core);
     #1;
     rst_core_n = 1'b1;
+    core_release_time = $realtime;
     smp_hold_end_edge = longint'(smp_edge) + 64;
     #(HOST_PERIOD);
     core_in_reset = 0;
@@ -1396,14 +1404,17 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
-    run_held_reports();
+    run_held_reports(0);
+    run_held_reports(1);
   endtask
 
   // Two captured occasions wait while the host holds up the reports of the
   // one before them, so that both halves are full when replay is free again.
-  // They must be replayed in capture order. A cancel and then a read, made
-  // while the reports wait, are reported in that order.
-  task automatic run_held_reports();
+  // They must be replayed in capture order. The first is captured during the
+  // replay before them, or with late set after its passes like the second.
+  // A cancel and then a read, made while the reports wait, are reported in
+  // that order.
+  task automatic run_held_reports(input bit late);
     longint start_first;
     longint start_second;
     int lost_before;
@@ -1432,6 +1443,8 @@ module prp_tb;
     registers_before = register_count;
     ranges_before = range_count;
 
+    if (late && released > $realtime)
+      wait_ns(released - $realtime);
     capture(TX_EPOCH_FIRST);
     start_first = cap_start_index;
     if (released > $realtime)
