@@ -61,7 +61,7 @@ signoff-prp: signoff-prp_corr
 	$(SIGNOFF) run signoff/prp.toml -j $(SIGNOFF_CORES)
 
 # Continuous integration
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 

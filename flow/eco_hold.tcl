@@ -4,13 +4,15 @@
 #   ECO_IN     database to read, in RESULTS_DIR (without .odb)
 #   ECO_OUT    database to write, in RESULTS_DIR (without .odb)
 #   ECO_HOLD_MARGIN  hold margin in ns on the extracted parasitics
+#   ECO_SETUP_MARGIN setup margin in ns on the extracted parasitics
 #   ECO_SETUP_GUARD  functional setup slack in ns below which the shift
 #                    session leaves a net alone
 #   ECO_SETUP_GUARD_FILE  list of those nets, in RESULTS_DIR
 #
 # Extracts the routed database with the kit's OpenRCX rules and reports the
-# worst setup and hold slack of each corner. Where hold misses the margin or
-# setup is negative, it repairs on the extracted parasitics, places only new
+# worst setup and hold slack of each corner. It repairs slew, capacitance
+# and fanout in the functional session, and where hold or setup misses its
+# margin, it repairs on the extracted parasitics, places only new
 # and resized cells (the others are locked) and routes the changed nets
 # globally again. The fill comes out, and the flow's route step routes the
 # result in detail. The mode's constraints cannot
@@ -36,13 +38,63 @@ source $::env(FLOW_DIR)/port_hold.tcl
 port_hold_margin 0.2
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/$::env(ECO_OUT)_$mode.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_OUT)_$mode
 
+# The kit's extraction rules are nominal, so the slow corner reads 12% more
+# capacitance and the fast corner 12% less, as sign-off reads them. On
+# nominal parasitics the top's setup read 0.22 ns better than sign-off's.
 proc extract { spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${spef}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef ${spef}_fast.spef
+  read_parasitics $spef
+}
+
+proc read_parasitics { spef } {
+  read_spef -corner slow ${spef}_slow.spef
+  read_spef -corner fast ${spef}_fast.spef
+}
+
+# Slew, capacitance and fanout, with the scan ports' constants lifted, since
+# repair leaves a net under case analysis alone (3.8 ns of slew on the top's
+# scan_mode). The kept clock cells' test and select pins can't take a buffer
+# in front of them, so they stay on the port's own net.
+proc repair_electrical {} {
+  set block [ord::get_db_block]
+  set ports {}
+  set kept_pins {}
+  foreach name {scan_en scan_mode} {
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" } {
+      continue
+    }
+    lappend ports $name
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch 1
+        lappend kept_pins [list $iterm $net]
+      }
+    }
+    unset_case_analysis [get_ports $name]
+  }
+  repair_design -verbose
+  foreach name $ports {
+    set_case_analysis 0 [get_ports $name]
+  }
+  foreach pin $kept_pins {
+    lassign $pin iterm net
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch 1
+  }
 }
 
 proc slack_summary { label } {
@@ -93,9 +145,10 @@ extract $spef
 slack_summary "$mode before ECO"
 set worst_hold [sta::worst_slack -min]
 set worst_setup [sta::worst_slack -max]
+set setup_margin $::env(ECO_SETUP_MARGIN)
 source $::env(FASTROUTE_TCL)
 
-set repair [expr {$worst_hold < $margin || $worst_setup < 0}]
+set repair [expr {$worst_hold < $margin || $worst_setup < $setup_margin || $mode eq "func"}]
 if { !$repair } {
   utl::info FLW 931 "$mode: hold and setup met on the extracted database, nothing to repair"
 }
@@ -131,12 +184,15 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 # Nets the edit leaves alone keep their extracted parasitics
-read_spef $spef
+read_parasitics $spef
+if { $mode eq "func" } {
+  repair_electrical
+}
 if { $mode eq "shift" } {
   set guarded [guard_nets $guard_file]
 }
-if { $repair && $worst_setup < 0 } {
-  repair_timing -setup -verbose
+if { $repair && $worst_setup < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if { $repair } {
   repair_timing -hold -hold_margin $margin -verbose

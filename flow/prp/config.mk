@@ -24,6 +24,7 @@ export MACRO_HALO = 20
 export FOOTPRINT_TCL = $(FLOW_DIR)/prp/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/prp/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/prp/post_pdn.tcl
 
 # Clock tree: the core-clock SRAM pins. The capture SRAMs' write port (A_CLK)
 # is on clk_smp and stays on the tree builder's branch.
