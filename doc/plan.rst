@@ -444,6 +444,16 @@ partition 5.58 ns of the 8.333 ns period.
 Power, drop and hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The partition's grid has Metal1 rails, Metal5 straps between every twentieth
+pair of rails, and TopMetal1 straps 75.6 um apart that are also its supply
+pins. The top's grid has TopMetal1 straps upright and TopMetal2 straps
+across, both 75.6 um apart; the TopMetal2 straps run over the partitions and
+land on their pins, and the SRAMs get Metal5 straps across their Metal4
+supply pins. The centre channel lies within the partitions' halos, where the
+top's core grid puts no strap, so a TopMetal1 pair of its own runs the
+channel's full height and joins every TopMetal2 strap. Without it the band's
+grid and the two halves of the die would meet only at the package.
+
 Static IR drop is 2.5% per rail in all. The levels' drops add, so each level
 gets 1.25% (15 mV at the typical 1.2 V). Hold buffers stay under 10% of the
 standard-cell area at each level in both modes. Idle power of the standard

@@ -84,7 +84,11 @@ proc repair_electrical {} {
     }
     unset_case_analysis [get_ports $name]
   }
+  # Repair wants estimated parasitics on every net, so the extracted ones
+  # come back afterwards
+  estimate_parasitics -global_routing
   repair_design -verbose
+  read_parasitics $::spef
   foreach name $ports {
     set_case_analysis 0 [get_ports $name]
   }
