@@ -84,11 +84,10 @@ proc repair_electrical {} {
     }
     unset_case_analysis [get_ports $name]
   }
-  # Repair wants estimated parasitics on every net, so the extracted ones
-  # come back afterwards
-  estimate_parasitics -global_routing
+  # Estimated once the netlist is set, since repair stops on parasitics
+  # older than the last edit (EST-0104)
+  estimate_parasitics -placement
   repair_design -verbose
-  read_parasitics $::spef
   foreach name $ports {
     set_case_analysis 0 [get_ports $name]
   }
@@ -145,18 +144,6 @@ proc guard_nets { file } {
   return $guarded
 }
 
-extract $spef
-slack_summary "$mode before ECO"
-set worst_hold [sta::worst_slack -min]
-set worst_setup [sta::worst_slack -max]
-set setup_margin $::env(ECO_SETUP_MARGIN)
-source $::env(FASTROUTE_TCL)
-
-set repair [expr {$worst_hold < $margin || $worst_setup < $setup_margin || $mode eq "func"}]
-if { !$repair } {
-  utl::info FLW 931 "$mode: hold and setup met on the extracted database, nothing to repair"
-}
-
 # Pins and places of every net and every instance before the edit
 proc net_signature { net } {
   set pins {}
@@ -185,20 +172,30 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-# Nets the edit leaves alone keep their extracted parasitics
-read_parasitics $spef
+
+# Electrical repair runs first, on placement parasitics, and timing repair
+# then on the extracted ones
+estimate_parasitics -placement
 if { $mode eq "func" } {
   repair_electrical
 }
+
+extract $spef
+slack_summary "$mode before ECO"
+set worst_hold [sta::worst_slack -min]
+set worst_setup [sta::worst_slack -max]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if { $worst_hold >= $margin && $worst_setup >= $setup_margin } {
+  utl::info FLW 931 "$mode: hold and setup met on the extracted database"
+}
+
 if { $mode eq "shift" } {
   set guarded [guard_nets $guard_file]
 }
-if { $repair && $worst_setup < $setup_margin } {
+if { $worst_setup < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
-if { $repair } {
+if { $worst_hold < $margin } {
   repair_timing -hold -hold_margin $margin -verbose
 }
 if { $mode eq "shift" } {
@@ -224,32 +221,30 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Wires of nets whose pins changed or moved go, and incremental global
-# routing gives those nets new guides. The shift session, the last, takes
-# every signal wire off, and the flow's own route step then routes the whole
-# level again on the guides. Detailed routing in this session left 5,000
-# minimum-area errors on Metal2 that it did not report itself, and on a
-# database read back it also stops on wires that end in an extended point at
-# an off-grid pin (DRT-1010).
+# The shift session, the last, takes every signal wire off and routes the
+# level globally again, and the flow's own route step then routes it in
+# detail. Detailed routing in this session left 5,000 minimum-area errors on
+# Metal2 that it did not report itself, and on a database read back it also
+# stops on wires that end in an extended point at an off-grid pin
+# (DRT-1010).
 set changed 0
-set wires 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
   set name [$net getName]
-  set wire [$net getWire]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]}]
-  if { $moved } {
+  if { ![dict exists $before $name] || [dict get $before $name] ne [net_signature $net] } {
     incr changed
   }
-  if { $wire ne "NULL" && ($moved || $mode eq "shift") } {
-    odb::dbWire_destroy $wire
-    incr wires
+  if { $mode eq "shift" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 932 "$mode: $locked cells locked, $changed nets changed, $wires wires taken off"
-global_route -end_incremental
+utl::info FLW 932 "$mode: $locked cells locked, $changed nets changed"
+if { $mode eq "shift" } {
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt -verbose
+}
 
 if { $mode eq "func" } {
   write_setup_guard $guard_file $::env(ECO_SETUP_GUARD)

@@ -24,6 +24,8 @@ STAGE = cd $(PRP_ROOT) && flow/stage.sh
 STAMPS = build/stamps
 RESULTS_prp_corr = build/prp_corr/results/ihp-sg13g2/prp_corr/base
 RESULTS_prp = build/prp/results/ihp-sg13g2/prp/base
+ECO_LOGS_prp_corr = build/prp_corr/logs/ihp-sg13g2/prp_corr/eco
+ECO_LOGS_prp = build/prp/logs/ihp-sg13g2/prp/eco
 
 FLOW_COMMON = flow/common.mk flow/sources.mk flow/stage.sh
 FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl flow/clock_cells.tcl
@@ -111,7 +113,8 @@ eco-$(1): route-$(1)
 	  $$(STAMPS)/$(1)-route.sha256 flow/eco_hold.tcl $$(ECO_COMMON) $(2) -- \
 	  sh -c '$$(ORFS_$(1)) $$(ECO) ECO_MODE=func ECO_IN=5_3_fillcell ECO_OUT=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func run && \
 	         $$(ORFS_$(1)) $$(ECO) ECO_MODE=shift ECO_IN=5_4_eco_func ECO_OUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco_shift run && \
-	         rm -rf $$(RESULTS_$(1):base=eco) && mkdir -p $$(RESULTS_$(1):base=eco) && \
+	         rm -rf $$(RESULTS_$(1):base=eco) $$(ECO_LOGS_$(1)) && \
+	         mkdir -p $$(RESULTS_$(1):base=eco) $$(ECO_LOGS_$(1)) && \
 	         cp $$(RESULTS_$(1))/5_5_eco.odb $$(RESULTS_$(1):base=eco)/5_1_grt.odb && \
 	         cp $$(RESULTS_$(1))/5_1_grt.sdc $$(RESULTS_$(1):base=eco)/5_1_grt.sdc && \
 	         $$(ORFS_$(1)) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell && \

@@ -106,3 +106,36 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - not kept
      - ``prp-grt-overflow.rst``
+   * - capture SRAMs on both sides of the band
+     - 2c819e9
+     - prp
+     - global route
+     - +0.05
+     - 0
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - ``prp-grt-capture-srams.rst``
+   * - ECO after routing, sign-off
+     - 5db1be1
+     - prp_corr
+     - GDS, views, sign-off (PASS)
+     - +0.098
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 296,437
+     - ``prp_corr-eco.rst``
+   * - first route
+     - 5db1be1
+     - prp
+     - GDS, sign-off (stopped after LVS)
+     - -0.119
+     - -0.329
+     - met
+     - 0
+     - not reached
+     - not kept
+     - ``prp-route-first.rst``

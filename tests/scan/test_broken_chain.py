@@ -14,7 +14,8 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 def scan_pins(text):
-    """Pins of every scan flop (net, start and end in the text, and the text itself), and the buffers."""
+    """Pins of every scan flop (net, start and end in the text, and the text itself), and the buffers
+    and delay cells."""
     flops = {}
     buffers = {}
     for instance in INSTANCE.finditer(text):
@@ -24,14 +25,15 @@ def scan_pins(text):
             pins[pin.group(1)] = (pin.group(2).strip(), offset, offset + len(pin.group(2)), pin.group(2))
         if instance.group(1).startswith("sg13g2_sdf"):
             flops[instance.group(2).strip()] = pins
-        elif instance.group(1).startswith("sg13g2_buf_") and "A" in pins and "X" in pins:
+        elif instance.group(1).startswith(("sg13g2_buf_", "sg13g2_dlygate")) and "A" in pins and "X" in pins:
             buffers.setdefault(pins["A"][0], []).append(pins["X"][0])
     return flops, buffers
 
 
 def chain_flops(flops, buffers, scan_in):
     """Flops of the chain that starts at scan_in, in order, up to the first lockup latch.
-    Placement buffers long chain wires, so each step searches through buffers."""
+    Placement buffers long chain wires and hold repair adds delay cells, so each step
+    searches through both."""
     by_scan_data = {pins["SCD"][0]: name for name, pins in flops.items() if "SCD" in pins}
     order = []
     net = scan_in
