@@ -85,9 +85,10 @@ proc repair_electrical {} {
     unset_case_analysis [get_ports $name]
   }
   # Estimated once the netlist is set, since repair stops on parasitics
-  # older than the last edit (EST-0104)
+  # older than the last edit (EST-0104). Sign-off reads 12% more capacitance
+  # at the slow corner than this session estimates, hence the margins.
   estimate_parasitics -placement
-  repair_design -verbose
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
   foreach name $ports {
     set_case_analysis 0 [get_ports $name]
   }
@@ -173,10 +174,59 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# Input buffers
+# Placement buffers no port under case analysis, so the top's scan_in ports
+# that feed the partitions' chains met the partitions' pins directly. Each
+# input port whose loads are not all buffers or diodes gets a buffer at its
+# pin, except the clock ports and ports that feed kept clock cells.
+proc buffer_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+         || [string match clk_* [$bterm getName]] } {
+      continue
+    }
+    set loads [$net getITerms]
+    set bare 0
+    set kept 0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if { [$inst isDoNotTouch] } {
+        set kept 1
+      }
+      if { ![string match sg13g2_buf_* $cell] && ![string match sg13g2_antenna* $cell] } {
+        set bare 1
+      }
+    }
+    if { !$bare || $kept || [llength $loads] == 0 } {
+      continue
+    }
+    set name input_buffer_[regsub -all {[][]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master $name]
+    set driven [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  utl::info FLW 936 "Buffered $count input ports"
+}
+
 # Electrical repair runs first, on placement parasitics, and timing repair
 # then on the extracted ones
 estimate_parasitics -placement
 if { $mode eq "func" } {
+  buffer_inputs
   repair_electrical
 }
 

@@ -11,8 +11,8 @@ CHECK_LOGS_prp ?= build/prp/logs/ihp-sg13g2/prp/base
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 3 -exit
 CHECK_STA = sta -no_init -no_splash -threads 3 -exit
 
-# The top reads the partition through the views that its flow used
-CHECK_VIEWS ?= $(CHECK_RESULTS_prp_corr)
+# The top reads the partition through its timing views, as sign-off does
+CHECK_VIEWS ?= build/prp_corr/views
 
 CHECK_LEVELS := prp_corr prp
 

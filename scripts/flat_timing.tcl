@@ -63,6 +63,19 @@ foreach corner {slow fast} {
   }
 }
 
+# Parasitics that did not land. Physical-only cells (diodes, fill) are not in
+# the netlists, so their SPEF entries find nothing, and the count is reported.
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -corner $corner
+  set text [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated] } {
+    puts "FAIL no parasitic annotation report at the $corner corner"
+    exit 1
+  }
+  puts "flat_timing parasitics, corner $corner: $unannotated unannotated drivers"
+}
+
 # Clocks are propagated where the netlists carry a built tree
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]
 read_sdc $::env(FLAT_SDC)
