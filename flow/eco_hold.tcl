@@ -177,8 +177,10 @@ remove_fillers
 # Input buffers
 # Placement buffers no port under case analysis, so the top's scan_in ports
 # that feed the partitions' chains met the partitions' pins directly. Each
-# input port whose loads are not all buffers or diodes gets a buffer at its
-# pin, except the clock ports and ports that feed kept clock cells.
+# input port whose loads are not all buffers, hold delay cells or diodes gets
+# a buffer at its pin, except the clock ports and ports that feed kept clock
+# cells. Counting the delay cells as logic put a second buffer on 61 of the
+# partition's inputs and cost their paths 0.1 ns of setup.
 proc buffer_inputs {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -198,7 +200,8 @@ proc buffer_inputs {} {
       if { [$inst isDoNotTouch] } {
         set kept 1
       }
-      if { ![string match sg13g2_buf_* $cell] && ![string match sg13g2_antenna* $cell] } {
+      if { ![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell]
+           && ![string match sg13g2_antenna* $cell] } {
         set bare 1
       }
     }

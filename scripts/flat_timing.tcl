@@ -56,25 +56,24 @@ if { [llength $partitions] != 4 } {
   puts "FAIL [llength $partitions] partitions linked, not 4"
   exit 1
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF)
-  foreach partition $partitions {
-    read_spef -corner $corner -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
-  }
+# Each level's SPEF serves both corners. Read once for each corner, the
+# partitions' parasitics did not hold (90,501 drivers without parasitics, and
+# hold misses at their SRAM inputs that sign-off does not see).
+read_spef $::env(FLAT_TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
 }
 
-# Parasitics that did not land. Physical-only cells (diodes, fill) are not in
-# the netlists, so their SPEF entries find nothing, and the count is reported.
-foreach corner {slow fast} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -corner $corner
-  set text [sta::redirect_string_end]
-  if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated] } {
-    puts "FAIL no parasitic annotation report at the $corner corner"
-    exit 1
-  }
-  puts "flat_timing parasitics, corner $corner: $unannotated unannotated drivers"
+# Drivers without parasitics. On the routed levels these are outputs with no
+# load (unused Q_N pins and the tree's dummy loads), 9,743 in all.
+sta::redirect_string_begin
+report_parasitic_annotation
+set text [sta::redirect_string_end]
+if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated] } {
+  puts "FAIL no parasitic annotation report"
+  exit 1
 }
+puts "flat_timing parasitics: $unannotated unannotated drivers"
 
 # Clocks are propagated where the netlists carry a built tree
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]

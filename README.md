@@ -19,74 +19,103 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Not signed off.** The RTL, the reference model, both testbenches, the
-constraints of both levels and modes and the flow to GDS exist at full size
-(`LAGS = 24`). The partition has been routed to GDS and had a whole sign-off
-run: `SIGNOFF FAIL` on four items (three hold misses at the fast corner and
-one port buffer), which stand in [signoff/pending](signoff/pending); every
-other check passed, DRC and LVS included. The top has been placed and given
-its clock tree, but its global route overflows below one partition's pin
-row, so it has no GDS and no sign-off run. The RTL is not frozen yet.
+**Partition signed off; top not signed off.** The partition `prp_corr`
+has a `SIGNOFF PASS` from a whole `signoff run` in both modes (flow at
+2f5af36). The top `prp` has been routed to GDS and has had a whole sign-off
+run in both modes (flow at 2f5af36, partition views of the same commit):
+every check that had finished when these figures were written passed
+except `electrical`, on 16 `scan_in` ports without an input buffer and four
+outputs 4% over the capacitance limit at the slow corner. Both items stand
+in [signoff/pending](signoff/pending). The top's DRC had not finished at
+this commit. A first fix of the two items (c9f3822) also buffered 61 of the
+partition's inputs a second time and cost them 0.1 ns of setup (-0.100 ns at
+sign-off), so it was corrected and the rebuild of both levels was under way.
+The RTL is frozen at 0bc22cf (see below).
+
+![Routed top prp](runs/prp_routed.png)
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | 0bc22cf, `signoff --only bench` at both levels |
 | occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | 0bc22cf, top bench `+test=workload` |
-| lags per partition | 24 to 40, nearest 16,000 placed cells | 24, 18,698 placed cells (20,065 routed) | 4b94967, `runs/prp_corr-place-lags24.rst` |
-| partition setup, slow corner, 5% OCV | met | +0.310 ns | c83110f, partition sign-off |
-| partition hold, fast corner, both modes | met | -0.008 ns (func, into an SRAM), -0.258 ns (shift, scan_out) | c83110f, partition sign-off |
-| top setup and hold after the tree | met | met in both modes at both corners (flow, placement parasitics) | c83110f, `runs/prp-cts-balance.rst` |
-| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.545 to 4.059 ns; partition 1.908 to 2.349 ns | c83110f, `scripts/check_clocks.tcl` |
-| clk_smp, clk_host insertion | 2.7 ns | at most 2.34 ns, at most 1.69 ns | c83110f |
-| skew per domain | 0.7 ns | core 0.514 (flat), partition 0.442, smp 0.15, host 0.14, scan (shift) 0.514 ns | c83110f |
-| hold-buffer area | under 10% a level | partition 3.83%, top 1.55% | c83110f, `scripts/check_hold_buffers.tcl` |
-| standard-cell idle power | at most 15% of full load | partition 5.2%; top level alone 50.0%; whole processor 9.5% | 4caa873, `scripts/idle_power` at the tree |
-| static IR drop | 1.25% a level | partition 0.10%; top not measured | c83110f, partition sign-off |
-| DRC and LVS | clean | partition clean; top not run | c83110f, partition sign-off |
-| utilization | 52% partition, 50% top | 53.3%, 51.7% | 4b94967, `scripts/check_floorplan.tcl` |
-| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um, channels 39.36 um | 4b94967 |
-| mutants and coverage | signoff bars | pass at both levels (default draw) | bf8b4d7, `signoff --only mutants,coverage` |
-| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | cc401ac, `scripts/scan_shift_sim` |
-| four-state reset | no unknown control output | pass at both levels | 75e7e3c, `scripts/four_state_sim` |
+| lags per partition | 24 to 40, nearest 16,000 placed cells | 24; 17,570 synthesized cells, 18,698 placed | 4b94967, `runs/prp_corr-place-lags24.rst` |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.124 ns, hold +0.038 ns, power 21.84 mW | 2f5af36, `signoff run signoff/prp_corr.toml` |
+| top sign-off | `SIGNOFF PASS` | FAIL on `electrical` (pending); slack, grid, IR, LVS, antenna, routing, crossings pass; DRC not finished | 2f5af36, `signoff run signoff/prp.toml` |
+| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.204 to 3.874 ns (slow); partition 1.881 to 2.344 ns | 2f5af36, `make checks CHECK_STAGE=6_final` |
+| clk_smp, clk_host insertion | 2.7 ns | 1.860 to 2.178 ns, 1.484 to 1.539 ns (slow) | 2f5af36 |
+| skew per domain, both modes | 0.7 ns | core flat 0.670, partition 0.463, smp 0.318, host 0.055, scan flat 0.670 ns | 2f5af36 |
+| hold-buffer area | under 10% a level | partition 4.64%, top 1.58% | 2f5af36, `scripts/check_hold_buffers.tcl` |
+| standard-cell idle power | at most 15% of full load | partition 5.4%; top level alone 44.9% (pending) | 2f5af36, `scripts/idle_power` on the routed levels |
+| static IR drop | 1.25% a level | pass at both levels | 2f5af36, sign-off `ir` |
+| DRC, LVS, antenna | clean | partition clean; top LVS, antenna and router checks clean, DRC not finished | 2f5af36, sign-off |
+| utilization | 52% partition, 50% top | 53.3%, 51.9% | 2f5af36, `scripts/check_floorplan.tcl` |
+| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | 2f5af36, `scripts/check_outline.tcl` |
+| mutants and coverage | sign-off bars | pass at both levels at the default draw | 2f5af36, sign-off |
+| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24, on the final netlists | 2f5af36, `scripts/scan_shift_sim` |
+| four-state reset | no unknown control output | pass at both levels (2,000 and 1,041 checks) | 0bc22cf RTL, `scripts/four_state_sim` |
+| flat timing across the hierarchy | met | met in both modes at both corners (no failing end point) | 2f5af36 netlists and SPEF, `scripts/flat_timing.tcl` at c9f3822 and after |
 
-Figures of the top come from the flow's sessions with placement parasitics
-on the partition's timing views, and are estimates until the top is routed.
+Clock figures come from `scripts/check_clocks.tcl` on the extracted final
+databases, with the partition's timing views at the top.
+
+### RTL freeze
+
+The RTL is frozen at 0bc22cf, the last commit that changed `rtl/`. The runs
+of the routed levels called for no RTL change: the one target they miss
+that RTL could move, the top level's idle power, needs a change of the
+clocking plan (see Open). The outline derived from the synthesized areas in
+[doc/plan.rst](doc/plan.rst) is the final one: a die of 3,008.64 um by
+2,007.18 um (6.039 mm2), partitions of 1,474.56 um by 721.98 um, a centre
+channel of 39.36 um and a band of 540.54 um. Later RTL changes need a reason
+from a report, a review or a failing test. Coverage runs in CI from the
+freeze on.
 
 ### Closed
 
 - Specification, reference model, RTL of every unit at full size, and the
   review table with the first and second reviews.
 - Both testbenches, written from the specification: every run passes, and
-  mutants and coverage pass at both levels.
-- Constraints of both levels in both modes, with `signoff --early` passing
-  at both levels.
-- The flow at both levels through placement and the clock tree on the
-  designed floorplan, with scan stitched by location, the floorplan check
-  and the scan shift simulation passing.
-- The partition routed to GDS with its abstract and three timing views.
+  mutants and coverage pass at both levels at the default draw.
+- Constraints of both levels in both modes, each exception with its reason;
+  the exceptions that start and end on one clock are proved on the placed
+  netlists ([runs/exception-proof.rst](runs/exception-proof.rst)).
+- The partition through the whole flow to GDS, with a timing ECO on the
+  routed database in both modes, and `SIGNOFF PASS`.
+- The top through the whole flow to GDS on the partition's views, with its
+  grid joined through the centre channel, and a whole sign-off run.
+- The project's own checks on the routed levels: clocks, hold buffers,
+  outline and channels, utilization, idle power, scan shift, four-state
+  reset, and flat timing of both levels' final netlists with each
+  partition's SPEF read by `read_spef -path`. The flat run's 9,743 drivers
+  without parasitics are outputs with no load (unused `Q_N` pins and the
+  clock tree's dummy loads). An earlier version read each SPEF once for
+  each corner, lost the partitions' parasitics and reported hold misses at
+  their SRAM inputs that sign-off does not see.
 
 ### Open
 
-- The partition's four sign-off items in `signoff/pending`. Fixes for the
-  port buffer and the `scan_in` hold are in the flow and wait for the next
-  run; the shift-mode output hold on `scan_out` and the SRAM input hold need
-  their own fixes.
-- The top's global route overflows (143 edges) in one square below
-  `u_corr1`'s pin row, on the readout data, `pass_done` and `busy`. The next
-  step is to spread the partition's readout pins. Until then the top has no
-  GDS and no sign-off run.
-- Idle power of the top level alone is 50% of its full load: its always-on
-  host link, time base and clock unit are most of its idle power, and its
-  own logic does little at full load. The whole processor is at 9.5%.
-- At other mutant draws (`--seed 2`, `--seed 3`) the top falls one to five
-  mutants short of the bar; the survivors are listed in
-  [runs/function-mutants.rst](runs/function-mutants.rst) with the reason
-  each is left.
-- The hold false paths of the crossing bounds also apply inside `clk_scan`
-  in shift mode, where the early check asks for a proof. The argument is
-  that a scan flop takes its scan input while `scan_en` is 1, which the
-  scan shift simulation exercises; no formal proof has been run.
-- RTL freeze is not declared.
+- Top `electrical`: 16 `scan_in` ports reach the partitions' pins without an
+  input buffer, since placement buffers no port under case analysis, and
+  four flop outputs are at 313 fF against the 300 fF limit at the slow
+  corner. The ECO now buffers such inputs and repairs with a 15% margin;
+  the rerun of both levels had not finished. The top's DRC result is not
+  in yet.
+- Idle power of the top level alone is 44.9% of its full load (limit 15%).
+  Its ungated clock tree is 61% of its idle power, and its own logic does
+  little at full load while the partitions work. The analysis in
+  [runs/prp-idle-power.rst](runs/prp-idle-power.rst) finds that only a
+  wake-up gate over the top's core sinks together with a host-side gate
+  comes near 15%, which changes the clocking plan.
+- At other mutant draws (`--seed 2`, `--seed 3`) the top falls short of the
+  bar (25 and 21 of 30); the survivors and why no test from the
+  specification reaches them are in
+  [runs/function-mutants.rst](runs/function-mutants.rst).
+- The flow's own drop analysis at the top stops on its connectivity check
+  and is skipped there; sign-off's grid and IR checks judge the top.
+- Weaknesses: `scripts/idle_power` accepts up to 5% of registers without
+  activity (110 of 3,376 at the top); the shift-mode argument for the reset
+  synchronizers' removal checks rests on the tester holding resets during
+  shift.
 
 ## Tools
 
@@ -99,10 +128,12 @@ and the machine's `signoff` command, which is the sign-off. Only a
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: model tests, generated cases, bench and mutants at both levels, the partition through global placement with its gate and early check, the floorplan and scan tests, and the top's early check |
+| `make test` | the CI set: model tests, generated cases, bench, mutants and coverage at both levels, the partition through global placement with its gate and early check, the floorplan and scan tests, and the top's early check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place-prp_corr`, `make final-prp_corr`, `make final-prp` | the flow by stage and level (see `flow/flow.mk`) |
-| `make checks` | the project's own checks on the built databases (see `scripts/checks.mk`) |
+| `make checks CHECK_STAGE=6_final` | the project's own checks on the routed databases (see `scripts/checks.mk`) |
+| `make scan-sim SCAN_STAGE=6_final` | scan shift through every chain on each level's final netlist |
+| `make exception-proof` | proof of the exceptions inside one clock (see `scripts/proof.mk`) |
 | `make signoff` | rebuilds both levels and runs the whole sign-off, partition first |
 
 The test command that CI runs is `make test`.
