@@ -139,3 +139,25 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not reached
      - not kept
      - ``prp-route-first.rst``
+   * - route with grid, buffer and ECO fixes
+     - 2f5af36
+     - prp
+     - GDS, sign-off (electrical pending)
+     - met
+     - 0
+     - met
+     - 0
+     - LVS and router clean
+     - not kept
+     - ``prp-route-signoff.rst``
+   * - ECO buffering input ports
+     - c9f3822
+     - prp_corr
+     - GDS, sign-off (stopped)
+     - -0.100
+     - -0.399
+     - not reached
+     - 0
+     - not reached
+     - not kept
+     - ``prp-route-signoff.rst``
