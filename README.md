@@ -23,11 +23,12 @@ that decided something is recorded in [runs/](runs/table.rst).
 has a `SIGNOFF PASS` from a whole `signoff run` in both modes (flow at
 2f5af36). The top `prp` has been routed to GDS and has had a whole sign-off
 run in both modes (flow at 2f5af36, partition views of the same commit):
-every check that had finished when these figures were written passed
-except `electrical`, on 16 `scan_in` ports without an input buffer and four
-outputs 4% over the capacitance limit at the slow corner. Both items stand
-in [signoff/pending](signoff/pending). The top's DRC had not finished at
-this commit. A first fix of the two items (c9f3822) also buffered 61 of the
+29 checks passed, DRC among them, and `SIGNOFF FAIL` came from
+`electrical` alone, on 16 `scan_in` ports without an input buffer and four
+outputs 4% over the capacitance limit at the slow corner. Both items now
+stand in [signoff/pending](signoff/pending) (they were added after that run
+began). Setup slack at the slow corner is +0.000 ns (1.6e-05), hold
++0.076 ns, power 108.8 mW. A first fix of the two items (c9f3822) also buffered 61 of the
 partition's inputs a second time and cost them 0.1 ns of setup (-0.100 ns at
 sign-off), so it was corrected and the rebuild of both levels was under way.
 The RTL is frozen at 0bc22cf (see below).
@@ -40,14 +41,15 @@ The RTL is frozen at 0bc22cf (see below).
 | occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | 0bc22cf, top bench `+test=workload` |
 | lags per partition | 24 to 40, nearest 16,000 placed cells | 24; 17,570 synthesized cells, 18,698 placed | 4b94967, `runs/prp_corr-place-lags24.rst` |
 | partition sign-off | `SIGNOFF PASS` | PASS: setup +0.124 ns, hold +0.038 ns, power 21.84 mW | 2f5af36, `signoff run signoff/prp_corr.toml` |
-| top sign-off | `SIGNOFF PASS` | FAIL on `electrical` (pending); slack, grid, IR, LVS, antenna, routing, crossings pass; DRC not finished | 2f5af36, `signoff run signoff/prp.toml` |
+| top sign-off | `SIGNOFF PASS` | FAIL on `electrical` only (pending); 29 checks pass, DRC, LVS, IR, grid and slack among them | 2f5af36, `signoff run signoff/prp.toml` |
+| top setup and hold | met | +0.000 ns (slow), +0.076 ns (fast) | 2f5af36, top sign-off |
 | clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.204 to 3.874 ns (slow); partition 1.881 to 2.344 ns | 2f5af36, `make checks CHECK_STAGE=6_final` |
 | clk_smp, clk_host insertion | 2.7 ns | 1.860 to 2.178 ns, 1.484 to 1.539 ns (slow) | 2f5af36 |
 | skew per domain, both modes | 0.7 ns | core flat 0.670, partition 0.463, smp 0.318, host 0.055, scan flat 0.670 ns | 2f5af36 |
 | hold-buffer area | under 10% a level | partition 4.64%, top 1.58% | 2f5af36, `scripts/check_hold_buffers.tcl` |
 | standard-cell idle power | at most 15% of full load | partition 5.4%; top level alone 44.9% (pending) | 2f5af36, `scripts/idle_power` on the routed levels |
 | static IR drop | 1.25% a level | pass at both levels | 2f5af36, sign-off `ir` |
-| DRC, LVS, antenna | clean | partition clean; top LVS, antenna and router checks clean, DRC not finished | 2f5af36, sign-off |
+| DRC, LVS, antenna | clean | clean at both levels (the top's DRC took 58 minutes) | 2f5af36, sign-off |
 | utilization | 52% partition, 50% top | 53.3%, 51.9% | 2f5af36, `scripts/check_floorplan.tcl` |
 | outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | 2f5af36, `scripts/check_outline.tcl` |
 | mutants and coverage | sign-off bars | pass at both levels at the default draw | 2f5af36, sign-off |
@@ -98,8 +100,9 @@ freeze on.
   input buffer, since placement buffers no port under case analysis, and
   four flop outputs are at 313 fF against the 300 fF limit at the slow
   corner. The ECO now buffers such inputs and repairs with a 15% margin;
-  the rerun of both levels had not finished. The top's DRC result is not
-  in yet.
+  the rerun of both levels had not finished.
+- The top's setup slack at sign-off is +0.000 ns at the slow corner, so any
+  change at the top can tip it.
 - Idle power of the top level alone is 44.9% of its full load (limit 15%).
   Its ungated clock tree is 61% of its idle power, and its own logic does
   little at full load while the partitions work. The analysis in
