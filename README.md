@@ -20,8 +20,9 @@ that decided something is recorded in [runs/](runs/table.rst).
 ## Status
 
 **Partition signed off; top not signed off.** The partition `prp_corr`
-has a `SIGNOFF PASS` from a whole `signoff run` in both modes (flow at
-2f5af36). The top `prp` has been routed to GDS and has had a whole sign-off
+has a `SIGNOFF PASS` from a whole `signoff run` in both modes, first with
+the flow at 2f5af36 and again with the current flow at 9651207 (setup
++0.015 ns, hold +0.018 ns, 21.84 mW). The top `prp` has been routed to GDS and has had a whole sign-off
 run in both modes (flow at 2f5af36, partition views of the same commit):
 29 checks passed, DRC among them, and `SIGNOFF FAIL` came from
 `electrical` alone, on 16 `scan_in` ports without an input buffer and four
@@ -100,7 +101,8 @@ freeze on.
   input buffer, since placement buffers no port under case analysis, and
   four flop outputs are at 313 fF against the 300 fF limit at the slow
   corner. The ECO now buffers such inputs and repairs with a 15% margin;
-  the rerun of both levels had not finished.
+  the partition's rebuild with it passed sign-off; the top's sign-off run on
+its rebuild had not finished.
 - The top's setup slack at sign-off is +0.000 ns at the slow corner, so any
   change at the top can tip it.
 - Idle power of the top level alone is 44.9% of its full load (limit 15%).
