@@ -41,7 +41,7 @@ The RTL is frozen at 0bc22cf (see below).
 | pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | 0bc22cf, `signoff --only bench` at both levels |
 | occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | 0bc22cf, top bench `+test=workload` |
 | lags per partition | 24 to 40, nearest 16,000 placed cells | 24; 17,570 synthesized cells, 18,698 placed | 4b94967, `runs/prp_corr-place-lags24.rst` |
-| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.124 ns, hold +0.038 ns, power 21.84 mW | 2f5af36, `signoff run signoff/prp_corr.toml` |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.124 ns, hold +0.038 ns, power 21.84 mW (2f5af36); PASS: +0.015 ns, +0.018 ns, 21.84 mW (9651207) | `signoff run signoff/prp_corr.toml` |
 | top sign-off | `SIGNOFF PASS` | FAIL on `electrical` only (pending); 29 checks pass, DRC, LVS, IR, grid and slack among them | 2f5af36, `signoff run signoff/prp.toml` |
 | top setup and hold | met | +0.000 ns (slow), +0.076 ns (fast) | 2f5af36, top sign-off |
 | clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.204 to 3.874 ns (slow); partition 1.881 to 2.344 ns | 2f5af36, `make checks CHECK_STAGE=6_final` |
