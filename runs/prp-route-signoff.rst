@@ -47,3 +47,27 @@ placement does not buffer, and from repair at nominal capacitance where
 sign-off reads 12% more at the slow corner. The ECO buffers such input
 ports and repairs with a 15% margin from c9f3822; that rerun is recorded
 separately.
+
+Rebuild with the input buffers (9651207)
+----------------------------------------
+
+The first version of the input-buffer fix (c9f3822) counted hold delay
+cells as logic, buffered 61 of the partition's inputs a second time, and
+the partition then missed setup by 0.100 ns at sign-off. With delay cells
+counted as buffers it buffered one partition input and 19 top inputs. Both
+levels were rebuilt from the ECO on (flow at 9651207). The partition passed
+sign-off again (setup +0.015 ns, hold +0.018 ns).
+
+The top's sign-off fixed the port buffers, but left one flop output at
+319.5 fF and found one path 0.030 ns short of setup::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_host_link/in_word[3]_reg/Q 319.5 fF (at most 300)
+  fail setup/func/slow_1p08V_125C: -0.02973 ns (at least 0), u_host_link/out_words_q[483]_reg/Q to u_host_link/host_out_data[3]_reg/D; 1 of 7298 endpoints miss
+
+The ECO repairs electrical rules on placement parasitics and setup on the
+extracted ones (it read +0.082 ns after repair), and the level is then
+routed again in full, which moved both by a little. Both items are listed
+in ``signoff/pending``; a second ECO round on the routed top did not fit in
+the session. The own checks on this build pass (clock insertion and skew,
+hold buffers 1.60%, outline, flat timing in both modes, scan shift through
+24 chains) except the top's idle power (46.3%).

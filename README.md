@@ -19,20 +19,15 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Partition signed off; top not signed off.** The partition `prp_corr`
-has a `SIGNOFF PASS` from a whole `signoff run` in both modes, first with
-the flow at 2f5af36 and again with the current flow at 9651207 (setup
-+0.015 ns, hold +0.018 ns, 21.84 mW). The top `prp` has been routed to GDS and has had a whole sign-off
-run in both modes (flow at 2f5af36, partition views of the same commit):
-29 checks passed, DRC among them, and `SIGNOFF FAIL` came from
-`electrical` alone, on 16 `scan_in` ports without an input buffer and four
-outputs 4% over the capacitance limit at the slow corner. Both items now
-stand in [signoff/pending](signoff/pending) (they were added after that run
-began). Setup slack at the slow corner is +0.000 ns (1.6e-05), hold
-+0.076 ns, power 108.8 mW. A first fix of the two items (c9f3822) also buffered 61 of the
-partition's inputs a second time and cost them 0.1 ns of setup (-0.100 ns at
-sign-off), so it was corrected and the rebuild of both levels was under way.
-The RTL is frozen at 0bc22cf (see below).
+**Partition signed off; top not signed off.** Both levels were built last
+with the flow at 9651207. The partition `prp_corr` has a `SIGNOFF PASS` from
+a whole `signoff run` in both modes (setup +0.015 ns, hold +0.018 ns,
+21.84 mW), as it had with the flow at 2f5af36. The top `prp` has been routed
+to GDS and had a whole sign-off run in both modes on that build, with two
+misses listed in [signoff/pending](signoff/pending): one flop output at
+319.5 fF against 300 fF and one path 0.030 ns short of setup, both at the
+slow corner in the host link; see "Top sign-off" below for the verdict. The
+RTL is frozen at 0bc22cf.
 
 ![Routed top prp](runs/prp_routed.png)
 
@@ -41,25 +36,30 @@ The RTL is frozen at 0bc22cf (see below).
 | pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | 0bc22cf, `signoff --only bench` at both levels |
 | occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | 0bc22cf, top bench `+test=workload` |
 | lags per partition | 24 to 40, nearest 16,000 placed cells | 24; 17,570 synthesized cells, 18,698 placed | 4b94967, `runs/prp_corr-place-lags24.rst` |
-| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.124 ns, hold +0.038 ns, power 21.84 mW (2f5af36); PASS: +0.015 ns, +0.018 ns, 21.84 mW (9651207) | `signoff run signoff/prp_corr.toml` |
-| top sign-off | `SIGNOFF PASS` | FAIL on `electrical` only (pending); 29 checks pass, DRC, LVS, IR, grid and slack among them | 2f5af36, `signoff run signoff/prp.toml` |
-| top setup and hold | met | +0.000 ns (slow), +0.076 ns (fast) | 2f5af36, top sign-off |
-| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.204 to 3.874 ns (slow); partition 1.881 to 2.344 ns | 2f5af36, `make checks CHECK_STAGE=6_final` |
-| clk_smp, clk_host insertion | 2.7 ns | 1.860 to 2.178 ns, 1.484 to 1.539 ns (slow) | 2f5af36 |
-| skew per domain, both modes | 0.7 ns | core flat 0.670, partition 0.463, smp 0.318, host 0.055, scan flat 0.670 ns | 2f5af36 |
-| hold-buffer area | under 10% a level | partition 4.64%, top 1.58% | 2f5af36, `scripts/check_hold_buffers.tcl` |
-| standard-cell idle power | at most 15% of full load | partition 5.4%; top level alone 44.9% (pending) | 2f5af36, `scripts/idle_power` on the routed levels |
-| static IR drop | 1.25% a level | pass at both levels | 2f5af36, sign-off `ir` |
-| DRC, LVS, antenna | clean | clean at both levels (the top's DRC took 58 minutes) | 2f5af36, sign-off |
-| utilization | 52% partition, 50% top | 53.3%, 51.9% | 2f5af36, `scripts/check_floorplan.tcl` |
-| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | 2f5af36, `scripts/check_outline.tcl` |
-| mutants and coverage | sign-off bars | pass at both levels at the default draw | 2f5af36, sign-off |
-| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24, on the final netlists | 2f5af36, `scripts/scan_shift_sim` |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.015 ns, hold +0.018 ns, 21.84 mW (9651207); PASS: +0.124 ns, +0.038 ns (2f5af36) | `signoff run signoff/prp_corr.toml` |
+| top sign-off | `SIGNOFF PASS` | see "Top sign-off" | 9651207, `signoff run signoff/prp.toml` |
+| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.251 to 3.871 ns (slow); partition 1.912 to 2.331 ns | 9651207, `make checks CHECK_STAGE=6_final` |
+| clk_smp, clk_host insertion | 2.7 ns | 1.863 to 2.182 ns, 1.481 to 1.540 ns (slow) | 9651207 |
+| skew per domain, both modes | 0.7 ns | core flat 0.620, partition 0.419, smp 0.319, host 0.059, scan flat 0.620 ns | 9651207 |
+| hold-buffer area | under 10% a level | partition 4.64%, top 1.60% | 9651207, `scripts/check_hold_buffers.tcl` |
+| standard-cell idle power | at most 15% of full load | partition 5.4%; top level alone 46.3% (pending) | 9651207, `scripts/idle_power` on the routed levels |
+| static IR drop | 1.25% a level | pass at both levels | sign-off `ir` |
+| DRC, LVS, antenna | clean | partition clean (9651207); top clean at 2f5af36, see "Top sign-off" for 9651207 | sign-off |
+| utilization | 52% partition, 50% top | 53.3%, 51.9% | `scripts/check_floorplan.tcl` |
+| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | 9651207, `scripts/check_outline.tcl` |
+| mutants and coverage | sign-off bars | pass at both levels at the default draw | 9651207, sign-off |
+| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24, on the final netlists | 9651207, `scripts/scan_shift_sim` |
 | four-state reset | no unknown control output | pass at both levels (2,000 and 1,041 checks) | 0bc22cf RTL, `scripts/four_state_sim` |
-| flat timing across the hierarchy | met | met in both modes at both corners (no failing end point) | 2f5af36 netlists and SPEF, `scripts/flat_timing.tcl` at c9f3822 and after |
+| flat timing across the hierarchy | met | met in both modes at both corners (no failing end point) | 9651207, `scripts/flat_timing.tcl` |
 
 Clock figures come from `scripts/check_clocks.tcl` on the extracted final
-databases, with the partition's timing views at the top.
+databases, with the partition's timing views at the top. Flat timing reads
+the flow's nominal extraction, so it does not see the top's 0.030 ns setup
+miss, which sign-off finds with 12% more capacitance at the slow corner.
+
+### Top sign-off
+
+TOP_SIGNOFF_RESULT
 
 ### RTL freeze
 
@@ -97,15 +97,19 @@ freeze on.
 
 ### Open
 
-- Top `electrical`: 16 `scan_in` ports reach the partitions' pins without an
-  input buffer, since placement buffers no port under case analysis, and
-  four flop outputs are at 313 fF against the 300 fF limit at the slow
-  corner. The ECO now buffers such inputs and repairs with a 15% margin;
-  the partition's rebuild with it passed sign-off; the top's sign-off run on
-its rebuild had not finished.
-- The top's setup slack at sign-off is +0.000 ns at the slow corner, so any
-  change at the top can tip it.
-- Idle power of the top level alone is 44.9% of its full load (limit 15%).
+- Top sign-off misses, both in the host link at the slow corner and listed
+  in `signoff/pending`: `in_word[3]_reg/Q` at 319.5 fF against 300 fF, and
+  `out_words_q[483]` to `host_out_data[3]` 0.030 ns short of setup. The
+  ECO repairs electrical rules and setup on its own estimates before the
+  level is routed again, so the route can undo the last few picoseconds and
+  femtofarads. The next step is a second ECO round on the routed top, which
+  did not fit in this session.
+- The sign-off run of the top at 2f5af36 (DRC, LVS, IR and slack clean,
+  electrical failing on 16 unbuffered `scan_in` ports and four outputs at
+  up to 313 fF) is recorded in
+  [runs/prp-route-signoff.rst](runs/prp-route-signoff.rst); the rebuild
+  fixed the port buffers.
+- Idle power of the top level alone is 46.3% of its full load (limit 15%).
   Its ungated clock tree is 61% of its idle power, and its own logic does
   little at full load while the partitions work. The analysis in
   [runs/prp-idle-power.rst](runs/prp-idle-power.rst) finds that only a
