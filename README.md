@@ -59,7 +59,10 @@ miss, which sign-off finds with 12% more capacitance at the slow corner.
 
 ### Top sign-off
 
-TOP_SIGNOFF_RESULT
+The whole run on the 9651207 build (`signoff run signoff/prp.toml -j 12
+--record`) was still running at this commit. Of the checks that had ended,
+every one passed except `electrical` and `slack`, which were OPEN on the two
+listed misses only. Routing, IR, LVS and DRC had not ended.
 
 ### RTL freeze
 
