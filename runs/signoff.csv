@@ -5,19 +5,19 @@ prp,bench_occasion_cycles,51463
 prp,bench_pass_cycles,2086
 prp,bench_workload_end_ns,996503
 prp,bench_workload_start_ns,85615
-prp,cell_area_um2,421931
+prp,cell_area_um2,422191
 prp,core_area_um2,5.93064e+06
 prp,die_area_um2,6.03888e+06
 prp,excepted_endpoints,850
 prp,exceptions,22
-prp,hold_slack_ns,0.076409
+prp,hold_slack_ns,0.04962
 prp,max_delays_ns,6.5
 prp,period_ns,8.333
-prp,power_mw,108.835
-prp,setup_slack_ns,1.6e-05
+prp,power_mw,108.345
+prp,setup_slack_ns,-0.029731
 prp,synth_cells,15499
 prp,timed_endpoints,17573
-prp,wire_length_um,1.40819e+06
+prp,wire_length_um,1.40568e+06
 prp_corr,bench_pass_cycles,2078
 prp_corr,cell_area_um2,297696
 prp_corr,core_area_um2,1.0466e+06

@@ -26,7 +26,7 @@ a whole `signoff run` in both modes (setup +0.015 ns, hold +0.018 ns,
 to GDS and had a whole sign-off run in both modes on that build, with two
 misses listed in [signoff/pending](signoff/pending): one flop output at
 319.5 fF against 300 fF and one path 0.030 ns short of setup, both at the
-slow corner in the host link; see "Top sign-off" below for the verdict. The
+slow corner in the host link, so its verdict is `SIGNOFF OPEN`. The
 RTL is frozen at 0bc22cf.
 
 ![Routed top prp](runs/prp_routed.png)
@@ -37,14 +37,14 @@ RTL is frozen at 0bc22cf.
 | occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | 0bc22cf, top bench `+test=workload` |
 | lags per partition | 24 to 40, nearest 16,000 placed cells | 24; 17,570 synthesized cells, 18,698 placed | 4b94967, `runs/prp_corr-place-lags24.rst` |
 | partition sign-off | `SIGNOFF PASS` | PASS: setup +0.015 ns, hold +0.018 ns, 21.84 mW (9651207); PASS: +0.124 ns, +0.038 ns (2f5af36) | `signoff run signoff/prp_corr.toml` |
-| top sign-off | `SIGNOFF PASS` | see "Top sign-off" | 9651207, `signoff run signoff/prp.toml` |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass; setup -0.030 ns on one path and one pin at 319.5 fF, both pending; hold +0.050 ns; 108.3 mW | 9651207, `signoff run signoff/prp.toml` |
 | clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.251 to 3.871 ns (slow); partition 1.912 to 2.331 ns | 9651207, `make checks CHECK_STAGE=6_final` |
 | clk_smp, clk_host insertion | 2.7 ns | 1.863 to 2.182 ns, 1.481 to 1.540 ns (slow) | 9651207 |
 | skew per domain, both modes | 0.7 ns | core flat 0.620, partition 0.419, smp 0.319, host 0.059, scan flat 0.620 ns | 9651207 |
 | hold-buffer area | under 10% a level | partition 4.64%, top 1.60% | 9651207, `scripts/check_hold_buffers.tcl` |
 | standard-cell idle power | at most 15% of full load | partition 5.4%; top level alone 46.3% (pending) | 9651207, `scripts/idle_power` on the routed levels |
 | static IR drop | 1.25% a level | pass at both levels | sign-off `ir` |
-| DRC, LVS, antenna | clean | partition clean (9651207); top clean at 2f5af36, see "Top sign-off" for 9651207 | sign-off |
+| DRC, LVS, antenna | clean | clean at both levels | 9651207, sign-off |
 | utilization | 52% partition, 50% top | 53.3%, 51.9% | `scripts/check_floorplan.tcl` |
 | outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | 9651207, `scripts/check_outline.tcl` |
 | mutants and coverage | sign-off bars | pass at both levels at the default draw | 9651207, sign-off |
@@ -60,9 +60,12 @@ miss, which sign-off finds with 12% more capacitance at the slow corner.
 ### Top sign-off
 
 The whole run on the 9651207 build (`signoff run signoff/prp.toml -j 12
---record`) was still running at this commit. Of the checks that had ended,
-every one passed except `electrical` and `slack`, which were OPEN on the two
-listed misses only. Routing, IR, LVS and DRC had not ended.
+--record`) ended `SIGNOFF OPEN prp (not signed off): 28 passed; open: slack,
+electrical`. DRC (61 minutes), LVS, IR, grid, antenna, routing, crossings,
+clocks, equivalence, gate-level simulation, coverage and mutants passed.
+Hold is +0.050 ns, setup -0.030 ns on the one listed path, and the power
+108.3 mW. The two open checks hold only the two misses in
+`signoff/pending`.
 
 ### RTL freeze
 
