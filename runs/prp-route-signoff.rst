@@ -71,3 +71,9 @@ in ``signoff/pending``; a second ECO round on the routed top did not fit in
 the session. The own checks on this build pass (clock insertion and skew,
 hold buffers 1.60%, outline, flat timing in both modes, scan shift through
 24 chains) except the top's idle power (46.3%).
+
+The whole run on this build ended::
+
+  SIGNOFF OPEN prp (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+with DRC clean after 61 minutes, hold +0.050 ns and 108.3 mW.

@@ -161,3 +161,25 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not reached
      - not kept
      - ``prp-route-signoff.rst``
+   * - rebuild with input buffers, sign-off
+     - 9651207
+     - prp_corr
+     - GDS, views, sign-off (PASS)
+     - +0.015
+     - 0
+     - +0.018 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 297,700
+     - ``prp-route-signoff.rst``
+   * - rebuild with input buffers, sign-off
+     - 9651207
+     - prp
+     - GDS, sign-off (OPEN)
+     - -0.030
+     - -0.030
+     - +0.050 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 422,190
+     - ``prp-route-signoff.rst``
