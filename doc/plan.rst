@@ -227,6 +227,81 @@ A gated unit computes its own clock enable from registers on the ungated
 clock of its domain. The enable is high while the unit has work, while a
 toggle or request waits for it, and while its hold is high.
 
+Wake gates
+~~~~~~~~~~
+
+At full load the top's own logic does little besides replay, while its clock
+trees run all the time. Two wake gates therefore stop most of the top's core
+and host trees whenever nothing behind them can change, and two load gates
+stop wide registers between their loads. Every gate is a ``prp_clock_gate``
+with ``scan_en`` as its test enable, so that shift passes every edge.
+
+=======================  ===========  ==================================================
+Gate                     Clock        Behind it
+=======================  ===========  ==================================================
+``u_core_wake_gate``     core         the five core unit gates, the host link's core side
+                                      (FIFO row gates, first-word register, pointers,
+                                      ready level) and the time base's core side (time
+                                      synchronizers, ``time_core``, stamp, epoch)
+``u_host_wake_gate``     host         the host link's host side (FIFO row gates, pointers,
+                                      ready, output register and report framing)
+``u_in_port_gate``       host         the inbound data port register ``in_port_data_q``
+``u_stamp_gate``         sample       the held transmit stamp ``tx_stamp_smp_q``
+=======================  ===========  ==================================================
+
+Some registers stay on the free clock of their domain, because they must see
+an event while the gate is closed or they compute an enable. On the core
+clock these are the reset synchronizer and the core sides of both reset
+links, each unit's enable register and the synchronizers and registers that
+feed it (half full in replay, capture acknowledge and event flag in
+configuration), the host link's two pointer synchronizers, the stamp toggle
+synchronizer and the warm-up count. They hang on ``core_free_clk``, a kept
+clock buffer (``u_core_free_buffer``), so that the tree gives them a branch
+of their own. The partitions' clock pins take ``core_clk`` itself, because
+each partition stops its own tree at its root. On the host clock the port
+valid register, the reset synchronizer, the reset link and the three
+synchronizers stay free.
+
+A wake gate's enable is high in every cycle in which a register behind it
+would change at the next edge, so closing it changes no state. For the core
+gate that is any unit enable, the core hold of either link, a host pointer
+whose synchronized value differs from the register that takes it, a word in
+the inbound FIFO or in the first-word register, an outbound word offered by
+``prp_report``, a ready level that must follow the hold, a stamp toggle that
+differs from its register or has not been taken, and a change of the hold
+that counts the epoch. For the host gate it is ``host_in_valid`` at the port,
+the port valid register, the host hold, a ready level or synchronized
+pointer whose next value differs from the register, a word shown or ready to
+be shown, and padding in progress. The load gates open on ``host_in_valid``
+and on a rising transmit edge outside the sample hold. The enables use no
+hang-over, because none is needed once the enable covers every change.
+
+The time synchronizers are the one exception. Their Gray input changes in
+every sample cycle, so they cannot wake the gate and are stale while the core
+sleeps. Two core edges refresh the synchronizers and the third
+``time_core``. A two-bit count on the free clock counts the edges that the
+gate has passed in a row, and the host link loads an inbound word only once
+it has counted three. A TIME read is the only reader of ``time_core``, and it
+always starts with an inbound word, so it never sees a stale time.
+
+===============================  =============================================
+Event while the core sleeps      Wake-up latency
+===============================  =============================================
+inbound host word                three core cycles before ``in_valid`` (none
+                                 when the core is awake and warm)
+outbound host word taken         none, the host gate opens on the port
+transmit event                   none, the gate opens on the edge that takes
+                                 the toggle
+captured half full               none, replay's synchronizer and enable are free
+reset of any domain              none, resets are asynchronous and the holds
+                                 open the gate
+===============================  =============================================
+
+The enables come from registers behind the gates or on the free clock, and
+every such register is clocked later than the gate itself, so hold at an
+enable pin is met by construction and setup loses the gate's head start
+(about 2.3 ns of the core period).
+
 Sample time base
 ~~~~~~~~~~~~~~~~
 
@@ -421,6 +496,21 @@ partitions' register arrival, and skew across the whole core domain, flat, is
 at most 0.7 ns. ``clk_smp`` and ``clk_host`` get 2.7 ns of insertion and
 0.7 ns of skew.
 
+The delay that brings the top's core sinks to the partitions' register
+arrival (about 2 ns, the partition's own tree) is a clock structure of its
+own. The tree builder inserts no balancing delay. After it has run, a short
+chain of low-power delay cells (``sg13g2_dlygate4sd3_1``) goes in at the head
+of each of the two top branches, at the wake gate's output and at the free
+buffer's output, so that the gated sinks sit on a branch of their own with
+the delay below the gate, and the chain stops with them. The flow finds both
+heads by instance name (``u_clocks/u_core_wake_gate/u_cell`` and
+``u_clocks/u_core_free_buffer/u_cell``) and adds cells until the mean arrival
+of the branch's registers is within one cell of the partitions' mean
+register arrival. The chain is not shared with the partitions' clock path,
+so sign-off's 5% derate, early and late, costs about 0.1 ns on each side of a
+path between a top register and a partition, 0.2 ns in all, which the 0.9 ns
+margin of the partition port budgets holds.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -459,5 +549,23 @@ gets 1.25% (15 mV at the typical 1.2 V). Hold buffers stay under 10% of the
 standard-cell area at each level in both modes. Idle power of the standard
 cells (clocks running, configuration loaded, no occasion armed) stays at or
 below 15% of their power at full load (back-to-back occasions). The partition
-stops its whole tree at the root gate when idle, and the top stops every unit
-but the host link, the time base and the gate enables.
+stops its whole tree at the root gate when idle, and the top stops
+everything behind its wake gates, so that only the free branches, the sample
+domain and the partitions' clock feed run.
+
+The top's idle budget follows from what keeps running. Before the wake gates
+(``runs/prp-idle-power.rst``) the top drew 9.30 mW idle against 20.14 mW at
+full load, with 5.65 mW in ungated clock buffers, 2.0 mW of it in 115
+balancing buffers. Without them, and with the port data held between words,
+full load comes to about 17 mW, so idle must stay under about 2.5 mW:
+
+===========================================  ==========
+Still running in idle                        Budget, mW
+===========================================  ==========
+sample domain (time base, capture, tree)     0.7
+core free branch (about 70 registers)        0.5
+partitions' clock feed                       0.25
+host free registers and tree                 0.2
+gates, delay cells, logic and leakage        0.25
+total, about 11% of full load                1.9
+===========================================  ==========

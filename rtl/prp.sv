@@ -34,6 +34,11 @@ module prp (
 
   // Clocks and resets
   logic core_clk;
+  logic core_free_clk;
+  logic core_wake_clk;
+  logic core_warm;
+  logic link_core_active;
+  logic time_core_active;
   logic smp_clk;
   logic host_clk;
   logic core_rst_n;
@@ -72,7 +77,12 @@ module prp (
     .first_path_clk_en   (first_path_clk_en),
     .ranging_clk_en      (ranging_clk_en),
     .report_clk_en       (report_clk_en),
+    .link_core_active    (link_core_active),
+    .time_core_active    (time_core_active),
     .core_clk            (core_clk),
+    .core_free_clk       (core_free_clk),
+    .core_wake_clk       (core_wake_clk),
+    .core_warm           (core_warm),
     .smp_clk             (smp_clk),
     .host_clk            (host_clk),
     .capture_gclk        (capture_gclk),
@@ -102,9 +112,12 @@ module prp (
     .smp_rst_n      (smp_rst_n),
     .smp_hold       (smp_link_hold_smp),
     .fe_tx_event    (fe_tx_event),
-    .core_clk       (core_clk),
+    .core_free_clk  (core_free_clk),
+    .core_wake_clk  (core_wake_clk),
     .core_rst_n     (core_rst_n),
     .core_hold      (smp_link_hold_core),
+    .core_active    (time_core_active),
+    .scan_en        (scan_en),
     .time_smp       (time_smp),
     .time_core      (time_core),
     .tx_stamp       (tx_stamp),
@@ -195,9 +208,12 @@ module prp (
     .host_out_data  (host_out_data),
     .host_out_valid (host_out_valid),
     .host_out_ready (host_out_ready),
-    .core_clk       (core_clk),
+    .core_free_clk  (core_free_clk),
+    .core_wake_clk  (core_wake_clk),
     .core_rst_n     (core_rst_n),
     .core_hold      (host_link_hold_core),
+    .core_warm      (core_warm),
+    .core_active    (link_core_active),
     .in_word        (in_word),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
@@ -238,7 +254,7 @@ module prp (
   logic [PARTITIONS-1:0] corr_busy;
 
   prp_config u_config (
-    .core_clk           (core_clk),
+    .core_clk           (core_free_clk),
     .config_gclk        (config_gclk),
     .core_rst_n         (core_rst_n),
     .config_clk_en      (config_clk_en),
@@ -336,7 +352,7 @@ module prp (
   logic                  fp_busy;
 
   prp_replay u_replay (
-    .core_clk            (core_clk),
+    .core_clk            (core_free_clk),
     .replay_gclk         (replay_gclk),
     .core_rst_n          (core_rst_n),
     .replay_clk_en       (replay_clk_en),
@@ -519,7 +535,7 @@ module prp (
   logic [31:0] fp_noise;
 
   prp_first_path u_first_path (
-    .core_clk           (core_clk),
+    .core_clk           (core_free_clk),
     .first_path_gclk    (first_path_gclk),
     .core_rst_n         (core_rst_n),
     .first_path_clk_en  (first_path_clk_en),
@@ -562,7 +578,7 @@ module prp (
   logic        rng_last;
 
   prp_ranging u_ranging (
-    .core_clk        (core_clk),
+    .core_clk        (core_free_clk),
     .ranging_gclk    (ranging_gclk),
     .core_rst_n      (core_rst_n),
     .ranging_clk_en  (ranging_clk_en),
@@ -618,7 +634,7 @@ module prp (
 
   // Reports
   prp_report u_report (
-    .core_clk        (core_clk),
+    .core_clk        (core_free_clk),
     .report_gclk     (report_gclk),
     .core_rst_n      (core_rst_n),
     .report_clk_en   (report_clk_en),

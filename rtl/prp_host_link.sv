@@ -3,7 +3,9 @@
 // passes Gray-coded pointers, and its reader takes the words straight from
 // the writer's registers once the write pointer has been synchronized. On
 // hold the host side completes a report that it has begun with zero words,
-// since the host follows report lengths from the headers.
+// since the host follows report lengths from the headers. Each side's
+// registers sit behind a wake gate that opens only when one of them would
+// change, and the pointer synchronizers stay on the free clocks.
 module prp_host_link (
   input  logic        host_clk,
   input  logic        host_rst_n,
@@ -15,9 +17,12 @@ module prp_host_link (
   output logic        host_out_valid,
   input  logic        host_out_ready,
 
-  input  logic        core_clk,
+  input  logic        core_free_clk,
+  input  logic        core_wake_clk,
   input  logic        core_rst_n,
   input  logic        core_hold,
+  input  logic        core_warm,
+  output logic        core_active,
   output logic [31:0] in_word,
   output logic        in_valid,
   input  logic        in_ready,
@@ -48,6 +53,18 @@ module prp_host_link (
   // Continuous sampling"). Each side converts a synchronized pointer into a
   // register before using it, so that a pointer changed by the other side's
   // reset is seen no earlier than the hold that the same reset raises.
+
+  // Host wake gate
+  logic        host_active;
+  logic        host_wake_clk;
+  logic        in_port_clk;
+
+  prp_clock_gate u_host_wake_gate (
+    .clk         (host_clk),
+    .enable      (host_active),
+    .test_enable (scan_en),
+    .gated_clk   (host_wake_clk)
+  );
 
   // Inbound, host side
   logic [31:0] in_port_data_q;
@@ -84,16 +101,31 @@ module prp_host_link (
   );
 
   // Port registers
-  always_ff @(posedge host_clk) begin
+  // The data register loads only with a valid word, so that an idle bus
+  // moves nothing behind it.
+  prp_clock_gate u_in_port_gate (
+    .clk         (host_clk),
+    .enable      (host_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_port_clk)
+  );
+
+  always_ff @(posedge in_port_clk) begin
     in_port_data_q <= host_in_data;
   end
 
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       in_port_valid_q <= 1'b0;
-      in_ready_shown_q <= 1'b0;
     end else begin
       in_port_valid_q <= host_in_valid;
+    end
+  end
+
+  always_ff @(posedge host_wake_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      in_ready_shown_q <= 1'b0;
+    end else begin
       in_ready_shown_q <= in_ready_q;
     end
   end
@@ -106,17 +138,23 @@ module prp_host_link (
 
   // The core side's own hold can outlast this side's by a few cycles, and
   // ready stays low until the core has left it too.
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
+  logic       in_ready_next;
+  logic [4:0] in_read_next;
+
+  assign in_ready_next = !host_hold && core_ready_sync && (in_committed < 6'(DEPTH));
+  assign in_read_next = from_gray(in_read_sync);
+
+  always_ff @(posedge host_wake_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       in_ready_q <= 1'b0;
       in_read_host_q <= '0;
     end else begin
-      in_ready_q <= !host_hold && core_ready_sync && (in_committed < 6'(DEPTH));
-      in_read_host_q <= from_gray(in_read_sync);
+      in_ready_q <= in_ready_next;
+      in_read_host_q <= in_read_next;
     end
   end
 
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
+  always_ff @(posedge host_wake_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       in_write_q <= '0;
       in_write_gray_q <= '0;
@@ -140,7 +178,7 @@ module prp_host_link (
     assign in_row_write[row] = in_accept && (in_write_q[3:0] == 4'(row));
 
     prp_clock_gate u_clock_gate (
-      .clk         (host_clk),
+      .clk         (host_wake_clk),
       .enable      (in_row_write[row]),
       .test_enable (scan_en),
       .gated_clk   (in_row_clk[row])
@@ -155,8 +193,10 @@ module prp_host_link (
 
   // Inbound, core side
   logic [4:0]  in_write_sync;
+  logic [4:0]  in_write_next;
   logic [4:0]  in_write_core_q;
   logic [4:0]  in_read_q;
+  logic        in_waiting;
   logic        in_available;
   logic        in_load;
   logic [31:0] in_word_q;
@@ -164,29 +204,33 @@ module prp_host_link (
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_in_write_sync
     prp_sync u_sync (
-      .clk      (core_clk),
+      .clk      (core_free_clk),
       .rst_n    (core_rst_n),
       .async_in (in_write_gray_q[bit_index]),
       .sync_out (in_write_sync[bit_index])
     );
   end
 
-  assign in_available = in_write_core_q != in_read_q;
+  // A word is loaded only once the wake gate has passed three edges in a
+  // row, so that a TIME read issued from idle never sees a stale time.
+  assign in_write_next = from_gray(in_write_sync);
+  assign in_waiting = in_write_core_q != in_read_q;
+  assign in_available = in_waiting && core_warm;
   assign in_load = !in_valid_q || in_ready;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_wake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_write_core_q <= '0;
       core_ready_q <= 1'b0;
     end else begin
-      in_write_core_q <= from_gray(in_write_sync);
+      in_write_core_q <= in_write_next;
       core_ready_q <= !core_hold;
     end
   end
 
   // First-word fall-through register, loaded straight from the host side's
   // word registers
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_wake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_valid_q <= 1'b0;
       in_word_q <= '0;
@@ -218,13 +262,14 @@ module prp_host_link (
   logic [4:0]  out_write_gray_q;
   logic [4:0]  out_read_gray_q;
   logic [4:0]  out_read_sync;
+  logic [4:0]  out_read_next;
   logic [4:0]  out_read_core_q;
   logic        out_full;
   logic        out_push;
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_out_read_sync
     prp_sync u_sync (
-      .clk      (core_clk),
+      .clk      (core_free_clk),
       .rst_n    (core_rst_n),
       .async_in (out_read_gray_q[bit_index]),
       .sync_out (out_read_sync[bit_index])
@@ -234,14 +279,15 @@ module prp_host_link (
   assign out_full = (out_write_q[4] != out_read_core_q[4]) && (out_write_q[3:0] == out_read_core_q[3:0]);
   assign out_ready = !core_hold && !out_full;
   assign out_push = out_valid && out_ready;
+  assign out_read_next = from_gray(out_read_sync);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_wake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       out_read_core_q <= '0;
       out_write_q <= '0;
       out_write_gray_q <= '0;
     end else begin
-      out_read_core_q <= from_gray(out_read_sync);
+      out_read_core_q <= out_read_next;
       if (core_hold) begin
         out_write_q <= '0;
         out_write_gray_q <= '0;
@@ -260,7 +306,7 @@ module prp_host_link (
     assign out_row_write[row] = out_push && (out_write_q[3:0] == 4'(row));
 
     prp_clock_gate u_clock_gate (
-      .clk         (core_clk),
+      .clk         (core_wake_clk),
       .enable      (out_row_write[row]),
       .test_enable (scan_en),
       .gated_clk   (out_row_clk[row])
@@ -271,8 +317,13 @@ module prp_host_link (
     end
   end
 
+  // Core wake request: any register above would change at the next edge
+  assign core_active = core_hold || (core_ready_q == core_hold) || in_valid_q || in_waiting ||
+                       (in_write_next != in_write_core_q) || (out_read_next != out_read_core_q) || out_valid;
+
   // Outbound, host side
   logic [4:0]  out_write_sync;
+  logic [4:0]  out_write_next;
   logic [4:0]  out_write_host_q;
   logic [4:0]  out_read_q;
   logic        out_available;
@@ -296,6 +347,7 @@ module prp_host_link (
     );
   end
 
+  assign out_write_next = from_gray(out_write_sync);
   assign out_available = out_write_host_q != out_read_q;
 
   // Report framing
@@ -311,7 +363,7 @@ module prp_host_link (
   // would be one cycle late, and the word shown would then be taken twice.
   assign out_load = !out_valid_q || host_out_ready;
 
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
+  always_ff @(posedge host_wake_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       out_write_host_q <= '0;
       out_valid_q <= 1'b0;
@@ -319,7 +371,7 @@ module prp_host_link (
       remaining_q <= '0;
       pad_q <= 1'b0;
     end else begin
-      out_write_host_q <= from_gray(out_write_sync);
+      out_write_host_q <= out_write_next;
       if (out_load) begin
         out_valid_q <= next_valid;
       end
@@ -333,7 +385,7 @@ module prp_host_link (
     end
   end
 
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
+  always_ff @(posedge host_wake_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       out_read_q <= '0;
       out_read_gray_q <= '0;
@@ -348,5 +400,12 @@ module prp_host_link (
 
   assign host_out_data = out_data_q;
   assign host_out_valid = out_valid_q;
+
+  // Host wake request: any register behind the host gate would change at the
+  // next edge. host_in_valid comes straight from the port, because the word
+  // it announces is accepted one edge later.
+  assign host_active = host_in_valid || in_port_valid_q || host_hold || (in_ready_next != in_ready_q) ||
+                       (in_ready_shown_q != in_ready_q) || (in_read_next != in_read_host_q) ||
+                       (out_write_next != out_write_host_q) || out_valid_q || next_valid || pad_q;
 
 endmodule

@@ -5,9 +5,13 @@ module prp_timebase (
   input  logic        smp_hold,
   input  logic        fe_tx_event,
 
-  input  logic        core_clk,
+  input  logic        core_free_clk,
+  input  logic        core_wake_clk,
   input  logic        core_rst_n,
   input  logic        core_hold,
+  output logic        core_active,
+
+  input  logic        scan_en,
 
   output logic [31:0] time_smp,
   output logic [31:0] time_core,
@@ -62,11 +66,17 @@ module prp_timebase (
   // update").
   logic [31:0] tx_stamp_smp_q;
   logic        tx_toggle_q;
+  logic        stamp_clk;
 
-  always_ff @(posedge smp_clk) begin
-    if (tx_rise && !smp_hold) begin
-      tx_stamp_smp_q <= time_q;
-    end
+  prp_clock_gate u_stamp_gate (
+    .clk         (smp_clk),
+    .enable      (tx_rise && !smp_hold),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    tx_stamp_smp_q <= time_q;
   end
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
@@ -81,14 +91,16 @@ module prp_timebase (
 
   // Gray-coded time into the core, one synchronizer a bit (01signal.com
   // clock-domain series, part 3 "Clock domain crossing with data", "Option 1:
-  // Continuous sampling")
+  // Continuous sampling"). The synchronizers sit behind the wake gate and are
+  // stale while the core sleeps, so time_core is good only three wake edges
+  // after a sleep.
   logic [31:0] time_gray_sync;
   logic [31:0] time_binary;
   logic [31:0] time_core_q;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_time_sync
     prp_sync u_sync (
-      .clk      (core_clk),
+      .clk      (core_wake_clk),
       .rst_n    (core_rst_n),
       .async_in (time_gray_q[bit_index]),
       .sync_out (time_gray_sync[bit_index])
@@ -103,7 +115,7 @@ module prp_timebase (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_wake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       time_core_q <= '0;
     end else begin
@@ -122,7 +134,7 @@ module prp_timebase (
   logic        tx_stamp_valid_q;
 
   prp_sync u_tx_toggle_sync (
-    .clk      (core_clk),
+    .clk      (core_free_clk),
     .rst_n    (core_rst_n),
     .async_in (tx_toggle_q),
     .sync_out (tx_toggle_sync)
@@ -130,7 +142,7 @@ module prp_timebase (
 
   // One register past the synchronizer, so that a toggle cleared by a sample
   // reset is seen no earlier than the hold that the same reset raises
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_wake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tx_toggle_core_q <= 1'b0;
     end else begin
@@ -140,7 +152,7 @@ module prp_timebase (
 
   assign tx_take = (tx_toggle_core_q != tx_toggle_seen_q) && !core_hold;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_wake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tx_toggle_seen_q <= 1'b0;
       tx_stamp_q <= '0;
@@ -162,7 +174,7 @@ module prp_timebase (
   logic       core_hold_prev_q;
   logic [7:0] epoch_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_wake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_hold_prev_q <= 1'b1;
       epoch_q <= '0;
@@ -175,5 +187,9 @@ module prp_timebase (
   end
 
   assign epoch = epoch_q;
+
+  // Core wake request: a stamp toggle to take, a hold, or a hold edge to count
+  assign core_active = (tx_toggle_sync != tx_toggle_core_q) || (tx_toggle_core_q != tx_toggle_seen_q) ||
+                       core_hold || core_hold_prev_q;
 
 endmodule

@@ -66,3 +66,9 @@ max = 60000
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2200
+
+# Outline fixed at RTL freeze: 3,008.64 um by 2,007.18 um (3:2), from 52% in the partitions and 50% at the top
+[[goal]]
+figure = "die_area_um2"
+min = 6038800
+max = 6038900

@@ -28,3 +28,9 @@ uncertainty_ns = [0.05, 0.8]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2200
+
+# Outline fixed at RTL freeze: 1,474.56 um by 721.98 um, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1064550
+max = 1064650
