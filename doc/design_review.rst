@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later on the plan as it then
-stood. Each finding below has the case that failed, its severity, the fix now
+requirements and the plan, a second time later on the plan as it then
+stood, and a third time on the change of the clocking plan that added the
+wake gates, before the RTL took it. Each finding below has the case that failed, its severity, the fix now
 in the plan or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/prp_tb.sv`` at the
 top, ``tb/prp_corr_tb.sv`` for the partition).
@@ -191,3 +192,70 @@ Second review
        and the capture configuration is sent again after every sample-domain
        reset.
      - top runs ``reset_smp`` and ``tx_epoch``
+
+Third review: wake gates
+------------------------
+
+The reviewer had the requirements and the changed plan, and worked each wake
+source from idle and in mid-traffic, the TIME read, each reset while asleep
+and during the warm-up, scan, the gate enables' timing and the idle budget.
+Three findings were faults of the plan's text against what the RTL already
+did, and the plan now says what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan ended ``occasion_running`` only at ``occ_done``, so an
+       occasion lost to a sample reset in pass 3 would hold the peer-state
+       and reference locks for good, with a PEER_LOAD stuck at the head of
+       the inbound FIFO keeping the wake gate open.
+     - serious (plan text)
+     - The plan now ends ``occasion_running`` and the reference lock at
+       ``occ_lost`` too, as ``prp_config`` does (``lost_event`` in its
+       occasion count and lock).
+     - top runs ``reset_smp`` and ``timeout``
+   * - W2
+     - A one-cycle pulse between gated units (``fp_start`` from replay) is
+       not covered by a registered enable of the receiver, so first path
+       would miss it while asleep.
+     - serious (plan text)
+     - The receivers catch such pulses on their free clock
+       (``start_pending_q`` in first path and ranging, event flags in
+       configuration), and a sender keeps its enable for the edge that ends
+       its pulse. The plan now says so. The core wake enable includes every
+       unit enable, so each unit gate passes the same edges as before.
+     - top run ``workload``; wake runs of the top bench
+   * - W3
+     - The unit gates and FIFO row gates sit below the chain, so hold at
+       their enables is not met by construction as the plan claimed, and the
+       wake gate's setup head start was understated.
+     - moderate
+     - The plan limits the by-construction claim to the wake gates, gives
+       the head start as about 2.5 ns, and has the unit and row gate
+       enables timed as clock-gating checks at both corners.
+     - sign-off ``slack`` (gating) in both modes
+   * - W4
+     - The 5% derate applies to the whole clock path that a top register
+       and a partition register do not share, about 3.5 ns each side at the
+       slow corner, not to the added chain alone.
+     - moderate
+     - The plan gives 0.35 ns at the slow corner and 0.25 ns at the fast
+       corner, as with the balancing buffers before, and rests hold at the
+       partition ports on the measured spread and hold repair.
+     - top sign-off ``slack``; ``scripts/flat_timing.tcl`` in both modes
+   * - W5
+     - ``host_in_ready`` stays high for two or three host edges after
+       ``rst_core_n`` asserts, until the host side's hold rises, and words
+       taken then are dropped.
+     - moderate
+     - No change. The logic behind the port, the host side of the link, is
+       not in reset, and ``doc/interface.rst`` states that a core reset cuts
+       an inbound packet. This predates the wake gates.
+     - top run ``reset_core``

@@ -225,7 +225,11 @@ shows a false event after a reset.
 
 A gated unit computes its own clock enable from registers on the ungated
 clock of its domain. The enable is high while the unit has work, while a
-toggle or request waits for it, and while its hold is high.
+toggle or request waits for it, and while its hold is high. A pulse from one
+gated unit to another is caught on the free clock of the receiver
+(``start_pending_q`` in first path and ranging, the event flags in
+configuration), and a unit that sends a pulse keeps its enable for the edge
+that ends it.
 
 Wake gates
 ~~~~~~~~~~
@@ -255,9 +259,9 @@ clock these are the reset synchronizer and the core sides of both reset
 links, each unit's enable register and the synchronizers and registers that
 feed it (half full in replay, capture acknowledge and event flag in
 configuration), the host link's two pointer synchronizers, the stamp toggle
-synchronizer and the warm-up count. They hang on ``core_free_clk``, a kept
-clock buffer (``u_core_free_buffer``), so that the tree gives them a branch
-of their own. The partitions' clock pins take ``core_clk`` itself, because
+synchronizer and the warm-up count. They hang on ``core_free_clk``, the
+output of a clock gate held open (``u_core_free_gate``), so that the tree
+gives them a branch of their own. The partitions' clock pins take ``core_clk`` itself, because
 each partition stops its own tree at its root. On the host clock the port
 valid register, the reset synchronizer, the reset link and the three
 synchronizers stay free.
@@ -297,10 +301,15 @@ reset of any domain              none, resets are asynchronous and the holds
                                  open the gate
 ===============================  =============================================
 
-The enables come from registers behind the gates or on the free clock, and
-every such register is clocked later than the gate itself, so hold at an
-enable pin is met by construction and setup loses the gate's head start
-(about 2.3 ns of the core period).
+The wake gates' enables come from registers behind the gates or on the free
+branch, and every such register is clocked later than the gate itself, so
+hold at the wake gates' enable pins is met by construction. Setup loses the
+gate's head start, the chain and the tree below it (about 2.5 ns), which
+leaves about 5.4 ns of the core period for the OR of the unit terms. Each
+unit forms its own term, so that one wire from each reaches ``prp_clocks``.
+The unit gates and the FIFO row gates sit below the chain, as the unit gates
+sat below the tree before, and their enables are timed as clock-gating checks
+at both corners like any other register pair in the domain.
 
 Sample time base
 ~~~~~~~~~~~~~~~~
@@ -378,7 +387,8 @@ after the acknowledge is reported lost (``lost_valid``, reason 0). A CANCEL
 loses the pending arms in the same way with reason 1, and a captured occasion
 that waits for replay is not affected by either. An ``occ_lost`` from replay
 gives reason 2. ``occasion_running`` is high from ``occ_start`` to
-``occ_done``.
+``occ_done`` or ``occ_lost``, and the reference lock also ends at
+``occ_lost``.
 
 First path, ranging and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,15 +511,25 @@ arrival (about 2 ns, the partition's own tree) is a clock structure of its
 own. The tree builder inserts no balancing delay. After it has run, a short
 chain of low-power delay cells (``sg13g2_dlygate4sd3_1``) goes in at the head
 of each of the two top branches, at the wake gate's output and at the free
-buffer's output, so that the gated sinks sit on a branch of their own with
-the delay below the gate, and the chain stops with them. The flow finds both
-heads by instance name (``u_clocks/u_core_wake_gate/u_cell`` and
-``u_clocks/u_core_free_buffer/u_cell``) and adds cells until the mean arrival
-of the branch's registers is within one cell of the partitions' mean
-register arrival. The chain is not shared with the partitions' clock path,
-so sign-off's 5% derate, early and late, costs about 0.1 ns on each side of a
-path between a top register and a partition, 0.2 ns in all, which the 0.9 ns
-margin of the partition port budgets holds.
+gate's output, so that the gated sinks sit on a branch of their own with
+the delay below the gate, and the chain stops with them. The free gate
+(``u_core_free_gate``) is a clock gate held open, which gives the free sinks
+a branch of their own. The flow finds both heads by instance name
+(``u_clocks/u_core_wake_gate/u_cell`` and ``u_clocks/u_core_free_gate/u_cell``)
+and adds cells until the mean arrival of the branch's registers is within
+half a nanosecond (about one cell at the slow corner) of the partitions' mean
+register arrival. The existing leaf balance then delays early leaves until
+every register of the domain lies within 0.55 ns of the latest.
+
+A path between a top register and a partition register shares only the root
+multiplexer and the trunk above the gates. Below it each side has about
+3.5 ns of its own at the slow corner and 2.5 ns at the fast corner, so
+sign-off's 5% derate, early and late, takes about 0.35 ns and 0.25 ns from
+such a path. This is the same as with the balancing buffers that the tree
+builder inserted before, and the top's sign-off and the flat timing of both
+levels measure it. Setup has the 0.9 ns margin of the partition port budgets
+for it. Hold at the partition ports rests on the measured spread, not on the
+budget's derivation, and hold buffers repair what it leaves.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
