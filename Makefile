@@ -16,6 +16,8 @@ all: ci
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include scripts/proof.mk
+-include scripts/hold.mk
+-include scripts/handoff.mk
 
 # The exception proof joins the own checks on the built databases
 checks: exception-proof
@@ -51,14 +53,26 @@ early-prp_corr: ci-prp_corr
 early-prp: synth-prp
 	$(SIGNOFF) run signoff/prp.toml -j $(SIGNOFF_CORES) --early $(RESULTS_prp)/1_2_yosys.v --out build/signoff/prp.early
 
-# Whole sign-off, partition first
+# Whole sign-off: both levels built to GDS, the partition's sign-off run
+# beside the top's flow, then the top's, then the own checks on the final
+# databases. Every step runs, each level's verdict is kept in
+# build/signoff-status, and the target fails if any step failed.
 signoff: signoff-prp_corr signoff-prp
+	status=0; \
+	for level in $(LEVELS); do \
+	  echo "$$level: signoff run exit $$(cat build/signoff-status/$$level)"; \
+	  [[ $$(cat build/signoff-status/$$level) == 0 ]] || status=1; \
+	done; \
+	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
+	$(MAKE) hold-closure || status=1; \
+	exit $$status
 
-signoff-prp_corr:
-	$(SIGNOFF) run signoff/prp_corr.toml -j $(SIGNOFF_CORES)
+$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+	mkdir -p build/signoff-status
+	rc=0; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) || rc=$$?; echo $$rc > build/signoff-status/$*
 
 signoff-prp: signoff-prp_corr
-	$(SIGNOFF) run signoff/prp.toml -j $(SIGNOFF_CORES)
 
 # Continuous integration
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage

@@ -10,7 +10,9 @@ export OR_SEED = 7
 
 # Kit views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The standard cells are timed with the platform's own Liberty, which is the
+# copy that sign-off reads (revision 0.1.3; the kit's libs.ref holds 0.1.4)
+CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 sram_lef = $(foreach m,$(1),$(SRAM_DIR)/lef/$(m).lef)
 sram_lib = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_$(2).lib)
 sram_gds = $(foreach m,$(1),$(SRAM_DIR)/gds/$(m).gds)

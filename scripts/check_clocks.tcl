@@ -31,9 +31,11 @@ set level [$block getName]
 
 # Libraries of this corner, found from the database's masters
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Standard cells from the platform's Liberty, the copy that sign-off reads
+set cell_lib [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lib
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $cell_lib/sg13g2_stdcell_$cell_corner.lib
 set partitions {}
 set macro_masters {}
 foreach inst [$block getInsts] {

@@ -4,10 +4,12 @@
 # A placed level has no netlist or SPEF of its own, so openroad writes them
 # first, with parasitics estimated from placement.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Standard cells from the platform's Liberty, the copy that sign-off reads
+set cell_lib [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lib
 
 if { [info commands read_db] ne "" } {
   read_db $::env(FLAT_DB)
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if { [string match RM_IHPSG13_* $master] && [get_lib_cells -quiet */$master] eq "" } {
@@ -41,7 +43,7 @@ foreach netlist [list $::env(FLAT_TOP) $::env(FLAT_PARTITION)] {
 }
 define_corners slow fast
 foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $cell_lib/sg13g2_stdcell_$cells.lib
   foreach sram $srams {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$memories.lib
   }

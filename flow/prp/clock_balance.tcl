@@ -174,6 +174,53 @@ proc delay_scan_leg { mux target step cell } {
   utl::info FLW 909 "$mux: $count cells of $cell on the scan leg, registers at [format %.3f [mean $arrivals]] ns against $target"
 }
 
+# Delay at the head of a top branch. Cells go in one after another between
+# the branch's gate and the tree below it, until the mean arrival of the
+# branch's sinks lies within a step of the target.
+proc delay_branch { gate target step cell } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  if { $inst eq "NULL" } {
+    utl::error FLW 911 "No branch gate $gate"
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  for { set count 0 } { $count < 12 } { incr count } {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach iterm [clock_sinks $output] {
+      set window_arrivals [sink_arrival $iterm]
+      if { $window_arrivals ne "" } {
+        lappend arrivals [mean $window_arrivals]
+      }
+    }
+    if { [llength $arrivals] == 0 } {
+      utl::error FLW 912 "No timed sink behind $gate"
+    }
+    if { $target - [mean $arrivals] < $step } {
+      break
+    }
+    delay_loads $output [net_loads $output] $cell
+  }
+  utl::info FLW 913 "$gate: $count cells of $cell, [llength $arrivals] sinks at [format %.3f [mean $arrivals]] ns against [format %.3f $target]"
+}
+
+# Mean register arrival of the partitions, behind their clock pins
+proc partition_arrival {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq "prp_corr" } {
+      set window_arrivals [sink_arrival [$inst findITerm clk_core]]
+      if { $window_arrivals ne "" } {
+        lappend arrivals [mean $window_arrivals]
+      }
+    }
+  }
+  if { [llength $arrivals] != 4 } {
+    utl::error FLW 914 "Clock arrival found at [llength $arrivals] of four partitions"
+  }
+  return [mean $arrivals]
+}
+
 # Partition latency behind its clock pin, from its slow view
 proc partition_latency {} {
   set text [read [open [file dirname $::env(FLOW_DIR)]/build/prp_corr/views/prp_corr_slow.lib]]

@@ -36,3 +36,12 @@ export SRAM_CLOCK_PINS = RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK \
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree without the builder's balancing delay: the top's branches get
+# their delay at their heads after the tree is built (flow/prp/post_cts.tcl)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay
+
+# Placement repair may buffer the clock gates' enables
+export PRE_RESIZE_TCL = $(FLOW_DIR)/prp/pre_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/prp/post_resize.tcl

@@ -16,9 +16,18 @@ foreach mux {u_clocks/u_core_clock_mux/u_cell u_clocks/u_smp_clock_mux/u_cell u_
   buffer_net_at [[$inst findITerm X] getNet] [$inst getBBox] sg13g2_buf_16
 }
 
-# The tree builder balances the top's registers to the partitions' longest
-# latency and leaves about 0.7 ns between its own earliest and latest
-# leaves. Early leaves, the partitions' pins among them, are delayed until
+# Balancing delay of the top's core branches
+# The tree builder balances the partitions' pins with the top's registers and
+# inserts no delay for the partitions' own tree. The delay goes in at the head
+# of the gated and the free branch, below the wake gate, so that it stops
+# with the branch.
+estimate_parasitics -placement
+set partition_mean [partition_arrival]
+foreach gate {u_clocks/u_core_wake_gate/u_cell u_clocks/u_core_free_gate/u_cell} {
+  delay_branch $gate $partition_mean 0.5 sg13g2_dlygate4sd3_1
+}
+
+# Early leaves, the partitions' pins among them, are then delayed until
 # every register of the core domain, flat, lies within 0.55 ns of the latest.
 balance_leaves core_clk 0.55 4
 
