@@ -31,9 +31,11 @@ foreach cell [env_list KEEP_CELLS] {
   setattr -set keep 1 t:$cell
 }
 
-# Coarse and fine passes, every module kept
-synth -top $top -run :fine
-synth -top $top -run fine:check -noabc
+# Coarse and fine passes, every module kept. State machines keep the RTL's
+# encoding, so that every flop of the netlist maps to an RTL register bit
+# for the idle-power check's activity.
+synth -top $top -nofsm -run :fine
+synth -top $top -nofsm -run fine:check -noabc
 opt_clean -purge
 
 # Name each flop after the register it holds

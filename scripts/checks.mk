@@ -100,5 +100,8 @@ $(addprefix four-state-,$(CHECK_LEVELS)): four-state-%:
 	FOUR_STATE_WORK=$(CHECK_DIR)/four_state scripts/four_state_sim $*
 
 # Each check against a bad input
-checks-test:
+checks-test: idle-power-test
 	bash tests/checks/run.sh
+
+idle-power-test:
+	bash tests/idle_power/run.sh

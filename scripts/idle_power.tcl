@@ -1,5 +1,6 @@
 # Helper of scripts/idle_power, in one of two steps on a placed database:
-#   names: lists every instance with its master and kind, for mapping the simulation's names
+#   names: lists every instance with its master and kind, for mapping the simulation's names,
+#          and the pin that drives each sg13g2_dllrq latch
 #   power: standard-cell power with the activity of one SAIF file
 set database $::env(POWER_DB)
 if { ![file exists $database] } {
@@ -8,6 +9,34 @@ if { ![file exists $database] } {
 }
 read_db $database
 set block [ord::get_db_block]
+
+# The pin that drives a latch's D, through buffers, delay cells and inverters,
+# with the number of inversions on the way
+proc data_source { inst } {
+  set iterm [$inst findITerm D]
+  set inversions 0
+  for { set step 0 } { $step < 64 && $iterm ne "NULL" && [$iterm getNet] ne "NULL" } { incr step } {
+    set driver "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "NULL" } {
+      break
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if { ![regexp {^sg13g2_(buf|dlygate|inv)} $master] } {
+      return "[$source getName]/[[$driver getMTerm] getName] [expr {$inversions % 2}]"
+    }
+    if { [string match sg13g2_inv* $master] } {
+      incr inversions
+    }
+    set iterm [$source findITerm A]
+  }
+  return "none 0"
+}
 
 if { $::env(POWER_STEP) eq "names" } {
   set stream [open $::env(POWER_NAMES) w]
@@ -19,7 +48,11 @@ if { $::env(POWER_STEP) eq "names" } {
         lappend pins [$mterm getName]
       }
     }
-    puts $stream "[$inst getName] [$master getName] [$master getType] [join $pins ,]"
+    set line "[$inst getName] [$master getName] [$master getType] [join $pins ,]"
+    if { [string match sg13g2_dllrq* [$master getName]] } {
+      append line " [data_source $inst]"
+    }
+    puts $stream $line
   }
   close $stream
   exit 0
@@ -27,7 +60,9 @@ if { $::env(POWER_STEP) eq "names" } {
 
 # Typical corner, as for the sign-off power figure
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Standard cells from the platform's Liberty, the copy that sign-off reads
+set cell_lib [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lib
+read_liberty $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -64,6 +99,23 @@ if { [file exists $spef] } {
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
+
+# Every standard-cell register output must carry the simulation's activity.
+# The SRAMs and the partition have registers in their views, so they are
+# left out by their master.
+set outputs 0
+set unannotated 0
+foreach pin [all_registers -output_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] in $masters } {
+    continue
+  }
+  incr outputs
+  if { [lindex [get_property $pin activity] 2] ne "saif" } {
+    puts "UNANNOTATED [get_full_name $pin]"
+    incr unannotated
+  }
+}
+puts "POWER register_outputs $outputs unannotated $unannotated"
 report_power
 
 # design_power gives internal, switching, leakage and total for the whole

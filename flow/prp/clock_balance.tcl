@@ -146,6 +146,21 @@ proc balance_leaves { root window passes } {
   }
 }
 
+# Latest register arrival behind a clock net, a partition's longest path included
+proc latest_arrival { root } {
+  set latest 0.0
+  foreach iterm [clock_sinks [[ord::get_db_block] findNet $root]] {
+    if { [[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne "prp_corr" } {
+      continue
+    }
+    set window_arrivals [sink_arrival $iterm]
+    if { $window_arrivals ne "" } {
+      set latest [expr {max($latest, [lindex $window_arrivals 1])}]
+    }
+  }
+  return $latest
+}
+
 # Delays the scan leg of a root multiplexer until the registers behind it
 # arrive within a step of a target, in shift mode
 proc delay_scan_leg { mux target step cell } {
@@ -181,7 +196,7 @@ proc delay_branch { gate target step cell } {
   set block [ord::get_db_block]
   set inst [$block findInst $gate]
   if { $inst eq "NULL" } {
-    utl::error FLW 911 "No branch gate $gate"
+    utl::error FLW 921 "No branch gate $gate"
   }
   set output [[$inst findITerm GCLK] getNet]
   for { set count 0 } { $count < 12 } { incr count } {
@@ -194,14 +209,77 @@ proc delay_branch { gate target step cell } {
       }
     }
     if { [llength $arrivals] == 0 } {
-      utl::error FLW 912 "No timed sink behind $gate"
+      utl::error FLW 922 "No timed sink behind $gate"
     }
     if { $target - [mean $arrivals] < $step } {
       break
     }
     delay_loads $output [net_loads $output] $cell
   }
-  utl::info FLW 913 "$gate: $count cells of $cell, [llength $arrivals] sinks at [format %.3f [mean $arrivals]] ns against [format %.3f $target]"
+  utl::info FLW 923 "$gate: $count cells of $cell, [llength $arrivals] sinks at [format %.3f [mean $arrivals]] ns against [format %.3f $target]"
+}
+
+# Clock buffers of a free-running branch at the smallest size that keeps the
+# slew at their loads within a limit. A branch that runs in idle pays for
+# every size step, while the tree builder sizes every branch for the trunk.
+# Leaves go first, since a smaller load lets its driver shrink too.
+proc downsize_branch { net limit } {
+  set levels {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if { ![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} $name] } {
+          continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if { $output eq "NULL" } {
+          continue
+        }
+        if { [string match sg13g2_buf_* $name] } {
+          lappend level $inst
+        }
+        lappend next $output
+      }
+    }
+    if { [llength $level] > 0 } {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  estimate_parasitics -placement
+  set resized 0
+  set count 0
+  foreach level [lreverse $levels] {
+    foreach inst $level {
+      incr count
+      set original [$inst getMaster]
+      set loads [lmap iterm [net_loads [[$inst findITerm X] getNet]] {
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      foreach size {2 4 8 16} {
+        set master [[ord::get_db] findMaster sg13g2_buf_$size]
+        if { $master eq $original } {
+          break
+        }
+        $inst swapMaster $master
+        set slew 0.0
+        foreach pin $loads {
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        if { $slew <= $limit } {
+          incr resized
+          break
+        }
+        $inst swapMaster $original
+      }
+    }
+  }
+  utl::info FLW 925 "[$net getName]: $resized of $count clock buffers made smaller, load slew at most $limit ns"
 }
 
 # Mean register arrival of the partitions, behind their clock pins
@@ -216,7 +294,7 @@ proc partition_arrival {} {
     }
   }
   if { [llength $arrivals] != 4 } {
-    utl::error FLW 914 "Clock arrival found at [llength $arrivals] of four partitions"
+    utl::error FLW 924 "Clock arrival found at [llength $arrivals] of four partitions"
   }
   return [mean $arrivals]
 }

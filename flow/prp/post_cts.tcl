@@ -21,14 +21,22 @@ foreach mux {u_clocks/u_core_clock_mux/u_cell u_clocks/u_smp_clock_mux/u_cell u_
 # inserts no delay for the partitions' own tree. The delay goes in at the head
 # of the gated and the free branch, below the wake gate, so that it stops
 # with the branch.
+# The free branch is brought near the latest register rather than the mean,
+# since the leaf balance below would otherwise put a buffer in front of most
+# of its scattered leaves.
 estimate_parasitics -placement
-set partition_mean [partition_arrival]
-foreach gate {u_clocks/u_core_wake_gate/u_cell u_clocks/u_core_free_gate/u_cell} {
-  delay_branch $gate $partition_mean 0.5 sg13g2_dlygate4sd3_1
-}
+delay_branch u_clocks/u_core_wake_gate/u_cell [partition_arrival] 0.5 sg13g2_dlygate4sd3_1
+delay_branch u_clocks/u_core_free_gate/u_cell [expr {[latest_arrival core_clk] - 0.3}] 0.3 sg13g2_dlygate4sd3_1
 
 # Early leaves, the partitions' pins among them, are then delayed until
 # every register of the core domain, flat, lies within 0.55 ns of the latest.
 balance_leaves core_clk 0.55 4
+
+# Branches that run in idle
+set block [ord::get_db_block]
+downsize_branch [[[$block findInst u_clocks/u_core_free_gate/u_cell] findITerm GCLK] getNet] 0.18
+foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
+  downsize_branch [[[$block findInst $mux] findITerm X] getNet] 0.18
+}
 
 estimate_parasitics -placement
