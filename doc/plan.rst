@@ -450,6 +450,20 @@ value leaves it above 16,000, and ``LAGS = 24`` is the nearest. It costs eight
 more passes an occasion (about 17,000 cycles), which the slot still holds.
 The counts are recorded in ``runs/``.
 
+The specification's estimates (about 16,000 cells for the partition and
+13,000 for the top) are therefore exceeded, and the planned sizes are the
+measured ones. Synthesized counts include every cell that synthesis writes,
+and placed counts every standard cell after placement repair, without
+SRAMs, taps or fill:
+
+===============================  ============  ======  ================================
+Level                            Synthesized   Placed  Run
+===============================  ============  ======  ================================
+``prp_corr`` at ``LAGS = 24``    17,572        18,698  ``runs/prp_corr-place-lags24.rst``
+``prp`` with the wake gates      15,620        17,319  ``runs/prp-wake-gates.rst``
+whole processor (4 + 1)          85,908        92,111
+===============================  ============  ======  ================================
+
 Outline
 ~~~~~~~
 
