@@ -266,6 +266,52 @@ for at least 32 ``clk_smp`` cycles after the end of ``rst_smp_n`` or
 during the hold is ignored. Capture is armed within 16 ``clk_smp`` cycles
 after the ARM header is taken.
 
+Clock gates when idle
+---------------------
+
+The top stops its clocks while nothing happens at its ports (the gates are
+described in the plan, "Wake gates"). The ports are quiet while every reset
+is released, no word is offered on ``host_in_data`` or crosses
+``host_out_data``, ``fe_tx_event`` does not rise, and no occasion is armed,
+captured, running or waiting for its reports to be taken. After 128
+``clk_smp`` cycles of quiet ports (about 4.2 us) the following gates pass no
+edge until the quiet ends:
+
+* the core wake gate and the five core unit gates
+* the capture gate and the transmit stamp gate
+* the host wake gate and the inbound port gate
+* the 32 row gates of the two host FIFOs
+
+A report word that waits for the host keeps the host wake gate open. The
+core and sample gates close all the same, as long as the waiting reports fit
+in the outbound FIFO (16 words). With TIMEOUT at 0 an armed occasion needs no
+core clock until its capture completes, and the full half wakes the core.
+
+The gates are invisible at the ports apart from two effects, which the
+testbench checks:
+
+* A host word that arrives after a quiet stretch waits for the core's
+  three-edge warm-up. A READ from sleep is therefore answered about three
+  ``clk_core`` cycles later than the same READ while the core is running (for
+  example during a replay). Over eight READs of each kind, spread over the
+  phases of the two clocks, the difference must be at least 1.5 cycles. A
+  core gate that stays open in idle removes it.
+* The transmit stamp is loaded only at a rising ``fe_tx_event`` outside the
+  sample hold. A stamp register that followed the time base would be a cycle
+  or more late when the core takes it, and the range would be wrong.
+
+The other gates show only in the idle power figure.
+
+A wake-up changes nothing else. The first word after a sleep is taken like
+any other, TIME read from sleep lags the sample domain by no more than it
+does otherwise, and a transmit event or a captured half that arrives while
+the core sleeps is used as usual. Every reset acts as described above when
+it comes while the core sleeps or warms up. A word taken while the core
+sleeps is loaded only after the warm-up. A READ still waiting for it when a
+reset comes is dropped by ``rst_core_n`` and answered as usual after
+``rst_smp_n``. After ``rst_host_n`` it may be answered or dropped, and the
+host must not count on either.
+
 Partition ports
 ---------------
 

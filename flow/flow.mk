@@ -33,7 +33,7 @@ PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr views-prp_corr \
         synth-prp floorplan-prp place-prp flow-images routed-images ci-prp_corr \
-        $(foreach stage,cts grt route eco final,$(stage)-prp_corr $(stage)-prp) \
+        $(foreach stage,cts grt route eco eco-routed final,$(stage)-prp_corr $(stage)-prp) \
         check-floorplan-prp_corr check-floorplan-prp
 
 # Partition
@@ -74,7 +74,7 @@ floorplan-prp: synth-prp
 
 place-prp: floorplan-prp
 	$(STAGE) $(STAMPS)/prp-place.sha256 $(RESULTS_prp)/3_place.odb \
-	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) -- \
+	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) $(addprefix flow/prp/,pre_resize.tcl post_resize.tcl) -- \
 	  $(ORFS_prp) do-place
 
 # Clock tree, routing and finishing of one level
@@ -86,6 +86,10 @@ ECO_COMMON = flow/port_hold.tcl flow/fastroute.tcl flow/supply_connect.tcl
 # extraction the flow read the partition's SRAM input hold 0.05 ns better.
 ECO = ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_4_eco_setup_nets.txt \
   RUN_SCRIPT=$(PRP_ROOT)/flow/eco_hold.tcl
+# Margins of the second round, on the extraction that sign-off reads.
+# Capacitance and slew margins are in percent.
+ECO_ROUTED = ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 ECO_CAP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_ROUNDS=2 \
+  ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_6_eco_setup_nets.txt RUN_SCRIPT=$(PRP_ROOT)/flow/eco_routed.tcl
 
 define finishing_stages
 cts-$(1): place-$(1)
@@ -120,9 +124,22 @@ eco-$(1): route-$(1)
 	         $$(ORFS_$(1)) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell && \
 	         cp $$(RESULTS_$(1):base=eco)/5_3_fillcell.odb $$(RESULTS_$(1))/5_route.odb'
 
-final-$(1): eco-$(1)
+# Second ECO round on the routed database (flow/eco_routed.tcl), on its own
+# extraction, in the functional mode and then in shift mode. Only the nets
+# that the repair changed are routed again. The stage reads the eco variant's
+# database, since it writes 5_route.odb itself.
+eco-routed-$(1): eco-$(1)
+	$$(STAGE) $$(STAMPS)/$(1)-eco-routed.sha256 $$(RESULTS_$(1))/5_route.odb \
+	  $$(STAMPS)/$(1)-eco.sha256 $$(RESULTS_$(1):base=eco)/5_3_fillcell.odb flow/eco_routed.tcl $$(ECO_COMMON) $(2) -- \
+	  sh -c '$$(ORFS_$(1)) $$(ECO_ROUTED) ECO_MODE=func ECO_IN=$$(PRP_ROOT)/$$(RESULTS_$(1):base=eco)/5_3_fillcell.odb \
+	           ECO_OUT=$$(PRP_ROOT)/$$(RESULTS_$(1))/5_6_eco_routed_func.odb RUN_LOG_NAME_STEM=5_6_eco_routed_func run && \
+	         $$(ORFS_$(1)) $$(ECO_ROUTED) ECO_MODE=shift ECO_IN=$$(PRP_ROOT)/$$(RESULTS_$(1))/5_6_eco_routed_func.odb \
+	           ECO_OUT=$$(PRP_ROOT)/$$(RESULTS_$(1))/5_7_eco_routed.odb RUN_LOG_NAME_STEM=5_7_eco_routed_shift run && \
+	         cp $$(RESULTS_$(1))/5_7_eco_routed.odb $$(RESULTS_$(1))/5_route.odb'
+
+final-$(1): eco-routed-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-final.sha256 $$(RESULTS_$(1))/6_final.gds \
-	  $$(STAMPS)/$(1)-eco.sha256 -- \
+	  $$(STAMPS)/$(1)-eco-routed.sha256 -- \
 	  $$(ORFS_$(1)) $$(FINAL_ARGS_$(1)) do-finish do-gds
 endef
 

@@ -312,6 +312,7 @@ module prp_tb;
     last_out_data = host_out_data;
 
     if (host_out_valid === 1'b1 && host_out_ready) begin
+      busy_time = '{$realtime, $realtime, $realtime};
       out_take_one = 0;
       receive_word(host_out_data);
     end
@@ -347,6 +348,7 @@ module prp_tb;
   int range_count_at_register = 0;
   int lost_count_at_register = 0;
   logic [31:0] register_value = '0;
+  realtime register_header_time = 0;
   realtime last_range_time = 0;
 
   // Report parser
@@ -414,6 +416,9 @@ module prp_tb;
       OP_REGISTER: begin
         if (length != 1)
           fail($sformatf("REGISTER header %08x has length %0d", word, length));
+        register_header_time = $realtime + 1.0;
+        while (expect_register.size() > 0 && expect_register[0].optional && expect_register[0].index != index)
+          void'(expect_register.pop_front());
         if (expect_register.size() == 0) begin
           fail($sformatf("unexpected REGISTER report %08x", word));
           parse_checked = 0;
@@ -598,6 +603,58 @@ module prp_tb;
     return due;
   endfunction
 
+  // Quiet stretches of the ports, after which the top's clock gates are
+  // closed. A report word waiting for the host keeps only the host side
+  // awake, as long as the waiting reports fit in the outbound FIFO.
+  localparam int CORE = 0;
+  localparam int HOST = 1;
+  localparam int SAMPLE = 2;
+  localparam int QUIET_SMP_CYCLES = 128;
+  localparam realtime QUIET_TIME = QUIET_SMP_CYCLES * SMP_PERIOD;
+  localparam bit [2:0] ALL_DOMAINS = 3'b111;
+  localparam bit [2:0] CORE_AND_SAMPLE = 3'b101;
+
+  realtime busy_time [3] = '{0.0, 0.0, 0.0};
+
+  function automatic bit busy(input int domain);
+    bit host_words;
+    host_words = host_out_valid === 1'b1 || registers_required() > 0 || parse_remaining > 0;
+    return !rst_core_n || !rst_smp_n || !rst_host_n || host_in_valid || inbound.size() > 0 || in_taken
+        || fe_tx_event || tx_pattern.size() > 0 || arms_pending > 0 || cap_request || cap_active
+        || expect_range.size() > 0 || expect_lost.size() > 0 || expect_reset || expect_register.size() > 8
+        || (domain == HOST && host_words);
+  endfunction
+
+  always @(posedge clk_core)
+    for (int domain = CORE; domain <= SAMPLE; domain++)
+      if (busy(domain))
+        busy_time[domain] = $realtime;
+
+  function automatic bit asleep(input bit [2:0] domains);
+    for (int domain = CORE; domain <= SAMPLE; domain++)
+      if (domains[domain] && (busy(domain) || $realtime - busy_time[domain] < QUIET_TIME))
+        return 0;
+    return 1;
+  endfunction
+
+  // Time from the edge that takes a READ to the edge that takes its report's header
+  task automatic read_latency(inout realtime total);
+    wait_inbound();
+    send_read(REG_ID, ID_VALUE);
+    wait (in_taken);
+    wait_registers();
+    total += register_header_time - in_last_time;
+  endtask
+
+  task automatic wait_asleep(input bit [2:0] domains = ALL_DOMAINS);
+    realtime stop;
+    stop = $realtime + 4 * QUIET_TIME;
+    while (!asleep(domains) && $realtime < stop)
+      wait_core(8);
+    if (!asleep(domains))
+      fail($sformatf("bench: the ports of domains %03b never fell quiet", domains));
+  endtask
+
   // Waiting
   task automatic wait_ns(input realtime amount);
     #(amount);
@@ -627,13 +684,22 @@ module prp_tb;
       fail($sformatf("%0d inbound words not taken (head %08x)", inbound.size(), inbound[0]));
   endtask
 
+  function automatic int registers_required();
+    int required;
+    required = 0;
+    foreach (expect_register[index])
+      if (!expect_register[index].optional)
+        required++;
+    return required;
+  endfunction
+
   function automatic bit reports_pending();
     int required;
     required = 0;
     foreach (expect_range[index])
       if (!expect_range[index].optional)
         required++;
-    return required > 0 || expect_register.size() > 0 || expect_lost.size() > 0 || expect_reset
+    return required > 0 || registers_required() > 0 || expect_lost.size() > 0 || expect_reset
         || parse_remaining > 0;
   endfunction
 
@@ -650,10 +716,10 @@ module prp_tb;
   task automatic wait_registers(input realtime limit = 600_000);
     realtime stop;
     stop = $realtime + limit;
-    while ((expect_register.size() > 0 || parse_remaining > 0) && $realtime < stop)
+    while ((registers_required() > 0 || parse_remaining > 0) && $realtime < stop)
       wait_host(1);
-    if (expect_register.size() > 0)
-      fail($sformatf("%0d REGISTER reports missing", expect_register.size()));
+    if (registers_required() > 0)
+      fail($sformatf("%0d REGISTER reports missing", registers_required()));
   endtask
 
   task automatic wait_capture();
@@ -691,13 +757,14 @@ module prp_tb;
   endtask
 
   task automatic expect_read(input logic [7:0] address, input logic [31:0] value,
-                             input logic [31:0] mask = 32'hFFFF_FFFF);
+                             input logic [31:0] mask = 32'hFFFF_FFFF, input bit optional = 0);
     report_t entry;
     entry = '0;
     entry.opcode = OP_REGISTER;
     entry.index = address;
     entry.word0 = value;
     entry.mask0 = mask;
+    entry.optional = optional;
     expect_register.push_back(entry);
   endtask
 
@@ -874,6 +941,14 @@ module prp_tb;
     tx_valid = 1;
   endtask
 
+  // A transmit event at any phase, once the sample-domain hold is over
+  task automatic transmit_now();
+    while (longint'(smp_edge) < smp_hold_end_edge)
+      wait_smp(1);
+    transmit('{1'b1, 1'b1, 1'b0});
+    tx_valid = 1;
+  endtask
+
   // The core takes the stamp three of its edges after the one that follows
   // the stamp's clk_smp edge. Returning 1 ns after the clk_smp edge two
   // before a stamp edge that falls just after a clk_core edge puts that take
@@ -1003,6 +1078,15 @@ module prp_tb;
   task automatic host_reset_release();
     @(posedge clk_host);
     #1;
+    rst_host_n = 1'b1;
+    host_release_time = $realtime;
+    host_in_reset = 0;
+    relax_until = host_cycle + 40;
+  endtask
+
+  task automatic host_reset_pulse(input realtime width);
+    host_reset_assert();
+    #(width);
     rst_host_n = 1'b1;
     host_release_time = $realtime;
     host_in_reset = 0;
@@ -1184,6 +1268,208 @@ module prp_tb;
     read_register(REG_OCC_CFG);
     read_register(REG_HYP_STEP0 + 2);
     wait_reports();
+    wake_from_idle();
+    wake_in_traffic();
+  endtask
+
+  // Each wake-up event arrives after the core has slept
+  localparam int LATENCY_READS = 8;
+  realtime asleep_latency = 0;
+
+  task automatic wake_from_idle();
+    // A READ from sleep waits for the core's warm-up. The added cycles spread
+    // the READs over the phases of the two clocks.
+    for (int count = 0; count < LATENCY_READS; count++) begin
+      wait_asleep();
+      wait_core(count);
+      read_latency(asleep_latency);
+    end
+
+    // A write and its read-back are the first access
+    wait_asleep();
+    write_register(REG_TIMEOUT, 32'h0);
+    read_register(REG_TIMEOUT);
+    wait_reports();
+
+    wait_asleep();
+    read_time();
+
+    // The host takes report words one at a time, the core sleeping between them
+    out_mode = OUT_STALL;
+    wait_asleep();
+    read_register(REG_OCC_CFG);
+    read_register(REG_TIMEOUT);
+    wait_inbound();
+    for (int word = 0; word < 4; word++) begin
+      wait_asleep(CORE_AND_SAMPLE);
+      out_take_one = 1;
+      while (out_take_one)
+        wait_host(1);
+    end
+    out_mode = OUT_ALWAYS;
+    read_register(REG_ID);
+    wait_reports();
+
+    // Transmit event, then an ARM, each from sleep
+    prepare(TX_EPOCH_FIRST);
+    wait_asleep();
+    transmit_once();
+    wait_asleep();
+    read_status();
+    wait_reports();
+    wait_asleep();
+    send_arm();
+
+    // With TIMEOUT 0 the core sleeps through the capture, and the full half wakes it
+    start_capture(TX_EPOCH_FIRST);
+    wait_capture();
+    expect_occasion(TX_EPOCH_FIRST, cap_start_index, 1);
+  endtask
+
+  // The same events while the occasion from wake_from_idle replays. A
+  // transmit event in the replay is used by the next occasion only.
+  task automatic wake_in_traffic();
+    int ranges_before;
+    realtime awake_latency;
+    awake_latency = 0;
+    ranges_before = range_count;
+    poll_status(ST_RUNNING, ST_RUNNING);
+    transmit_now();
+    write_register(REG_HYP_STEP0 + 1, occasion_word(TX_EPOCH_SECOND, 6));
+    read_register(REG_HYP_STEP0 + 1);
+    wait_registers();
+    read_time();
+
+    out_mode = OUT_STALL;
+    read_register(REG_CAL_OFFSET);
+    wait_inbound();
+    for (int word = 0; word < 2; word++) begin
+      wait_core(200);
+      out_take_one = 1;
+      while (out_take_one)
+        wait_host(1);
+    end
+    out_mode = OUT_ALWAYS;
+    wait_registers();
+
+    // The same READ while the core is awake and warm, three clk_core cycles sooner
+    for (int count = 0; count < LATENCY_READS; count++) begin
+      wait_core(150 + count);
+      read_latency(awake_latency);
+    end
+    $display("READ latency %0.1f ns from sleep, %0.1f ns awake", asleep_latency / LATENCY_READS,
+             awake_latency / LATENCY_READS);
+    if ((asleep_latency - awake_latency) / LATENCY_READS < 1.5 * core_period)
+      fail($sformatf("a READ from sleep is answered only %0.1f ns later than one while the core is awake",
+                     (asleep_latency - awake_latency) / LATENCY_READS));
+    if (range_count != ranges_before)
+      fail("bench: the occasion ended before the wake-ups in its replay");
+
+    // Loads sent during a replay pile up in the inbound FIFO behind the
+    // peer-state load and reach replay in a burst once the occasion is done.
+    // The next occasion must still be replayed from its own half. The second
+    // round queues one word more.
+    for (int round = 0; round < 2; round++) begin
+      int occasion;
+      occasion = round == 0 ? TX_EPOCH_SECOND : TX_EPOCH_FIRST;
+      send_peer_load(occasion_slot(occasion, 0));
+      if (round == 1)
+        send_read(REG_ID, ID_VALUE);
+      send_ref_load(0, 0);
+      wait_reports();
+      completed++;
+
+      send_arm();
+      capture(occasion);
+      expect_occasion(occasion, cap_start_index, 1);
+      poll_status(ST_RUNNING, ST_RUNNING);
+    end
+    wait_reports();
+    completed++;
+    read_status();
+    read_occasions();
+    wait_reports();
+  endtask
+
+  // Each reset first while the core sleeps, then in the core's warm-up
+  // after a host word, at three delays from the edge that took the word
+  localparam int RESET_CORE_KIND = 0;
+  localparam int RESET_SMP_KIND = 1;
+  localparam int RESET_HOST_KIND = 2;
+
+  task automatic wake_resets(input int kind);
+    realtime delays [3] = '{26.0, 34.0, 42.0};
+    realtime lag;
+
+    // The reset tasks assert their reset a fraction of a period late
+    lag = kind == RESET_CORE_KIND ? 0.37 * core_period : kind == RESET_SMP_KIND ? 0.61 * SMP_PERIOD
+        : 0.43 * HOST_PERIOD;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      write_register(REG_THRESHOLD, 32'h33 + 32'(attempt));
+      if (kind == RESET_CORE_KIND) begin
+        smp_reset_assert();
+        wait_smp(2);
+        smp_reset_release();
+      end else if (kind == RESET_SMP_KIND) begin
+        transmit_now();
+      end
+      read_status();
+      wait_reports();
+      wait_asleep();
+
+      if (attempt > 0) begin
+        send_read(REG_THRESHOLD, register_model[REG_THRESHOLD]);
+        wait (in_taken);
+        wait_ns(1.0 + delays[attempt - 1] - lag);
+      end
+
+      case (kind)
+        RESET_CORE_KIND: begin
+          core_reset_assert();
+          wait_core(12);
+          core_reset_release();
+        end
+        RESET_SMP_KIND: begin
+          smp_reset_assert();
+          wait_smp(3);
+          smp_reset_release();
+        end
+        default: begin
+          host_reset_assert();
+          if (attempt > 0)
+            expect_read(REG_THRESHOLD, register_model[REG_THRESHOLD], 32'hFFFF_FFFF, 1);
+          wait_host(5);
+          send_read(REG_ID, ID_VALUE);
+          host_reset_release();
+        end
+      endcase
+
+      read_register(REG_THRESHOLD);
+      read_status();
+      wait_reports();
+      read_time();
+    end
+
+    // Host resets shorter than a clk_host cycle, at three phases, while
+    // reports wait in the outbound FIFO. The waiting reports are dropped.
+    if (kind == RESET_HOST_KIND) begin
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        out_mode = OUT_STALL;
+        read_register(REG_THRESHOLD);
+        read_register(REG_OCC_CFG);
+        read_register(REG_CAL_OFFSET);
+        wait_inbound();
+        wait_core(100);
+        out_take_one = 1;
+        while (out_take_one)
+          wait_host(1);
+        wait_ns(3.0 * pulse);
+        host_reset_pulse(2.0);
+        send_read(REG_ID, ID_VALUE);
+        out_mode = OUT_ALWAYS;
+        wait_reports();
+      end
+    end
   endtask
 
   task automatic run_reset_smp();
@@ -1226,6 +1512,7 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
+    wake_resets(RESET_SMP_KIND);
   endtask
 
   task automatic run_reset_core();
@@ -1302,6 +1589,7 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
+    wake_resets(RESET_CORE_KIND);
   endtask
 
   task automatic run_reset_host();
@@ -1360,6 +1648,7 @@ module prp_tb;
     read_occasions();
     wait_reports();
     out_mode = OUT_ALWAYS;
+    wake_resets(RESET_HOST_KIND);
   endtask
 
   task automatic run_midpass();

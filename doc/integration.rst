@@ -1,0 +1,553 @@
+Positioning reference processor: integration notes
+===================================================
+
+The chip places ``prp`` as one hard macro of 3,008.64 by 2,007.18 um. It
+holds its own logic, five SRAMs and four instances of the correlator
+partition ``prp_corr`` (1,474.56 by 721.98 um each), which are already
+placed, routed and joined to the top's grid. We hand over the partition's
+views as well, so that the chip can run its hierarchical checks on them, but
+the partition is never placed by the chip itself.
+
+The functional behaviour at the ports, the host packets and the registers
+are specified in the interface specification ("Positioning reference
+processor: interface"), and the floorplan and clocking in the plan
+("Positioning reference processor: plan").
+
+Unless a table says otherwise, a figure comes from the build of both levels
+with the flow at 9651207 (the routed databases in the build tree, the
+project's own checks from ``make checks CHECK_STAGE=6_final`` and the
+sign-off runs of that build). That build has no wake gates at the top. The
+top with its wake gates has been built through the clock tree only
+(``runs/prp-wake-gates.rst``), so the top's clock, hold, power and sign-off
+figures below will change when it is routed.
+
+Outline and placement
+---------------------
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+``prp`` outline                     3,008.64 by 2,007.18 um (6.039 mm2)
+``prp`` core area                   10.08, 11.34 to 2,998.56, 1,995.84 um
+``prp_corr`` outline                1,474.56 by 721.98 um
+partition orientations              ``u_corr0`` R0 (north-east), ``u_corr1``
+                                    MY (north-west), ``u_corr2`` R180
+                                    (south-west), ``u_corr3`` MX (south-east)
+centre channel between partitions   39.36 um
+signal routing inside ``prp``       Metal1 to Metal5
+supply routing inside ``prp``       TopMetal1 and TopMetal2
+==================================  ==========================================
+
+The abstract of the top blocks every layer from Metal1 to TopMetal2 over the
+whole outline, so the chip routes nothing across the block and reaches it
+only at its pins. The partition's abstract blocks Metal1 to TopMetal1 over
+its outline and leaves TopMetal2 free, which is where the top's supply
+straps cross it.
+
+Pins
+----
+
+Top pins
+~~~~~~~~
+
+Every signal pin of the top lies on the die edge. The front-end and host
+pins sit in the band of top logic across the middle of the die, and the
+clock and scan pins at the two ends of the centre channel. Positions are pin
+centres on the edge named.
+
+===============================================================  ====  =====  ======  ==================================
+Pins                                                             Dir   Edge   Layer   Position (um)
+===============================================================  ====  =====  ======  ==================================
+``clk_smp``, ``rst_smp_n``, ``fe_valid``, ``fe_symbol_start``,   in    west   Metal3  y 980.28 to 1,026.90, 1.68 apart
+``fe_tx_event``, ``fe_i[11:0]``, ``fe_q[11:0]``
+``clk_host``, ``rst_host_n``, ``host_in_valid``,                 both  east   Metal3  y 903.42 to 1,019.34, 1.68 apart,
+``host_in_ready``, ``host_in_data[31:0]``, ``host_out_valid``,                         in this order
+``host_out_ready``, ``host_out_data[31:0]``
+``clk_core``, ``rst_core_n``                                     in    north  Metal4  x 1,501.92 and 1,506.72
+``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in[23:0]``      in    south  Metal4  x 1,492.32 to 1,504.80, 0.48 apart
+``scan_out[23:0]``                                               out   south  Metal4  x 1,505.28 to 1,516.32, 0.48 apart
+===============================================================  ====  =====  ======  ==================================
+
+Pin shapes are 0.80 by 0.20 um on Metal3 and 0.20 by 0.80 um on Metal4, and
+the supply pins are described under "Power". The positions were read from
+the routed 9651207 database. ``flow/prp/pins.tcl`` derives them from the
+outline and the SRAM heights, so they stay put across rebuilds of the same
+outline.
+
+The test controller must hold ``scan_in`` low outside scan mode, because the
+functional constraints take the chain heads as constant. The top gates every
+``scan_out`` with ``scan_mode``, so the scan outputs are low in functional
+mode.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+All 103 signal pins of ``prp_corr`` are on Metal4 along the south edge (in
+the R0 view), 0.96 um apart and in groups four tracks apart, starting at the
+west end. At the top every instance is turned so that this end faces the
+band next to the centre line.
+
+==========================================================  ====================
+Group                                                       x of pin centres (um)
+==========================================================  ====================
+``clk_core``, ``rst_core_n``                                10.08 to 11.04
+``scan_mode``, ``scan_en``, ``scan_in[3:0]``,               15.84 to 24.48
+``scan_out[3:0]``
+``bc_valid``, ``bc_first``, ``bc_last``, ``bc_ref[1:0]``,   29.28 to 40.80
+``bc_sample[7:0]``
+``pass_start``, ``pass_abort``, ``pass_accumulate``,        45.60 to 73.44
+``pass_peer[4:0]``, ``pass_lag_base[5:0]``,
+``hyp_phase_step[15:0]``
+``prof_rd_valid``, ``prof_rd_addr[10:0]``                   78.24 to 88.80
+``prof_rd_credit``, ``prof_rd_data[31:0]``,                 93.60 to 128.16
+``prof_rd_data_valid``, ``pass_done``, ``busy``
+==========================================================  ====================
+
+The positions come from the partition's database as checked by
+``make handoff-prp_corr`` on the 9651207 build (105 pins with the two
+supplies). Unlike the top's, a partition's ``scan_out`` follows the last flop
+of its chain in functional mode too. The top masks it, and a chip that used
+the partition on its own would have to do the same.
+
+Port timing
+-----------
+
+Every port budget is counted from the mean clock arrival at the level's own
+registers, not from its clock pin. A delay of 5.0 ns on ``host_in_data``
+therefore means that the data are valid 5.0 ns after the host clock edge
+reaches the block's host registers on average, and the chip balances its own
+registers against that point (the insertion delays under "Clocks" and in the
+timing models). Every input is driven by ``sg13g2_buf_4`` and every output
+drives 20 fF, and the analysis uses 5% OCV early and late.
+
+Top budgets
+~~~~~~~~~~~
+
+======================================  ===============  =========================  ===========================
+Ports                                   Clock (func)     func, min and max (ns)     shift, min and max (ns)
+======================================  ===============  =========================  ===========================
+``fe_*`` inputs                         ``clk_smp``      0.0, 14.6                  0.0, 16.0 on ``clk_scan``
+``host_*`` inputs                       ``clk_host``     0.0, 5.0                   0.0, 16.0 on ``clk_scan``
+``host_*`` outputs                      ``clk_host``     0.0, 5.0                   0.0, 16.0 on ``clk_scan``
+``rst_*_n``                             asynchronous     4.0 to its synchronizer,   0.0, 16.0 on ``clk_scan``
+                                                         2.5 to each partition pin
+``scan_in``                             constant 0       not timed                  0.0, 16.0 on ``clk_scan``
+``scan_out``                            constant 0       not timed                  0.0, 16.0 on ``clk_scan``
+``scan_mode``, ``scan_en``              constant 0       not timed                  constant 1
+======================================  ===============  =========================  ===========================
+
+The reset bounds are datapath-only maximum delays (``-ignore_clock_latency``)
+without a removal check, since the second synchronizer stage absorbs a
+release next to a clock edge. The chip's reset sources therefore need no
+timing relation to the clocks in functional mode.
+
+The crossings between ``clk_core``, ``clk_smp`` and ``clk_host`` are all
+inside the block. Each has a 4.0 ns datapath-only maximum delay and no hold
+check, written on pins in ``prp_crossings.sdc``, so that the bits of a Gray
+code arrive in order (01signal.com clock-domain series, part 3 "Clock domain
+crossing with data", section "A side note on path timing"). The SDC has no
+clock groups. A chip SDC must keep these exceptions and must not declare the
+three clocks asynchronous with ``set_clock_groups``, because that would drop
+the 4.0 ns bounds along with the paths.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+==========================================  =======================  =======================
+Ports                                       func, min and max (ns)   shift, min and max (ns)
+==========================================  =======================  =======================
+``bc_*``, ``pass_*`` and ``hyp_*`` inputs,  -0.6, 2.5                -0.6, 2.5
+``prof_rd_valid``, ``prof_rd_addr``
+``pass_done``, ``prof_rd_*`` outputs,       -0.7, 2.5                -0.7, 2.5
+``busy``
+``scan_out``                                -0.7, 2.5                -0.7, 20.0
+``scan_in``                                 constant 0               -0.6, 20.0
+``rst_core_n``                              1.5 to its synchronizer  -0.6, 20.0
+==========================================  =======================  =======================
+
+The partition's clock is ``clk_core`` in func and ``clk_scan`` on the same
+pin in shift. Its data ports are registered inside, and the top registers
+each of them within 300 um of the pin. The 2.5 ns maximum leaves the top
+about 0.9 ns of margin on its side after 0.7 ns of skew, 0.5 ns of clock to
+output and 0.4 ns of wire. The derivation is in the plan, section "Partition
+port budgets".
+
+Clocks
+------
+
+The constraints create the four clocks on their ports, with no generated
+clocks. Each functional clock passes a root multiplexer (``prp_clock_mux``)
+that selects ``clk_scan`` when ``scan_mode`` is 1, so in scan mode
+``clk_scan`` replaces all three functional clocks at their roots, and each
+partition's ``clk_core`` pin carries ``clk_scan``. The ``clk_scan`` legs into the sample
+and host roots are delayed (16 ``sg13g2_dlygate4sd1_1`` cells) to match the
+core tree.
+
+What each source must give:
+
+==============  =====  ================  ==========  ===============  ===============
+Clock           Edge   Frequency         Period      Setup            Hold
+                                         (ns)        uncertainty      uncertainty
+==============  =====  ================  ==========  ===============  ===============
+``clk_core``    north  120 MHz           8.333       0.25 ns          0.05 ns
+``clk_smp``     west   30.72 MHz         32.552      0.65 ns          0.05 ns
+``clk_host``    east   100 MHz           10.0        0.3 ns           0.05 ns
+``clk_scan``    south  25 MHz at most    40.0        0.8 ns           0.05 ns
+==============  =====  ================  ==========  ===============  ===============
+
+The setup uncertainty is the whole allowance for the source's jitter. The
+three functional clocks are asynchronous to each other. Every clock is
+constrained with a 50% duty cycle, and the latch-based clock gates and the
+scan lockup latches use the low phase, so a source with another duty cycle
+needs the block timed again.
+
+Insertion delay and skew from each port to the registers:
+
+============================  ==========  ================  ================  =============
+Clock and sinks               Limit (ns)  Slow corner (ns)  Fast corner (ns)  Skew, slow
+                                                                              and fast (ns)
+============================  ==========  ================  ================  =============
+``clk_core``, flat over top   5.1         3.251 to 3.871    1.476 to 1.785    0.620, 0.310
+and partitions
+``clk_core`` to the four      none        1.756 to 1.897    0.795 to 0.841    0.141, 0.046
+partition pins
+``clk_core`` inside a         2.7         1.912 to 2.331    0.877 to 1.021    0.419, 0.144
+partition
+``clk_smp``                   2.7         1.863 to 2.182    0.841 to 0.998    0.319, 0.157
+``clk_host``                  2.7         1.481 to 1.540    0.658 to 0.702    0.059, 0.043
+``clk_scan``, flat            5.1         3.435 to 4.055    1.587 to 1.902    0.620, 0.316
+============================  ==========  ================  ================  =============
+
+The skew limit is 0.7 ns in each domain. These are late arrivals with the
+SDC's derates, from ``scripts/check_clocks.tcl`` on the extracted 6_final
+databases of the 9651207 build (``make checks CHECK_STAGE=6_final``). The
+top reads the partitions through their timing views, so the flat ``clk_core``
+and ``clk_scan`` rows are estimates. The wake-gate build moves the top's
+core sinks below the wake gate and its delay chain, and we will repeat
+these figures on its routed database.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_smp_n``,
+``rst_host_n``). A reset is asserted asynchronously and released through a
+two-stage synchronizer in its own domain, and each partition synchronizes
+``rst_core_n`` again on its own ungated front end. The top drives the four
+partition reset pins from ``rst_core_n`` through buffers only.
+
+At power-up the three clocks must be running before the resets are
+released. The specification makes each reset act in its own domain only, so
+the order of release is free. The testbench asserts all three together,
+holds them for four ``clk_smp`` cycles and releases ``rst_smp_n``, then
+``rst_host_n`` and ``rst_core_n``, each just after an edge of its own clock.
+After a release the block needs some cycles before its ports take a
+transfer:
+
+* ``host_in_ready`` stays 0 for at least 32 ``clk_host`` cycles after
+  ``rst_host_n`` rises.
+* The capture unit and the time base stay on hold for 32 to 64 ``clk_smp``
+  cycles after ``rst_smp_n`` or ``rst_core_n`` rises, and ignore a symbol
+  start or a transmit event meanwhile.
+* The first report after a core reset is RESET.
+
+A reset is handed to the other domains through two reset links (sample to
+core and host to core), which complete only on edges of both of their
+clocks. While one of the two clocks is stopped, a reset handed over that
+link does not complete and the other domain stays on hold.
+
+A reset of one domain alone leaves the others running, and the block
+recovers by itself:
+
+==================  ===========================================================
+Reset alone         What the chip sees
+==================  ===========================================================
+``rst_smp_n``       The occasion in capture or replay is lost (LOST report,
+                    reason 2), and the time base restarts with a new epoch.
+``rst_core_n``      Every core unit and partition is cleared, so registers
+                    return to their reset values and references must be loaded
+                    again. An outbound report in progress is padded with zero
+                    words to its length, and a RESET report follows.
+``rst_host_n``      Reports not yet taken are dropped, and the core drops the
+                    rest of an inbound packet that was cut off.
+==================  ===========================================================
+
+The interface specification, section "Resets", gives the full rules, which
+the testbench checks.
+
+In scan mode the synchronizers are bypassed and each reset port drives its
+domain's flops directly. The shift-mode constraints time the reset ports as
+data against ``clk_scan`` with 16 ns and drop the removal checks at the
+synchronizer stages. That is sound only because no synchronizer state
+reaches a reset pin in scan mode and the resets do not move during shift
+(``runs/exception-proof.rst``). The tester must therefore hold every reset
+high for the whole of a shift.
+
+Clock gating
+------------
+
+The partitions stop their own trees at one root clock gate, which is open in
+reset and while anything is queued or in progress. A request sent to a
+stopped partition waits in its eight-entry queue for the wake-up, so the
+partitions' gating never shows at the top's ports.
+
+The top stops most of its core and host trees behind two wake gates, and two
+load gates stop the host data port register and the transmit stamp between
+loads (the plan, section "Wake gates"). Once the ports have been quiet for
+128 ``clk_smp`` cycles (about 4.2 us), these gates pass no edge until the
+quiet ends, as the interface specification describes in section "Clock
+gates when idle". The chip sees only these latencies:
+
+===================================  ============================================
+Event while the top sleeps           Extra latency at the ports
+===================================  ============================================
+inbound host word                    three ``clk_core`` cycles, so a READ from
+                                     sleep is answered about three core cycles
+                                     later than while the core runs
+outbound word taken by the host      none
+rising ``fe_tx_event``               none
+captured half full                   none
+reset of any domain                  none
+===================================  ============================================
+
+Every clock gate in the block, the partitions' root gates included, is an
+``sg13g2_slgcp_1`` with ``scan_en`` as its test enable, so shift passes every
+edge to every flop whatever the functional enables hold.
+
+Scan
+----
+
+Scan is full, with scan flops (``sg13g2_sdfrbp``) stitched by location
+after global placement. The partitions' chains run straight to top ports, so
+``u_corrN`` owns chains ``4N`` to ``4N + 3``, and chains 16 to 23 are the
+top's own, each within one clock domain. A lockup latch
+(``sg13g2_dllrq_1``) sits wherever a chain passes between tree branches of
+different latency.
+
+================  ======  ===========================  =======  =======  ========
+Level             Chains  Domains                      Flops    Longest  Lockup
+                                                                         latches
+================  ======  ===========================  =======  =======  ========
+``prp_corr``      4       core                         1,608    402      1
+(each)
+``prp`` top       8       core 5 (2,418 flops),        3,376    484      38
+                          host 2 (660), smp 1 (298)
+whole ``prp``     24      core, host, smp              9,808    484      42
+================  ======  ===========================  =======  =======  ========
+
+The chain counts come from the stitching reports of the 9651207 build
+(``scan_chains.rpt`` of each level). ``scripts/scan_shift_sim`` shifted
+through all 4 partition chains and all 24 top chains on the final netlists of
+that build. The wake gates add and move flops at the top, so its chain
+lengths will change with the rebuild.
+
+A shift runs in this order:
+
+1. Stop the functional clocks low and hold ``clk_scan`` low, then set
+   ``scan_mode`` to 1. The root multiplexers are plain ``sg13g2_mux2_2``
+   cells, so a change of ``scan_mode`` while a clock is high can cut a
+   short pulse.
+2. Hold ``rst_core_n``, ``rst_smp_n`` and ``rst_host_n`` high.
+3. Set ``scan_en`` to 1 and clock ``clk_scan`` (40 ns or slower) for 484
+   cycles to load and unload every chain at once. Inputs are timed with
+   16 ns of input delay and ``scan_out`` with 16 ns of output delay.
+4. To leave scan mode, set ``scan_en`` to 0, stop ``clk_scan`` low, set
+   ``scan_mode`` to 0 and assert all three resets before functional use,
+   because shift leaves every register, the reset links included, at an
+   arbitrary value.
+
+``scan_mode`` therefore rises before ``scan_en`` and falls after it. Only
+func (both 0) and shift (both 1) are timing modes. Capture cycles
+(``scan_mode`` 1, ``scan_en`` 0) have no constraints of their own and were
+not timed at either level. In scan mode every SRAM is disabled, and the
+SRAMs' BIST inputs are tied off in their wrappers, so the 13 SRAMs are not
+tested through the scan ports.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V typical (1.08 V
+at the slow corner, 1.32 V at the fast). The SRAMs' array supply is joined
+to ``VDD`` inside the block.
+
+==============  ===========================================  ============================================
+Level           Supply pins                                  Grid
+==============  ===========================================  ============================================
+``prp``         TopMetal2 straps across the die, 4.0 um      Metal1 rails, upright TopMetal1 straps (3.2
+                wide, 75.6 um apart, 26 for each net,        um, 75.6 um apart), a TopMetal1 pair the
+                ``VDD`` and ``VSS`` interleaved              height of the centre channel, Metal5 straps
+                                                             across each SRAM's Metal4 supply pins
+``prp_corr``    TopMetal1 straps over the full height,       Metal1 rails, Metal5 straps halfway between
+                3.2 um wide, 75.6 um apart, 19 for each      two rails every twentieth rail pair,
+                net, interleaved                             Metal5 straps across each SRAM
+==============  ===========================================  ============================================
+
+The top's TopMetal2 straps run over the partitions and land on their
+TopMetal1 pins. The chip's grid joins the top's TopMetal2 straps, which are
+pins over their whole length and reach both the west and the east edge.
+
+Static IR drop is 2.5% per rail, shared as 1.25% (15 mV) at each level,
+because the two levels' drops add. That leaves nothing of the 2.5% to the
+chip's own grid above the top's pins. Sign-off measured, with ideal supplies
+at each level's own pins and the workload's power at the typical corner:
+
+==============  ====================  ====================  ========
+Level           ``VDD``               ``VSS``               Limit
+==============  ====================  ====================  ========
+``prp_corr``    1.64 mV (0.136%)      1.14 mV (0.095%)      1.25%
+``prp``         2.15 mV (0.180%)      0.98 mV (0.082%)      1.25%
+==============  ====================  ====================  ========
+
+Both rows come from the sign-off ``ir`` check on the 9651207 build. The
+top's analysis draws each partition's sign-off power (21.84 mW) at its pins
+and does not see the partition's own grid, so the top's row is an estimate.
+
+The power at full load (back-to-back occasions) and in idle (clocks
+running, configuration loaded, no occasion armed) was measured by
+``scripts/idle_power`` on the top testbench's activity at the typical
+corner. The figures cover standard cells only. The partition column is the
+activity of ``u_corr0``, and the whole processor is four times that plus
+the top.
+
+=======================================  =============  ==============  ===============
+Standard-cell power (mW)                 ``prp_corr``   ``prp`` alone   whole processor
+=======================================  =============  ==============  ===============
+full load, 9651207 build, routed         42.60          20.06           190.46
+idle, 9651207 build, routed              2.29           9.28            18.45
+idle share (limit 15%)                   5.4%           46.3%           9.7%
+full load, top with wake gates           as above       15.19           185.58
+idle, top with wake gates                as above       2.05            11.22
+idle share, top with wake gates          as above       13.5%           6.0%
+=======================================  =============  ==============  ===============
+
+The wake-gate rows rest on the top's clock-tree database with placement
+parasitics (``runs/prp-wake-gates.rst``), and the whole-processor column
+joins two levels measured apart, so both are estimates. The routed figures
+are from ``make checks CHECK_STAGE=6_final`` with the check's earlier 95%
+tolerance for registers without activity, and they will be measured again
+with the strict check. Sign-off's own power figure, on each level's
+workload run at the typical corner with the SRAMs and parasitics, is
+21.84 mW for the partition and 108.3 mW for the whole top, of which
+89.63 mW is macros (the four partitions at their sign-off figure and the
+five SRAMs). The two full-load figures come from different benches and
+windows, and the larger is the safer one, so the supply should be sized
+from the standard-cell figures above plus the SRAMs (2.28 mW at the
+top and 0.52 mW in each partition in sign-off's runs). That gives about
+195 mW at full load, an estimate that joins two benches.
+
+Hold buffers
+------------
+
+Hold is met in both modes at every corner on the 9651207 build (sign-off
+``hold_slack`` +0.018 ns func and +0.032 ns shift for the partition, +0.050
+ns func and +0.090 ns shift for the top, an estimate that rests on the
+partitions' timing views). The hold cells stay well under the 10% limit at
+each level:
+
+==================  ==========  ===========  ==================  =======
+Level               Hold cells  Area (um2)   Standard-cell area  Share
+                                             (um2)
+==================  ==========  ===========  ==================  =======
+``prp_corr``        846         13,814.8     297,695.9           4.64%
+``prp`` alone       414         6,760.5      422,190.9           1.60%
+whole processor     3,798       62,019.7     1,612,974.5         3.85%
+==================  ==========  ===========  ==================  =======
+
+The level figures come from ``scripts/check_hold_buffers.tcl`` in
+``make checks CHECK_STAGE=6_final``, and the whole processor is four
+partitions plus the top. The top's 16 scan-leg delay cells (232.2 um2) are
+on the clock and are not counted. ``runs/hold-closure.rst`` splits the
+cells by the class of endpoint that they serve. The partition ports took
+the largest share of the partition's cells (269), because an output must hold 0.7 ns past the
+mean arrival.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their routed
+databases into ``build/handoff/prp_corr`` and ``build/handoff/prp``
+(``make handoff-prp_corr`` and ``make handoff-prp`` build one level). It
+reads each level's ``6_final`` database and GDS and sign-off's extraction,
+so it runs after ``make signoff``, and a missing input stops it.
+
+====================================  =============================================================
+File                                  Contents
+====================================  =============================================================
+``LEVEL.gds``                         layout, checked to hold every cell that the top cell places
+                                      (a missing or empty cell is taken from the partition's GDS or
+                                      the kit's SRAM layouts)
+``LEVEL.lef``                         abstract with pins, supplies and obstructions over the whole
+                                      outline (for the partition, the abstract that the top was
+                                      built on)
+``LEVEL_pins.txt``                    every pin with its direction, use, layers and side, written by
+                                      the check of the abstract against the database
+``LEVEL.v``, ``LEVEL_pg.v``           netlist without and with supply pins
+``LEVEL_CORNER.spef``                 sign-off's extraction at ``slow_1p08V_125C``,
+                                      ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``LEVEL_MODE_CORNER.lib``             Liberty timing model for func and shift at each of the three
+                                      corners
+``sdc/``                              the mode constraints as they are, the top's crossings, the
+                                      partition's view constraints and the model constraints
+``manifest.json``                     each file with its SHA-256, source databases, commit and
+                                      command, and the estimate note of the level
+====================================  =============================================================
+
+The models have these limits:
+
+* Every figure of the top's models is an estimate, because the four
+  partitions are timed through their own Liberty views. ``make
+  handoff-compare`` checks the top's functional models against the routed
+  top at the slow and fast corners, port group by port group, with a
+  tolerance of 0.020 ns. On the 9651207 build the largest difference was
+  0.009 ns (hold of ``host_out_data``, slow corner). Shift mode and the
+  typical corner are not compared.
+* Each model is written in its own session with one corner loaded, because
+  with several corners the tool writes the slow corner's clock to output
+  into the fast model and hides hold at the next level. The fast models use
+  the kit's SRAM views at -55 C with the cells at -40 C.
+* The partition's functional model is written from its view constraints,
+  which leave ``scan_mode`` and ``scan_en`` free, so it carries both the
+  functional and the scan arcs, and the user's case analysis picks between
+  them. The arc of the scan-mode reset bypass from ``rst_core_n`` is
+  disabled in it, and the partition times that path itself against its
+  20 ns shift budget. This model is written without derates, which its view
+  constraints leave to the user, and every other model with its mode's 5%
+  derates in force.
+* The models are written without an output load and without a driver on
+  the clock ports, so that the next level adds its own load and clock tree.
+  The data inputs keep the SDC's ``sg13g2_buf_4`` driver, except in the
+  partition's functional model, whose view constraints set none. Clock
+  source latency is set to 0, and the model's clock arcs carry the block's
+  own insertion delay.
+* The models time standard cells with the Liberty of the OpenROAD flow's
+  platform, the copy that sign-off reads. The flow's own repair uses the
+  kit's copy, and near zero slack the two can differ by a few picoseconds
+  (``runs/hold-closure.rst``).
+* The mode SDCs take their port budgets from the mean register arrival
+  through the sign-off installation's ``sdc.tcl`` (``at_mean_arrival``),
+  which they source by its installed path. A chip tool without it must set
+  the same delays against the measured mean arrival.
+
+Open items
+----------
+
+* The top is not signed off. Its sign-off on the 9651207 build ended
+  ``SIGNOFF OPEN`` with two misses in the host link at the slow corner, in
+  both modes. The pin ``u_host_link/in_word[3]_reg/Q`` drives 319.5 fF
+  against 300 fF, and the path from ``out_words_q[483]`` to the
+  ``host_out_data[3]`` output register is 0.030 ns short of setup. Both are
+  inside the block and leave the port budgets as stated. A second ECO
+  round on the routed top is the next step.
+* Idle power of the top level alone is 46.3% of its full load on the routed
+  9651207 build (limit 15%). The wake gates bring it to 13.5% at the clock
+  tree, which still has to be confirmed on the routed top.
+* The top with its wake gates has not been routed, extracted or signed off,
+  so its clock, hold, scan, power and timing-model figures here are of the
+  build without the gates.
+* The flow's own drop analysis at the top stops on its connectivity check
+  and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
+  top instead.
+* At other mutant draws (``--seed 2`` and ``--seed 3``) the top's testbench
+  kills 25 and 21 of 30 mutants, below the bar
+  (``runs/function-mutants.rst``).
+* The shift-mode argument for the reset synchronizers rests on the tester
+  holding the resets during shift, as stated under "Resets".
