@@ -14,7 +14,9 @@ PRP_CORR_VIEW_SDC ?= $(PRP_ROOT)/constraints/prp_corr_views.sdc
 PRP_CORR_SHIFT_SDC ?= $(PRP_ROOT)/constraints/prp_corr_shift.sdc
 PRP_SHIFT_SDC ?= $(PRP_ROOT)/constraints/prp_shift.sdc
 
-ORFS = $(MAKE) --no-print-directory -C $(PRP_ROOT) -f $(FLOW_HOME)/Makefile
+# The flow's own targets run one at a time: 'make -j' at the top would run
+# do-yosys and do-1_synth side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(PRP_ROOT) -f $(FLOW_HOME)/Makefile
 ORFS_prp_corr = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp_corr/config.mk SDC_FILE=$(PRP_CORR_SDC) \
   PRP_SHIFT_SDC_FILE=$(PRP_CORR_SHIFT_SDC)
 ORFS_prp = $(ORFS) DESIGN_CONFIG=$(PRP_ROOT)/flow/prp/config.mk SDC_FILE=$(PRP_SDC) \
