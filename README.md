@@ -19,15 +19,22 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Partition signed off; top not signed off.** Both levels were built last
-with the flow at 9651207. The partition `prp_corr` has a `SIGNOFF PASS` from
-a whole `signoff run` in both modes (setup +0.015 ns, hold +0.018 ns,
-21.84 mW), as it had with the flow at 2f5af36. The top `prp` has been routed
-to GDS and had a whole sign-off run in both modes on that build, with two
-misses listed in [signoff/pending](signoff/pending): one flop output at
-319.5 fF against 300 fF and one path 0.030 ns short of setup, both at the
-slow corner in the host link, so its verdict is `SIGNOFF OPEN`. The
-RTL is frozen at 0bc22cf.
+**Rebuild in progress; figures below are from the 9651207 build.** The top
+now has wake gates over its core and host clocks (RTL change b6a14e9, with
+the reason in [runs/prp-idle-power.rst](runs/prp-idle-power.rst) and the
+review in [doc/design_review.rst](doc/design_review.rst)), its balancing
+delay is built as chains below the gates, the flow times with the Liberty
+that sign-off reads, and each routed level gets a second ECO round on
+sign-off's extraction. At the clock tree the top's idle power fell from
+46.2% to 13.5% of full load ([runs/prp-wake-gates.rst](runs/prp-wake-gates.rst)).
+A `make signoff` from an empty build of commit e7ec9f0 started at
+03:18 UTC and rebuilds both levels to GDS; its results are not in yet.
+
+On the 9651207 build the partition `prp_corr` had a `SIGNOFF PASS` (setup
++0.015 ns, hold +0.018 ns, 21.84 mW) and the top `SIGNOFF OPEN` with two
+host-link misses at the slow corner (319.5 fF against 300 fF, and 0.030 ns
+short of setup), which the second ECO round removed on a copy of that
+build ([runs/prp-eco-routed.rst](runs/prp-eco-routed.rst)).
 
 ![Routed top prp](runs/prp_routed.png)
 
