@@ -260,6 +260,14 @@ requests from the third ``clk_core`` edge after ``rst_core_n`` rises, and the
 top sends it none earlier, since the top's own core logic is released
 through a synchronizer of the same depth.
 
+How much longer than these minimums a handshake takes depends on
+synchronizers in both domains and is not specified, so the host waits for
+``host_in_ready`` rather than counting cycles. For the same reason the host
+side learns of a core reset two or three ``clk_host`` edges after
+``rst_core_n`` falls. A host that takes a word in every cycle can therefore
+still receive up to four real words of a report after ``rst_core_n`` falls,
+the word already shown included, before the zero words begin.
+
 The sample-domain handshake keeps the capture unit and the time base on hold
 for at least 32 ``clk_smp`` cycles after the end of ``rst_smp_n`` or
 ``rst_core_n``, and it ends within 64. A symbol start or a transmit event
@@ -284,8 +292,9 @@ edge until the quiet ends:
 
 A report word that waits for the host keeps the host wake gate open. The
 core and sample gates close all the same, as long as the waiting reports fit
-in the outbound FIFO (16 words). With TIMEOUT at 0 an armed occasion needs no
-core clock until its capture completes, and the full half wakes the core.
+in the outbound FIFO (16 words). With TIMEOUT at 0 the same holds for the core
+gates while an armed occasion waits for its capture and is captured, and
+the full half wakes the core.
 
 The gates are invisible at the ports apart from two effects, which the
 testbench checks:

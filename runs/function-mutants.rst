@@ -1,168 +1,178 @@
 Mutants and the tests added for their survivors
 ===============================================
 
-``signoff run --only bench,mutants,coverage`` was run at both levels on the
-``LAGS = 24`` RTL, at the default draw and at seeds 1, 2 and 3, before and
-after the benches were strengthened (tests at commits d40b136 to bf8b4d7).
+The wake gates (commit b6a14e9) changed the top's clocking without a change
+to its function, so the top bench gained tests of every wake-up source and
+of the wake-up latency, and the mutant draws at the top were run again on
+that RTL:
 
-=========  ======================  ======================================
-Draw       prp_corr survivors      prp
-=========  ======================  ======================================
-default    5, then 4               6, then 6 (bar met)
-seed 1     5, then 3               3, then 2 (bar met)
-seed 2     7, then 7               23 of 30, then 25 of 30 (one short)
-seed 3     3, then 3               20 of 30, then 21 of 30 (five short)
-=========  ======================  ======================================
+::
 
-The partition meets the bars at every draw. The top meets them at the
-default draw, which CI runs, and misses them at seeds 2 and 3.
+  signoff run signoff/prp.toml --only lock,design,bench -j 4 --out build/signoff/tb_wake
+  signoff run signoff/prp.toml --only mutants -j 4 --seed 2 --out build/signoff/tbm_seed2
+  signoff run signoff/prp.toml --only mutants -j 4 --seed 3 --out build/signoff/tbm_seed3
+  signoff run signoff/prp.toml --only mutants -j 4 --out build/signoff/tbm_default
 
-Added checks
-------------
+The bench passes all ten runs (``PASS bench 16 of 16 items``, about 12 s of
+simulation in all). The partition was not run again, since its RTL and
+bench did not change.
 
-* Partition: a readout sent from its pass's ``bc_last`` on returns the new
-  value, read at eighths of a drain; an overwriting pass at an odd lag base
-  keeps the lags outside it; bases past lag 63 store nothing above it; ten
-  slots one address bit apart in each profile SRAM.
-* Top: the transmit stamp is taken after the next ``clk_smp`` edge, so it
-  must be held; transmit events inside a reset hold are ignored; reports
-  held up while both capture halves fill; a cancel swept against the
-  capture's last sample; 256 sample-domain resets across the epoch's wrap;
-  the TIME register bounded by the ``clk_smp`` edges since reset; padding
-  after a core reset continues past the end of the hold.
+Results
+-------
 
-Survivors left, and why
------------------------
+The draw depends on the RTL's expressions, so the wake gates brought new
+mutants into each draw and the two columns do not hold the same mutants. The
+earlier figures are those recorded for the RTL before the wake gates, with
+the bench of that time. Bars: 26 of 30 and 14 of 20.
 
-* Output-equivalent, where the prover ran out of time: the sign of Q in one
-  lag cell (``I^2 + Q^2`` is unchanged), bit 1 of a square (always 0), the
-  flush after an abort, lost resets of registers that clear themselves while
-  the gate is held open in reset, an extra read of the other profile macro,
-  and a write with an all-zero bit mask.
-* Power only: clock enables that only let extra edges through (ranging,
-  config, report, a partition's readout queue).
-* Scan mode only, which the gate-level scan shift simulation covers.
-* A clock-pin inversion of one FIFO row gate, which moves a write half a
-  cycle and is a timing matter for static timing, not zero-delay simulation.
-* Unreachable from the top's ports: a partition accepting samples outside a
-  pass (replay never leaves gaps) and the first-path re-read path (the four
-  partitions always answer together). The partition bench covers the first.
-* Behaviour that the specification leaves open: the readout latency after an
-  aborted drain, ``prof_rd_data`` between beats, and the exact host-cycle
-  timing of the reset handshake beyond its minimum.
+=========  ===================  ===================  ======================  ======================
+Draw       30, before           30, wake gates       control 20, before      control 20, wake gates
+=========  ===================  ===================  ======================  ======================
+default    26                   26                   18                      18
+seed 2     25                   27                   17                      17
+seed 3     21                   22                   15                      16
+=========  ===================  ===================  ======================  ======================
 
-The top's misses at seeds 2 and 3 are in this last group and in the
-power-only and equivalent groups, and stay open.
+The top now meets both bars at the default draw and at seed 2. Seed 3 stays
+four short of the 30-mutant bar, with survivors that no test from the
+specification can reach (below).
 
-Top survivors at seeds 2 and 3
-------------------------------
+Tests added
+-----------
 
-We went through every survivor of the top at these two draws again, with
-``signoff run signoff/prp.toml -j 2 --only design,bench,mutants --seed N``
-and each survivor's ``.cmd`` file, to see whether a test written from the
-interface specification can catch it. Two checks came out of it, both in
-``tb/prp_tb.sv`` and both in existing runs:
+All of them are in ``tb/prp_tb.sv`` and run inside the existing runs of
+``designs/prp.json``, which was left as it was.
 
-* ``host_in_ready`` must stay low for 32 ``clk_host`` cycles after
-  ``rst_host_n`` rises (the bench checked two) and for 32 ``clk_core`` cycles
-  after ``rst_core_n`` rises. The second follows from the core's 32-cycle
-  hold and the rule that no port takes a transfer while the logic behind it
-  is on hold. It catches seed 3's control mutant 92 in ``test=reset_core``::
+* ``test=idle``, after its idle window: from a quiet stretch of 128
+  ``clk_smp`` cycles, a WRITE with its read-back as the first access, a TIME
+  read, a report taken one word at a time with the core asleep between the
+  words, a transmit event, and an ARM with TIMEOUT 0 whose capture completes
+  while the core sleeps. The occasion's range uses the stamp taken in sleep.
+  During its replay the same events come again (a transmit event that the
+  next occasion must use, a write and read-back, TIME, a stalled report),
+  and two more rounds queue a peer-state and a reference load behind the
+  running occasion before the next ARM.
+* The wake-up latency: eight READs from sleep against eight READs during the
+  replay, spread over the clock phases. The first answer must come at least
+  1.5 ``clk_core`` cycles later on average (measured: 160.0 ns against
+  141.2 ns). This is the one effect of the core gates at the ports, and it
+  kills any mutant that keeps the core wake gate open in idle, a unit's
+  clock enable included.
+* ``test=reset_core``, ``test=reset_smp`` and ``test=reset_host``: the reset
+  once while the core sleeps and three times in the core's warm-up after a
+  READ, with the read-back, STATUS (epoch, stamp validity) and TIME checked
+  afterwards and a host word offered in the first cycle after the release.
+  The host run adds three host resets of 2 ns at different phases while
+  reports wait in the outbound FIFO.
 
-    ERROR at    4900.7 ns: host_in_ready is high within 32 clk_core cycles of rst_core_n ending
+Seed 2's mutant 4 (report clock enable stuck on) and seed 3's mutant 12
+(report clock enable inverted inside the core wake enable) were survivors of
+the power-only kind before the latency check, and ``test=idle`` now catches
+both.
 
-* The held-reports case of ``test=midpass`` now runs twice, the second time
-  with both waiting occasions captured after the passes of the one before
-  them, while its first path waits for the host. Replay must still take them
-  in capture order.
+Survivors
+---------
 
-No survivor of the 30-mutant draws could be caught this way. Each one either
-changes nothing at the ports or changes something that the specification
-leaves free:
+The reasons come from reading the RTL against each change. Beyond
+sign-off's own runs, seed 2's mutants 12 and 98 were simulated against the
+new tests, 98 as a copy of the change in a scratch RTL that passed every
+run.
 
-======  ====  ===============================================  ===================================================
-Seed    No.   Mutant                                           Why it stays
-======  ====  ===============================================  ===================================================
-2       6     report clock enable stuck on                     power only
-2       9     first-path result value cleared while free       equivalent: ``fp_value`` is read only in
-                                                               ``RESULT_DONE``, and a search starts only from
-                                                               ``RESULT_FREE``
-2       14    host-side hold without the synchronizer terms    the hold rises one ``clk_host`` cycle later after a
-                                                               core reset, so one more queued word can leave before
-                                                               the zero padding; when the host side learns of a
-                                                               core reset is not specified
-2       22    ``clk_scan`` leg of the sample root mux          scan mode only
-2       26    ``in_word_q`` without reset                      equivalent: read only with ``in_valid``
-3       6     time-base Gray bit 30 synchronizer               shows only after 2^30 ``clk_smp`` cycles (35 s)
-3       12    ``u_corr0`` root gate always open                power only
-3       14    RANGE source released after the RESET report     equivalent: ranging holds nothing then, since no
-                                                               packet is taken before the RESET report is written
-3       15    ``u_corr3`` even-half write mask stuck on        the top's windows (bases 0, 24 and 40, stored from 48)
-                                                               always write both halves of a word; only an odd lag
-                                                               base shows it, which the partition bench gives
-3       16    ``u_corr2`` reset synchronizer bypassed          the partition leaves reset two edges early, and the
-                                                               top sends it nothing until its own synchronizer ends
-3       17    sample link core-side request counter wraps      matters only when the acknowledge is missing at the
-                                                               32nd cycle, which takes a sample reset, and that
-                                                               reset's own 32 ``clk_smp`` cycles outlast it
-3       18    capture SRAM read enable in scan mode            scan mode only
-3       21    clock pin of one inbound row gate inverted       timing only: the row takes the same word half a
-                                                               cycle earlier
-3       22    ``clk_scan`` leg of the sample root mux          scan mode only
-======  ====  ===============================================  ===================================================
+=======  ====  ===============================================  ===================================================
+Draw     No.   Mutant                                           Why it stays
+=======  ====  ===============================================  ===================================================
+seed 2   7     first-path result value written while free       equivalent: ``result_value_q`` is read only in
+                                                                ``RESULT_DONE``, and a search starts only from
+                                                                ``RESULT_FREE``
+seed 2   12    host-side hold of the host link without its      after a host reset the core side's own hold keeps
+               request and synchronizer terms                   ``host_in_ready`` low, and the core clears its
+                                                                pointers before the host side's synchronized reset
+                                                                ends, also for the 2 ns resets; after a core reset
+                                                                the host side learns one cycle later, which the
+                                                                specification leaves free
+seed 2   23    ``clk_scan`` leg of the sample root mux          scan mode only
+seed 2   98    replay's next half flips on every idle edge      replay starts only when the pointer meets a full
+               (control)                                        half, so the flips correct themselves; it picks
+                                                                wrongly only with both halves waiting and an odd
+                                                                count of idle edges when the first path frees, and
+                                                                references are locked in that state
+seed 2   99    first-path peak written while free (control)     equivalent, as mutant 7
+seed 2   107   partition reference skip loaded every cycle      differs only with a gap in a stream, and replay
+               (control)                                        never leaves one; the partition bench covers it
+seed 3   7     time-base Gray bit 30 synchronizer               shows only after 2^30 ``clk_smp`` cycles (35 s)
+seed 3   13    ``u_corr0`` root gate enable always high         power only
+seed 3   15    RANGE source released after the RESET report     equivalent: ranging holds nothing then, since no
+                                                                packet is taken before the RESET report is written
+seed 3   17    ``u_corr2`` reset synchronizer bypassed          the partition leaves reset two edges early, and the
+                                                                top sends it nothing until its own synchronizer ends
+seed 3   18    sample link core-side request counter wraps      matters only when the acknowledge is missing at the
+                                                                32nd cycle, which takes a sample reset that outlasts
+                                                                the core's, and that reset's own hold covers it
+seed 3   19    capture SRAM read enable in scan mode            scan mode only
+seed 3   22    clock pin of inbound row gate 14 inverted        timing only: the row takes the same word half a
+                                                                cycle earlier
+seed 3   23    ``clk_scan`` leg of the sample root mux          scan mode only
+seed 3   94    noise-sum carry cleared between beats            differs only with a gap between the beats of a
+               (control)                                        sweep, and the four partitions answer in lockstep
+seed 3   99    ``u_corr1`` stores lags above 63 (control)       replay never sends a base above 40
+seed 3   100   ``pair_valid_q`` without reset (control)         clears itself while the gate is open in reset
+seed 3   109   guard of the waiting-capture count (control)     equivalent: a start never comes with no capture
+                                                                waiting
+default  4     ranging clock enable without its pending start   the start waits only while both occasion contexts
+                                                                are in use, and ranging's enable is high then for
+                                                                its own work
+default  18    host link core-side request dropped at its       matters only when the host's acknowledge is missing
+               32nd cycle without the acknowledge               at the 32nd cycle, which takes a host reset that
+                                                                outlasts the core's, and that reset's own request
+                                                                holds the core side all the same
+default  22    clock pin of outbound row gate 0 inverted        timing only, as seed 3's mutant 22
+default  23    host reset synchronizer one stage short          the host side leaves reset one edge sooner, and
+                                                                ``host_in_ready`` still stays low for 32 cycles;
+                                                                the length beyond that is free
+default  93    partition accepts samples outside a pass         replay never sends one; the partition bench covers
+               (control)                                        it
+default  106   partition profile SRAM select in scan mode       scan mode only
+               (control)
+=======  ====  ===============================================  ===================================================
 
-The control draws meet their bar at both seeds. Their survivors other than
-mutant 92 are these:
+Two survivors touch behaviour that the interface specification did not
+state, and it now does in "Resets": the handshake's length beyond its
+32-cycle minimum (default's mutant 23) and the cycle in which the host side
+learns of a core reset, two or three ``clk_host`` edges after the reset
+(seed 2's mutant 12, which makes it three in simulation, where the RTL
+otherwise takes two). The wake tests raised a third, whether a READ taken
+just before ``rst_host_n`` falls is answered, and "Clock gates when idle"
+allows either. All three are free because they rest on synchronizer
+resolution or on the order of two asynchronous events, so no test can pin
+them. The bench accepts the READ either way and up to four real words after
+a core reset.
 
-======  ====  ===============================================  ===================================================
-Seed    No.   Mutant                                           Why it stays
-======  ====  ===============================================  ===================================================
-2       98    replay's next half flips on every idle edge      not caught; see below
-2       99    first-path peak cleared while free               equivalent, as mutant 9
-2       107   partition reference skip loaded every cycle      differs only with gaps in a stream, and replay never
-                                                               leaves one
-3       94    noise-sum carry cleared between beats            differs only with a gap between the beats of a sweep,
-                                                               and the four partitions answer in lockstep at the
-                                                               first path's full rate
-3       98    ``u_corr1`` stores lags above 63                 replay never sends a base above 40
-3       99    ``pair_valid_q`` without reset                   clears itself while the gate is open in reset
-3       102   core ready level stuck high                      ``host_in_ready`` rises a few cycles sooner after a
-                                                               core reset, still after the 32-cycle minimum
-3       109   guard of the waiting-capture count               equivalent: a start never comes with no capture
-                                                               waiting
-======  ====  ===============================================  ===================================================
+Not checked
+-----------
 
-Mutant 98 of seed 2 is the one that may still deserve a test. Replay's
-pointer to the next half flips at every gated edge while replay is idle, so
-it picks the wrong half only after an odd number of such edges. Replay's
-enable is registered, so a capture event opens its gate for two edges and the
-settling after an occasion for four. With the mutation copied into a scratch
-build, every idle stretch of ``test=midpass`` and ``test=packets`` came to an
-even count (436 gated edges before the first capture of ``test=midpass``,
-for example), the late-capture round included. We found no port sequence that
-leaves an odd count, and it stays open.
+The rule that every top clock gate is closed after 128 quiet ``clk_smp``
+cycles cannot be asserted in the committed bench. A watch bound to the
+kit's clock gate cell (``sg13g2_slgcp_1``), which RTL and netlists share, was
+tried, but sign-off's design check refuses it (``fail bench/inside: 1 places where
+the bench reaches inside the design``), so the bench checks only the two
+effects at the ports. A scratch copy of the final bench with that watch on
+the 42 top gates passed all ten runs under the 128-cycle rule. The longest
+settling after the last event at the ports was 1.33 us in the core domain,
+1.31 us in the sample domain (both after sample-domain resets in
+``test=tx_epoch``) and 0.2 us in the host domain, and with TIMEOUT 0 the
+core gates stayed closed through the capture in ``test=idle``. Forcing the
+enable of the core wake, report, replay, host wake, inbound port, stamp or
+capture gate high in a short run was reported at the first edge, as was an
+outbound row gate forced open together with the core wake gate. With the
+committed bench, the forced host wake, inbound port and capture enables pass
+every check, so these gates and the FIFO rows show only in the idle power
+figure.
 
-The reasons in the two tables come from reading the RTL against each
-change. Beyond signoff's own runs, only mutants 92 and 98 were simulated.
+The three-edge warm-up turned out not to be needed for TIME: with
+``core_warm`` forced high a TIME read from sleep is still fresh, because the
+configuration unit's own gate opens only after the word has been loaded, and
+by the time it takes ``time_core`` the synchronizers have been refreshed.
+Only the latency shows the warm-up.
 
-These are the top's figures before and after the two checks, from
-``signoff run signoff/prp.toml -j 2 --only design,bench,mutants`` at each
-draw (bars: 26 of 30 and 14 of 20). The default draw's figures before are
-those of the first table. Every bench run passes at the default
-draw and at seeds 1, 2 and 3, and the ten runs together take about 6 s.
-
-=========  ==================  ==================  ====================  ====================
-Draw       prp 30, before      prp 30, after       prp control, before   prp control, after
-=========  ==================  ==================  ====================  ====================
-default    26                  26                  18                    18
-seed 2     25                  25                  17                    17
-seed 3     21                  21                  14                    15
-=========  ==================  ==================  ====================  ====================
-
-The partition bench was not changed, and at the default draw it still
-catches 28 of 30 and 18 of 20. Seed 1 was run for the bench only.
-
-The top still misses the 30-mutant bar at seeds 2 and 3. What is left there
-is equivalent logic that the prover did not finish in its minute, power and
-scan logic, a 32-bit counter, and one handshake timing that the
-specification leaves open.
+Gate-level simulation was not run, since the netlists predate the wake
+gates, and coverage was not run for this change.

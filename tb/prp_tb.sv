@@ -1037,9 +1037,9 @@ module prp_tb;
     core_in_reset = 1;
     core_reset_time = $realtime;
     relax_until = host_cycle + 1_000_000;
-    // Only the word already on the port may still arrive as itself
+    // Until the host side learns of the reset, four words may still arrive as themselves
     pad_allowed = parse_remaining > 0;
-    pad_real_left = last_out_valid ? 1 : 0;
+    pad_real_left = 4;
     cut_inbound_packet();
     expect_range.delete();
     expect_register.delete();
@@ -1589,6 +1589,22 @@ module prp_tb;
     read_status();
     read_occasions();
     wait_reports();
+
+    // A core reset while the host takes a RANGE report at full rate, just
+    // after its header. The rest of the report is real words, then zero words.
+    load_peer_state(RESET_CORE_AFTER);
+    send_arm();
+    capture(RESET_CORE_AFTER);
+    expect_occasion(RESET_CORE_AFTER, cap_start_index, 1);
+    padded = 0;
+    while (!(parse_remaining == 4 && parse_current.opcode == OP_RANGE))
+      wait_host(1);
+    core_reset_assert();
+    wait_core(12);
+    core_reset_release();
+    read_status();
+    wait_reports();
+    $display("%0d zero words padded the RANGE report cut at full rate", padded);
     wake_resets(RESET_CORE_KIND);
   endtask
 
