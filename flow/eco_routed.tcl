@@ -521,6 +521,13 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   global_route -end_incremental
   route_changed $drc_report
 
+  # Antennas that the new wires brought get diodes and are routed again, as
+  # the flow's own route step does, at most three times
+  for { set pass 0 } { $pass < 3 && [check_antennas] > $antennas_before } { incr pass } {
+    repair_antennas
+    route_changed $drc_report
+  }
+
   set drc [drc_count $drc_report]
   filler_placement $::env(FILL_CELLS)
   check_placement

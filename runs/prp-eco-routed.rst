@@ -149,3 +149,12 @@ Since then, slack and electrical misses that the two rounds leave are a
 warning (``FLW-0960``) and not an error, so that a level still reaches its
 GDS and sign-off judges them. Router and antenna faults still stop the
 stage with ``FLW-0950``. The warning path has not been run.
+
+On the top rebuilt with wake gates, the first round brought the antenna
+count from 1 to 3 and the stage stopped. Each round now runs the kit's
+antenna repair on what the new wires broke and routes again, at most three
+times, as the flow's own route step does. On that build the first round
+then found 3 antenna violations, inserted 3 diodes and ended with none, and
+setup went from -0.010 to +0.037 ns. Three capture SRAM outputs stayed at
+0.07 pF against their 0.06 pF limit (``B_DOUT[18]``, ``[19]``, ``[20]``),
+which repair could not take below the limit.
