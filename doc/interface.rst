@@ -350,9 +350,10 @@ Port                        Dir    Description
 ``scan_mode``               in     scan mode
 ``scan_en``                 in     scan shift enable
 ``scan_in[3:0]``            in     scan chain inputs
-``scan_out[3:0]``           out    scan chain outputs, low in functional mode
+``scan_out[3:0]``           out    scan chain outputs, the last flop of each chain
 ==========================  =====  ===========================================================
 
 Their protocol is given in the plan ("Partition protocol"). Every partition
 port other than clock, reset and scan control is registered inside the
-partition.
+partition. The partition's ``scan_out`` follows the last flop of its chain in
+every mode, and the top holds its own ``scan_out`` low outside scan mode.
