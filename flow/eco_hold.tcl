@@ -60,26 +60,26 @@ proc read_parasitics { spef } {
 
 # Slew, capacitance and fanout, with the scan ports' constants lifted, since
 # repair leaves a net under case analysis alone (3.8 ns of slew on the top's
-# scan_mode). The kept clock cells' test and select pins can't take a buffer
-# in front of them, so they stay on the port's own net.
+# scan_mode). The kept clock cells on those nets are freed for the repair, so
+# that their test and select pins get buffers too: left on the port's own
+# net, the top's 43 gates gave scan_en 2.99 ns of slew and 210 antenna
+# diodes. Their masters are checked afterwards, since they must stay as
+# written.
 proc repair_electrical {} {
   set block [ord::get_db_block]
   set ports {}
-  set kept_pins {}
+  set kept {}
   foreach name {scan_en scan_mode} {
     set bterm [$block findBTerm $name]
     if { $bterm eq "NULL" } {
       continue
     }
     lappend ports $name
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
+    foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
       if { [$inst isDoNotTouch] } {
         $inst setDoNotTouch 0
-        $iterm disconnect
-        $inst setDoNotTouch 1
-        lappend kept_pins [list $iterm $net]
+        lappend kept [list $inst [$inst getMaster]]
       }
     }
     unset_case_analysis [get_ports $name]
@@ -92,11 +92,12 @@ proc repair_electrical {} {
   foreach name $ports {
     set_case_analysis 0 [get_ports $name]
   }
-  foreach pin $kept_pins {
-    lassign $pin iterm net
-    set inst [$iterm getInst]
-    $inst setDoNotTouch 0
-    $iterm connect $net
+  foreach pair $kept {
+    lassign $pair inst master
+    if { [$inst getMaster] ne $master } {
+      utl::warn FLW 937 "[$inst getName] resized by repair, set back to [$master getName]"
+      $inst swapMaster $master
+    }
     $inst setDoNotTouch 1
   }
 }

@@ -110,8 +110,11 @@ proc mean { values } {
 
 # Delays the sinks that lie more than a window below the latest one, by a
 # buffer in front of those on each net, a pass at a time. Only sinks move, so
-# a register hung on a trunk net does not take the trunk with it.
-proc balance_leaves { root window passes } {
+# a register hung on a trunk net does not take the trunk with it. A net that
+# lies far below the window gets a delay cell ahead of its buffer, since a
+# buffer adds only about 0.1 ns and a delay cell alone drives a leaf too
+# slowly for the clock slew limit.
+proc balance_leaves { root window passes cell } {
   set block [ord::get_db_block]
   for { set pass 0 } { $pass < $passes } { incr pass } {
     estimate_parasitics -placement
@@ -130,10 +133,15 @@ proc balance_leaves { root window passes } {
       lappend sinks [list $iterm $arrival]
     }
     set early [dict create]
+    set earliest [dict create]
     foreach sink $sinks {
       lassign $sink iterm arrival
       if { $arrival < $latest - $window } {
-        dict lappend early [[$iterm getNet] getName] $iterm
+        set name [[$iterm getNet] getName]
+        dict lappend early $name $iterm
+        if { ![dict exists $earliest $name] || $arrival < [dict get $earliest $name] } {
+          dict set earliest $name $arrival
+        }
       }
     }
     utl::info FLW 908 "$root pass $pass: latest sink at [format %.3f $latest] ns, sinks on [dict size $early] nets earlier than [format %.3f [expr {$latest - $window}]] ns"
@@ -141,7 +149,12 @@ proc balance_leaves { root window passes } {
       return
     }
     dict for {name loads} $early {
-      delay_loads [$block findNet $name] $loads sg13g2_buf_8
+      delay_loads [$block findNet $name] $loads $cell
+      if { $latest - $window - [dict get $earliest $name] > 0.4 } {
+        set buffer [$block findInst clock_balance_$::clock_balance_cells]
+        set input [$buffer findITerm A]
+        delay_loads [$input getNet] [list $input] sg13g2_dlygate4sd3_1
+      }
     }
   }
 }

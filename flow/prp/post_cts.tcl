@@ -28,15 +28,24 @@ estimate_parasitics -placement
 delay_branch u_clocks/u_core_wake_gate/u_cell [partition_arrival] 0.5 sg13g2_dlygate4sd3_1
 delay_branch u_clocks/u_core_free_gate/u_cell [expr {[latest_arrival core_clk] - 0.3}] 0.3 sg13g2_dlygate4sd3_1
 
-# Early leaves, the partitions' pins among them, are then delayed until
-# every register of the core domain, flat, lies within 0.55 ns of the latest.
-balance_leaves core_clk 0.55 4
-
 # Branches that run in idle
 set block [ord::get_db_block]
 downsize_branch [[[$block findInst u_clocks/u_core_free_gate/u_cell] findITerm GCLK] getNet] 0.18
 foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
   downsize_branch [[[$block findInst $mux] findITerm X] getNet] 0.18
 }
+
+estimate_parasitics -placement
+
+# Early leaves, the partitions' pins among them, are then delayed until
+# every register of the core domain, flat, lies within 0.55 ns of the latest.
+# The host and sample domains get the same, since their free registers hang
+# on the root while the gated ones sit below a gate and its tree. The host's
+# window is 0.25 ns, because its port registers must lie within 0.3 ns of
+# its mean. Their leaves take a smaller buffer than the core's, since most
+# of them run in idle.
+balance_leaves core_clk 0.55 8 sg13g2_buf_8
+balance_leaves host_clk 0.25 8 sg13g2_buf_4
+balance_leaves smp_clk 0.55 8 sg13g2_buf_4
 
 estimate_parasitics -placement
