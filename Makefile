@@ -56,7 +56,8 @@ early-prp: synth-prp
 # Whole sign-off: both levels built to GDS, the partition's sign-off run
 # beside the top's flow, then the top's, then the own checks on the final
 # databases. Every step runs, each level's verdict is kept in
-# build/signoff-status, and the target fails if any step failed.
+# build/signoff-status, and the target fails if any step failed. The runs
+# write their figures into runs/signoff.csv, which is committed with them.
 signoff: signoff-prp_corr signoff-prp
 	status=0; \
 	for level in $(LEVELS); do \
@@ -70,7 +71,7 @@ signoff: signoff-prp_corr signoff-prp
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	mkdir -p build/signoff-status
-	rc=0; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) || rc=$$?; echo $$rc > build/signoff-status/$*
+	rc=0; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record || rc=$$?; echo $$rc > build/signoff-status/$*
 
 signoff-prp: signoff-prp_corr
 

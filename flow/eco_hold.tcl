@@ -179,9 +179,11 @@ remove_fillers
 # Placement buffers no port under case analysis, so the top's scan_in ports
 # that feed the partitions' chains met the partitions' pins directly. Each
 # input port whose loads are not all buffers, hold delay cells or diodes gets
-# a buffer at its pin, except the clock ports and ports that feed kept clock
-# cells. Counting the delay cells as logic put a second buffer on 61 of the
-# partition's inputs and cost their paths 0.1 ns of setup.
+# a buffer at its pin, except the clock ports. Loads on kept clock cells move
+# behind it too, since sign-off wants a buffer at every port that switches
+# and the top's host_in_valid meets its wake and port gates. Counting the
+# delay cells as logic put a second buffer on 61 of the partition's inputs
+# and cost their paths 0.1 ns of setup.
 proc buffer_inputs {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -194,27 +196,27 @@ proc buffer_inputs {} {
     }
     set loads [$net getITerms]
     set bare 0
-    set kept 0
     foreach iterm $loads {
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if { [$inst isDoNotTouch] } {
-        set kept 1
-      }
+      set cell [[[$iterm getInst] getMaster] getName]
       if { ![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell]
            && ![string match sg13g2_antenna* $cell] } {
         set bare 1
       }
     }
-    if { !$bare || $kept || [llength $loads] == 0 } {
+    if { !$bare || [llength $loads] == 0 } {
       continue
     }
     set name input_buffer_[regsub -all {[][]} [$bterm getName] _]
     set buffer [odb::dbInst_create $block $master $name]
     set driven [odb::dbNet_create $block ${name}_net]
+    # A kept clock gate's enable (host_in_valid) moves behind the buffer too
     foreach iterm $loads {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $driven
+      $inst setDoNotTouch $kept
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $driven
