@@ -64,7 +64,7 @@ signoff: signoff-prp_corr signoff-prp
 	  echo "$$level: signoff run exit $$(cat build/signoff-status/$$level)"; \
 	  [[ $$(cat build/signoff-status/$$level) == 0 ]] || status=1; \
 	done; \
-	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) -k checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) hold-closure || status=1; \
 	exit $$status
