@@ -17,6 +17,81 @@ Each level and mode is one OpenROAD session. All four passed the script's
 own checks: every loaded net annotated, every register clocked, and every
 class that the level has matched and timed.
 
+Release 1.0 build
+-----------------
+
+The same script ran in ``make signoff`` of release 1.0 (``runs/release-1.0.rst``),
+on sign-off's export and fast-corner SPEF of that build, with the platform's
+Liberty that the flow and sign-off read. Hold cells are the flow's
+``hold<N>`` buffers charged to the class of the endpoint they feed, and
+skew is capture minus launch on each class's worst path (ns). The
+tables below this section are from the 9651207 build.
+
+Partition, functional mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            1603     0.121    153    2498.4      0       0.0     0.762     0.867     0.104     0.133      0  u_lag_bank/g_cell[11].u_cell/acc_q[8]_reg/SCD
+  reset             85     0.172      3      39.9      0       0.0     0.922     1.020     0.097     0.129      0  u_front/u_reset_sync/sync_stage2_q_reg/D
+  crossing           0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  sram             280     0.060    192    3135.3      0       0.0     0.769     0.879     0.110     0.544      0  u_prof_ram0/u_macro/A_DIN[62]
+  partition        117     0.088    281    4579.5      0       0.0     0.783     0.782    -0.002     0.837      2  prof_rd_data[11]
+  host_fe            0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  rest            1522     0.079    134    2188.2      0       0.0     0.762     1.002     0.240     0.278      0  u_front/pass_read_reg/D
+  hold cells: 763, 12441.3 um2; 23 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 0, 0.0 um2
+
+Partition, shift mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            1611     0.121    155    2531.1      0       0.0     0.762     0.867     0.104     0.133      0  u_lag_bank/g_cell[11].u_cell/acc_q[8]_reg/SCD
+  reset             85     0.172      3      39.9      0       0.0     0.922     1.020     0.097     0.129      0  u_front/u_reset_sync/sync_stage2_q_reg/D
+  crossing           0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  sram               0         -    179    2923.0      0       0.0         -         -         -         -      -  -
+  partition        117     0.088    281    4579.5      0       0.0     0.783     0.782    -0.002     0.837      2  prof_rd_data[11]
+  host_fe            0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  rest            1522     0.079    145    2367.8      0       0.0     0.762     1.002     0.240     0.278      0  u_front/pass_read_reg/D
+  hold cells: 763, 12441.3 um2; 179 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 0, 0.0 um2
+
+Top, functional mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            3410     0.077     51     832.8      0       0.0     1.153     1.312     0.159     0.127      0  scan_lockup_20_14/D
+  reset           1562     0.165      2      32.7      0       0.0     1.321     1.464     0.143     0.127      0  u_clocks/u_core_reset_sync/sync_stage2_q_reg/D
+  crossing        1223     0.068     77    1257.4      0       0.0     0.500     0.937     0.437     0.426      0  u_capture/sample_count_q[1]_reg/D
+  sram             269     0.061    254    4147.7      0       0.0     0.845     0.937     0.091     0.454      1  u_cap_ram0/u_macro/A_DIN[15]
+  partition        216     1.128      0       0.0      0       0.0     1.190     0.656    -0.534     0.285      0  u_corr1/prof_rd_valid
+  host_fe           95     0.172    117    1910.6      0       0.0     0.640     0.867     0.227     0.450      1  host_out_data[10]
+  rest            2052     0.057    225    3674.2      0       0.0     0.917     1.314     0.397     0.346      0  u_config/rx_count_q[5]_reg/D
+  two-port SRAM write side: 86 endpoints, worst 0.061 ns at u_cap_ram0/u_macro/A_DIN[15]
+  hold cells: 726, 11855.3 um2; 7 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 11, 163.3 um2
+
+Top, shift mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            3458     0.077     58     947.1      0       0.0     1.264     1.435     0.171     0.127      0  scan_lockup_20_14/D
+  reset           1562     0.165      2      32.7      0       0.0     1.432     1.587     0.155     0.127      0  u_clocks/u_core_reset_sync/sync_stage2_q_reg/D
+  crossing        1223     0.068     77    1257.4      0       0.0     1.047     1.541     0.494     0.426      0  u_capture/sample_count_q[1]_reg/D
+  sram               0         -    243    3968.1      0       0.0         -         -         -         -      -  -
+  partition        216     1.128      0       0.0      0       0.0     1.300     0.778    -0.522     0.285      0  u_corr1/prof_rd_valid
+  host_fe           95     0.195    117    1910.6      0       0.0     1.081     1.285     0.205     0.450      1  host_out_data[10]
+  rest            2052     0.057    229    3739.5      0       0.0     1.028     1.436     0.409     0.346      0  u_config/rx_count_q[5]_reg/D
+  hold cells: 726, 11855.3 um2; 243 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 11, 163.3 um2
+
+Hold is met in every class at both levels and in both modes. The top's
+partition ports need no hold cells (worst +1.128 ns), because the spine
+registers sit within 300 um of the partition pins on the same trunk. Its
+SRAM inputs take the most cells (254, 4,148 um2 in functional mode), with
+the capture SRAMs' write side worst at +0.061 ns, and the crossings' local
+paths 77. In the partition the SRAM data inputs are the tightest class
+(+0.060 ns at ``u_prof_ram0`` ``A_DIN[62]``) and the partition ports take
+the most cells (281, 4,580 um2), for the top's early registers that the
+port budgets allow. What closed each class is as described for the
+9651207 build below: the clock structure for the top's partition ports,
+buffers for the SRAM and port inputs.
+
 Classes
 -------
 

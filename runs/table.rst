@@ -183,3 +183,36 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - 0 (router and kit deck)
      - 422,190
      - ``prp-route-signoff.rst``
+   * - wake gates, clock tree (partition build unchanged)
+     - 85320ce
+     - prp
+     - clock tree
+     - +0.008 (estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``prp-wake-gates.rst``
+   * - release 1.0, make signoff from an empty build
+     - e7ec9f0
+     - prp_corr
+     - GDS, views, sign-off (PASS)
+     - +0.117
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 296,346
+     - ``release-1.0.rst``
+   * - release 1.0, make signoff from an empty build
+     - e7ec9f0, 50098fe from the routed ECO on
+     - prp
+     - GDS, sign-off (FAIL: clocks, electrical, record)
+     - +0.013
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 431,341
+     - ``release-1.0.rst``
