@@ -16,10 +16,15 @@ processor: interface"), and the floorplan and clocking in the plan
 Unless a table says otherwise, a figure comes from the build of both levels
 with the flow at 9651207 (the routed databases in the build tree, the
 project's own checks from ``make checks CHECK_STAGE=6_final`` and the
-sign-off runs of that build). That build has no wake gates at the top. The
-top with its wake gates has been built through the clock tree only
-(``runs/prp-wake-gates.rst``), so the top's clock, hold, power and sign-off
-figures below will change when it is routed.
+sign-off runs of that build). That build has no wake gates at the top.
+Release 1.0 (``runs/release-1.0.rst``) rebuilt both levels with the wake
+gates. Its figures replace the ones below where they differ: the partition
+is signed off with setup +0.117 ns and hold +0.060 ns, the top has setup
++0.013 ns, hold +0.057 ns and 104.12 mW, idle power is 13.3% at the top,
+5.5% in the partition and 6.1% for the whole processor, hold buffers are
+2.75% and 4.20% of the cell area, and the top's clock domains are wider
+than 0.7 ns (core 1.28 ns, host 1.39 ns at the slow corner), which is one
+of its three open sign-off items.
 
 Outline and placement
 ---------------------
