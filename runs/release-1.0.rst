@@ -128,3 +128,28 @@ buffers the scan ports' kept clock-cell pins and every switching input port
 every own check after a failure (the commit after it). On the first build's
 placement the new balance converged in all three domains at the clock tree,
 where idle power came to 14.2% of full load.
+
+A development build then took that placement (synthesized before the
+state-machine and Liberty changes, on the partition of the 9651207 build)
+through routing, the ECO with the scan-port repair but without the port
+buffer fix, and the routed ECO, and sign-off's clocks, electrical and slack
+checks ran on it (``--only clocks,electrical,slack``):
+
+=========================================  ======================  ======================
+Item                                       Release 1.0             development build
+=========================================  ======================  ======================
+sign-off ``clocks``                        fail (host 1.102 ns)    pass, 13 of 13
+scan_en slew, slow                         2.992 ns on 195 pins    within limits
+``host_in_valid`` port buffer              missing                 missing (fix not in it)
+capture SRAM ``B_DOUT[18]`` load, slow     60.68 fF                68.55 fF (limit 64)
+top register skew, slow, func              1.279 ns                0.574 ns
+core domain flat skew, slow, func          1.279 ns                0.793 ns (limit 0.7)
+host and sample skew, slow, func           1.393, 0.965 ns         0.222, 0.395 ns
+setup after the routed ECO                 +0.013 ns               +0.011 ns
+=========================================  ======================  ======================
+
+The flat core domain still misses 0.7 ns by 0.093 ns at the slow corner,
+between the top's earliest register (3.041 ns) and the partitions' latest
+(3.834 ns), since the leaf balance works on placement estimates and the
+partitions' view. The development build had no DRC, LVS or full sign-off
+run.
