@@ -100,7 +100,11 @@ fixed at the freeze.
   the first build's placement (idle power there 14.2%). The scan_en slew
   and the port buffer come from the ECO leaving kept clock-cell pins on the
   port nets, fixed in 1449a81 and 2d5e41e. None of these fixes has been
-  through a sign-off run.
+  through a whole sign-off run. A development build with the balance and
+  scan fixes passed sign-off's clocks check with scan_en within its slew
+  limit; its flat core domain is 0.793 ns wide (0.093 ns over) and one
+  capture SRAM output carries 68.55 fF against 64 fF
+  ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - The exception proof fails on the rebuilt top: scan stitching by location
   feeds the sample reset synchronizer's first stage from its own second
   stage, which the proof does not accept (runs/release-1.0.rst).
