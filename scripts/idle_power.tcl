@@ -1,4 +1,4 @@
-# Helper of scripts/idle_power, in one of two steps on a placed database:
+# OpenROAD steps of scripts/idle_power on a placed database:
 #   names: lists every instance with its master and kind, for mapping the simulation's names,
 #          and the pin that drives each sg13g2_dllrq latch
 #   power: standard-cell power with the activity of one SAIF file
