@@ -89,6 +89,8 @@ fixed at the freeze.
   any register without activity.
 - Hand-off views of both levels from `make handoff`, and integration notes
   in [doc/integration.rst](doc/integration.rst).
+- CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
+  empty HOME at 50098fe (12 minutes) and at 748d3d8 (14 minutes).
 
 ### Open
 
