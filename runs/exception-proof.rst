@@ -146,3 +146,23 @@ Not covered
   the clock period, not by timing the two clear paths.
 * Cell functions come from the typical Liberty only. The other corners'
   functions were not compared.
+
+Release 1.0 build
+-----------------
+
+On the placed top of release 1.0 the proof failed on exceptions 13 and 14
+of the functional SDC (``rst_*_n`` to the reset synchronizers). Scan
+stitching by location had fed the sample reset synchronizer's first stage
+(``SCD``) from its own second stage, and the proof paired the two stages
+through that scan feed, with the second stage taken as the first. Under
+case analysis ``SCE`` is 0, so the pair argument could not hold that way
+round. The pairing now looks for the data feed (``D``) first and falls back
+to other feeds only when there is none. On the same build::
+
+  make exception-proof PROOF_DIR=build/proof-fix
+  ...
+        12  two-stage reset synchronizer, first stage loads 1, release spread bounded
+  exception_proof: PASS
+
+and ``make exception-proof-test`` still fails each of its bad netlists
+(7 passed, 0 failed).

@@ -93,7 +93,9 @@ four-state reset                          pass at both levels (2,000 and 1,041 c
 outline and channels                      pass: 3,008.64 by 2,007.18 um, channels 39.36 um
 flat timing                               met in both modes at both corners
 exception proof                           fail: exceptions 13 and 14 of the top's functional
-                                          SDC (``rst_*_n`` to the reset synchronizers)
+                                          SDC (``rst_*_n`` to the reset synchronizers);
+                                          pass on the same build once the proof paired the
+                                          stages through their data feed
 scan shift                                pass: 4 of 4 partition chains, 24 of 24 top chains
 hold closure                              pass at both levels and modes (``runs/hold-closure.rst``)
 ========================================  =========================================================
@@ -114,8 +116,9 @@ now feeds the sample reset synchronizer's first stage (its ``SCD`` pin) from
 its own second stage. The proof reports that the stages no longer act as a
 reset synchronizer under case analysis and that register state reaches the
 clear pins. In functional mode ``SCE`` is 0, so the scan input is not
-selected, but the proof does not accept the loop, and the cause has not been
-looked at further.
+selected. The proof had paired the stages through that scan feed; it now
+takes the data feed first and passes on the same build
+(``runs/exception-proof.rst``).
 
 What changed after the run
 --------------------------

@@ -107,9 +107,12 @@ fixed at the freeze.
   limit; its flat core domain is 0.793 ns wide (0.093 ns over) and one
   capture SRAM output carries 68.55 fF against 64 fF
   ([runs/release-1.0.rst](runs/release-1.0.rst)).
-- The exception proof fails on the rebuilt top: scan stitching by location
-  feeds the sample reset synchronizer's first stage from its own second
-  stage, which the proof does not accept (runs/release-1.0.rst).
+- In `make signoff` of release 1.0 the exception proof failed on the
+  rebuilt top, because it paired the sample reset synchronizer's stages
+  through a scan feed that stitching had added; with the data feed taken
+  first it passes on the same build
+  ([runs/exception-proof.rst](runs/exception-proof.rst)), but not yet
+  within a `make signoff`.
 - Mutants at `--seed 3` at the top reach 22 of 30 (bar 26); every survivor
   is listed in [runs/function-mutants.rst](runs/function-mutants.rst).
 - The bench checks the gates' closed state only through its effects at the
