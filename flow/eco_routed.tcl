@@ -197,6 +197,52 @@ proc electrical_violations {} {
   return $counts
 }
 
+# Macro outputs over their capacitance limit
+# repair_design leaves a macro's output over its limit: a development build
+# after release 1.0 kept a capture SRAM's B_DOUT[18], which drives one
+# register 210 um away, at 68.55 fF against 64 through two rounds. Such a pin
+# gets a buffer beside it, just outside the macro's pin edge, which takes the
+# wire off the macro; detailed placement then legalizes it.
+proc buffer_macro_outputs { cell } {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set buffered 0
+  foreach line [split $report \n] {
+    if { ![string match "*(VIOLATED)*" $line] } {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 || [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if { $inst eq "NULL" || ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if { $iterm eq "NULL" } {
+      utl::error FLW 962 "no database pin for $name"
+    }
+    # Just outside the macro's edge at the pin: below a pin on the bottom
+    # edge, above one on the top
+    set box [$iterm getBBox]
+    set outline [$inst getBBox]
+    set x [ord::dbu_to_microns [$box xMin]]
+    if { [$box yMin] - [$outline yMin] <= [$outline yMax] - [$box yMax] } {
+      set y [expr {[ord::dbu_to_microns [$outline yMin]] - 3.0}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$outline yMax]] + 1.0}]
+    }
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name macro_output_buffer
+    incr buffered
+  }
+  utl::info FLW 961 "$buffered macro outputs over their capacitance limit buffered with $cell"
+}
+
 proc figures {} {
   set result [electrical_violations]
   foreach corner $::env(CORNERS) {
@@ -443,6 +489,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # the antenna rule (a ratio of 587 against 200).
   if { $mode eq "func" } {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+    buffer_macro_outputs sg13g2_buf_4
   } else {
     set guarded [guard_nets $guard_file]
   }

@@ -1,5 +1,16 @@
 # Clock balance of the top after the tree builder, shared by both modes
 
+# Clock wires at Metal4's resistance and capacitance
+# The balance below runs on placement estimates. With the platform's clock
+# wire values (2.49 ohm and 0.145 fF a micron) the estimate put release 1.0's
+# routed top core registers 0.27 to 0.44 ns late against its extraction (5th
+# to 95th percentile) and the partitions' clock pins 0.24 ns late, so leaves
+# balanced on it came out up to 0.2 ns early against the partitions, and the
+# flat core domain 0.09 ns over its skew limit. With Metal4's values, where
+# the routed tree runs, the registers were 0.17 to 0.23 ns late and the pins
+# 0.17 ns (runs/prp-clock-estimate.rst).
+set_wire_rc -clock -layer Metal4
+
 # Clock pins of registers, latches and macros behind a clock net, through
 # buffers, inverters, multiplexers and clock gates
 proc clock_sinks { net } {

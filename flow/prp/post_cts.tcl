@@ -21,12 +21,12 @@ foreach mux {u_clocks/u_core_clock_mux/u_cell u_clocks/u_smp_clock_mux/u_cell u_
 # inserts no delay for the partitions' own tree. The delay goes in at the head
 # of the gated and the free branch, below the wake gate, so that it stops
 # with the branch.
-# The free branch is brought near the latest register rather than the mean,
-# since the leaf balance below would otherwise put a buffer in front of most
-# of its scattered leaves.
+# The free branch is brought within 0.2 ns of the latest register rather
+# than to the mean, since the leaf balance below would otherwise put a buffer
+# in front of most of its scattered leaves, which run in idle.
 estimate_parasitics -placement
 delay_branch u_clocks/u_core_wake_gate/u_cell [partition_arrival] 0.5 sg13g2_dlygate4sd3_1
-delay_branch u_clocks/u_core_free_gate/u_cell [expr {[latest_arrival core_clk] - 0.3}] 0.3 sg13g2_dlygate4sd3_1
+delay_branch u_clocks/u_core_free_gate/u_cell [expr {[latest_arrival core_clk] - 0.2}] 0.15 sg13g2_dlygate4sd3_1
 
 # Branches that run in idle
 set block [ord::get_db_block]
@@ -38,13 +38,16 @@ foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
 estimate_parasitics -placement
 
 # Early leaves, the partitions' pins among them, are then delayed until
-# every register of the core domain, flat, lies within 0.55 ns of the latest.
+# every register of the core domain, flat, lies within 0.45 ns of the latest.
+# The partitions' own registers span 0.43 ns behind their pin, and the
+# estimate's error spreads the top's registers by about 0.07 ns more once
+# routed, which leaves the flat domain within its 0.7 ns skew limit.
 # The host and sample domains get the same, since their free registers hang
 # on the root while the gated ones sit below a gate and its tree. The host's
 # window is 0.25 ns, because its port registers must lie within 0.3 ns of
 # its mean. Their leaves take a smaller buffer than the core's, since most
 # of them run in idle.
-balance_leaves core_clk 0.55 8 sg13g2_buf_8
+balance_leaves core_clk 0.45 12 sg13g2_buf_8
 balance_leaves host_clk 0.25 8 sg13g2_buf_4
 balance_leaves smp_clk 0.55 8 sg13g2_buf_4
 
