@@ -530,10 +530,19 @@ the delay below the gate, and the chain stops with them. The free gate
 (``u_core_free_gate``) is a clock gate held open, which gives the free sinks
 a branch of their own. The flow finds both heads by instance name
 (``u_clocks/u_core_wake_gate/u_cell`` and ``u_clocks/u_core_free_gate/u_cell``)
-and adds cells until the mean arrival of the branch's registers is within
-half a nanosecond (about one cell at the slow corner) of the partitions' mean
-register arrival. The existing leaf balance then delays early leaves until
-every register of the domain lies within 0.55 ns of the latest.
+and adds cells at the wake gate until the mean arrival of the branch's
+registers is within half a nanosecond (about one cell at the slow corner) of
+the partitions' mean register arrival, and at the free gate until its
+registers' mean is within 0.2 ns of the domain's latest register, so that
+its leaves, which run in idle, need no balance buffer. The leaf balance then
+delays early leaves, the partitions' clock pins among them, until every
+register of the domain lies within 0.45 ns of the latest: the partitions'
+own registers span 0.43 ns behind their pin, and the rest of the 0.7 ns
+limit is left for the error of the placement estimate that the balance runs
+on. That estimate takes Metal4's wire values for clock nets, which put the
+routed top's registers and partition pins within 0.025 ns of each other at
+the median and spread the registers' error over 0.07 ns (runs/prp-clock-estimate.rst);
+the platform's clock wire values spread it over 0.17 ns.
 
 A path between a top register and a partition register shares only the root
 multiplexer and the trunk above the gates. Below it each side has about

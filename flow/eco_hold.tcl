@@ -75,11 +75,22 @@ proc repair_electrical {} {
       continue
     }
     lappend ports $name
+    # The port's own net, and the net behind its input buffer, which
+    # buffer_inputs has put in front of every load
+    set nets [list [$bterm getNet]]
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if { [$inst isDoNotTouch] } {
-        $inst setDoNotTouch 0
-        lappend kept [list $inst [$inst getMaster]]
+      if { [string match input_buffer_* [$inst getName]] && [[$inst findITerm X] getNet] ne "NULL" } {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$inst isDoNotTouch] } {
+          $inst setDoNotTouch 0
+          lappend kept [list $inst [$inst getMaster]]
+        }
       }
     }
     unset_case_analysis [get_ports $name]
