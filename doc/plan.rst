@@ -536,10 +536,11 @@ the partitions' mean register arrival, and at the free gate until its
 registers' mean is within 0.2 ns of the domain's latest register, so that
 its leaves, which run in idle, need no balance buffer. The leaf balance then
 delays early leaves, the partitions' clock pins among them, until every
-register of the domain lies within 0.45 ns of the latest: the partitions'
-own registers span 0.43 ns behind their pin, and the rest of the 0.7 ns
-limit is left for the error of the placement estimate that the balance runs
-on. That estimate takes Metal4's wire values for clock nets, which put the
+top register of the domain lies within 0.45 ns of the latest, and each
+partition's earliest register within its own span of it: the partition's
+registers span 0.53 ns behind its pin, so the flat domain spans that much,
+and the rest of the 0.7 ns limit is left for the error of the placement
+estimate that the balance runs on. That estimate takes Metal4's wire values for clock nets, which put the
 routed top's registers and partition pins within 0.025 ns of each other at
 the median and spread the registers' error over 0.07 ns (runs/prp-clock-estimate.rst);
 the platform's clock wire values spread it over 0.17 ns.

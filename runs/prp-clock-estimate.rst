@@ -44,7 +44,8 @@ What changed
 
 ``flow/prp/clock_balance.tcl`` sets ``set_wire_rc -clock -layer Metal4``
 before any balance step, in both the tree step and the shift-mode step. The
-core window went from 0.55 to 0.45 ns (the partitions' own registers span
-0.43 ns behind their pin), and the free branch's head delay now aims within
+core window for the top's registers went from 0.55 to 0.45 ns, a partition's
+pin is held to its own registers' span (0.53 ns behind the pin), and the free
+branch's head delay now aims within
 0.2 ns of the latest register, so that its idle leaves need no balance
 buffer. The effect on the routed top is recorded with the next build.

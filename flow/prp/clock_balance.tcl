@@ -141,17 +141,25 @@ proc balance_leaves { root window passes cell } {
       }
       lassign $window_arrivals arrival last
       set latest [expr {max($latest, $last)}]
-      lappend sinks [list $iterm $arrival]
+      lappend sinks [list $iterm $arrival [expr {$last - $arrival}]]
     }
+    # A partition's own registers may span more than the window (0.53 ns
+    # behind the pin in release 1.0's partition), so its pin counts as early
+    # only while its earliest register lies further below the latest than
+    # that span, plus 0.02 ns. Held to the window alone, a partition that is
+    # itself the latest sink was delayed again in every pass, and the latest
+    # arrival with it.
     set early [dict create]
-    set earliest [dict create]
+    set shortfall [dict create]
     foreach sink $sinks {
-      lassign $sink iterm arrival
-      if { $arrival < $latest - $window } {
+      lassign $sink iterm arrival span
+      set allowed [expr {max($window, $span + 0.02)}]
+      if { $arrival < $latest - $allowed } {
         set name [[$iterm getNet] getName]
         dict lappend early $name $iterm
-        if { ![dict exists $earliest $name] || $arrival < [dict get $earliest $name] } {
-          dict set earliest $name $arrival
+        set missing [expr {$latest - $allowed - $arrival}]
+        if { ![dict exists $shortfall $name] || $missing > [dict get $shortfall $name] } {
+          dict set shortfall $name $missing
         }
       }
     }
@@ -161,7 +169,7 @@ proc balance_leaves { root window passes cell } {
     }
     dict for {name loads} $early {
       delay_loads [$block findNet $name] $loads $cell
-      if { $latest - $window - [dict get $earliest $name] > 0.4 } {
+      if { [dict get $shortfall $name] > 0.4 } {
         set buffer [$block findInst clock_balance_$::clock_balance_cells]
         set input [$buffer findITerm A]
         delay_loads [$input getNet] [list $input] sg13g2_dlygate4sd3_1

@@ -38,10 +38,11 @@ foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
 estimate_parasitics -placement
 
 # Early leaves, the partitions' pins among them, are then delayed until
-# every register of the core domain, flat, lies within 0.45 ns of the latest.
-# The partitions' own registers span 0.43 ns behind their pin, and the
+# every top register of the core domain lies within 0.45 ns of the latest,
+# and each partition's earliest register within its own span (0.53 ns behind
+# the pin) of it. The flat domain then spans the partition's 0.53 ns, and the
 # estimate's error spreads the top's registers by about 0.07 ns more once
-# routed, which leaves the flat domain within its 0.7 ns skew limit.
+# routed, within the 0.7 ns skew limit.
 # The host and sample domains get the same, since their free registers hang
 # on the root while the gated ones sit below a gate and its tree. The host's
 # window is 0.25 ns, because its port registers must lie within 0.3 ns of
