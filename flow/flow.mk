@@ -35,7 +35,7 @@ PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr views-prp_corr \
         synth-prp floorplan-prp place-prp flow-images routed-images ci-prp_corr \
-        $(foreach stage,cts grt route eco eco-routed final,$(stage)-prp_corr $(stage)-prp) \
+        $(foreach stage,cts grt route eco eco-routed final,$(stage)-prp_corr $(stage)-prp) eco-setup-prp \
         check-floorplan-prp_corr check-floorplan-prp
 
 # Partition
@@ -139,16 +139,39 @@ eco-routed-$(1): eco-$(1)
 	           ECO_OUT=$$(PRP_ROOT)/$$(RESULTS_$(1))/5_7_eco_routed.odb RUN_LOG_NAME_STEM=5_7_eco_routed_shift run && \
 	         cp $$(RESULTS_$(1))/5_7_eco_routed.odb $$(RESULTS_$(1))/5_route.odb'
 
-final-$(1): eco-routed-$(1)
+final-$(1): $(FINAL_FROM_$(1))-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-final.sha256 $$(RESULTS_$(1))/6_final.gds \
-	  $$(STAMPS)/$(1)-eco-routed.sha256 -- \
+	  $$(STAMPS)/$(1)-$(FINAL_FROM_$(1)).sha256 -- \
 	  $$(ORFS_$(1)) $$(FINAL_ARGS_$(1)) do-finish do-gds
 endef
+
+# Stage that the final stage reads
+FINAL_FROM_prp_corr = eco-routed
+FINAL_FROM_prp = eco-setup
 
 $(eval $(call finishing_stages,prp_corr,$(PRP_CORR_SDC) $(PRP_CORR_SHIFT_SDC)))
 $(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_SHIFT_SDC) $(PRP_CROSSINGS_SDC) \
   flow/prp/clock_balance.tcl flow/prp/post_cts.tcl flow/prp/shift_hold.tcl \
   $(foreach corner,slow typ fast,$(VIEWS_prp_corr)/prp_corr_$(corner).lib)))
+
+# Setup round of the top on its routed database
+# In the clean build at 0155cef the routed ECO left the top at +0.010 ns of
+# setup on its own extraction, and sign-off read -0.032 ns on the same path
+# (host_out_ready to the host link's remaining_q[2]). This stage runs the
+# routed ECO once more in each mode with 0.1 ns of setup margin, and with a
+# hold margin of 0.03 ns so that it adds no hold cells where the round
+# before left hold met.
+ECO_SETUP = ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_ROUNDS=1 \
+  ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_8_eco_setup_nets.txt RUN_SCRIPT=$(PRP_ROOT)/flow/eco_routed.tcl
+
+eco-setup-prp: eco-routed-prp
+	$(STAGE) $(STAMPS)/prp-eco-setup.sha256 $(RESULTS_prp)/5_9_eco_setup.odb \
+	  $(STAMPS)/prp-eco-routed.sha256 flow/eco_routed.tcl $(ECO_COMMON) $(PRP_SDC) $(PRP_SHIFT_SDC) -- \
+	  sh -c '$(ORFS_prp) $(ECO_SETUP) ECO_MODE=func ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_7_eco_routed.odb \
+	           ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb RUN_LOG_NAME_STEM=5_8_eco_setup_func run && \
+	         $(ORFS_prp) $(ECO_SETUP) ECO_MODE=shift ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb \
+	           ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_9_eco_setup.odb RUN_LOG_NAME_STEM=5_9_eco_setup_shift run && \
+	         cp $(RESULTS_prp)/5_9_eco_setup.odb $(RESULTS_prp)/5_route.odb'
 
 # The flow's own drop analysis at the top stops on its connectivity check
 # (PSM-0069), which finds every rail of the band unconnected although each

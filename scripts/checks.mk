@@ -57,9 +57,11 @@ check-outline-prp:
 IDLE_POWER_SCOPE_prp_corr = dut/u_corr0
 IDLE_POWER_SCOPE_prp = dut
 
+# Both levels simulate in one work folder, so under make -j the second waits
+# for the first: side by side, the two bench compiles overwrote each other.
 $(addprefix idle-power-,$(CHECK_LEVELS)): idle-power-%:
-	@mkdir -p $(CHECK_DIR)/$*
-	set -o pipefail; $(PYTHON) scripts/idle_power --db $(CHECK_RESULTS_$*)/$(CHECK_STAGE).odb \
+	@mkdir -p $(CHECK_DIR)/$* $(CHECK_DIR)/power
+	set -o pipefail; flock $(CHECK_DIR)/power.lock $(PYTHON) scripts/idle_power --db $(CHECK_RESULTS_$*)/$(CHECK_STAGE).odb \
 	  --sdc constraints/$*_func.sdc --scope $(IDLE_POWER_SCOPE_$*) --partition-views $(CHECK_VIEWS) \
 	  --work $(CHECK_DIR)/power 2>&1 | tee $(CHECK_DIR)/$*/idle_power_$(CHECK_STAGE).log
 
