@@ -19,18 +19,16 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Release 1.0: partition signed off, top not signed off.** One `make -j2
-signoff` and one `make handoff` ran from an empty build in a fresh clone,
-started at e7ec9f0 and moved to 50098fe before the top's routed ECO
-([runs/release-1.0.rst](runs/release-1.0.rst)). The partition `prp_corr`
-has `SIGNOFF PASS` (setup +0.117 ns, hold +0.060 ns). The top `prp` ended
-`SIGNOFF FAIL` on three checks, listed in [signoff/pending](signoff/pending):
-its host domain's free port register lies 1.10 ns from the host mean
-(limit 0.5 ns), scan_en has 2.99 ns of slew on 195 pins and host_in_valid
-has no port buffer, and three recorded figures moved with the rebuild.
-DRC, LVS, antenna, IR, slack, crossings, equivalence, gate-level
-simulation, mutants and coverage pass at the top. Fixes for all three are
-in the flow (1449a81, 2d5e41e) but have not been built and signed off.
+**Release 1.1 in progress; figures below from release 1.0 where not
+stated.** A clean `make -j2 signoff` at 0155cef
+([runs/release-1.1.rst](runs/release-1.1.rst)) gave the partition
+`SIGNOFF PASS` and the top `SIGNOFF FAIL` on one setup path (-0.032 ns,
+`host_out_ready` to the host link), with clocks, electrical, DRC, LVS,
+antenna, IR and the function checks passing and every own clock check
+within 0.7 ns (flat core domain 0.536 ns). A top-only setup round on the
+routed database (41f35a1) brought that path to +0.143 ns on the flow's own
+extraction; the second `make signoff` on the same build is running at the
+time of this commit. No row stands in `signoff/pending`.
 
 The top now has wake gates over its core and host clocks (RTL b6a14e9, with
 its reason in [runs/prp-idle-power.rst](runs/prp-idle-power.rst) and the
