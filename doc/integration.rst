@@ -17,14 +17,14 @@ Unless a table says otherwise, a figure comes from the build of both levels
 with the flow at 9651207 (the routed databases in the build tree, the
 project's own checks from ``make checks CHECK_STAGE=6_final`` and the
 sign-off runs of that build). That build has no wake gates at the top.
-Release 1.0 (``runs/release-1.0.rst``) rebuilt both levels with the wake
-gates. Its figures replace the ones below where they differ: the partition
-is signed off with setup +0.117 ns and hold +0.060 ns, the top has setup
-+0.013 ns, hold +0.057 ns and 104.12 mW, idle power is 13.3% at the top,
-5.5% in the partition and 6.1% for the whole processor, hold buffers are
-2.75% and 4.20% of the cell area, and the top's clock domains are wider
-than 0.7 ns (core 1.28 ns, host 1.39 ns at the slow corner), which is one
-of its three open sign-off items.
+Release 1.1 (``runs/release-1.1.rst``) rebuilt both levels with the wake
+gates and signed off both. Its figures replace the ones below where they
+differ: the partition has setup +0.027 ns and hold +0.061 ns, the top
+setup +0.143 ns, hold +0.047 ns and 105.63 mW, idle power is 13.4% at the
+top, 5.5% in the partition and 6.2% for the whole processor, hold buffers
+are 1.62% and 4.20% of the cell area, and every clock domain lies within
+0.7 ns at the slow corner (core flat 0.536 ns, sample 0.495 ns, host
+0.269 ns, scan flat 0.555 ns).
 
 Outline and placement
 ---------------------
@@ -535,24 +535,14 @@ The models have these limits:
 Open items
 ----------
 
-* The top is not signed off. Its sign-off on the 9651207 build ended
-  ``SIGNOFF OPEN`` with two misses in the host link at the slow corner, in
-  both modes. The pin ``u_host_link/in_word[3]_reg/Q`` drives 319.5 fF
-  against 300 fF, and the path from ``out_words_q[483]`` to the
-  ``host_out_data[3]`` output register is 0.030 ns short of setup. Both are
-  inside the block and leave the port budgets as stated. A second ECO
-  round on the routed top is the next step.
-* Idle power of the top level alone is 46.3% of its full load on the routed
-  9651207 build (limit 15%). The wake gates bring it to 13.5% at the clock
-  tree, which still has to be confirmed on the routed top.
-* The top with its wake gates has not been routed, extracted or signed off,
-  so its clock, hold, scan, power and timing-model figures here are of the
-  build without the gates.
+* Both levels are signed off in release 1.1, but most tables of these
+  notes still give the 9651207 build's figures (a build without the wake
+  gates); the release 1.1 figures above replace them, and the tables were
+  not regenerated from that build.
 * The flow's own drop analysis at the top stops on its connectivity check
   and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
   top instead.
-* At other mutant draws (``--seed 2`` and ``--seed 3``) the top's testbench
-  kills 25 and 21 of 30 mutants, below the bar
-  (``runs/function-mutants.rst``).
+* At ``--seed 3`` the top's testbench kills 22 of 30 mutants, below the
+  bar (``runs/function-mutants.rst``).
 * The shift-mode argument for the reset synchronizers rests on the tester
   holding the resets during shift, as stated under "Resets".

@@ -17,6 +17,72 @@ Each level and mode is one OpenROAD session. All four passed the script's
 own checks: every loaded net annotated, every register clocked, and every
 class that the level has matched and timed.
 
+Release 1.1 build
+-----------------
+
+The same script ran in the second ``make signoff`` of release 1.1
+(``runs/release-1.1.rst``, 41f35a1), on sign-off's export and fast-corner
+SPEF of that build. Against release 1.0 the top's hold cells fell from 726
+to 432 (11,855 to 7,054 um2): the leaf balance now aligns the top's core
+registers with the partitions' and its sample and host trees, so the
+partition ports, crossings and the rest of the top need fewer cells. The
+balance itself puts 308 cells (5,006 um2) into the clock network. The
+partition is unchanged from the first run of that release.
+
+Partition, functional mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            1603     0.123    147    2400.5      0       0.0     0.759     0.863     0.104     0.135      0  u_lag_bank/g_cell[11].u_cell/acc_q[8]_reg/SCD
+  reset             85     0.173      3      41.7      0       0.0     0.921     1.018     0.097     0.129      0  u_front/u_reset_sync/sync_stage2_q_reg/D
+  crossing           0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  sram             280     0.061    191    3119.0      0       0.0     0.757     0.875     0.117     0.550      0  u_prof_ram0/u_macro/A_DIN[7]
+  partition        115     0.087    285    4653.9      0       0.0     0.778     0.778    -0.000     0.836      2  prof_rd_data[18]
+  host_fe            0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  rest            1524     0.083    136    2220.8      0       0.0     0.759     1.001     0.243     0.285      0  u_front/pass_read_reg/D
+  hold cells: 762, 12435.9 um2; 23 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 0, 0.0 um2
+
+Partition, shift mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            1611     0.123    149    2433.1      0       0.0     0.759     0.863     0.104     0.135      0  u_lag_bank/g_cell[11].u_cell/acc_q[8]_reg/SCD
+  reset             85     0.173      3      41.7      0       0.0     0.921     1.018     0.097     0.129      0  u_front/u_reset_sync/sync_stage2_q_reg/D
+  crossing           0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  sram               0         -    179    2923.0      0       0.0         -         -         -         -      -  -
+  partition        115     0.087    285    4653.9      0       0.0     0.778     0.778    -0.000     0.836      2  prof_rd_data[18]
+  host_fe            0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  rest            1524     0.083    146    2384.1      0       0.0     0.759     1.001     0.243     0.285      0  u_front/pass_read_reg/D
+  hold cells: 762, 12435.9 um2; 179 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 0, 0.0 um2
+
+Top, functional mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            3410     0.058    128    2090.2      0       0.0     1.329     1.585     0.256     0.154      0  u_config/lost_count_q[1]_reg/SCD
+  reset           1562     0.083      0       0.0      0       0.0     0.925     1.043     0.119     0.131      0  u_clocks/u_host_reset_sync/sync_stage2_q_reg/D
+  crossing        1219     0.092     20     326.6      0       0.0     0.547     0.770     0.223     0.246      0  u_timebase/time_gray_q[6]_reg/D
+  sram             269     0.047    129    2106.5      0       0.0     1.329     1.155    -0.174     0.228      0  u_peer_ram/u_macro/A_DIN[27]
+  partition        216     1.046      0       0.0      0       0.0     1.346     0.804    -0.542     0.164      0  u_corr2/hyp_phase_step[11]
+  host_fe           95     0.190    121    1975.9      0       0.0     0.914     0.872    -0.042     0.198      0  host_out_data[15]
+  rest            2056     0.073     34     555.2      0       0.0     1.288     1.504     0.216     0.214      0  u_host_link/in_write_core_q[0]_reg/D
+  two-port SRAM write side: 86 endpoints, worst 0.066 ns at u_cap_ram0/u_macro/A_DIN[3]
+  hold cells: 432, 7054.4 um2; 9 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 308, 5005.9 um2
+
+Top, shift mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            3458     0.058    134    2188.2      0       0.0     1.464     1.735     0.270     0.154      0  u_config/lost_count_q[1]_reg/SCD
+  reset           1562     0.083      0       0.0      0       0.0     1.557     1.742     0.185     0.131      0  u_clocks/u_host_reset_sync/sync_stage2_q_reg/D
+  crossing        1219     0.092     20     326.6      0       0.0     1.328     1.633     0.305     0.246      0  u_timebase/time_gray_q[6]_reg/D
+  sram               0         -    120    1959.6      0       0.0         -         -         -         -      -  -
+  partition        216     1.046      0       0.0      0       0.0     1.481     0.954    -0.528     0.164      0  u_corr2/hyp_phase_step[11]
+  host_fe           95     0.203    121    1975.9      0       0.0     1.546     1.492    -0.054     0.199      0  host_out_data[15]
+  rest            2056     0.073     37     604.2      0       0.0     1.423     1.654     0.231     0.214      0  u_host_link/in_write_core_q[0]_reg/D
+  hold cells: 432, 7054.4 um2; 120 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 308, 5005.9 um2
+
+
 Release 1.0 build
 -----------------
 

@@ -216,3 +216,47 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - 0 (router and kit deck)
      - 431,341
      - ``release-1.0.rst``
+   * - clock estimate against the routed top (probe)
+     - 50098fe build
+     - prp
+     - routed release 1.0 database
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``prp-clock-estimate.rst``
+   * - release 1.1, make signoff from an empty build
+     - 0155cef
+     - prp_corr
+     - GDS, sign-off (PASS)
+     - +0.027
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 296,304
+     - ``release-1.1.rst``
+   * - release 1.1, make signoff from an empty build
+     - 0155cef
+     - prp
+     - GDS, sign-off (FAIL: slack, -0.032 on one path)
+     - -0.032
+     - -0.032
+     - +0.047 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 434,133
+     - ``release-1.1.rst``
+   * - release 1.1, make signoff again on the same build with the setup round
+     - 41f35a1
+     - prp
+     - GDS, views, sign-off (PASS)
+     - +0.143
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 434,142
+     - ``release-1.1.rst``
