@@ -139,6 +139,19 @@ hold closure                              pass at both levels and modes (``runs/
 utilization (placed, first run's build)   partition 53.5%, top 51.9% (``make check-floorplan-*``)
 ========================================  =========================================================
 
+Hand-off
+--------
+
+``make handoff`` then built both levels' GDS, LEF, Liberty models (func and
+shift at slow, typical and fast), netlists with and without supply pins,
+SPEF, SDC and manifests into ``build/handoff/LEVEL`` from the same build,
+and ended at 13:22. The top's functional models agree with the routed top's
+own timing within 0.0114 ns at the slow corner (hold of
+``host_out_data[15]``), against a tolerance of 0.020 ns, for the ``fe_*``,
+``host_in_*`` and ``host_out_*`` groups (``handoff_compare: passed, 10
+checks compared`` at the slow and the fast corner). ``scan_*`` has no
+functional path.
+
 What stays weak
 ---------------
 

@@ -57,7 +57,7 @@ power is 13.4% of full load on the routed top, and the whole processor's
 | scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.1, `scripts/scan_shift_sim` |
 | four-state reset | no unknown control output | pass at both levels | release 1.1, `scripts/four_state_sim` |
 | flat timing across the hierarchy | met | met in both modes at both corners | release 1.1, `scripts/flat_timing.tcl` |
-| hand-off views | build from the Makefile | both levels | release 1.1, `make handoff` |
+| hand-off views | build from the Makefile | both levels; top models within 0.0114 ns of its routed timing | release 1.1, `make handoff` |
 
 ### RTL
 
