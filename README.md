@@ -81,9 +81,9 @@ fixed at the freeze.
   any register without activity.
 - Hand-off views of both levels from `make handoff`, and integration notes
   in [doc/integration.rst](doc/integration.rst).
-- CI (`.ci/run`, which runs `make test`) passed in fresh clones with an
-  empty HOME at 50098fe and 748d3d8; the run at the release 1.1 records is
-  noted below once it ends.
+- CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
+  empty HOME at da78a86, the commit of the release 1.1 sign-off record (10.5
+  minutes); the commits after it change only records and documents.
 
 ### Open
 
