@@ -13,11 +13,10 @@ are specified in the interface specification ("Positioning reference
 processor: interface"), and the floorplan and clocking in the plan
 ("Positioning reference processor: plan").
 
-Unless a table says otherwise, a figure comes from the build of both levels
-with the flow at 9651207 (the routed databases in the build tree, the
-project's own checks from ``make checks CHECK_STAGE=6_final`` and the
-sign-off runs of that build). That build has no wake gates at the top.
-Release 1.1 (``runs/release-1.1.rst``) rebuilt both levels with the wake
+The clock, drop, power, hold-buffer and timing-model figures come from
+release 1.1 (its ``make signoff`` and ``make handoff``). The pin, reset and
+scan-chain tables still come from the build of both levels with the flow at
+9651207, which has no wake gates at the top, and say so. Release 1.1 (``runs/release-1.1.rst``) rebuilt both levels with the wake
 gates and signed off both. Its figures replace the ones below where they
 differ: the partition has setup +0.027 ns and hold +0.061 ns, the top
 setup +0.143 ns, hold +0.047 ns and 105.63 mW, idle power is 13.4% at the
@@ -212,24 +211,22 @@ Insertion delay and skew from each port to the registers:
 Clock and sinks               Limit (ns)  Slow corner (ns)  Fast corner (ns)  Skew, slow
                                                                               and fast (ns)
 ============================  ==========  ================  ================  =============
-``clk_core``, flat over top   5.1         3.251 to 3.871    1.476 to 1.785    0.620, 0.310
+``clk_core``, flat over top   5.1         3.284 to 3.820    1.443 to 1.712    0.536, 0.270
 and partitions
-``clk_core`` to the four      none        1.756 to 1.897    0.795 to 0.841    0.141, 0.046
+``clk_core`` to the four      none        1.867 to 1.870    0.818 to 0.819    0.003, 0.001
 partition pins
-``clk_core`` inside a         2.7         1.912 to 2.331    0.877 to 1.021    0.419, 0.144
+``clk_core`` inside a         2.7         1.753 to 2.342    0.803 to 1.029    0.589, 0.226
 partition
-``clk_smp``                   2.7         1.863 to 2.182    0.841 to 0.998    0.319, 0.157
-``clk_host``                  2.7         1.481 to 1.540    0.658 to 0.702    0.059, 0.043
-``clk_scan``, flat            5.1         3.435 to 4.055    1.587 to 1.902    0.620, 0.316
+``clk_smp``                   2.7         1.457 to 1.951    0.619 to 0.856    0.495, 0.237
+``clk_host``                  2.7         2.216 to 2.485    0.956 to 1.058    0.269, 0.102
+``clk_scan``, flat            5.1         3.561 to 4.116    1.506 to 1.879    0.555, 0.373
 ============================  ==========  ================  ================  =============
 
 The skew limit is 0.7 ns in each domain. These are late arrivals with the
 SDC's derates, from ``scripts/check_clocks.tcl`` on the extracted 6_final
-databases of the 9651207 build (``make checks CHECK_STAGE=6_final``). The
-top reads the partitions through their timing views, so the flat ``clk_core``
-and ``clk_scan`` rows are estimates. The wake-gate build moves the top's
-core sinks below the wake gate and its delay chain, and we will repeat
-these figures on its routed database.
+databases of release 1.1 (its ``make signoff``). The top reads the
+partitions through their timing views, so the flat ``clk_core`` and
+``clk_scan`` rows are estimates.
 
 Resets
 ------
@@ -398,12 +395,12 @@ at each level's own pins and the workload's power at the typical corner:
 ==============  ====================  ====================  ========
 Level           ``VDD``               ``VSS``               Limit
 ==============  ====================  ====================  ========
-``prp_corr``    1.64 mV (0.136%)      1.14 mV (0.095%)      1.25%
-``prp``         2.15 mV (0.180%)      0.98 mV (0.082%)      1.25%
+``prp_corr``    1.17 mV (0.097%)      0.73 mV (0.061%)      1.25%
+``prp``         2.35 mV (0.196%)      0.99 mV (0.082%)      1.25%
 ==============  ====================  ====================  ========
 
-Both rows come from the sign-off ``ir`` check on the 9651207 build. The
-top's analysis draws each partition's sign-off power (21.84 mW) at its pins
+Both rows come from the sign-off ``ir`` check of release 1.1. The top's
+analysis draws each partition's sign-off power (21.89 mW) at its pins
 and does not see the partition's own grid, so the top's row is an estimate.
 
 The power at full load (back-to-back occasions) and in idle (clocks
@@ -419,20 +416,19 @@ Standard-cell power (mW)                 ``prp_corr``   ``prp`` alone   whole pr
 full load, 9651207 build, routed         42.60          20.06           190.46
 idle, 9651207 build, routed              2.29           9.28            18.45
 idle share (limit 15%)                   5.4%           46.3%           9.7%
-full load, top with wake gates           as above       15.19           185.58
-idle, top with wake gates                as above       2.05            11.22
-idle share, top with wake gates          as above       13.5%           6.0%
+full load, release 1.1, routed           41.56          16.26           182.48
+idle, release 1.1, routed                2.27           2.17            11.27
+idle share, release 1.1 (limit 15%)      5.5%           13.4%           6.2%
 =======================================  =============  ==============  ===============
 
-The wake-gate rows rest on the top's clock-tree database with placement
-parasitics (``runs/prp-wake-gates.rst``), and the whole-processor column
-joins two levels measured apart, so both are estimates. The routed figures
-are from ``make checks CHECK_STAGE=6_final`` with the check's earlier 95%
-tolerance for registers without activity, and they will be measured again
-with the strict check. Sign-off's own power figure, on each level's
+The release 1.1 rows come from the strict ``scripts/idle_power`` in that
+release's ``make signoff``, which fails on any register without activity.
+The 9651207 rows were measured with the check's earlier 95% tolerance and
+without the wake gates. The whole-processor column joins two levels
+measured apart, so it is an estimate. Sign-off's own power figure, on each level's
 workload run at the typical corner with the SRAMs and parasitics, is
-21.84 mW for the partition and 108.3 mW for the whole top, of which
-89.63 mW is macros (the four partitions at their sign-off figure and the
+21.89 mW for the partition and 105.63 mW for the whole top in release 1.1,
+of which 89.83 mW is macros (the four partitions at their sign-off figure and the
 five SRAMs). The two full-load figures come from different benches and
 windows, and the larger is the safer one, so the supply should be sized
 from the standard-cell figures above plus the SRAMs (2.28 mW at the
@@ -442,27 +438,27 @@ top and 0.52 mW in each partition in sign-off's runs). That gives about
 Hold buffers
 ------------
 
-Hold is met in both modes at every corner on the 9651207 build (sign-off
-``hold_slack`` +0.018 ns func and +0.032 ns shift for the partition, +0.050
-ns func and +0.090 ns shift for the top, an estimate that rests on the
-partitions' timing views). The hold cells stay well under the 10% limit at
+Hold is met in both modes at every corner in release 1.1 (sign-off
+``hold_slack`` at the fast corner +0.061 ns func and +0.083 ns shift for the
+partition, +0.047 ns func and +0.058 ns shift for the top, an estimate that
+rests on the partitions' timing views). The hold cells stay well under the 10% limit at
 each level:
 
 ==================  ==========  ===========  ==================  =======
 Level               Hold cells  Area (um2)   Standard-cell area  Share
                                              (um2)
 ==================  ==========  ===========  ==================  =======
-``prp_corr``        846         13,814.8     297,695.9           4.64%
-``prp`` alone       414         6,760.5      422,190.9           1.60%
-whole processor     3,798       62,019.7     1,612,974.5         3.85%
+``prp_corr``        762         12,435.9     296,304.2           4.20%
+``prp`` alone       432         7,054.4      434,142.4           1.62%
+whole processor     3,480       56,798.0     1,619,359.2         3.51%
 ==================  ==========  ===========  ==================  =======
 
-The level figures come from ``scripts/check_hold_buffers.tcl`` in
-``make checks CHECK_STAGE=6_final``, and the whole processor is four
-partitions plus the top. The top's 16 scan-leg delay cells (232.2 um2) are
-on the clock and are not counted. ``runs/hold-closure.rst`` splits the
+The level figures come from ``scripts/check_hold_buffers.tcl`` in release
+1.1's ``make signoff``, and the whole processor is four partitions plus the
+top. The top's 308 clock-balance and scan-leg cells (5,005.9 um2) are on
+the clock and are not counted. ``runs/hold-closure.rst`` splits the
 cells by the class of endpoint that they serve. The partition ports took
-the largest share of the partition's cells (269), because an output must hold 0.7 ns past the
+the largest share of the partition's cells (285), because an output must hold 0.7 ns past the
 mean arrival.
 
 Hand-off views
@@ -502,8 +498,8 @@ The models have these limits:
   partitions are timed through their own Liberty views. ``make
   handoff-compare`` checks the top's functional models against the routed
   top at the slow and fast corners, port group by port group, with a
-  tolerance of 0.020 ns. On the 9651207 build the largest difference was
-  0.009 ns (hold of ``host_out_data``, slow corner). Shift mode and the
+  tolerance of 0.020 ns. In release 1.1 the largest difference was
+  0.0114 ns (hold of ``host_out_data[15]``, slow corner). Shift mode and the
   typical corner are not compared.
 * Each model is written in its own session with one corner loaded, because
   with several corners the tool writes the slow corner's clock to output
@@ -535,10 +531,10 @@ The models have these limits:
 Open items
 ----------
 
-* Both levels are signed off in release 1.1, but most tables of these
-  notes still give the 9651207 build's figures (a build without the wake
-  gates); the release 1.1 figures above replace them, and the tables were
-  not regenerated from that build.
+* Both levels are signed off in release 1.1. The pin, reset and scan-chain
+  tables still give the 9651207 build's figures (a build without the wake
+  gates), and the top's chain lengths were not read again from the release
+  1.1 stitching reports; its scan shift passed on all 24 chains there.
 * The flow's own drop analysis at the top stops on its connectivity check
   and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
   top instead.

@@ -102,8 +102,9 @@ fixed at the freeze.
   one delay cell a leaf would be smaller.
 - The flow's own drop analysis at the top is skipped; sign-off's grid and IR
   checks judge the top.
-- `doc/integration.rst` gives most figures from the 9651207 build; the
-  release 1.1 figures above supersede them where they differ.
+- `doc/integration.rst` gives its clock, drop, power, hold and model
+  figures from release 1.1, but its pin, reset and scan-chain tables still
+  from the 9651207 build.
 
 ## Tools
 
