@@ -14,9 +14,9 @@ processor: interface"), and the floorplan and clocking in the plan
 ("Positioning reference processor: plan").
 
 The clock, drop, power, hold-buffer and timing-model figures come from
-release 1.1 (its ``make signoff`` and ``make handoff``). The pin, reset and
-scan-chain tables still come from the build of both levels with the flow at
-9651207, which has no wake gates at the top, and say so. Release 1.1 (``runs/release-1.1.rst``) rebuilt both levels with the wake
+release 1.1 (its ``make signoff`` and ``make handoff``). The pin and reset
+tables still come from the build of both levels with the flow at 9651207,
+which has no wake gates at the top, and say so. Release 1.1 (``runs/release-1.1.rst``) rebuilt both levels with the wake
 gates and signed off both. Its figures replace the ones below where they
 differ: the partition has setup +0.027 ns and hold +0.061 ns, the top
 setup +0.143 ns, hold +0.047 ns and 105.63 mW, idle power is 13.4% at the
@@ -329,18 +329,17 @@ different latency.
 Level             Chains  Domains                      Flops    Longest  Lockup
                                                                          latches
 ================  ======  ===========================  =======  =======  ========
-``prp_corr``      4       core                         1,608    402      1
+``prp_corr``      4       core                         1,606    402      1
 (each)
-``prp`` top       8       core 5 (2,418 flops),        3,376    484      38
+``prp`` top       8       core 5 (2,418 flops),        3,376    484      42
                           host 2 (660), smp 1 (298)
-whole ``prp``     24      core, host, smp              9,808    484      42
+whole ``prp``     24      core, host, smp              9,800    484      46
 ================  ======  ===========================  =======  =======  ========
 
-The chain counts come from the stitching reports of the 9651207 build
+The chain counts come from the stitching reports of release 1.1
 (``scan_chains.rpt`` of each level). ``scripts/scan_shift_sim`` shifted
 through all 4 partition chains and all 24 top chains on the final netlists of
-that build. The wake gates add and move flops at the top, so its chain
-lengths will change with the rebuild.
+that build.
 
 A shift runs in this order:
 
@@ -531,10 +530,8 @@ The models have these limits:
 Open items
 ----------
 
-* Both levels are signed off in release 1.1. The pin, reset and scan-chain
-  tables still give the 9651207 build's figures (a build without the wake
-  gates), and the top's chain lengths were not read again from the release
-  1.1 stitching reports; its scan shift passed on all 24 chains there.
+* Both levels are signed off in release 1.1. The pin and reset tables
+  still give the 9651207 build's figures (a build without the wake gates).
 * The flow's own drop analysis at the top stops on its connectivity check
   and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
   top instead.

@@ -103,8 +103,8 @@ fixed at the freeze.
 - The flow's own drop analysis at the top is skipped; sign-off's grid and IR
   checks judge the top.
 - `doc/integration.rst` gives its clock, drop, power, hold and model
-  figures from release 1.1, but its pin, reset and scan-chain tables still
-  from the 9651207 build.
+  and scan-chain figures from release 1.1, but its pin and reset tables
+  still from the 9651207 build.
 
 ## Tools
 
