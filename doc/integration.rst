@@ -13,7 +13,7 @@ are specified in the interface specification ("Positioning reference
 processor: interface"), and the floorplan and clocking in the plan
 ("Positioning reference processor: plan").
 
-The clock, drop, power, hold-buffer and timing-model figures come from
+The clock, drop, power, hold-buffer, scan and timing-model figures come from
 release 1.1 (its ``make signoff`` and ``make handoff``). The pin and reset
 tables still come from the build of both levels with the flow at 9651207,
 which has no wake gates at the top, and say so. Release 1.1 (``runs/release-1.1.rst``) rebuilt both levels with the wake
