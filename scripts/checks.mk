@@ -65,36 +65,60 @@ $(addprefix idle-power-,$(CHECK_LEVELS)): idle-power-%:
 	  --sdc constraints/$*_func.sdc --scope $(IDLE_POWER_SCOPE_$*) --partition-views $(CHECK_VIEWS) \
 	  --work $(CHECK_DIR)/power 2>&1 | tee $(CHECK_DIR)/$*/idle_power_$(CHECK_STAGE).log
 
-# Flat timing: the routed levels' own netlists and SPEF, or before routing a
-# netlist and placement parasitics written from each database
-ifeq ($(CHECK_STAGE),6_final)
-FLAT_prp_corr = $(CHECK_RESULTS_prp_corr)/6_final
-FLAT_prp = $(CHECK_RESULTS_prp)/6_final
-FLAT_PARASITICS = extracted
-else
+# Idle power of the top by line of its budget, on the activity that
+# idle-power-prp left in the work folder
+.PHONY: idle-breakdown-prp
+idle-breakdown-prp:
+	@mkdir -p $(CHECK_DIR)/prp
+	set -o pipefail; POWER_DB=$(CHECK_RESULTS_prp)/$(CHECK_STAGE).odb POWER_SDC=constraints/prp_func.sdc \
+	  POWER_IDLE_SAIF=$(CHECK_DIR)/power/$(IDLE_POWER_SCOPE_prp)/idle.saif \
+	  POWER_WORKLOAD_SAIF=$(CHECK_DIR)/power/$(IDLE_POWER_SCOPE_prp)/workload.saif PARTITION_VIEWS=$(CHECK_VIEWS) \
+	  $(CHECK_OPENROAD) scripts/idle_breakdown.tcl 2>&1 | tee $(CHECK_DIR)/prp/idle_breakdown_$(CHECK_STAGE).log
+
+# Flat timing, one session a mode and corner, on netlists written from each
+# level's database. After routing each session reads sign-off's extraction of
+# its own corner; before it one SPEF estimated from placement serves both.
+FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+FLAT_SIGNOFF_prp_corr ?= build/signoff/prp_corr
+FLAT_SIGNOFF_prp ?= build/signoff/prp
 FLAT_prp_corr = $(CHECK_DIR)/flat/prp_corr_$(CHECK_STAGE)
 FLAT_prp = $(CHECK_DIR)/flat/prp_$(CHECK_STAGE)
-FLAT_PARASITICS = estimated from placement
+ifeq ($(CHECK_STAGE),6_final)
+FLAT_SPEF_prp_corr = $(FLAT_SIGNOFF_prp_corr)/parasitics/$$corner.spef
+FLAT_SPEF_prp = $(FLAT_SIGNOFF_prp)/parasitics/$$corner.spef
+FLAT_PARASITICS = extracted by sign-off at this corner
+else
+FLAT_SPEF_prp_corr = $(FLAT_prp_corr).spef
+FLAT_SPEF_prp = $(FLAT_prp).spef
+FLAT_PARASITICS = estimated from placement, one SPEF for both corners
 endif
 
 $(CHECK_DIR)/flat/prp_corr_%.v: $(CHECK_RESULTS_prp_corr)/%.odb
 	@mkdir -p $(@D)
-	FLAT_DB=$< FLAT_NETLIST=$@ FLAT_SPEF=$(@:.v=.spef) $(CHECK_OPENROAD) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1
+	FLAT_DB=$< FLAT_NETLIST=$@ FLAT_SPEF=$(if $(filter 6_final,$*),,$(@:.v=.spef)) \
+	  $(CHECK_OPENROAD) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { cat $(@:.v=.log); rm -f $@; exit 1; }
 
 $(CHECK_DIR)/flat/prp_%.v: $(CHECK_RESULTS_prp)/%.odb
 	@mkdir -p $(@D)
-	FLAT_DB=$< FLAT_NETLIST=$@ FLAT_SPEF=$(@:.v=.spef) $(CHECK_OPENROAD) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1
+	FLAT_DB=$< FLAT_NETLIST=$@ FLAT_SPEF=$(if $(filter 6_final,$*),,$(@:.v=.spef)) \
+	  $(CHECK_OPENROAD) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { cat $(@:.v=.log); rm -f $@; exit 1; }
 
+# A session passes only with its last line; a crash leaves none.
 flat-timing-prp: $(FLAT_prp_corr).v $(FLAT_prp).v
 	@mkdir -p $(CHECK_DIR)/prp
 	@status=0; \
 	for mode in func shift; do \
-	  log=$(CHECK_DIR)/prp/flat_timing_$(CHECK_STAGE)_$$mode.log; \
-	  FLAT_MODE=$$mode FLAT_SDC=constraints/prp_$$mode.sdc FLAT_TOP=$(FLAT_prp).v FLAT_TOP_SPEF=$(FLAT_prp).spef \
-	    FLAT_PARTITION=$(FLAT_prp_corr).v FLAT_PARTITION_SPEF=$(FLAT_prp_corr).spef FLAT_PARASITICS="$(FLAT_PARASITICS)" \
-	    $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(flat_timing|mode |func |shift |FAIL)' $$log || echo "no table in $$log"; \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECK_DIR)/prp/flat_timing_$(CHECK_STAGE)_$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/prp_$$mode.sdc \
+	      FLAT_TOP=$(FLAT_prp).v FLAT_TOP_SPEF=$(FLAT_SPEF_prp) \
+	      FLAT_PARTITION=$(FLAT_prp_corr).v FLAT_PARTITION_SPEF=$(FLAT_SPEF_prp_corr) \
+	      FLAT_PARASITICS="$(FLAT_PARASITICS)" $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(flat_timing|mode |func |shift |FAIL)' $$log || echo "FAIL no table in $$log"; \
+	    grep -q "^flat_timing $$mode $$corner: passed$$" $$log || status=1; \
+	  done; \
 	done; \
+	if [ $$status -ne 0 ]; then echo "flat_timing: FAIL"; else echo "flat_timing: passed"; fi; \
 	exit $$status
 
 # Four-state reset on the RTL
@@ -104,6 +128,24 @@ $(addprefix four-state-,$(CHECK_LEVELS)): four-state-%:
 # Each check against a bad input
 checks-test: idle-power-test
 	bash tests/checks/run.sh
+	bash tests/checks/recovery/run.sh
 
 idle-power-test:
 	bash tests/idle_power/run.sh
+
+# Area, hold, clock, power and slack figures of the build that CHECK_DIR lies
+# in, beside an earlier build of the same layout when RECOVERY_BEFORE is set.
+# It reads the reports of make checks CHECK_STAGE=6_final, make hold-closure
+# and sign-off, so those must have run on both builds.
+RECOVERY_BUILD ?= $(patsubst %/,%,$(dir $(CHECK_DIR)))
+RECOVERY_BEFORE ?=
+RECOVERY_OUT ?= $(CHECK_DIR)/recovery_figures.rst
+
+.PHONY: recovery-figures
+recovery-figures:
+	@mkdir -p $(dir $(RECOVERY_OUT))
+	@status=0; \
+	$(PYTHON) scripts/recovery_figures.py $(RECOVERY_BUILD) $(if $(RECOVERY_BEFORE),--before $(RECOVERY_BEFORE)) \
+	  > $(RECOVERY_OUT) || status=$$?; \
+	cat $(RECOVERY_OUT); \
+	exit $$status

@@ -95,7 +95,7 @@ check_case idle_power_partition pass - idle_power "$corr/3_place.odb"
 check_case idle_power_bypassed_gate fail '^FAIL idle power' idle_power "$work/bypassed_clock_gate.odb"
 
 # Flat timing: shift mode meets timing on the placed levels, and fails with
-# clk_scan at 2 ns
+# clk_scan at 2 ns or with the parasitics of one partition copy left out
 mkdir -p "$work/flat"
 FLAT_DB=$corr/3_place.odb FLAT_NETLIST=$work/flat/prp_corr.v FLAT_SPEF=$work/flat/prp_corr.spef \
   $openroad_run scripts/flat_timing.tcl > "$work/flat/prp_corr.log" 2>&1
@@ -105,12 +105,15 @@ FLAT_DB=$top/3_place.odb FLAT_NETLIST=$work/flat/prp.v FLAT_SPEF=$work/flat/prp.
 sed 's/-period 40.0/-period 2.0/' constraints/prp_shift.sdc > "$work/flat/prp_shift_2ns.sdc"
 cp constraints/prp_crossings.sdc "$work/flat/"
 flat_timing() {
-  FLAT_MODE=shift FLAT_SDC=$1 FLAT_TOP=$work/flat/prp.v FLAT_TOP_SPEF=$work/flat/prp.spef \
+  FLAT_MODE=shift FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$1 FLAT_TOP=$work/flat/prp.v FLAT_TOP_SPEF=$work/flat/prp.spef \
     FLAT_PARTITION=$work/flat/prp_corr.v FLAT_PARTITION_SPEF=$work/flat/prp_corr.spef \
-    FLAT_PARASITICS="estimated from placement" sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+    FLAT_PARASITICS="estimated from placement" FLAT_LEAVE_OUT=${2:-} sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
 }
 check_case flat_timing_shift pass - flat_timing constraints/prp_shift.sdc
-check_case flat_timing_fast_scan_clock fail '^shift +slow +setup .* [1-9][0-9]*$' flat_timing "$work/flat/prp_shift_2ns.sdc"
+check_case flat_timing_fast_scan_clock fail '^shift +slow_1p08V_125C +setup +-[0-9.]+ +-[0-9.]+ +[1-9][0-9]* ' \
+  flat_timing "$work/flat/prp_shift_2ns.sdc"
+check_case flat_timing_partition_spef_left_out fail '^FAIL [1-9][0-9]* drivers with a load are not fully annotated' \
+  flat_timing constraints/prp_shift.sdc u_corr3
 
 # Four-state reset: the partition as it is, and with its count of reads in
 # flight left out of reset, which leaves busy unknown
