@@ -100,6 +100,17 @@ if { [file exists $spef] } {
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
 
+# Tie cells
+# Their outputs are constants of the netlist that the RTL simulation does not
+# name, and the default activity would have them switch at every clock.
+foreach {pattern duty} {sg13g2_tiehi 1 sg13g2_tielo 0} {
+  set ties [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $pattern" *] -filter "direction == output"]
+  if { [llength $ties] > 0 } {
+    set_power_activity -pins $ties -activity 0 -duty $duty
+  }
+  puts "POWER [llength $ties] $pattern outputs held constant"
+}
+
 # Every standard-cell register output must carry the simulation's activity.
 # The SRAMs and the partition have registers in their views, so they are
 # left out by their master.

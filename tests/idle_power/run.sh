@@ -120,5 +120,56 @@ if [[ -f $saif ]]; then
 fi
 result $ok dropped_register "see $log"
 
+# The breakdown traces the routed top from its clock ports, and must stop on
+# a copy whose sample root multiplexer has lost its name and on one whose
+# free-branch register has lost its clock
+top=${IDLE_POWER_TEST_TOP_DB:-build/prp/results/ihp-sg13g2/prp/base/6_final.odb}
+root='u_clocks/u_smp_clock_mux/u_cell'
+clocked='u_clocks/warm_count_q\[0\]_reg'
+breakdown() {
+  BREAKDOWN_STEP=trace POWER_DB=$1 $openroad_run scripts/idle_breakdown.tcl > "$2" 2>&1
+}
+if [[ -f $top ]]; then
+  rm -f "$work/renamed_root.odb" "$work/unclocked_register.odb"
+  IN_DB=$top OUT_DB=$work/renamed_root.odb OLD_NAME=$root NEW_NAME=u_clocks/u_smp_clock_mux/u_spare \
+    $openroad_run tests/idle_power/rename_register.tcl > "$work/renamed_root_make.log" 2>&1
+  IN_DB=$top OUT_DB=$work/unclocked_register.odb REGISTER=$clocked \
+    $openroad_run tests/idle_power/disconnect_clock.tcl > "$work/unclocked_register_make.log" 2>&1
+
+  log=$work/breakdown_top.log
+  breakdown "$top" "$log"
+  status=$?
+  ok=0
+  [[ $status -eq 0 ]] && grep -Eq '^idle_breakdown traced [1-9][0-9]* standard cells' "$log" \
+    && grep -q '^idle_breakdown: traced$' "$log" && ok=1
+  result $ok breakdown_top "exit $status, see $log"
+
+  log=$work/breakdown_renamed_root.log
+  ok=0
+  if [[ -f $work/renamed_root.odb ]]; then
+    breakdown "$work/renamed_root.odb" "$log"
+    status=$?
+    [[ $status -ne 0 ]] && grep -Fxq "FAIL no clock root or gate $root in $work/renamed_root.odb" "$log" \
+      && ! grep -q '^idle_breakdown traced' "$log" && ok=1
+  else
+    status="no copy, see $work/renamed_root_make.log"
+  fi
+  result $ok breakdown_renamed_root "exit $status, see $log"
+
+  log=$work/breakdown_unclocked_register.log
+  ok=0
+  if [[ -f $work/unclocked_register.odb ]]; then
+    breakdown "$work/unclocked_register.odb" "$log"
+    status=$?
+    [[ $status -ne 0 ]] && grep -Fxq "UNASSIGNED $clocked" "$log" \
+      && grep -q '^FAIL no line for 1 instances' "$log" && ok=1
+  else
+    status="no copy, see $work/unclocked_register_make.log"
+  fi
+  result $ok breakdown_unclocked_register "exit $status, see $log"
+else
+  result 0 breakdown_top "missing $top"
+fi
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
