@@ -161,3 +161,17 @@ $(HANDOFF_COMPARE)/%.txt: $(HANDOFF_DIR)/prp/manifest.json scripts/handoff_compa
 
 handoff-test: $(HANDOFF_DIR)/prp/manifest.json
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEWS=$(HANDOFF_VIEWS) bash tests/handoff/run.sh
+	TABLES_DIR=$(INTEGRATION_TABLES_DIR) bash tests/handoff/tables/run.sh
+
+# Pin tables of the integration notes, one file a level
+INTEGRATION_TABLES_DIR ?= build/handoff/tables
+
+.PHONY: integration-tables
+
+integration-tables: $(HANDOFF_RESULTS_prp_corr)/6_final.odb $(HANDOFF_RESULTS_prp)/6_final.odb scripts/integration_tables.tcl
+	mkdir -p $(INTEGRATION_TABLES_DIR)
+	rm -f $(addprefix $(INTEGRATION_TABLES_DIR)/,$(addsuffix _pins.rst,$(HANDOFF_LEVELS)))
+	$(foreach level,$(HANDOFF_LEVELS),TABLES_LEVEL=$(level) TABLES_DB=$(HANDOFF_RESULTS_$(level))/6_final.odb \
+	  TABLES_OUTPUT=$(INTEGRATION_TABLES_DIR)/$(level)_pins.rst $(HANDOFF_OPENROAD) scripts/integration_tables.tcl \
+	  > $(INTEGRATION_TABLES_DIR)/$(level)_pins.log 2>&1 || { cat $(INTEGRATION_TABLES_DIR)/$(level)_pins.log; exit 1; };)
+	cat $(addprefix $(INTEGRATION_TABLES_DIR)/,$(addsuffix _pins.rst,$(HANDOFF_LEVELS)))
