@@ -483,7 +483,7 @@ proc clock_split { end_name start_name } {
     if { [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(clock uncertainty|clock reconvergence pessimism|library hold time|library removal time|output external delay)} $line] } {
       break
     }
-    if { [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+input external delay} $line -> delay time] && $launch eq "" } {
+    if { [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[v^]\s+)?input external delay} $line -> delay time] && $launch eq "" } {
       set launch [expr {$time - $delay}]
       continue
     }
