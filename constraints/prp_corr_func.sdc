@@ -38,13 +38,16 @@ set_false_path -hold -from [get_ports rst_core_n] -to $reset_sync_pins
 # Every port is registered on both sides, and the top's register sits within 300 um of the pin on the
 # same flat core tree (skew at most 0.7 ns). Counted from our mean register arrival, the top spends at
 # most 0.7 ns of skew, 0.5 ns of clock to output and 0.4 ns of wire, so the budgets leave it about 0.9 ns.
-# The minimum delays allow the top's register to be clocked 0.7 ns early or late at the fast corner.
+# The minimum delays follow from the top's leaf balance, which clocks the top's port registers between
+# 0.15 ns before and 0.22 ns after our mean at the fast corner, with 0.15 ns for derates on both trees.
 source /opt/signoff/sdc.tcl
 set inside [at_mean_arrival clk_core]
 set inputs [get_ports -filter "direction == input" {bc_* pass_* hyp_* prof_*}]
-# scan_out carries the last chain flop in functional mode too, and the top blocks it with scan_mode
-set outputs [get_ports -filter "direction == output" {pass_* prof_* busy scan_out*}]
+set outputs [get_ports -filter "direction == output" {pass_* prof_* busy}]
 set_input_delay {*}$inside -max 2.5 $inputs
-set_input_delay {*}$inside -min -0.6 $inputs
+set_input_delay {*}$inside -min -0.3 $inputs
 set_output_delay {*}$inside -max 2.5 $outputs
-set_output_delay {*}$inside -min -0.7 $outputs
+set_output_delay {*}$inside -min -0.4 $outputs
+# scan_out carries the last chain flop in functional mode too, and the top blocks it with scan_mode
+set_output_delay {*}$inside -max 2.5 [get_ports scan_out*]
+set_output_delay {*}$inside -min -0.7 [get_ports scan_out*]

@@ -41,9 +41,9 @@ set inside [at_mean_arrival clk_scan]
 set inputs [get_ports -filter "direction == input" {bc_* pass_* hyp_* prof_*}]
 set outputs [get_ports -filter "direction == output" {pass_* prof_* busy}]
 set_input_delay {*}$inside -max 2.5 $inputs
-set_input_delay {*}$inside -min -0.6 $inputs
+set_input_delay {*}$inside -min -0.3 $inputs
 set_output_delay {*}$inside -max 2.5 $outputs
-set_output_delay {*}$inside -min -0.7 $outputs
+set_output_delay {*}$inside -min -0.4 $outputs
 set_input_delay {*}$inside -max 20.0 [get_ports {rst_core_n scan_in*}]
 set_input_delay {*}$inside -min -0.6 [get_ports {rst_core_n scan_in*}]
 set_output_delay {*}$inside -max 20.0 [get_ports scan_out*]

@@ -71,3 +71,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 # Decap cells break M1.b next to some cells, so only plain fill goes in
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Extra hold margin at the registers behind input ports (flow/port_hold.tcl),
+# at the tree and in the ECOs on extracted parasitics
+export PORT_HOLD_MARGIN ?= 0.2
+export PORT_HOLD_MARGIN_ROUTED ?= 0.2

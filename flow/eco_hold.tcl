@@ -35,7 +35,7 @@ if { $mode eq "func" } {
 set_propagated_clock [all_clocks]
 # Port registers keep the flow's extra hold margin for the other level's tree
 source $::env(FLOW_DIR)/port_hold.tcl
-port_hold_margin 0.2
+port_hold_margin $::env(PORT_HOLD_MARGIN_ROUTED)
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/$::env(ECO_OUT)_$mode

@@ -130,7 +130,7 @@ if { $mode eq "func" } {
 }
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/port_hold.tcl
-port_hold_margin 0.2
+port_hold_margin $::env(PORT_HOLD_MARGIN_ROUTED)
 
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)

@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/port_hold.tcl
-port_hold_margin 0.2
+port_hold_margin $::env(PORT_HOLD_MARGIN)
 
 # Level's own clock balance
 set balance $::env(FLOW_DIR)/$::env(DESIGN_NAME)/post_cts.tcl

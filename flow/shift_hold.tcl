@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 source $::env(PRP_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/port_hold.tcl
-port_hold_margin 0.2
+port_hold_margin $::env(PORT_HOLD_MARGIN)
 estimate_parasitics -placement
 
 # Level's own clock balance in this mode

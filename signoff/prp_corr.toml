@@ -26,8 +26,8 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 # Port budgets derived from the top's clock plan (doc/plan.rst)
 [[timing.port]]
 name = ["bc_*", "pass_*", "hyp_*", "prof_*", "busy"]
-input_ns = [-0.6, 2.5]
-output_ns = [-0.7, 2.5]
+input_ns = [-0.3, 2.5]
+output_ns = [-0.4, 2.5]
 
 [[timing.port]]
 name = ["scan_out*"]

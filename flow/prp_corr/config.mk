@@ -29,4 +29,10 @@ export SRAM_CLOCK_PINS = $(PROFILE_SRAM) A_CLK
 # Placement and repair
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.06
+# The port budgets carry their own margin for the top's clock structure. The
+# tree stage keeps 0.1 ns more at the port registers for the shift of the
+# mean register arrival from placement estimate to routing, and the ECOs on
+# extracted parasitics read the routed mean and need none.
+export PORT_HOLD_MARGIN = 0.1
+export PORT_HOLD_MARGIN_ROUTED = 0.0
 export SETUP_SLACK_MARGIN = 0.0
