@@ -522,58 +522,116 @@ at most 0.7 ns. ``clk_smp`` and ``clk_host`` get 2.7 ns of insertion and
 
 The delay that brings the top's core sinks to the partitions' register
 arrival (about 2 ns, the partition's own tree) is a clock structure of its
-own. The tree builder inserts no balancing delay. After it has run, a short
-chain of low-power delay cells (``sg13g2_dlygate4sd3_1``) goes in at the head
-of each of the two top branches, at the wake gate's output and at the free
-gate's output, so that the gated sinks sit on a branch of their own with
-the delay below the gate, and the chain stops with them. The free gate
-(``u_core_free_gate``) is a clock gate held open, which gives the free sinks
-a branch of their own. The flow finds both heads by instance name
-(``u_clocks/u_core_wake_gate/u_cell`` and ``u_clocks/u_core_free_gate/u_cell``)
-and adds cells at the wake gate until the mean arrival of the branch's
-registers is within half a nanosecond (about one cell at the slow corner) of
-the partitions' mean register arrival, and at the free gate until its
-registers' mean is within 0.2 ns of the domain's latest register, so that
-its leaves, which run in idle, need no balance buffer. The leaf balance then
-delays early leaves, the partitions' clock pins among them, until every
-top register of the domain lies within 0.45 ns of the latest, and each
-partition's earliest register within its own span of it: the partition's
-registers span 0.53 ns behind its pin, so the flat domain spans that much,
-and the rest of the 0.7 ns limit is left for the error of the placement
-estimate that the balance runs on. That estimate takes Metal4's wire values for clock nets, which put the
-routed top's registers and partition pins within 0.025 ns of each other at
-the median and spread the registers' error over 0.07 ns (runs/prp-clock-estimate.rst);
-the platform's clock wire values spread it over 0.17 ns.
+own, since the tree builder inserts no balancing delay. It is designed after
+the tree is built, in two steps.
+
+First the branches that run in idle (the core free branch below
+``u_core_free_gate``, the sample and host trees) are sized down until the
+slew at their loads reaches 0.18 ns at the slow corner, because every size
+step costs idle power. Sized down after the delay was set, the free branch
+came 0.37 ns later and set the window for the whole domain. The gated branch
+below ``u_core_wake_gate`` then gets low-power delay cells at its head until
+its mean arrival is within half a nanosecond of the partitions' mean register
+arrival, so that the delay stops with the gate.
+
+Then the window balance walks each domain's tree from the root down. At
+every net, the loads whose sinks are all early share one delay, sized to
+what their least early sink needs, so a gated unit, a row of the host link
+or a pair of partition pins is delayed once. What is left reaches the leaf
+nets, where one delay goes in front of the early registers of each. A
+delay is one buffer or delay cell, or a delay cell ahead of a buffer where
+the loads need drive, or two delay cells ahead of a buffer for more than
+about 1 ns. The flow times every candidate in place (buffers of size 1 to
+16, ``sg13g2_dlygate4sd1_1`` to ``sd3_1``) and takes the smallest that
+covers what the group needs without taking any sink past the latest, with
+the load slew at most 0.2 ns at the slow corner. No delay goes in ahead of
+a clock gate, whose enable is timed against its clock pin and may come
+straight from a port (``host_in_valid``). The gate's branch is delayed below
+it instead, where the delay also stops with the gate. The windows are those
+of the sign-off limits with room for the estimate:
+
+===========  ======  ======================================================
+Domain       Window  Rule
+===========  ======  ======================================================
+clk_core     0.45    every top register within 0.45 ns of the latest sink,
+                     each partition's earliest register within its span
+                     (0.54 ns) plus 0.02 ns of it, 0.03 ns to spare
+clk_host     0.25    port registers within 0.3 ns of the mean, 0.02 ns to
+                     spare
+clk_smp      0.55    0.03 ns to spare
+===========  ======  ======================================================
+
+A partition must end within 0.02 ns of the latest sink, which no cell hits
+exactly, so a delay may take a partition 0.1 ns and a register 0.05 ns past
+the latest sink that the balance started from. The flat core domain then
+spans the partition's 0.54 ns plus at most 0.1 ns, and the estimate's error
+spreads the routed top's registers by about 0.07 ns more. The estimate takes
+Metal4's wire values for clock nets, which put the routed top's registers
+and partition pins within 0.025 ns of each other at the median and spread
+the registers' error over 0.07 ns (runs/prp-clock-estimate.rst); the
+platform's clock wire values spread it over 0.17 ns.
+
+The derates charge each structure on the paths that it does not share. A
+register behind d ns of balance delay meets one without it with 5% of d
+against it for setup and for hold, so the largest delays (about 1.4 ns in
+front of the registers hung straight below the wake gate) cost 0.07 ns on
+those paths at the slow corner and about 0.03 ns at the fast corner. The
+chains of buffers that release 1.1 built a pass at a time cost the same for
+the same delay, and their count was the problem: 1,248 cells (26,541 um2) in
+the top's tree, 0.42 mW of them on branches that run in idle.
 
 A path between a top register and a partition register shares only the root
 multiplexer and the trunk above the gates. Below it each side has about
-3.5 ns of its own at the slow corner and 2.5 ns at the fast corner, so
-sign-off's 5% derate, early and late, takes about 0.35 ns and 0.25 ns from
-such a path. This is the same as with the balancing buffers that the tree
-builder inserted before, and the top's sign-off and the flat timing of both
-levels measure it. Setup has the 0.9 ns margin of the partition port budgets
-for it. Hold at the partition ports rests on the measured spread, not on the
-budget's derivation, and hold buffers repair what it leaves.
+3.5 ns of its own at the slow corner and 1.6 ns at the fast corner, so
+sign-off's 5% derate, early and late, takes about 0.35 ns and 0.16 ns from
+such a path. The top's sign-off and the flat timing of both levels measure
+it. Setup has the 0.9 ns margin of the partition port budgets for it, and
+the minimum budgets below carry it for hold.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Port delays count from the partition's mean register arrival. The top
-registers each signal within 300 um of the partition's pin, and its register
-can be clocked up to 0.7 ns early or late (the flat skew).
+Port delays count from the partition's mean register arrival M. The top
+registers each signal within 300 um of the partition's pin. The maximum
+budgets allow its register the whole 0.7 ns of flat skew on either side,
+since setup has room for it. The minimum budgets take what the window
+balance guarantees instead, because every 0.1 ns there costs a hold cell on
+most of the 115 port paths of each of the four copies.
+
+The partition's registers lie between M - a and M + b behind its pin, with
+a and b about 0.27 ns at the slow corner (span 0.54 ns). The latest core
+sink L is at least the partition's last register, M + b, and at most its
+first register plus the span, 0.02 ns and the 0.1 ns overshoot, so L lies
+between M + b and M + b + 0.12. Each top register lies between L - 0.45 and
+L + 0.05, and the routed tree moves it by up to 0.07 ns against the estimate.
+So the top's port register is clocked between M - 0.25 and M + 0.51 at the
+slow corner. Below the common trunk the clock paths are 0.44 to 0.48 times as
+long at the fast corner, so with a factor of 0.5 the range is M - 0.13 to
+M + 0.26 there. The derates then move each side by 5% of its own part of
+the tree, 1.5 ns at the top's register and 1.6 ns at the partition's, so
+0.16 ns in all.
 
 ===================  ========================================================  ================
 Ports                Derivation                                                Budget (min, max)
 ===================  ========================================================  ================
-inputs               0.7 skew, 0.5 clock to output, 0.4 for 300 um of wire;    -0.6, 2.5 ns
-                     early: -0.7 skew and 0.15 fast clock to output
-outputs              0.7 skew, 0.4 wire and 0.2 setup at the top's register;   -0.7, 2.5 ns
-                     early: the top's register may be 0.7 ns late
+inputs               0.7 skew, 0.5 clock to output, 0.4 for 300 um of wire;    -0.3, 2.5 ns
+                     early: the top's register at M - 0.13, 0.16 of derate,
+                     0.12 fast clock to output, so M - 0.17
+outputs              0.7 skew, 0.4 wire and 0.2 setup at the top's register;   -0.4, 2.5 ns
+                     early: the top's register at M + 0.26 with 0.16 of
+                     derate captures until M + 0.42, less 0.02 of wire
 reset, scan (shift)  16 ns at the top's port, top wiring and skew               -0.6, 20 ns
 ===================  ========================================================  ================
 
 The 2.5 ns maximum leaves the top about 0.9 ns of margin on its side and the
-partition 5.58 ns of the 8.333 ns period.
+partition 5.58 ns of the 8.333 ns period. The scan ports keep the minimum
+budgets of the full skew, since their paths run through lockup latches on
+either side. The flow adds 0.1 ns of hold margin at the port registers at
+the tree stage, where the mean arrival is still estimated from placement,
+and none in the routed ECOs, which read the routed mean. Flat timing of the
+routed levels, at the fast corner in both modes with sign-off's 50 ps of
+hold uncertainty, checks hold at every partition pin
+(``scripts/flat_timing.tcl``).
 
 Power, drop and hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

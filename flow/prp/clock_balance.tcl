@@ -119,63 +119,355 @@ proc mean { values } {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Delays the sinks that lie more than a window below the latest one, by a
-# buffer in front of those on each net, a pass at a time. Only sinks move, so
-# a register hung on a trunk net does not take the trunk with it. A net that
-# lies far below the window gets a delay cell ahead of its buffer, since a
-# buffer adds only about 0.1 ns and a delay cell alone drives a leaf too
-# slowly for the clock slew limit.
-proc balance_leaves { root window passes cell } {
-  set block [ord::get_db_block]
-  for { set pass 0 } { $pass < $passes } { incr pass } {
-    estimate_parasitics -placement
-    set sinks {}
-    set latest 0.0
-    foreach iterm [clock_sinks [$block findNet $root]] {
-      if { [[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne "prp_corr" } {
-        continue
-      }
-      set window_arrivals [sink_arrival $iterm]
-      if { $window_arrivals eq "" } {
-        continue
-      }
-      lassign $window_arrivals arrival last
-      set latest [expr {max($latest, $last)}]
-      lappend sinks [list $iterm $arrival [expr {$last - $arrival}]]
+# Clock pins of registers and partitions that count in a domain's window.
+# SRAM clock pins hang on their output registers' leaves and move with them.
+proc window_sinks { net } {
+  set sinks {}
+  foreach iterm [clock_sinks $net] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] && [$master getName] ne "prp_corr" } {
+      continue
     }
-    # A partition's own registers may span more than the window (0.53 ns
-    # behind the pin in release 1.0's partition), so its pin counts as early
-    # only while its earliest register lies further below the latest than
-    # that span, plus 0.02 ns. Held to the window alone, a partition that is
-    # itself the latest sink was delayed again in every pass, and the latest
-    # arrival with it.
-    set early [dict create]
-    set shortfall [dict create]
-    foreach sink $sinks {
-      lassign $sink iterm arrival span
-      set allowed [expr {max($window, $span + 0.02)}]
-      if { $arrival < $latest - $allowed } {
-        set name [[$iterm getNet] getName]
-        dict lappend early $name $iterm
-        set missing [expr {$latest - $allowed - $arrival}]
-        if { ![dict exists $shortfall $name] || $missing > [dict get $shortfall $name] } {
-          dict set shortfall $name $missing
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# Clock sinks at or below one load of a clock net
+proc load_sinks { iterm } {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if { [$master isBlock] || ([$master isSequential] && ![string match sg13g2_*lgcp_* [$master getName]]) } {
+    return [window_sinks_of_pin $iterm]
+  }
+  if { [string match sg13g2_*lgcp_* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK" } {
+    return {}
+  }
+  set sinks {}
+  foreach output [$inst getITerms] {
+    if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+      lappend sinks {*}[window_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc clock_sink { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [string match sg13g2_*lgcp_* [$master getName]] } {
+    return [expr {[[$iterm getMTerm] getName] ne "CLK"}]
+  }
+  return [expr {[$master isBlock] || [$master isSequential]}]
+}
+
+proc window_sinks_of_pin { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] && [$master getName] ne "prp_corr" } {
+    return {}
+  }
+  return [list $iterm]
+}
+
+# How much later each sink below a load may come, and must come: a register
+# must lie within the window of the latest sink, and a partition's earliest
+# register within the partition's own span of it. A partition must then end
+# within 0.02 ns of the latest, which no cell hits exactly, and a branch whose
+# own spread nearly fills the window leaves as little room. So a delay may
+# take a register 0.05 ns and a partition 0.1 ns past the latest sink that
+# the balance started from, and the windows of the sinks visited after it
+# move up with the new latest.
+set ::register_overshoot 0.05
+set ::balance_tolerance 0.01
+set ::partition_overshoot 0.1
+proc load_window { iterm latest window margin } {
+  set needs {}
+  set heads {}
+  foreach sink [load_sinks $iterm] {
+    set window_arrivals [sink_arrival $sink]
+    if { $window_arrivals eq "" } {
+      continue
+    }
+    lassign $window_arrivals first last
+    if { $last > $first } {
+      lappend needs [expr {$latest - ($last - $first + 0.02) - $first}]
+      lappend heads [expr {$::balance_ceiling + $::partition_overshoot - $last}]
+    } else {
+      lappend needs [expr {$latest - $window + $margin - $first}]
+      lappend heads [expr {$::balance_ceiling + $::register_overshoot - $last}]
+    }
+  }
+  if { [llength $needs] == 0 } {
+    return ""
+  }
+  return [list [tcl::mathfunc::min {*}$needs] [tcl::mathfunc::max {*}$needs] [tcl::mathfunc::min {*}$heads]]
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# A clock gate's enable is timed against its clock pin, and some enables
+# come straight from ports (host_in_valid), so no delay goes in ahead of a
+# gate. Its branch is delayed below it instead, where the delay also stops
+# with the gate.
+proc gated_below { iterm } {
+  set loads [list $iterm]
+  while { [llength $loads] > 0 } {
+    set next {}
+    foreach load $loads {
+      set master [[$load getInst] getMaster]
+      if { [string match sg13g2_*lgcp_* [$master getName]] } {
+        return 1
+      }
+      if { [clock_sink $load] } {
+        continue
+      }
+      foreach output [[$load getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend next {*}[net_loads [$output getNet]]
         }
       }
     }
-    utl::info FLW 908 "$root pass $pass: latest sink at [format %.3f $latest] ns, sinks on [dict size $early] nets earlier than [format %.3f [expr {$latest - $window}]] ns"
-    if { [dict size $early] == 0 } {
-      return
+    set loads $next
+  }
+  return 0
+}
+
+proc pin_of { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc early_arrival { iterms } {
+  set arrivals {}
+  foreach iterm $iterms {
+    set window_arrivals [sink_arrival $iterm]
+    if { $window_arrivals ne "" } {
+      lappend arrivals [lindex $window_arrivals 0]
     }
-    dict for {name loads} $early {
-      delay_loads [$block findNet $name] $loads $cell
-      if { [dict get $shortfall $name] > 0.4 } {
-        set buffer [$block findInst clock_balance_$::clock_balance_cells]
-        set input [$buffer findITerm A]
-        delay_loads [$input getNet] [list $input] sg13g2_dlygate4sd3_1
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
+proc load_slew { iterms } {
+  set slew 0.0
+  foreach iterm $iterms {
+    set slew [expr {max($slew, [get_property [pin_of $iterm] slew_max])}]
+  }
+  return $slew
+}
+
+proc master_area { names } {
+  set area 0
+  foreach name $names {
+    set master [[ord::get_db] findMaster $name]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+# Delay in front of a group of loads of a clock net, sized to what the group
+# needs. One buffer or delay cell goes in first and its size is chosen by
+# timing each candidate in place. Where no single cell gives the group's
+# common shortfall, a second cell goes ahead of it, and then a third. The
+# pick is the smallest structure that covers the target without passing the
+# upper bound; failing that, the one with the most delay below it, and a
+# stage that does not help is taken out again.
+set ::balance_singles {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::balance_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::balance_heads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc remove_stage { cell } {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  set loads [net_loads $output]
+  odb::dbInst_destroy $cell
+  foreach load $loads {
+    set owner [$load getInst]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
+    $load disconnect
+    $load connect $input
+    $owner setDoNotTouch $kept
+  }
+  odb::dbNet_destroy $output
+}
+
+proc sized_delay { net loads common target upper slew_limit } {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach load $loads {
+    lappend sinks {*}[load_sinks $load]
+  }
+  set before [early_arrival $sinks]
+  set cells {}
+  set picks {}
+  foreach stages {1 2 3} {
+    if { $stages == 1 } {
+      delay_loads $net $loads sg13g2_buf_1
+      lappend cells [$block findInst clock_balance_$::clock_balance_cells]
+      set choices [lmap name $::balance_singles { list $name }]
+    } else {
+      set input [[lindex $cells 0] findITerm A]
+      delay_loads [$input getNet] [list $input] sg13g2_buf_1
+      set cells [linsert $cells 0 [$block findInst clock_balance_$::clock_balance_cells]]
+      set choices {}
+      foreach head $::balance_heads {
+        foreach driver $::balance_drivers {
+          if { $stages == 2 } {
+            lappend choices [list $head $driver]
+          } else {
+            foreach middle {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+              lappend choices [list $head $middle $driver]
+            }
+          }
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set best ""
+    foreach choice $choices {
+      foreach cell $cells name $choice {
+        $cell swapMaster [[ord::get_db] findMaster $name]
+      }
+      set delay [expr {[early_arrival $sinks] - $before}]
+      if { $delay > $upper || [load_slew $loads] > $slew_limit } {
+        continue
+      }
+      set area [master_area $choice]
+      set covers [expr {$delay >= $target}]
+      set score [list $covers [expr {$covers ? -$area : $delay}]]
+      if { $best eq "" || [lindex $score 0] > [lindex $best 0]
+           || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1]) } {
+        set best [list {*}$score $choice $delay]
+      }
+    }
+    lappend picks $best
+    if { $best ne "" && [lindex $best 0] } {
+      break
+    }
+  }
+
+  # The last stage that helped
+  set pick ""
+  foreach best $picks {
+    if { $best ne "" && ($pick eq "" || [lindex $best 3] > [lindex $pick 3] + 0.02) } {
+      set pick $best
+    }
+  }
+  if { $pick eq "" } {
+    utl::warn FLW 926 "[$net getName]: no delay within [format %.3f $upper] ns and the slew limit"
+    foreach cell $cells {
+      remove_stage $cell
+    }
+    estimate_parasitics -placement
+    return [list {} 0.0]
+  }
+  while { [llength $cells] > [llength [lindex $pick 2]] } {
+    remove_stage [lindex $cells 0]
+    set cells [lrange $cells 1 end]
+  }
+  foreach cell $cells name [lindex $pick 2] {
+    $cell swapMaster [[ord::get_db] findMaster $name]
+  }
+  estimate_parasitics -placement
+  return [list [lindex $pick 2] [lindex $pick 3]]
+}
+
+# Window balance of a clock domain as a designed delay structure. The nets of
+# the tree are visited from the root down. At each net the loads whose every
+# sink lies early share one sized delay, as much as their least early sink
+# needs, so that a whole gated unit or a partition pair is delayed once ahead
+# of its gate or trunk. What is left reaches the leaves, where one sized cell
+# goes in front of the early registers of each leaf net.
+proc balance_tree { root window margin slew_limit } {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latest [latest_arrival $root]
+  set first_latest $latest
+  set ::balance_ceiling $latest
+  set nets [list [$block findNet $root]]
+  set inserted 0
+  set area 0.0
+  set seen [dict create]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set group {}
+    set common ""
+    set target ""
+    set upper ""
+    foreach load [net_loads $net] {
+      if { [gated_below $load] } {
+        continue
+      }
+      set bounds [load_window $load $latest $window $margin]
+      if { $bounds eq "" } {
+        continue
+      }
+      lassign $bounds need most head
+      if { $need > $::balance_tolerance } {
+        lappend group $load
+        set common [expr {$common eq "" ? $need : min($common, $need)}]
+        set target [expr {$target eq "" ? min($most, $head) : max($target, min($most, $head))}]
+        set upper [expr {$upper eq "" ? $head : min($upper, $head)}]
+      }
+    }
+    if { [llength $group] > 0 } {
+      lassign [sized_delay $net $group $common [expr {min($target, $upper)}] $upper $slew_limit] cells delay
+      set latest [expr {max($latest, [latest_arrival $root])}]
+      incr inserted [llength $cells]
+      set area [expr {$area + [master_area $cells]}]
+      utl::info FLW 927 "[$net getName]: [llength $group] loads [format %.3f $common] to [format %.3f $target] ns early, $cells adds [format %.3f $delay] ns"
+      # The group now hangs on the new cell and is visited again there, unless
+      # the cell gave too little to matter
+      set moved [[lindex $group 0] getNet]
+      set stage [[net_driver $moved] getInst]
+      while { [string match clock_balance_* [$stage getName]] && [[$stage findITerm A] getNet] ne $net } {
+        set inner [[$stage findITerm A] getNet]
+        dict set seen [$inner getName] 1
+        set stage [[net_driver $inner] getInst]
+      }
+      if { $delay >= 0.02 } {
+        lappend nets $moved
+        set group {}
+      } else {
+        dict set seen [$moved getName] 1
+      }
+    }
+    foreach load [net_loads $net] {
+      if { [lsearch -exact $group $load] >= 0 && [$load getNet] eq $net } {
+        continue
+      }
+      if { [clock_sink $load] } {
+        continue
+      }
+      foreach output [[$load getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    foreach load $group {
+      if { ![clock_sink $load] } {
+        foreach output [[$load getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
       }
     }
   }
+  utl::info FLW 908 "$root: latest sink at [format %.3f $first_latest] ns before and [format %.3f $latest] ns after, $inserted cells of [format %.1f $area] um2 in the window balance"
 }
 
 # Latest register arrival behind a clock net, a partition's longest path included

@@ -16,40 +16,43 @@ foreach mux {u_clocks/u_core_clock_mux/u_cell u_clocks/u_smp_clock_mux/u_cell u_
   buffer_net_at [[$inst findITerm X] getNet] [$inst getBBox] sg13g2_buf_16
 }
 
-# Balancing delay of the top's core branches
-# The tree builder balances the partitions' pins with the top's registers and
-# inserts no delay for the partitions' own tree. The delay goes in at the head
-# of the gated and the free branch, below the wake gate, so that it stops
-# with the branch.
-# The free branch is brought within 0.2 ns of the latest register rather
-# than to the mean, since the leaf balance below would otherwise put a buffer
-# in front of most of its scattered leaves, which run in idle.
-estimate_parasitics -placement
-delay_branch u_clocks/u_core_wake_gate/u_cell [partition_arrival] 0.5 sg13g2_dlygate4sd3_1
-delay_branch u_clocks/u_core_free_gate/u_cell [expr {[latest_arrival core_clk] - 0.2}] 0.15 sg13g2_dlygate4sd3_1
-
 # Branches that run in idle
+# They are sized down before any delay is chosen, since a smaller buffer is
+# slower: sized down after the delay, the free branch's latest register came
+# 0.37 ns later and set the window for the whole domain.
 set block [ord::get_db_block]
 downsize_branch [[[$block findInst u_clocks/u_core_free_gate/u_cell] findITerm GCLK] getNet] 0.18
 foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
   downsize_branch [[[$block findInst $mux] findITerm X] getNet] 0.18
 }
 
+# Balancing delay of the top's core branches
+# The tree builder balances the partitions' pins with the top's registers and
+# inserts no delay for the partitions' own tree. The delay goes in at the head
+# of the gated and the free branch, below the wake gate, so that it stops
+# with the branch.
+# The free branch gets its delay from the window balance below, as one sized
+# delay below its gate, so that its scattered leaves, which run in idle, need
+# no cell of their own.
 estimate_parasitics -placement
+delay_branch u_clocks/u_core_wake_gate/u_cell [partition_arrival] 0.5 sg13g2_dlygate4sd3_1
 
-# Early leaves, the partitions' pins among them, are then delayed until
-# every top register of the core domain lies within 0.45 ns of the latest,
-# and each partition's earliest register within its own span (0.53 ns behind
-# the pin) of it. The flat domain then spans the partition's 0.53 ns, and the
-# estimate's error spreads the top's registers by about 0.07 ns more once
-# routed, within the 0.7 ns skew limit.
+# Window balance
+# Every top register of the core domain is brought within 0.45 ns of the
+# latest sink, and each partition's earliest register within its own span
+# (0.54 ns behind the pin) of it, with 0.03 ns to spare. A gated unit or a
+# pair of partition pins whose sinks are all early gets one sized delay below
+# its gate or on its trunk, and the registers left early one sized delay on
+# their leaf (flow/prp/clock_balance.tcl). The flat domain then spans the
+# partition's 0.54 ns and up to 0.1 ns of overshoot, and the estimate's error
+# spreads the top's registers by about 0.07 ns more once routed, within the
+# 0.7 ns skew limit.
 # The host and sample domains get the same, since their free registers hang
 # on the root while the gated ones sit below a gate and its tree. The host's
 # window is 0.25 ns, because its port registers must lie within 0.3 ns of
-# its mean. Their leaves take a smaller buffer than the core's, since most
-# of them run in idle.
-balance_leaves core_clk 0.45 12 sg13g2_buf_8
-balance_leaves host_clk 0.25 8 sg13g2_buf_4
-balance_leaves smp_clk 0.55 8 sg13g2_buf_4
+# its mean.
+balance_tree core_clk 0.45 0.03 0.2
+balance_tree host_clk 0.25 0.02 0.2
+balance_tree smp_clk 0.55 0.03 0.2
 
 estimate_parasitics -placement
