@@ -67,6 +67,7 @@ signoff: signoff-prp_corr signoff-prp
 	$(MAKE) -k checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) hold-closure || status=1; \
+	$(MAKE) recovery-figures CHECK_DIR=build/checks || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%

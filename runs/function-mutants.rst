@@ -174,5 +174,8 @@ configuration unit's own gate opens only after the word has been loaded, and
 by the time it takes ``time_core`` the synchronizers have been refreshed.
 Only the latency shows the warm-up.
 
-Gate-level simulation was not run, since the netlists predate the wake
-gates, and coverage was not run for this change.
+Gate-level simulation and coverage have since run on netlists with the
+wake gates: sign-off's ``gatesim`` and ``coverage`` checks passed at both
+levels in release 1.1 (``runs/release-1.1.rst``), on the synthesized and
+routed netlists of that build, with lines and branches covered at 98.7% and 97.8% in the
+partition and 98.1% and 97.1% at the top.

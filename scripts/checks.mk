@@ -23,7 +23,7 @@ CHECK_LEVELS := prp_corr prp
 
 checks: $(addprefix check-clocks-,$(CHECK_LEVELS)) $(addprefix check-hold-buffers-,$(CHECK_LEVELS)) \
         $(addprefix idle-power-,$(CHECK_LEVELS)) $(addprefix four-state-,$(CHECK_LEVELS)) \
-        check-outline-prp flat-timing-prp
+        check-outline-prp flat-timing-prp idle-breakdown-prp
 
 # Insertion delay and skew, each mode at the slow and fast corners
 $(addprefix check-clocks-,$(CHECK_LEVELS)): check-clocks-%:
@@ -68,7 +68,7 @@ $(addprefix idle-power-,$(CHECK_LEVELS)): idle-power-%:
 # Idle power of the top by line of its budget, on the activity that
 # idle-power-prp left in the work folder
 .PHONY: idle-breakdown-prp
-idle-breakdown-prp:
+idle-breakdown-prp: idle-power-prp
 	@mkdir -p $(CHECK_DIR)/prp
 	set -o pipefail; POWER_DB=$(CHECK_RESULTS_prp)/$(CHECK_STAGE).odb POWER_SDC=constraints/prp_func.sdc \
 	  POWER_IDLE_SAIF=$(CHECK_DIR)/power/$(IDLE_POWER_SCOPE_prp)/idle.saif \
