@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, a second time later on the plan as it then
-stood, and a third time on the change of the clocking plan that added the
-wake gates, before the RTL took it. Each finding below has the case that failed, its severity, the fix now
+stood, a third time on the change of the clocking plan that added the
+wake gates, before the RTL took it, and a fourth time on the top's window
+balance and the partition port budgets derived from it. Each finding below has the case that failed, its severity, the fix now
 in the plan or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/prp_tb.sv`` at the
 top, ``tb/prp_corr_tb.sv`` for the partition).
@@ -259,3 +260,62 @@ did, and the plan now says what the RTL does.
        not in reset, and ``doc/interface.rst`` states that a core reset cuts
        an inbound packet. This predates the wake gates.
      - top run ``reset_core``
+
+Fourth review: window balance and port budgets
+----------------------------------------------
+
+The reviewer had the requirements, the changed "Clock budgets" and
+"Partition port budgets" of the plan and the flow's balance, and worked
+them on a routed development build of the top and partition with the new
+structure (the top's flow extraction at each corner, the partition's
+sign-off extraction). It checked each window at both corners
+(``scripts/check_clocks.tcl``), the branches that run in idle
+(``scripts/idle_breakdown.tcl``), scan shift across the balanced leaves and
+the lockup latches, hold at the partition pins (``scripts/flat_timing.tcl``)
+and hold and setup at the SRAM pins. Every window was met: core flat
+0.572 ns slow and 0.295 ns fast, host 0.227 ns, sample 0.393 ns, scan flat
+0.572 ns. No balance delay sits ahead of a clock gate, the 42 lockup latches
+are within 0.015 ns of their launching flops, flat hold into the partitions
+was +0.457 ns (functional) and +0.363 ns (shift) at the fast corner, and the
+SRAM pins met hold by +0.05 ns. The top's sign-off did not run on that
+build. Two findings were faults of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The idle budget of 1.9 mW was set as 11% of about 17 mW at full load.
+       With the balance chains gone from the gated branches, full load is
+       13.30 mW and idle 1.938 mW (14.6%), with the core free branch at
+       0.76 mW against 0.5, the host free branch at 0.26 against 0.2 and the
+       last line at 0.53 against 0.25.
+     - serious (plan text)
+     - The plan derives the idle budget again from the measured full load
+       (2.0 mW at 15%), counts each free branch's own balance and delay
+       cells in its line and gives what sets each line. The 15% limit
+       itself is met, with 0.4 points to spare, and the core free branch's
+       tree stays listed as the largest line to cut.
+     - ``scripts/idle_power`` and ``scripts/idle_breakdown.tcl`` in
+       ``make signoff``
+   * - B2
+     - The port budget derivation scaled the slow-corner range by 0.5 to the
+       fast corner. The top's clock paths shrink to 0.39 to 0.42 of their
+       slow length and the partition's to 0.46 to 0.48, so a top port
+       register lies earlier against the partition's mean at the fast
+       corner than the scaling gave (M - 0.125 ns measured against
+       M - 0.160 at the slow corner, a ratio of 0.78), and the input margin
+       was 0.07 ns, not 0.13.
+     - minor
+     - The plan derives the fast range from the two sides' own scaling
+       (fast offset 0.64 times the slow one less 0.03 ns, fitted at both
+       ends of the routed range) and states the margins left: 0.08 ns at the
+       inputs and none beyond the derivation at the outputs.
+     - ``scripts/flat_timing.tcl`` at the fast corner in both modes
+       (partition-pin hold)
+

@@ -600,31 +600,42 @@ most of the 115 port paths of each of the four copies.
 
 The partition's registers lie between M - a and M + b behind its pin, with
 a and b about 0.27 ns at the slow corner (span 0.54 ns). The latest core
-sink L is at least the partition's last register, M + b, and at most its
-first register plus the span, 0.02 ns and the 0.1 ns overshoot, so L lies
-between M + b and M + b + 0.12. Each top register lies between L - 0.45 and
-L + 0.05, and the routed tree moves it by up to 0.07 ns against the estimate.
-So the top's port register is clocked between M - 0.25 and M + 0.51 at the
-slow corner. Below the common trunk the clock paths are 0.44 to 0.48 times as
-long at the fast corner, so with a factor of 0.5 the range is M - 0.13 to
-M + 0.26 there. The derates then move each side by 5% of its own part of
-the tree, 1.5 ns at the top's register and 1.6 ns at the partition's, so
-0.16 ns in all.
+sink L is at least the partition's last register, M + b. The balance holds
+the partition's first register within its span and 0.02 ns of L, and a
+later register may then take L up by its 0.05 ns overshoot, so L is at most
+M + b + 0.07. Each top register lies at or below L and at least 0.45 ns
+less 0.03 ns of margin below it, and the routed tree moves it by up to
+0.07 ns against the estimate. So the top's port register is clocked between
+M - 0.23 and M + 0.41 at the slow corner.
+
+The two sides do not scale alike to the fast corner: below the common trunk
+the top's clock paths shrink to 0.39 to 0.42 of their slow length and the
+partition's to 0.46 to 0.48, so a top register lies earlier against M at the
+fast corner than at the slow one. On the routed development build of this
+structure the top's registers lay between M - 0.23 and M + 0.17 at the slow
+corner and between M - 0.18 and M + 0.08 at the fast one, which a fast
+offset of 0.64 times the slow one less 0.03 ns fits at both ends. The range
+at the fast corner is then M - 0.18 to M + 0.24. The derates move each side
+by 5% of its own part of the tree, 1.5 ns at the top's register and 1.6 ns
+at the partition's, so 0.16 ns in all.
 
 ===================  ========================================================  ================
 Ports                Derivation                                                Budget (min, max)
 ===================  ========================================================  ================
 inputs               0.7 skew, 0.5 clock to output, 0.4 for 300 um of wire;    -0.3, 2.5 ns
-                     early: the top's register at M - 0.13, 0.16 of derate,
-                     0.12 fast clock to output, so M - 0.17
+                     early: the top's register at M - 0.18, 0.16 of derate,
+                     0.12 fast clock to output, so M - 0.22
 outputs              0.7 skew, 0.4 wire and 0.2 setup at the top's register;   -0.4, 2.5 ns
-                     early: the top's register at M + 0.26 with 0.16 of
-                     derate captures until M + 0.42, less 0.02 of wire
+                     early: the top's register at M + 0.24 with 0.16 of
+                     derate captures until M + 0.40
 reset, scan (shift)  16 ns at the top's port, top wiring and skew               -0.6, 20 ns
 ===================  ========================================================  ================
 
 The 2.5 ns maximum leaves the top about 0.9 ns of margin on its side and the
-partition 5.58 ns of the 8.333 ns period. The scan ports keep the minimum
+partition 5.58 ns of the 8.333 ns period. The minimum budgets keep 0.08 ns
+beyond the derivation at the inputs and none at the outputs, where the
+derivation already counts every overshoot at once and the flat timing of
+the routed levels measures what is left. The scan ports keep the minimum
 budgets of the full skew, since their paths run through lockup latches on
 either side. The flow adds 0.1 ns of hold margin at the port registers at
 the tree stage, where the mean arrival is still estimated from placement,
@@ -658,16 +669,26 @@ domain and the partitions' clock feed run.
 The top's idle budget follows from what keeps running. Before the wake gates
 (``runs/prp-idle-power.rst``) the top drew 9.30 mW idle against 20.14 mW at
 full load, with 5.65 mW in ungated clock buffers, 2.0 mW of it in 115
-balancing buffers. Without them, and with the port data held between words,
-full load comes to about 17 mW, so idle must stay under about 2.5 mW:
+balancing buffers. The first budget took full load at about 17 mW and gave
+idle 1.9 mW. The window balance of one sized delay per group (see "Clock
+budgets") took about 1,100 balance buffers out of the gated branches, which
+switch at full load only, and full load fell to 13.3 mW on the routed
+development build, while idle fell less, from 2.04 to 1.94 mW. At 15% the
+top may draw 2.0 mW idle. Each line below is what keeps running there, with
+the balance and delay cells of its own branch counted in it:
 
-===========================================  ==========
-Still running in idle                        Budget, mW
-===========================================  ==========
-sample domain (time base, capture, tree)     0.7
-core free branch (about 70 registers)        0.5
-partitions' clock feed                       0.25
-host free registers and tree                 0.2
-gates, delay cells, logic and leakage        0.25
-total, about 11% of full load                1.9
-===========================================  ==========
+=============================================  ==========  =====================================
+Still running in idle                          Budget, mW  What sets it
+=============================================  ==========  =====================================
+sample domain (time base, capture, tree)       0.3         300 registers at 0.5 uW each
+core free branch (72 registers and tree)       0.8         4.8 uW a register at 120 MHz, and a
+                                                           tree of 37 cells that spans the die,
+                                                           since the synchronizers and enables
+                                                           sit beside their units
+partitions' clock feed and its delay           0.3         two delays of 0.5 ns that drive a
+                                                           pair of partition pins each
+host free registers, tree and delay            0.35        37 registers and 1.2 ns of delay to
+                                                           the host window
+gates, hold cells on port data, logic, leakage 0.25
+total, 15% of full load                        2.0
+=============================================  ==========  =====================================
