@@ -160,9 +160,9 @@ Partition budgets
 ==========================================  =======================  =======================
 Ports                                       func, min and max (ns)   shift, min and max (ns)
 ==========================================  =======================  =======================
-``bc_*``, ``pass_*`` and ``hyp_*`` inputs,  -0.6, 2.5                -0.6, 2.5
+``bc_*``, ``pass_*`` and ``hyp_*`` inputs,  -0.3, 2.5                -0.3, 2.5
 ``prof_rd_valid``, ``prof_rd_addr``
-``pass_done``, ``prof_rd_*`` outputs,       -0.7, 2.5                -0.7, 2.5
+``pass_done``, ``prof_rd_*`` outputs,       -0.4, 2.5                -0.4, 2.5
 ``busy``
 ``scan_out``                                -0.7, 2.5                -0.7, 20.0
 ``scan_in``                                 constant 0               -0.6, 20.0
@@ -173,8 +173,12 @@ The partition's clock is ``clk_core`` in func and ``clk_scan`` on the same
 pin in shift. Its data ports are registered inside, and the top registers
 each of them within 300 um of the pin. The 2.5 ns maximum leaves the top
 about 0.9 ns of margin on its side after 0.7 ns of skew, 0.5 ns of clock to
-output and 0.4 ns of wire. The derivation is in the plan, section "Partition
-port budgets".
+output and 0.4 ns of wire. The minimum delays of the data ports rest on the
+top's clock structure, which clocks the top's port registers between
+0.18 ns before and 0.24 ns after the partition's mean register arrival at
+the fast corner. A chip that used the partition on its own would have to
+keep its own registers within that range or repair hold on its side. The
+derivation is in the plan, section "Partition port budgets".
 
 Clocks
 ------

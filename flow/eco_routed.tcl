@@ -203,8 +203,43 @@ proc electrical_violations {} {
 # register 210 um away, at 68.55 fF against 64 through two rounds. Such a pin
 # gets a buffer beside it, just outside the macro's pin edge, which takes the
 # wire off the macro; detailed placement then legalizes it.
-proc buffer_macro_outputs { cell } {
+proc buffer_macro_outputs { cell margin } {
   set block [ord::get_db_block]
+
+  # SRAM outputs are held to their Liberty limit less the repair's margin.
+  # repair_design keeps its margin on the cells that it can size but never
+  # buffers a macro's output, and in the clean build at 86d705a the flow read
+  # the capture SRAM's B_DOUT[20] under its 64 fF where sign-off read 64.39 fF.
+  set limits [dict create]
+  foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if { ![regexp {(RM_IHPSG13_\w+?)_slow_} [file tail $lib] -> master] } {
+      continue
+    }
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    foreach {-> value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+      if { ![dict exists $limits $master] || $value < [dict get $limits $master] } {
+        dict set limits $master $value
+      }
+    }
+  }
+  set tightened 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $limits $master] } {
+      continue
+    }
+    set limit [expr {[dict get $limits $master] * (1.0 - $margin / 100.0)}]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set_max_capacitance $limit [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        incr tightened
+      }
+    }
+  }
+  utl::info FLW 963 "$tightened SRAM outputs held to their capacitance limit less $margin%"
+
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
   set report [sta::redirect_string_end]
@@ -489,7 +524,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # the antenna rule (a ratio of 587 against 200).
   if { $mode eq "func" } {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-    buffer_macro_outputs sg13g2_buf_4
+    buffer_macro_outputs sg13g2_buf_4 $cap_margin
   } else {
     set guarded [guard_nets $guard_file]
   }
