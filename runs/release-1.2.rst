@@ -1,0 +1,65 @@
+Release 1.2: one clean run after the power and area recovery
+============================================================
+
+Release 1.2 is made by one ``make -j2 signoff`` and then ``make handoff``
+from an empty build in a fresh clone placed beside the locked limits, so
+that sign-off's lock check runs. The changes against release 1.1 are in
+``runs/recovery-1.2.rst``.
+
+First run, 86d705a
+------------------
+
+The clone at 86d705a ran from 20:38 to 23:30 UTC (171 minutes, with other
+runs on the machine), and ``make handoff`` and ``make integration-tables``
+followed by 23:33.
+
+====================  ==============================================================
+Level                 Sign-off
+====================  ==============================================================
+``prp_corr``          ``SIGNOFF PASS prp_corr: 29 passed; not applicable: frozen,
+                      rebuilt, levels, faults, record``
+``prp``               ``SIGNOFF FAIL prp (not signed off): 29 passed; failed:
+                      electrical; not applicable: frozen, rebuilt, faults, record``
+====================  ==============================================================
+
+The lock check passed at both levels. The top's one miss::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cap_ram1/u_macro/B_DOUT[20] 64.39 fF (at most 64)
+
+The flow's routed ECO had read that pin under its limit, so it was not
+buffered. repair_design keeps its 10% capacitance margin only on cells that
+it can size, and the macro-output buffering checked the bare limit. The fix
+(7111c1e) holds every SRAM output to its Liberty limit less the same 10%
+before the buffering; the partition's worst SRAM output read 53.02 fF in
+sign-off, under the new 57.6 fF, and its routed ECO buffered none in a
+development rerun, with the same slacks.
+
+Every other check of the run passed:
+
+=============================  ==============  ==============
+Figure                         ``prp_corr``    ``prp``
+=============================  ==============  ==============
+setup slack (slow)             +0.101 ns       +0.130 ns
+hold slack (fast)              +0.048 ns       +0.056 ns
+power (top workload)           21.68 mW        101.88 mW
+cell area                      290,390 um2     410,760 um2
+=============================  ==============  ==============
+
+========================================  =========================================================
+Own check                                 Result
+========================================  =========================================================
+clocks, both levels, both modes           passed (core flat 0.572 ns, sample 0.384, host 0.221,
+                                          scan flat 0.572 ns at the slow corner)
+hold-buffer area                          passed: partition 2.29%, top 2.13%
+idle power                                passed: partition 5.1%, top 14.6%, processor 5.7%
+flat timing                               passed in both modes at both corners; hold into the
+                                          partitions +0.475 ns and out of them +0.606 ns in func
+                                          mode at the fast corner
+outline, exception proof                  passed
+========================================  =========================================================
+
+Second run, 7111c1e
+-------------------
+
+A new clone at 7111c1e started from an empty build at 22:20 UTC. Its result
+is recorded here when it ends.

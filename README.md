@@ -19,15 +19,19 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Release 1.1: both levels signed off.** A clean `make -j2 signoff` at
-0155cef, from an empty build in a fresh clone, gave the partition `SIGNOFF
-PASS` and the top one setup path 0.032 ns short. A top-only setup round on
-the routed database and a fix to the own idle-power check (41f35a1) were
-then run with `make -j2 signoff` on the same build, which rebuilt only what
-they changed: `SIGNOFF PASS` at both levels, with every own check passing
-and exit status 0 ([runs/release-1.1.rst](runs/release-1.1.rst)). Nothing
-stands in `signoff/pending`. The figures below are from that run at
-41f35a1 unless stated.
+**Release 1.1 (41f35a1) is the last signed-off release. Release 1.2 is
+being made.** Release 1.2 takes back power and area that closure spent
+([runs/recovery-1.2.rst](runs/recovery-1.2.rst)): the top's leaf balance is
+one sized delay per group of early loads (127 balance cells where release
+1.1 had 1,248), and the partition's minimum port budgets are derived from
+that clock structure, which took its hold cells from 762 to 408. Over the
+processor, standard-cell area fell by 47,024 um2 and hold cells by 1,313,
+with every level still meeting timing. Its first clean run at 86d705a
+signed off the partition and failed the top on one SRAM output at 64.39 fF
+against 64 fF; every other check and every own script passed
+([runs/release-1.2.rst](runs/release-1.2.rst)). The fix is at 7111c1e, and a
+second clean run from empty at that commit is in progress. The table below
+is from release 1.1 at 41f35a1.
 
 The top has wake gates over its core and host clocks (RTL b6a14e9, with its
 reason in [runs/prp-idle-power.rst](runs/prp-idle-power.rst)); its idle
@@ -87,9 +91,16 @@ fixed at the freeze.
 
 ### Open
 
+- Release 1.2 is not signed off yet: its first clean run (86d705a) failed
+  the top's electrical check on one capture SRAM output; the second, at
+  7111c1e, is running.
 - Release 1.1 came from two `make signoff` runs on one build (0155cef from
   empty, then 41f35a1 on the same build for the top's setup round), not
   from a single run at one commit.
+- The top's idle share is 14.6% in release 1.2's first build (limit 15%),
+  against 12.6% in release 1.1, because full load fell from 16.1 to
+  13.3 mW; idle power itself fell. The core free branch (0.79 mW) is the
+  largest idle line.
 - Mutants at `--seed 3` at the top reach 22 of 30 (bar 26) on the RTL of
   b6a14e9; every survivor is listed in
   [runs/function-mutants.rst](runs/function-mutants.rst).
@@ -97,14 +108,12 @@ fixed at the freeze.
   ports (wake-up latency, transmit stamp); a probe inside the design is
   refused by sign-off's bench rules, so a host gate left open shows only in
   the idle-power figure.
-- The top's leaf balance leaves chains of up to five clock buffers in front
-  of some leaves (308 cells in the clock network); idle power is met, but
-  one delay cell a leaf would be smaller.
 - The flow's own drop analysis at the top is skipped; sign-off's grid and IR
   checks judge the top.
 - `doc/integration.rst` gives its clock, drop, power, hold and model
   and scan-chain figures from release 1.1, but its pin and reset tables
-  still from the 9651207 build.
+  still from the 9651207 build; `make integration-tables` now generates the
+  pin tables from a build, for release 1.2.
 
 ## Tools
 
