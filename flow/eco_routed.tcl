@@ -206,10 +206,12 @@ proc electrical_violations {} {
 proc buffer_macro_outputs { cell margin } {
   set block [ord::get_db_block]
 
-  # SRAM outputs are held to their Liberty limit less the repair's margin.
+  # SRAM outputs are held to their Liberty limit less a margin of their own.
   # repair_design keeps its margin on the cells that it can size but never
-  # buffers a macro's output, and in the clean build at 86d705a the flow read
-  # the capture SRAM's B_DOUT[20] under its 64 fF where sign-off read 64.39 fF.
+  # buffers a macro's output. Sign-off's slow corner takes 1.12 times the
+  # extracted capacitance, and in the clean builds at 86d705a and 7111c1e the
+  # flow read the capture SRAM's B_DOUT[20], a single long net, under 57.6 fF
+  # where sign-off read 64.39 fF against 64. A margin of 15% covers the 1.12.
   set limits [dict create]
   foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
     if { ![regexp {(RM_IHPSG13_\w+?)_slow_} [file tail $lib] -> master] } {
@@ -524,7 +526,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # the antenna rule (a ratio of 587 against 200).
   if { $mode eq "func" } {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-    buffer_macro_outputs sg13g2_buf_4 $cap_margin
+    buffer_macro_outputs sg13g2_buf_4 15
   } else {
     set guarded [guard_nets $guard_file]
   }
