@@ -17,6 +17,60 @@ Each level and mode is one OpenROAD session. All four passed the script's
 own checks: every loaded net annotated, every register clocked, and every
 class that the level has matched and timed.
 
+Release 1.2, first clean build
+------------------------------
+
+The script ran in the first clean ``make signoff`` of release 1.2 at
+86d705a (``runs/release-1.2.rst``), on sign-off's export and fast-corner
+SPEF of that build, in functional mode. Against release 1.1 the partition's
+hold cells fell from 762 to 408 and the top's rose from 432 to 535.
+
+Partition, functional mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            1603     0.121     40     653.2      0       0.0     0.745     0.846     0.102     0.133      0  u_lag_bank/g_cell[11].u_cell/acc_q[8]_reg/SCD
+  reset             85     0.168      2      32.7      0       0.0     0.910     1.006     0.096     0.126      0  u_front/u_reset_sync/sync_stage2_q_reg/D
+  crossing           0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  sram             280     0.048    185    3021.0      0       0.0     0.754     0.856     0.102     0.523      0  u_prof_ram0/u_macro/A_DIN[55]
+  partition        180     0.070    167    2727.0      0       0.0     0.751     0.765     0.013     0.534      1  prof_rd_data[15]
+  host_fe            0         -      0       0.0      0       0.0         -         -         -         -      -  -
+  rest            1459     0.089     14     228.6      0       0.0     0.748     1.002     0.254     0.303      0  u_front/pass_read_reg/D
+  hold cells: 408, 6662.5 um2; 20 charged through an endpoint without a hold check in this mode
+
+Top, functional mode::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            3410     0.066    107    1747.3      0       0.0     1.301     1.480     0.179     0.145      0  u_timebase/time_core[7]_reg/SCD
+  reset           1562     0.105      0       0.0      0       0.0     0.883     0.980     0.097     0.135      0  u_clocks/u_host_reset_sync/sync_stage2_q_reg/D
+  crossing        1212     0.080     13     212.3      0       0.0     0.846     0.974     0.128     0.137      0  u_host_link/in_words_q[502]_reg/D
+  sram             269     0.056    262    4278.4      0       0.0     1.319     1.413     0.095     0.436      1  u_ref_ram1/u_macro/A_DIN[5]
+  partition        216     0.526      0       0.0      0       0.0     1.260     0.706    -0.554     0.160      0  u_corr2/hyp_phase_step[7]
+  host_fe           95     0.159    111    1812.6      0       0.0     0.905     0.890    -0.015     0.194      0  host_out_data[15]
+  rest            2063     0.083     42     685.8      0       0.0     0.874     0.994     0.120     0.135      0  u_host_link/g_out_write_sync[1].u_sync/sync_out_reg/D
+  two-port SRAM write side: 86 endpoints, worst 0.056 ns at u_cap_ram0/u_macro/A_DIN[18]
+  hold cells: 535, 8736.3 um2; 9 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 82, 1284.6 um2
+
+What sets each class, and what was taken back:
+
+* Partition ports (285 to 167 a copy): the minimum budgets, which now come
+  from the top's clock structure, and the flow's extra margin at the port
+  registers, now 0.1 ns at the tree and none once routed. The top's view of
+  the pins still shows +0.526 ns of hold, and flat timing +0.475 ns into
+  the partitions and +0.606 ns out of them at the fast corner.
+* Scan and rest in the partition (147 to 40 and 136 to 14): the same
+  margin, since the port registers are scan flops and the extra
+  uncertainty sat on their clock pins for every hold check there.
+* SRAM inputs (191 to 185 in the partition, 129 to 262 at the top): the
+  SRAM's hold time against a clock pin that hangs on its output registers'
+  leaf. At the top that leaf now carries its own balance delay while the
+  writers sit elsewhere, which the clock structure could carry by keeping
+  SRAM-hosting leaves out of the leaf delays; not done in this release.
+* Host and front-end ports (121 to 111): the specification's 0.0 ns minimum
+  input budgets against registers about 0.9 ns into the host tree.
+* Crossings (20 to 13) and reset (3 to 2): local paths into synchronizer
+  stages; no change was aimed at them.
+
 Release 1.1 build
 -----------------
 

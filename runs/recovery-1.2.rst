@@ -57,9 +57,12 @@ hold, skew and idle power. No sign-off figure was lost: the partition's
 setup rose, the top's fell by 0.013 ns and stays the second thinnest, and
 the flat domains stay within 0.7 ns.
 
-The top's hold cells rose by 103. Its registers now sit up to 0.2 ns earlier
-(core insertion 3.662 to 3.462 ns), and the host ports' hold repair took
-most of the new cells. The top's idle share rose from 12.6% to 14.6% although
+The top's hold cells rose by 103, all of them and more in the SRAM input
+class (129 to 262, ``runs/hold-closure.rst``): an SRAM clock pin hangs on
+its output registers' leaf and takes that leaf's balance delay, while the
+registers that write it sit on other leaves, so its write side now captures
+about 0.1 ns after the launch. The scan, crossing and host classes took
+fewer cells than before. The top's idle share rose from 12.6% to 14.6% although
 its idle power fell, because full load fell more: the 1,100 balance buffers
 that went were on gated branches, which switch at full load only. The
 plan's idle budget was set against about 17 mW of full load and is derived

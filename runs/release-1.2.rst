@@ -61,5 +61,16 @@ outline, exception proof                  passed
 Second run, 7111c1e
 -------------------
 
-A new clone at 7111c1e started from an empty build at 22:20 UTC. Its result
-is recorded here when it ends.
+A new clone at 7111c1e started from an empty build at 22:20 UTC and signed
+off the partition again (``SIGNOFF PASS prp_corr: 29 passed``). The top's
+routed ECO held 192 SRAM outputs to 57.6 fF and still buffered only
+``B_DOUT[18]``, as in the first run::
+
+  [INFO FLW-0963] 192 SRAM outputs held to their capacitance limit less 10%
+  [INFO FLW-0961] 1 macro outputs over their capacitance limit buffered with sg13g2_buf_4
+
+So the flow reads ``B_DOUT[20]`` (one flop at the end of a long net) under
+57.6 fF, where sign-off reads 64.39 fF: sign-off's slow corner takes 1.12
+times the extracted capacitance (its ``corners`` note on the kit's
+extraction rules). The margin on SRAM outputs is 15% at da475a1, which
+covers the factor with 3% to spare.

@@ -29,8 +29,11 @@ processor, standard-cell area fell by 47,024 um2 and hold cells by 1,313,
 with every level still meeting timing. Its first clean run at 86d705a
 signed off the partition and failed the top on one SRAM output at 64.39 fF
 against 64 fF; every other check and every own script passed
-([runs/release-1.2.rst](runs/release-1.2.rst)). The fix is at 7111c1e, and a
-second clean run from empty at that commit is in progress. The table below
+([runs/release-1.2.rst](runs/release-1.2.rst)). A second clean run at 7111c1e,
+with a 10% capacitance margin on SRAM outputs, reached the top's routed ECO
+with the same single buffer, since the flow reads that net under 57.6 fF
+and sign-off's slow corner takes 1.12 times the extracted capacitance; the
+margin is 15% at da475a1, and release 1.2 needs one more clean run there. The table below
 is from release 1.1 at 41f35a1.
 
 The top has wake gates over its core and host clocks (RTL b6a14e9, with its
@@ -92,8 +95,12 @@ fixed at the freeze.
 ### Open
 
 - Release 1.2 is not signed off yet: its first clean run (86d705a) failed
-  the top's electrical check on one capture SRAM output; the second, at
-  7111c1e, is running.
+  the top's electrical check on one capture SRAM output, the second
+  (7111c1e) did not change that net, and the fix at da475a1 still needs its
+  clean run.
+- The top's SRAM input hold class took 262 hold cells (129 in release 1.1),
+  because an SRAM clock pin takes its leaf's balance delay while its
+  writers sit on other leaves.
 - Release 1.1 came from two `make signoff` runs on one build (0155cef from
   empty, then 41f35a1 on the same build for the top's setup round), not
   from a single run at one commit.
