@@ -72,5 +72,7 @@ routed ECO held 192 SRAM outputs to 57.6 fF and still buffered only
 So the flow reads ``B_DOUT[20]`` (one flop at the end of a long net) under
 57.6 fF, where sign-off reads 64.39 fF: sign-off's slow corner takes 1.12
 times the extracted capacitance (its ``corners`` note on the kit's
-extraction rules). The margin on SRAM outputs is 15% at da475a1, which
-covers the factor with 3% to spare.
+extraction rules). The run was stopped at the top's final stage, before its
+sign-off, since the routed database held that net as the first run's had.
+The margin on SRAM outputs is 15% at da475a1, which covers the factor with
+3% to spare.
