@@ -206,12 +206,12 @@ proc electrical_violations {} {
 proc buffer_macro_outputs { cell margin } {
   set block [ord::get_db_block]
 
-  # SRAM outputs are held to their Liberty limit less a margin of their own.
+  # SRAM outputs over their Liberty limit less a margin, at the slow corner
   # repair_design keeps its margin on the cells that it can size but never
-  # buffers a macro's output. Sign-off's slow corner takes 1.12 times the
-  # extracted capacitance, and in the clean builds at 86d705a and 7111c1e the
-  # flow read the capture SRAM's B_DOUT[20], a single long net, under 57.6 fF
-  # where sign-off read 64.39 fF against 64. A margin of 15% covers the 1.12.
+  # buffers a macro's output. With both corners loaded, report_check_types
+  # -violators left out the capture SRAM's B_DOUT[20] (61.8 fF of wire at the
+  # slow corner), which its -verbose form and sign-off put over the 64 fF
+  # limit, so each output's load is read here from report_net.
   set limits [dict create]
   foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
     if { ![regexp {(RM_IHPSG13_\w+?)_slow_} [file tail $lib] -> master] } {
@@ -226,7 +226,8 @@ proc buffer_macro_outputs { cell margin } {
       }
     }
   }
-  set tightened 0
+  set checked 0
+  set over {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if { ![dict exists $limits $master] } {
@@ -234,35 +235,31 @@ proc buffer_macro_outputs { cell margin } {
     }
     set limit [expr {[dict get $limits $master] * (1.0 - $margin / 100.0)}]
     foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        set_max_capacitance $limit [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        incr tightened
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      incr checked
+      sta::redirect_string_begin
+      report_net -corner slow -digits 6 [get_full_name [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]]
+      set text [sta::redirect_string_end]
+      if { [regexp {Number of loads: *0\y} $text] } {
+        continue
+      }
+      if { ![regexp {Total capacitance: *([0-9.eE+-]+)-([0-9.eE+-]+)} $text -> low high] } {
+        puts $text
+        utl::error FLW 964 "no total capacitance in the report of [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      if { $high > $limit } {
+        lappend over $iterm
       }
     }
   }
-  utl::info FLW 963 "$tightened SRAM outputs held to their capacitance limit less $margin%"
+  utl::info FLW 963 "$checked SRAM outputs checked against their capacitance limit less $margin%, [llength $over] over"
 
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set report [sta::redirect_string_end]
   set buffered 0
-  foreach line [split $report \n] {
-    if { ![string match "*(VIOLATED)*" $line] } {
-      continue
-    }
-    set name [lindex $line 0]
-    set pin [get_pins -quiet $name]
-    if { [llength $pin] != 1 || [get_property $pin direction] ne "output" } {
-      continue
-    }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if { $inst eq "NULL" || ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    if { $iterm eq "NULL" } {
-      utl::error FLW 962 "no database pin for $name"
-    }
+  foreach iterm $over {
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     # Just outside the macro's edge at the pin: below a pin on the bottom
     # edge, above one on the top
     set box [$iterm getBBox]
@@ -526,7 +523,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # the antenna rule (a ratio of 587 against 200).
   if { $mode eq "func" } {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-    buffer_macro_outputs sg13g2_buf_4 15
+    buffer_macro_outputs sg13g2_buf_4 $cap_margin
   } else {
     set guarded [guard_nets $guard_file]
   }
