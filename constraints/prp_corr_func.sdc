@@ -39,7 +39,7 @@ set_false_path -hold -from [get_ports rst_core_n] -to $reset_sync_pins
 # same flat core tree (skew at most 0.7 ns). Counted from our mean register arrival, the top spends at
 # most 0.7 ns of skew, 0.5 ns of clock to output and 0.4 ns of wire, so the budgets leave it about 0.9 ns.
 # The minimum delays follow from the top's leaf balance, which clocks the top's port registers between
-# 0.15 ns before and 0.22 ns after our mean at the fast corner, with 0.15 ns for derates on both trees.
+# 0.18 ns before and 0.24 ns after our mean at the fast corner, with 0.16 ns for derates on both trees.
 source /opt/signoff/sdc.tcl
 set inside [at_mean_arrival clk_core]
 set inputs [get_ports -filter "direction == input" {bc_* pass_* hyp_* prof_*}]
