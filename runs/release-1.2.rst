@@ -76,3 +76,20 @@ extraction rules). The run was stopped at the top's final stage, before its
 sign-off, since the routed database held that net as the first run's had.
 The margin on SRAM outputs is 15% at da475a1, which covers the factor with
 3% to spare.
+
+The 15% margin did not reach the pin either: a development rerun of the
+top's routed ECO from the first run's build, at da475a1, still buffered one
+output. With both corners loaded, ``report_check_types -max_capacitance
+-violators`` lists no violator there, while its ``-verbose`` form gives
+``B_DOUT[20]`` over the limit at the slow corner, and the pin limits that
+da475a1 set never entered the check. At 8b5a9fd the routed ECO reads each
+SRAM output's total capacitance at the slow corner from ``report_net`` and
+buffers those over the limit less its 10% margin. The same rerun from the
+first run's build then buffered 5 of 192 outputs in the routed ECO and one
+more in the setup round, with setup +0.153 ns and hold +0.046 ns on the
+flow's extraction, and sign-off's ``electrical``, ``slack`` and ``clocks``
+checks passed on that database (``signoff run signoff/prp.toml --only
+electrical,slack,clocks``, 19 of 19, 42 of 42 and 13 of 13). That rerun is
+not a release: release 1.2 still needs one clean run from empty at the
+commit that holds this fix.
+

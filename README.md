@@ -33,7 +33,12 @@ against 64 fF; every other check and every own script passed
 with a 10% capacitance margin on SRAM outputs, reached the top's routed ECO
 with the same single buffer, since the flow reads that net under 57.6 fF
 and sign-off's slow corner takes 1.12 times the extracted capacitance; the
-margin is 15% at da475a1, and release 1.2 needs one more clean run there. The table below
+margin alone did not reach the pin, since with both corners loaded
+`report_check_types -violators` leaves it out. At 8b5a9fd the routed ECO
+reads each SRAM output's load from `report_net` at the slow corner; a
+development rerun of the top's routed stages on the first run's build
+then passed sign-off's `electrical`, `slack` and `clocks` checks. Release
+1.2 needs one clean run from empty at the current commit. The table below
 is from release 1.1 at 41f35a1.
 
 The top has wake gates over its core and host clocks (RTL b6a14e9, with its
@@ -96,8 +101,14 @@ fixed at the freeze.
 
 - Release 1.2 is not signed off yet: its first clean run (86d705a) failed
   the top's electrical check on one capture SRAM output, the second
-  (7111c1e) did not change that net, and the fix at da475a1 still needs its
-  clean run.
+  (7111c1e) did not change that net and was stopped, and the fix at 8b5a9fd
+  has passed only a partial sign-off on a development rerun; it needs its
+  clean run (about 2 h 50 min at `-j2`).
+- `doc/integration.rst` still gives release 1.1's figures and the 9651207
+  build's pin and reset tables; they move to release 1.2 with its run.
+- With both corners loaded, OpenSTA's `report_check_types -violators` left
+  out a slow-corner capacitance miss; the flow's own repair of standard-cell
+  outputs relies on the same check, and sign-off found no such miss there.
 - The top's SRAM input hold class took 262 hold cells (129 in release 1.1),
   because an SRAM clock pin takes its leaf's balance delay while its
   writers sit on other leaves.
