@@ -13,17 +13,12 @@ are specified in the interface specification ("Positioning reference
 processor: interface"), and the floorplan and clocking in the plan
 ("Positioning reference processor: plan").
 
-The clock, drop, power, hold-buffer, scan and timing-model figures come from
-release 1.1 (its ``make signoff`` and ``make handoff``). The pin and reset
-tables still come from the build of both levels with the flow at 9651207,
-which has no wake gates at the top, and say so. Release 1.1 (``runs/release-1.1.rst``) rebuilt both levels with the wake
-gates and signed off both. Its figures replace the ones below where they
-differ: the partition has setup +0.027 ns and hold +0.061 ns, the top
-setup +0.143 ns, hold +0.047 ns and 105.63 mW, idle power is 13.4% at the
-top, 5.5% in the partition and 6.2% for the whole processor, hold buffers
-are 1.62% and 4.20% of the cell area, and every clock domain lies within
-0.7 ns at the slow corner (core flat 0.536 ns, sample 0.495 ns, host
-0.269 ns, scan flat 0.555 ns).
+Every table and figure below comes from release 1.2 at 3bbc799: one
+``make signoff`` from an empty build, then ``make handoff`` and ``make
+integration-tables`` on the same build (``runs/release-1.2.rst``). Both
+levels are signed off there (``SIGNOFF PASS``), the partition with setup
++0.101 ns and hold +0.048 ns, the top with setup +0.153 ns, hold +0.054 ns
+and 101.89 mW.
 
 Outline and placement
 ---------------------
@@ -42,6 +37,10 @@ signal routing inside ``prp``       Metal1 to Metal5
 supply routing inside ``prp``       TopMetal1 and TopMetal2
 ==================================  ==========================================
 
+The outline and channel figures are those of ``scripts/check_outline.tcl``
+in release 1.2's run, and the orientations and core area were read from the
+same routed database.
+
 The abstract of the top blocks every layer from Metal1 to TopMetal2 over the
 whole outline, so the chip routes nothing across the block and reaches it
 only at its pins. The partition's abstract blocks Metal1 to TopMetal1 over
@@ -59,24 +58,32 @@ pins sit in the band of top logic across the middle of the die, and the
 clock and scan pins at the two ends of the centre channel. Positions are pin
 centres on the edge named.
 
-===============================================================  ====  =====  ======  ==================================
-Pins                                                             Dir   Edge   Layer   Position (um)
-===============================================================  ====  =====  ======  ==================================
-``clk_smp``, ``rst_smp_n``, ``fe_valid``, ``fe_symbol_start``,   in    west   Metal3  y 980.28 to 1,026.90, 1.68 apart
-``fe_tx_event``, ``fe_i[11:0]``, ``fe_q[11:0]``
-``clk_host``, ``rst_host_n``, ``host_in_valid``,                 both  east   Metal3  y 903.42 to 1,019.34, 1.68 apart,
-``host_in_ready``, ``host_in_data[31:0]``, ``host_out_valid``,                         in this order
-``host_out_ready``, ``host_out_data[31:0]``
-``clk_core``, ``rst_core_n``                                     in    north  Metal4  x 1,501.92 and 1,506.72
-``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in[23:0]``      in    south  Metal4  x 1,492.32 to 1,504.80, 0.48 apart
-``scan_out[23:0]``                                               out   south  Metal4  x 1,505.28 to 1,516.32, 0.48 apart
-===============================================================  ====  =====  ======  ==================================
++--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
+| Pins                                                         | Dir   | Edge  | Layer  | Position (um)                            |
++==============================================================+=======+=======+========+==========================================+
+| ``clk_smp``, ``rst_smp_n``, ``fe_valid``,                    | in    | west  | Metal3 | y 980.28 to 1,026.90, 1.68 apart except  |
+| ``fe_symbol_start``, ``fe_tx_event``, ``fe_i[11:0]``,        |       |       |        | 1.26 from ``rst_smp_n`` to ``fe_valid``, |
+| ``fe_q[11:0]``                                               |       |       |        | in this order                            |
++--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
+| ``clk_host``, ``rst_host_n``, ``host_in_valid``,             | both  | east  | Metal3 | y 903.42 to 1,019.34, 1.68 apart, in     |
+| ``host_in_ready``, ``host_in_data[31:0]``,                   |       |       |        | this order                               |
+| ``host_out_valid``, ``host_out_ready``,                      |       |       |        |                                          |
+| ``host_out_data[31:0]``                                      |       |       |        |                                          |
++--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
+| ``clk_core``, ``rst_core_n``                                 | in    | north | Metal4 | x 1,501.92 and 1,506.72, in this order   |
++--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
+| ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in[23:0]``  | in    | south | Metal4 | x 1,492.32 to 1,504.80, 0.48 apart, in   |
+|                                                              |       |       |        | this order                               |
++--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
+| ``scan_out[23:0]``                                           | out   | south | Metal4 | x 1,505.28 to 1,516.32, 0.48 apart       |
++--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
 
 Pin shapes are 0.80 by 0.20 um on Metal3 and 0.20 by 0.80 um on Metal4, and
-the supply pins are described under "Power". The positions were read from
-the routed 9651207 database. ``flow/prp/pins.tcl`` derives them from the
-outline and the SRAM heights, so they stay put across rebuilds of the same
-outline.
+the supply pins are described under "Power". The table was written by
+``make integration-tables`` (``scripts/integration_tables.tcl``) from
+release 1.2's routed database. ``flow/prp/pins.tcl`` derives the positions
+from the outline and the SRAM heights, so they stay put across rebuilds of
+the same outline.
 
 The test controller must hold ``scan_in`` low outside scan mode, because the
 functional constraints take the chain heads as constant. The top gates every
@@ -91,25 +98,36 @@ the R0 view), 0.96 um apart and in groups four tracks apart, starting at the
 west end. At the top every instance is turned so that this end faces the
 band next to the centre line.
 
-==========================================================  ====================
-Group                                                       x of pin centres (um)
-==========================================================  ====================
-``clk_core``, ``rst_core_n``                                10.08 to 11.04
-``scan_mode``, ``scan_en``, ``scan_in[3:0]``,               15.84 to 24.48
-``scan_out[3:0]``
-``bc_valid``, ``bc_first``, ``bc_last``, ``bc_ref[1:0]``,   29.28 to 40.80
-``bc_sample[7:0]``
-``pass_start``, ``pass_abort``, ``pass_accumulate``,        45.60 to 73.44
-``pass_peer[4:0]``, ``pass_lag_base[5:0]``,
-``hyp_phase_step[15:0]``
-``prof_rd_valid``, ``prof_rd_addr[10:0]``                   78.24 to 88.80
-``prof_rd_credit``, ``prof_rd_data[31:0]``,                 93.60 to 128.16
-``prof_rd_data_valid``, ``pass_done``, ``busy``
-==========================================================  ====================
++----------------------------------------------------------+------------------------------------------+
+| Group                                                    | x of pin centres (um)                    |
++==========================================================+==========================================+
+| ``clk_core``, ``rst_core_n``                             | 10.08 and 11.04, in this order           |
++----------------------------------------------------------+------------------------------------------+
+| ``scan_mode``, ``scan_en``, ``scan_in[3:0]``,            | 15.84 to 24.48, 0.96 apart, in this      |
+| ``scan_out[3:0]``                                        | order                                    |
++----------------------------------------------------------+------------------------------------------+
+| ``bc_valid``, ``bc_first``, ``bc_last``,                 | 29.28 to 40.80, 0.96 apart, in this      |
+| ``bc_ref[1:0]``, ``bc_sample[7:0]``                      | order                                    |
++----------------------------------------------------------+------------------------------------------+
+| ``pass_start``, ``pass_abort``, ``pass_accumulate``,     | 45.60 to 73.44, 0.96 apart, in this      |
+| ``pass_peer[4:0]``, ``pass_lag_base[5:0]``,              | order                                    |
+| ``hyp_phase_step[15:0]``                                 |                                          |
++----------------------------------------------------------+------------------------------------------+
+| ``prof_rd_valid``, ``prof_rd_addr[10:0]``                | 78.24 to 88.80, 0.96 apart, in this      |
+|                                                          | order                                    |
++----------------------------------------------------------+------------------------------------------+
+| ``prof_rd_credit``, ``prof_rd_data[31:0]``,              | 93.60 to 128.16, 0.96 apart except 1.92  |
+| ``prof_rd_data_valid``, ``pass_done``, ``busy``          | from ``prof_rd_credit`` to               |
+|                                                          | ``prof_rd_data[0]``, in this order       |
++----------------------------------------------------------+------------------------------------------+
 
-The positions come from the partition's database as checked by
-``make handoff-prp_corr`` on the 9651207 build (105 pins with the two
-supplies). Unlike the top's, a partition's ``scan_out`` follows the last flop
+The table was written by ``make integration-tables`` from release 1.2's
+routed partition (103 signal pins; the two supplies are under "Power"). One
+track between ``prof_rd_credit`` and ``prof_rd_data[0]`` is empty:
+``flow/prp_corr/pins.tcl`` names ``prof_rd_data_valid`` in its row and the
+row's pattern ``prof_rd_data*`` takes it again, so the pin lands after
+``prof_rd_data[31]`` and leaves its first place free. The chip sees only the
+positions in the table. Unlike the top's, a partition's ``scan_out`` follows the last flop
 of its chain in functional mode too. The top masks it, and a chip that used
 the partition on its own would have to do the same.
 
@@ -188,8 +206,9 @@ clocks. Each functional clock passes a root multiplexer (``prp_clock_mux``)
 that selects ``clk_scan`` when ``scan_mode`` is 1, so in scan mode
 ``clk_scan`` replaces all three functional clocks at their roots, and each
 partition's ``clk_core`` pin carries ``clk_scan``. The ``clk_scan`` legs into the sample
-and host roots are delayed (16 ``sg13g2_dlygate4sd1_1`` cells) to match the
-core tree.
+and host roots are delayed to match the core tree (11
+``sg13g2_dlygate4sd1_1`` cells, 7 on the sample root's leg and 4 on the
+host root's).
 
 What each source must give:
 
@@ -215,20 +234,20 @@ Insertion delay and skew from each port to the registers:
 Clock and sinks               Limit (ns)  Slow corner (ns)  Fast corner (ns)  Skew, slow
                                                                               and fast (ns)
 ============================  ==========  ================  ================  =============
-``clk_core``, flat over top   5.1         3.284 to 3.820    1.443 to 1.712    0.536, 0.270
+``clk_core``, flat over top   5.1         3.005 to 3.577    1.306 to 1.601    0.572, 0.295
 and partitions
-``clk_core`` to the four      none        1.867 to 1.870    0.818 to 0.819    0.003, 0.001
+``clk_core`` to the four      none        1.611 to 1.643    0.707 to 0.719    0.032, 0.012
 partition pins
-``clk_core`` inside a         2.7         1.753 to 2.342    0.803 to 1.029    0.589, 0.226
+``clk_core`` inside a         2.7         1.726 to 2.317    0.784 to 1.020    0.592, 0.236
 partition
-``clk_smp``                   2.7         1.457 to 1.951    0.619 to 0.856    0.495, 0.237
-``clk_host``                  2.7         2.216 to 2.485    0.956 to 1.058    0.269, 0.102
-``clk_scan``, flat            5.1         3.561 to 4.116    1.506 to 1.879    0.555, 0.373
+``clk_smp``                   2.7         1.620 to 2.003    0.700 to 0.864    0.383, 0.164
+``clk_host``                  2.7         2.210 to 2.432    0.953 to 1.048    0.221, 0.096
+``clk_scan``, flat            5.1         3.215 to 3.787    1.430 to 1.730    0.572, 0.300
 ============================  ==========  ================  ================  =============
 
 The skew limit is 0.7 ns in each domain. These are late arrivals with the
 SDC's derates, from ``scripts/check_clocks.tcl`` on the extracted 6_final
-databases of release 1.1 (its ``make signoff``). The top reads the
+databases of release 1.2 (its ``make signoff``). The top reads the
 partitions through their timing views, so the flat ``clk_core`` and
 ``clk_scan`` rows are estimates.
 
@@ -278,7 +297,10 @@ Reset alone         What the chip sees
 ==================  ===========================================================
 
 The interface specification, section "Resets", gives the full rules, which
-the testbench checks.
+the testbench checks; the table restates them and holds no build figure.
+The testbench passed in sign-off's ``bench`` check of release 1.2 at both
+levels, and ``scripts/four_state_sim`` found no unknown control output
+after reset on either level's routed netlist in the same run.
 
 In scan mode the synchronizers are bypassed and each reset port drives its
 domain's flops directly. The shift-mode constraints time the reset ports as
@@ -340,7 +362,7 @@ Level             Chains  Domains                      Flops    Longest  Lockup
 whole ``prp``     24      core, host, smp              9,800    484      46
 ================  ======  ===========================  =======  =======  ========
 
-The chain counts come from the stitching reports of release 1.1
+The chain counts come from the stitching reports of release 1.2
 (``scan_chains.rpt`` of each level). ``scripts/scan_shift_sim`` shifted
 through all 4 partition chains and all 24 top chains on the final netlists of
 that build.
@@ -398,12 +420,12 @@ at each level's own pins and the workload's power at the typical corner:
 ==============  ====================  ====================  ========
 Level           ``VDD``               ``VSS``               Limit
 ==============  ====================  ====================  ========
-``prp_corr``    1.17 mV (0.097%)      0.73 mV (0.061%)      1.25%
-``prp``         2.35 mV (0.196%)      0.99 mV (0.082%)      1.25%
+``prp_corr``    1.17 mV (0.098%)      0.73 mV (0.061%)      1.25%
+``prp``         2.19 mV (0.183%)      0.99 mV (0.083%)      1.25%
 ==============  ====================  ====================  ========
 
-Both rows come from the sign-off ``ir`` check of release 1.1. The top's
-analysis draws each partition's sign-off power (21.89 mW) at its pins
+Both rows come from the sign-off ``ir`` check of release 1.2. The top's
+analysis draws each partition's sign-off power (21.68 mW) at its pins
 and does not see the partition's own grid, so the top's row is an estimate.
 
 The power at full load (back-to-back occasions) and in idle (clocks
@@ -416,53 +438,53 @@ the top.
 =======================================  =============  ==============  ===============
 Standard-cell power (mW)                 ``prp_corr``   ``prp`` alone   whole processor
 =======================================  =============  ==============  ===============
-full load, 9651207 build, routed         42.60          20.06           190.46
-idle, 9651207 build, routed              2.29           9.28            18.45
-idle share (limit 15%)                   5.4%           46.3%           9.7%
-full load, release 1.1, routed           41.56          16.26           182.48
-idle, release 1.1, routed                2.27           2.17            11.27
-idle share, release 1.1 (limit 15%)      5.5%           13.4%           6.2%
+full load, release 1.2, routed           43.18          13.30           186.01
+idle, release 1.2, routed                2.18           1.94            10.67
+idle share (limit 15%)                   5.1%           14.6%           5.7%
 =======================================  =============  ==============  ===============
 
-The release 1.1 rows come from the strict ``scripts/idle_power`` in that
-release's ``make signoff``, which fails on any register without activity.
-The 9651207 rows were measured with the check's earlier 95% tolerance and
-without the wake gates. The whole-processor column joins two levels
-measured apart, so it is an estimate. Sign-off's own power figure, on each level's
-workload run at the typical corner with the SRAMs and parasitics, is
-21.89 mW for the partition and 105.63 mW for the whole top in release 1.1,
-of which 89.83 mW is macros (the four partitions at their sign-off figure and the
-five SRAMs). The two full-load figures come from different benches and
-windows, and the larger is the safer one, so the supply should be sized
-from the standard-cell figures above plus the SRAMs (2.28 mW at the
-top and 0.52 mW in each partition in sign-off's runs). That gives about
-195 mW at full load, an estimate that joins two benches.
+The figures come from the strict ``scripts/idle_power`` in release 1.2's
+``make signoff``, which fails on any register without activity and holds
+tie outputs constant. The whole-processor column joins two levels measured
+apart, so it is an estimate. ``scripts/idle_breakdown.tcl`` splits the
+top's idle power by the plan's budget lines (``runs/recovery-1.2.rst``);
+the core free branch, 0.79 mW with its delay cells, is the largest.
+Sign-off's own power figure, on each level's workload run at the typical
+corner with the SRAMs and parasitics, is 21.68 mW for the partition and
+101.89 mW for the whole top, of which 89.01 mW is macros (the four
+partitions at their sign-off figure and the five SRAMs). The two full-load
+figures come from different benches and windows, and the larger is the
+safer one, so the supply should be sized from the standard-cell figures
+above plus the SRAMs (2.28 mW at the top and 0.52 mW in each partition in
+sign-off's runs). That gives about 190 mW at full load, an estimate that
+joins two benches.
 
 Hold buffers
 ------------
 
-Hold is met in both modes at every corner in release 1.1 (sign-off
-``hold_slack`` at the fast corner +0.061 ns func and +0.083 ns shift for the
-partition, +0.047 ns func and +0.058 ns shift for the top, an estimate that
-rests on the partitions' timing views). The hold cells stay well under the 10% limit at
-each level:
+Hold is met in both modes at every corner in release 1.2 (sign-off
+``hold_slack`` at the fast corner +0.048 ns func and +0.070 ns shift for the
+partition, +0.054 ns func and +0.066 ns shift for the top, an estimate that
+rests on the partitions' timing views). The hold cells stay well under the
+10% limit at each level:
 
 ==================  ==========  ===========  ==================  =======
 Level               Hold cells  Area (um2)   Standard-cell area  Share
                                              (um2)
 ==================  ==========  ===========  ==================  =======
-``prp_corr``        762         12,435.9     296,304.2           4.20%
-``prp`` alone       432         7,054.4      434,142.4           1.62%
-whole processor     3,480       56,798.0     1,619,359.2         3.51%
+``prp_corr``        408         6,662.5      290,394.7           2.29%
+``prp`` alone       535         8,736.3      410,825.5           2.13%
+whole processor     2,167       35,386.3     1,572,404.4         2.25%
 ==================  ==========  ===========  ==================  =======
 
 The level figures come from ``scripts/check_hold_buffers.tcl`` in release
-1.1's ``make signoff``, and the whole processor is four partitions plus the
-top. The top's 308 clock-balance and scan-leg cells (5,005.9 um2) are on
-the clock and are not counted. ``runs/hold-closure.rst`` splits the
-cells by the class of endpoint that they serve. The partition ports took
-the largest share of the partition's cells (285), because an output must hold 0.7 ns past the
-mean arrival.
+1.2's ``make signoff``, and the whole processor is four partitions plus the
+top. The top's 127 clock-balance cells (2,447.6 um2), 82 of them delay
+cells (1,284.6 um2), are on the clock and are not counted.
+``runs/hold-closure.rst`` splits the cells by the class of endpoint that
+they serve. At the top the SRAM inputs took the most (262), and in the
+partition the SRAM inputs (185) and the partition ports (167), whose
+outputs must hold 0.4 ns past the mean arrival.
 
 Hand-off views
 --------------
@@ -501,8 +523,8 @@ The models have these limits:
   partitions are timed through their own Liberty views. ``make
   handoff-compare`` checks the top's functional models against the routed
   top at the slow and fast corners, port group by port group, with a
-  tolerance of 0.020 ns. In release 1.1 the largest difference was
-  0.0114 ns (hold of ``host_out_data[15]``, slow corner). Shift mode and the
+  tolerance of 0.020 ns. In release 1.2 the largest difference was
+  0.0023 ns (setup of ``host_in_ready``, slow corner). Shift mode and the
   typical corner are not compared.
 * Each model is written in its own session with one corner loaded, because
   with several corners the tool writes the slow corner's clock to output
@@ -534,8 +556,8 @@ The models have these limits:
 Open items
 ----------
 
-* Both levels are signed off in release 1.1. The pin and reset tables
-  still give the 9651207 build's figures (a build without the wake gates).
+* Both levels are signed off in release 1.2 (3bbc799).
+* One partition pin track is left empty (under "Partition pins").
 * The flow's own drop analysis at the top stops on its connectivity check
   and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
   top instead.

@@ -178,4 +178,7 @@ Gate-level simulation and coverage have since run on netlists with the
 wake gates: sign-off's ``gatesim`` and ``coverage`` checks passed at both
 levels in release 1.1 (``runs/release-1.1.rst``), on the synthesized and
 routed netlists of that build, with lines and branches covered at 98.7% and 97.8% in the
-partition and 98.1% and 97.1% at the top.
+partition and 98.1% and 97.1% at the top. Both checks passed again in release 1.2
+(3bbc799, ``runs/release-1.2.rst``) with the same coverage, and sign-off's
+``mutants`` check there killed 28 of 30 mutants in the partition and 26 of
+30 at the top at the default draw.

@@ -17,6 +17,35 @@ Each level and mode is one OpenROAD session. All four passed the script's
 own checks: every loaded net annotated, every register clocked, and every
 class that the level has matched and timed.
 
+Release 1.2
+-----------
+
+The script ran again in release 1.2's ``make signoff`` at 3bbc799
+(``runs/release-1.2.rst``, third run), on sign-off's export and fast-corner
+SPEF of that build. The partition's table in functional mode equals the
+first clean build's below line for line. At the top the six SRAM output
+buffers of the routed ECO moved no hold cell: every class has the same
+cells as below, and the class slacks moved by at most 2 ps. Functional
+mode at the top::
+
+  class      endpoints  worst_ns   hold  hold_um2  delay delay_um2 launch_ns capture_ns   skew_ns   data_ns on_path  worst_endpoint
+  scan            3410     0.066    107    1747.3      0       0.0     1.301     1.480     0.179     0.145      0  u_timebase/time_core[7]_reg/SCD
+  reset           1562     0.106      0       0.0      0       0.0     0.884     0.980     0.096     0.135      0  u_clocks/u_host_reset_sync/sync_stage2_q_reg/D
+  crossing        1213     0.079     13     212.3      0       0.0     0.846     0.975     0.129     0.137      0  u_host_link/in_words_q[502]_reg/D
+  sram             269     0.054    262    4278.4      0       0.0     1.319     1.415     0.096     0.436      1  u_ref_ram1/u_macro/A_DIN[5]
+  partition        216     0.526      0       0.0      0       0.0     1.260     0.705    -0.554     0.160      0  u_corr2/hyp_phase_step[7]
+  host_fe           95     0.159    111    1812.6      0       0.0     0.905     0.890    -0.015     0.194      0  host_out_data[15]
+  rest            2062     0.084     42     685.8      0       0.0     0.875     0.994     0.119     0.135      0  u_host_link/g_out_write_sync[1].u_sync/sync_out_reg/D
+  two-port SRAM write side: 86 endpoints, worst 0.055 ns at u_cap_ram0/u_macro/A_DIN[18]
+  hold cells: 535, 8736.3 um2; 9 charged through an endpoint without a hold check in this mode
+  delay cells in the clock network: 82, 1284.6 um2
+
+In shift mode the same run gave the partition 408 cells (42 scan, 2 reset,
+167 partition, 25 rest and 172 charged through SRAM inputs, which have no
+hold check in that mode) with a worst class slack of +0.070 ns, and the top
+535 (114 scan, 13 crossing, 111 host and front-end, 46 rest and 251 through
+SRAM inputs) with +0.066 ns.
+
 Release 1.2, first clean build
 ------------------------------
 

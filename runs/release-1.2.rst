@@ -6,6 +6,10 @@ from an empty build in a fresh clone placed beside the locked limits, so
 that sign-off's lock check runs. The changes against release 1.1 are in
 ``runs/recovery-1.2.rst``.
 
+Release 1.2 is the third run, at 3bbc799, which signed off both levels and
+passed every own script. The first two runs failed or were stopped at the
+top and are kept below with their causes.
+
 First run, 86d705a
 ------------------
 
@@ -93,3 +97,91 @@ electrical,slack,clocks``, 19 of 19, 42 of 42 and 13 of 13). That rerun is
 not a release: release 1.2 still needs one clean run from empty at the
 commit that holds this fix.
 
+
+Third run, 3bbc799: release 1.2
+-------------------------------
+
+Release 1.2 is the third run. A fresh clone at 3bbc799 (which holds the fix
+of 8b5a9fd) beside the locked limits, with ``build`` linked to an empty
+folder, ran ``make -j2 signoff`` from 02:52:57 to 05:14:35 UTC (141
+minutes, exit status 0), then ``make handoff`` (exit 0, 05:17:45) and
+``make integration-tables`` (exit 0, 05:17:47): 144 minutes in all, on a
+machine of 15 cores and 47 GB with no other run beside it.
+
+====================  ==============================================================
+Level                 Sign-off
+====================  ==============================================================
+``prp_corr``          ``SIGNOFF PASS prp_corr: 29 passed; not applicable: frozen,
+                      rebuilt, levels, faults, record``
+``prp``               ``SIGNOFF PASS prp: 30 passed; not applicable: frozen,
+                      rebuilt, faults, record``
+====================  ==============================================================
+
+The lock check (``lock``) passed at both levels, and the top's ``levels``
+check passed. The top's routed ECO buffered the SRAM outputs that it read
+over their limit less 10% at the slow corner, five in the hold round and
+one in the setup round::
+
+  [INFO FLW-0963] 192 SRAM outputs checked against their capacitance limit less 10%, 5 over
+  [INFO FLW-0961] 5 macro outputs over their capacitance limit buffered with sg13g2_buf_4
+  [INFO FLW-0963] 192 SRAM outputs checked against their capacitance limit less 10%, 1 over
+  [INFO FLW-0961] 1 macro outputs over their capacitance limit buffered with sg13g2_buf_4
+
+Sign-off's figures (``signoff/LEVEL/report.json``):
+
+=============================  ==============  ==============
+Figure                         ``prp_corr``    ``prp``
+=============================  ==============  ==============
+setup slack (slow, func)       +0.101 ns       +0.153 ns
+hold slack (fast, func)        +0.048 ns       +0.054 ns
+hold slack (fast, shift)       +0.070 ns       +0.066 ns
+power (top workload)           21.68 mW        101.89 mW
+cell area                      290,395 um2     410,826 um2
+utilization (sign-off)         56.4%           87.4%
+static IR drop, ``VDD``        1.17 mV         2.19 mV
+static IR drop, ``VSS``        0.73 mV         0.99 mV
+=============================  ==============  ==============
+
+The partition's figures equal the first run's to the last digit, since the
+flow runs at a fixed thread count and nothing of the partition changed.
+The top gained six SRAM output buffers (area +69 um2), and its setup slack
+rose from +0.130 to +0.153 ns. Sign-off's utilization counts the macros
+with the cells; the plan's figure for the placed cells is under "Sizing".
+
+Every own script passed in the same ``make signoff``:
+
+========================================  =========================================================
+Own check                                 Result
+========================================  =========================================================
+clocks, both levels, both modes,          passed; slow corner: partition 0.592 ns skew, 2.317 ns
+slow and fast corners                     insertion at most; top core flat 0.572 ns (3.005 to
+                                          3.577 ns), sample 0.383, host 0.221, scan flat 0.572 ns
+                                          (3.215 to 3.787 ns)
+hold-buffer area                          passed: partition 408 cells, 2.29%; top 535 cells, 2.13%
+idle power (strict)                       passed: partition 5.1% (2.1830 of 43.1764 mW), top 14.6%
+                                          (1.9391 of 13.2994 mW); processor 5.7%
+idle breakdown                            passed; lines over their plan budget: core free branch
+                                          0.7605 mW (0.50), host free 0.2610 (0.20), gates, delay
+                                          cells, logic and leakage 0.5305 (0.25); total 1.9391 mW
+                                          against 1.90 mW
+four-state reset                          passed: partition 2,000 checks, top 1,041, no unknown
+outline and channels                      passed: 3,008.64 by 2,007.18 um, channels 39.36 um
+exception proof                           passed
+flat timing                               passed in both modes at both corners, with no loaded
+                                          driver unannotated (9,707 unloaded)
+scan shift                                passed: partition 4 of 4 chains, top 24 of 24, and the
+                                          check failed on its swapped and cut chains as it must
+hold closure by class                     passed at both levels in both modes
+recovery figures                          written; ``runs/recovery-1.2-figures.rst``
+========================================  =========================================================
+
+``make handoff`` wrote both levels' views into ``build/handoff`` and
+compared the top's functional models with the routed top (10 checks at the
+slow and 10 at the fast corner, all within 0.020 ns; the largest difference
+was 0.0023 ns, setup of ``host_in_ready`` at the slow corner). Each
+manifest gives the commit as ``3bbc799... dirty``: ``make signoff`` writes
+its record into ``runs/signoff.csv``, and in the clone that file was the
+only one changed when the views were written. The record was committed
+after the run, with the routed pictures that ``make routed-images`` drew
+from the same databases. ``make integration-tables`` wrote the pin tables
+that ``doc/integration.rst`` now gives.

@@ -260,3 +260,58 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - 0 (router and kit deck)
      - 434,142
      - ``release-1.1.rst``
+   * - release 1.2, first make signoff from an empty build
+     - 86d705a
+     - prp_corr
+     - GDS, sign-off (PASS)
+     - +0.101
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 290,395
+     - ``release-1.2.rst``
+   * - release 1.2, first make signoff from an empty build
+     - 86d705a
+     - prp
+     - GDS, sign-off (FAIL: electrical, one SRAM output 64.39 fF against 64)
+     - +0.130
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 410,757
+     - ``release-1.2.rst``
+   * - release 1.2, second make signoff from an empty build (stopped)
+     - 7111c1e
+     - prp_corr, prp
+     - partition sign-off (PASS); top stopped at its final stage
+     - not recorded for the top
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run at the top
+     - not recorded
+     - ``release-1.2.rst``
+   * - release 1.2, make signoff and make handoff from an empty build
+     - 3bbc799
+     - prp_corr
+     - GDS, views, sign-off (PASS)
+     - +0.101
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 290,395
+     - ``release-1.2.rst``
+   * - release 1.2, make signoff and make handoff from an empty build
+     - 3bbc799
+     - prp
+     - GDS, views, sign-off (PASS)
+     - +0.153
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 410,826
+     - ``release-1.2.rst``

@@ -139,6 +139,9 @@ idle-power-test:
 # and sign-off, so those must have run on both builds.
 RECOVERY_BUILD ?= $(patsubst %/,%,$(dir $(CHECK_DIR)))
 RECOVERY_BEFORE ?=
+# An earlier report of the script and its column, for an earlier build no longer at hand
+RECOVERY_BEFORE_REPORT ?=
+RECOVERY_BEFORE_COLUMN ?= Before
 RECOVERY_OUT ?= $(CHECK_DIR)/recovery_figures.rst
 
 .PHONY: recovery-figures
@@ -146,6 +149,7 @@ recovery-figures:
 	@mkdir -p $(dir $(RECOVERY_OUT))
 	@status=0; \
 	$(PYTHON) scripts/recovery_figures.py $(RECOVERY_BUILD) $(if $(RECOVERY_BEFORE),--before $(RECOVERY_BEFORE)) \
+	  $(if $(RECOVERY_BEFORE_REPORT),--before-report $(RECOVERY_BEFORE_REPORT) --before-column $(RECOVERY_BEFORE_COLUMN)) \
 	  > $(RECOVERY_OUT) || status=$$?; \
 	cat $(RECOVERY_OUT); \
 	exit $$status

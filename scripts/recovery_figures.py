@@ -512,6 +512,8 @@ def table(title, prefix, after, before, notes):
     out = [title, "=" * len(title), ""]
     labels = {}
     cells = []
+    if before is not None and len(before) != len(after):
+        fail(f"table {title!r} has {len(after)} rows in the build and {len(before)} in the earlier one")
     for index, (name, unit, value, text) in enumerate(after):
         if text not in labels:
             labels[text] = f"{prefix}{len(labels) + 1}"
@@ -550,18 +552,78 @@ def build_tables(build):
     }
 
 
+# An earlier report of this script, for a build that is no longer at hand
+
+TITLES = (("prp_corr", "Partition prp_corr"), ("prp", "Top prp, own cells"), ("whole", "Whole processor"))
+
+
+def report_tables(path, column):
+    """Reads one column of each table of an earlier report, with the notes that belong to that column."""
+    if not os.path.isfile(path):
+        fail(f"missing earlier report {path}")
+    with open(path, errors="replace") as stream:
+        lines = stream.read().splitlines()
+    prefix = {"Before": "Before: ", "After": "After: "}.get(column)
+    tables = {}
+    for key, title in TITLES:
+        starts = [start for start, line in enumerate(lines)
+                  if line == title and start + 1 < len(lines) and lines[start + 1] == "=" * len(title)]
+        if len(starts) != 1:
+            fail(f"{path}: table {title!r} found {len(starts)} times, not once")
+        first = starts[0] + 3
+        rules = [index for index in range(first, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[index])]
+        if len(rules) < 3 or rules[0] != first or rules[1] != first + 2:
+            fail(f"{path}: table {title!r} has no simple-table frame")
+        spans = [match.span() for match in re.finditer(r"=+", lines[first])]
+
+        def cells(line):
+            return [line[start:(spans[index + 1][0] if index + 1 < len(spans) else len(line))].strip()
+                    for index, (start, _) in enumerate(spans)]
+
+        header = cells(lines[first + 1])
+        if column not in header or header[0] != "Figure":
+            fail(f"{path}: table {title!r} has no column {column!r}")
+        position = header.index(column)
+        rows = []
+        for index in range(first + 3, rules[2]):
+            row = cells(lines[index])
+            text = row[position].replace(",", "")
+            if not re.fullmatch(NUMBER, text):
+                fail(f"{path} line {index + 1}: {row[position]!r} is no number")
+            rows.append((row[0], None, number(text, path), None))
+        if not rows:
+            fail(f"{path}: table {title!r} has no rows")
+        # Notes run from the table's end to the next title
+        stop = min([start for other_key, other in TITLES for start, line in enumerate(lines)
+                    if start > rules[2] and line == other] + [len(lines)])
+        notes = [line for line in lines[rules[2] + 1:stop] if prefix and line.startswith(prefix)]
+        tables[key] = (rows, [line[len(prefix):] for line in notes])
+    return tables
+
+
 def report(args):
     for folder in [args.build] + ([args.before] if args.before else []):
         if not os.path.isdir(folder):
             fail(f"missing build folder {folder}")
+    if args.before and args.before_report:
+        fail("give --before or --before-report, not both")
     after = build_tables(args.build)
-    before = build_tables(args.before) if args.before else None
+    if args.before:
+        before = build_tables(args.before)
+    elif args.before_report:
+        before = report_tables(args.before_report, args.before_column)
+    else:
+        before = None
 
     if before is None:
         lines = [f"Figures of the routed build in ``{args.build}`` at {STAGE}. Sources are relative to it."]
-    else:
+    elif args.before:
         lines = [f"Figures of the routed build in ``{args.build}`` (after) against ``{args.before}`` (before), "
                  f"both at {STAGE}. Sources are relative to each build, and a change is after less before."]
+    else:
+        lines = [f"Figures of the routed build in ``{args.build}`` (after) at {STAGE}, against the column "
+                 f"{args.before_column} of ``{args.before_report}`` (before), an earlier report of this script "
+                 f"whose build is not at hand; its sources are relative to that build. A change is after less before."]
     lines += ["Clock-network cells are the buffers, inverters, delay cells and clock gates that a clock port "
               "reaches, the tree builder's dummy loads among them, and the root multiplexers are not counted. "
               "A slack is the worse of the two modes.", ""]
@@ -586,6 +648,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", help="build folder with prp_corr/, prp/, signoff/, checks/ and hold-closure/")
     parser.add_argument("--before", help="an earlier build folder of the same layout, shown beside the first")
+    parser.add_argument("--before-report", help="an earlier report of this script, whose column --before-column "
+                        "stands for the earlier build")
+    parser.add_argument("--before-column", default="Before", choices=["Before", "After", "Value"],
+                        help="the column of --before-report to read (default Before)")
     args = parser.parse_args()
     try:
         text = report(args)

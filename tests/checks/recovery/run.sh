@@ -102,6 +102,23 @@ copy=$(broken broken_before)
 rm "$copy/checks/prp/idle_power_6_final.log"
 check_case broken_before fail '^FAIL build .*/broken_before: missing checks/prp/idle_power_6_final.log$' figures "$good" --before "$copy"
 
+# An earlier report standing for a build that is no longer at hand
+figures "$good" > "$work/good_report.rst"
+check_case good_against_report pass '^worst hold slack, fast, ns +[0-9.]+ +[0-9.]+ +\+0\.000 ' \
+  figures "$good" --before-report "$work/good_report.rst" --before-column Value
+# The last digit of the first value turned into a letter, the column kept in place
+sed -E '0,/^(standard cells +[0-9,]+)[0-9]/s//\1x/' "$work/good_report.rst" > "$work/report_bad_value.rst"
+check_case report_bad_value fail "^FAIL .*report_bad_value.rst line [0-9]+: '[0-9,]+x' is no number" \
+  figures "$good" --before-report "$work/report_bad_value.rst" --before-column Value
+sed '/^Whole processor$/d' "$work/good_report.rst" > "$work/report_no_table.rst"
+check_case report_no_table fail "^FAIL .*report_no_table.rst: table 'Whole processor' found 0 times" \
+  figures "$good" --before-report "$work/report_no_table.rst" --before-column Value
+sed '/^hold-cell area, um2 /d' "$work/good_report.rst" > "$work/report_short.rst"
+check_case report_short fail "^FAIL table 'Partition prp_corr' has 22 rows in the build and 21 in the earlier one" \
+  figures "$good" --before-report "$work/report_short.rst" --before-column Value
+check_case report_no_column fail "^FAIL .*: table 'Partition prp_corr' has no column 'Before'" \
+  figures "$good" --before-report "$work/good_report.rst"
+
 # The census on a placed database, which has no clock tree yet
 check_case census_no_tree fail '^FAIL prp_corr: no clock buffer' \
   env CLOCK_DB="$build/prp_corr/results/ihp-sg13g2/prp_corr/base/3_place.odb" \
