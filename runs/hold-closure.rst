@@ -91,10 +91,21 @@ What sets each class, and what was taken back:
   margin, since the port registers are scan flops and the extra
   uncertainty sat on their clock pins for every hold check there.
 * SRAM inputs (191 to 185 in the partition, 129 to 262 at the top): the
-  SRAM's hold time against a clock pin that hangs on its output registers'
-  leaf. At the top that leaf now carries its own balance delay while the
-  writers sit elsewhere, which the clock structure could carry by keeping
-  SRAM-hosting leaves out of the leaf delays; not done in this release.
+  SRAM's own hold time, 0.27 to 0.43 ns on a write input at the fast corner
+  in the kit's Liberty (0.292 ns on the top's worst path), against writers
+  clocked in the same window. With launch and capture at about the same
+  arrival, nearly every write input needs about 0.3 ns of data delay, one
+  ``sg13g2_dlygate4sd3_1``. In release 1.1 the worst SRAM input's clock
+  arrived 0.174 ns before its writer's, which spared about half of the
+  inputs; in release 1.2 the worst arrives 0.096 ns after it (an SRAM on a
+  replay leaf with no balance cell, its writer behind the configuration
+  gate's delay cell), since each SRAM clock pin hangs on its output
+  registers' leaf and the window balance now brings every leaf into the
+  window. The partition's SRAMs, which the top does not balance, take 185
+  for the same reason. What could carry this class instead is an SRAM clock
+  about 0.3 ns ahead of its writers (useful skew), paid for by the write
+  path's setup and by the read path, which would share less of its
+  registers' clock path, and bounded by the skew limit; not tried.
 * Host and front-end ports (121 to 111): the specification's 0.0 ns minimum
   input budgets against registers about 0.9 ns into the host tree.
 * Crossings (20 to 13) and reset (3 to 2): local paths into synchronizer

@@ -61,10 +61,11 @@ differed from the release only at the top, by the six SRAM output buffers
 that the release's routed ECO added (``runs/release-1.2.rst``).
 
 The top's hold cells rose by 103, all of them and more in the SRAM input
-class (129 to 262, ``runs/hold-closure.rst``): an SRAM clock pin hangs on
-its output registers' leaf and takes that leaf's balance delay, while the
-registers that write it sit on other leaves, so its write side now captures
-about 0.1 ns after the launch. The scan, crossing and host classes took
+class (129 to 262, ``runs/hold-closure.rst``): an SRAM's write inputs need
+about 0.3 ns of hold at the fast corner, and an SRAM clock pin hangs on its
+output registers' leaf, which the window balance now brings into the same
+window as the registers that write it. The worst SRAM input now captures
+0.096 ns after its launch, where release 1.1 captured it 0.174 ns before. The scan, crossing and host classes took
 fewer cells than before. The top's idle share rose from 12.6% to 14.6% although
 its idle power fell, because full load fell more: the 1,100 balance buffers
 that went were on gated branches, which switch at full load only. The

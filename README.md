@@ -101,10 +101,12 @@ fixed at the freeze.
 - CI (`.ci/run`, which runs `make test`) last passed in a fresh clone with
   an empty HOME at bd0e2d8; it is run again on the commit that records
   release 1.2 (see the latest line here once it has).
-- The top's SRAM input hold class took 262 hold cells (129 in release 1.1),
-  because an SRAM clock pin takes its leaf's balance delay while its
-  writers sit on other leaves; keeping SRAM-hosting leaves out of the leaf
-  delays is the likely fix, not tried.
+- The top's SRAM input hold class took 262 hold cells (129 in release 1.1):
+  an SRAM's write inputs need about 0.3 ns of hold at the fast corner, and
+  the window balance now clocks each SRAM in the same window as its
+  writers, where release 1.1 clocked the worst one 0.174 ns early. An SRAM
+  clock ahead of its writers could carry the class instead; not tried
+  ([runs/hold-closure.rst](runs/hold-closure.rst)).
 - The top's idle share is 14.6% (limit 15%), against 12.6% for release 1.1
   measured with the same script, because full load fell from 16.1 to
   13.3 mW; idle power itself fell. The core free branch (0.79 mW) is the
