@@ -95,12 +95,12 @@ fixed at the freeze.
 - Hand-off views of both levels from `make handoff`, and integration notes
   in [doc/integration.rst](doc/integration.rst) whose every table comes from
   release 1.2's run.
+- CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
+  empty HOME at de854ba, the commit of the release 1.2 record (10.5
+  minutes); the commits after it change only records and documents.
 
 ### Open
 
-- CI (`.ci/run`, which runs `make test`) last passed in a fresh clone with
-  an empty HOME at bd0e2d8; it is run again on the commit that records
-  release 1.2 (see the latest line here once it has).
 - The top's SRAM input hold class took 262 hold cells (129 in release 1.1):
   an SRAM's write inputs need about 0.3 ns of hold at the fast corner, and
   the window balance now clocks each SRAM in the same window as its
