@@ -73,7 +73,8 @@ plan's idle budget was set against about 17 mW of full load and is derived
 again from the measured 13.3 mW (plan section "Power, drop and hold
 budgets"). By line of that budget, with each free branch's balance and
 delay cells counted in its line, the routed top draws in idle
-(``scripts/idle_breakdown.tcl`` in release 1.2's ``make signoff``):
+(``scripts/idle_breakdown.tcl`` on release 1.2's build, run again after
+the release with the plan's budget lines, ``runs/release-1.2.rst``):
 
 ============================================  ==========  ==========
 Line                                          mW          Budget, mW

@@ -160,10 +160,8 @@ slow and fast corners                     insertion at most; top core flat 0.572
 hold-buffer area                          passed: partition 408 cells, 2.29%; top 535 cells, 2.13%
 idle power (strict)                       passed: partition 5.1% (2.1830 of 43.1764 mW), top 14.6%
                                           (1.9391 of 13.2994 mW); processor 5.7%
-idle breakdown                            passed; lines over their plan budget: core free branch
-                                          0.7605 mW (0.50), host free 0.2610 (0.20), gates, delay
-                                          cells, logic and leakage 0.5305 (0.25); total 1.9391 mW
-                                          against 1.90 mW
+idle breakdown                            passed (a report; no budget line fails it), total
+                                          1.9391 mW; see below
 four-state reset                          passed: partition 2,000 checks, top 1,041, no unknown
 outline and channels                      passed: 3,008.64 by 2,007.18 um, channels 39.36 um
 exception proof                           passed
@@ -174,6 +172,24 @@ scan shift                                passed: partition 4 of 4 chains, top 2
 hold closure by class                     passed at both levels in both modes
 recovery figures                          written; ``runs/recovery-1.2-figures.rst``
 ========================================  =========================================================
+
+The idle breakdown of this run still carried the plan's first idle budget
+(1.90 mW in all, with the balance cells of every branch on the last line),
+so it marked the core free branch, the host line and the last line over.
+The plan had been derived again before the run (2.0 mW, each running
+branch's balance and delay cells in its own line). The script now takes
+the plan's table; run again on the same build after the release, it gives:
+
+=============================================  ==========  ==========
+Line                                           mW          Budget, mW
+=============================================  ==========  ==========
+sample domain                                  0.2541      0.30
+core free branch                               0.7864      0.80
+partitions' clock feed and its delay           0.3139      0.30 (over)
+host free registers, tree and delay            0.3550      0.35 (over)
+gates, hold cells on port data, logic          0.2297      0.25
+total                                          1.9391      2.00
+=============================================  ==========  ==========
 
 ``make handoff`` wrote both levels' views into ``build/handoff`` and
 compared the top's functional models with the routed top (10 checks at the

@@ -233,13 +233,15 @@ proc endpoint_branches { inst } {
   return $found
 }
 
-# Lines and sub-lines
+# Lines and sub-lines, with the budgets of the plan's idle budget table
+# ("Power, drop and hold budgets"). As there, the balance and delay cells of
+# each running branch count in that branch's line and not in the last one.
 set lines {
-  sample    {"sample domain (time base, capture, tree)" 0.7}
-  core_free {"core free branch" 0.5}
-  feed      {"partitions' clock feed" 0.25}
-  host      {"host free registers and tree" 0.2}
-  rest      {"gates, delay cells, logic and leakage" 0.25}
+  sample    {"sample domain (time base, capture, tree)" 0.3}
+  core_free {"core free branch" 0.8}
+  feed      {"partitions' clock feed and its delay" 0.3}
+  host      {"host free registers, tree and delay" 0.35}
+  rest      {"gates, hold cells on port data, logic and leakage" 0.25}
 }
 set branch_line {
   sample       sample
@@ -495,33 +497,53 @@ puts ""
 puts "idle_breakdown prp on $database"
 puts "activity [file normalize $::env(POWER_IDLE_SAIF)], typical corner, parasitics $parasitics"
 puts [format "%-52s %9s %11s %9s" line instances measured_mW budget_mW]
+# The balance and delay cells of each line's running branches, which the
+# cell census put on the last line
+set moved_count [dict create]
+set moved_power [dict create]
+set moved_total_count 0
+set moved_total 0.0
+dict for {key entry} $lines {
+  dict set moved_count $key 0
+  dict set moved_power $key 0.0
+  if { $key eq "rest" } {
+    continue
+  }
+  dict for {label target} $branch_line {
+    if { $target ne $key } {
+      continue
+    }
+    foreach kind {balance delay} {
+      dict incr moved_count $key [count [list $kind $label]]
+      dict set moved_power $key [expr {[dict get $moved_power $key] + [figure $extra_power [list $kind $label]]}]
+    }
+  }
+  incr moved_total_count [dict get $moved_count $key]
+  set moved_total [expr {$moved_total + [dict get $moved_power $key]}]
+}
+dict set moved_count rest [expr {-$moved_total_count}]
+dict set moved_power rest [expr {-$moved_total}]
+
 set sum 0.0
 set budget_total 0.0
 dict for {key entry} $lines {
   lassign $entry title budget
-  set line_power 0.0
+  set line_power [dict get $moved_power $key]
   foreach subline [dict get $sublines $key] {
     set line_power [expr {$line_power + [figure $power [list $key $subline]]}]
   }
   set sum [expr {$sum + $line_power}]
   set budget_total [expr {$budget_total + $budget}]
   set over [expr {$line_power * 1e3 > $budget ? "  over" : ""}]
-  puts [format "%-52s %9d %11.4f %9.2f%s" $title [count $key] [expr {$line_power * 1e3}] $budget $over]
+  puts [format "%-52s %9d %11.4f %9.2f%s" $title [expr {[count $key] + [dict get $moved_count $key]}] \
+    [expr {$line_power * 1e3}] $budget $over]
   foreach subline [dict get $sublines $key] {
     puts [format "  %-50s %9d %11.4f" [dict get $subline_names $subline] [count [list $key $subline]] \
       [expr {[figure $power [list $key $subline]] * 1e3}]]
   }
-  if { $key ne "rest" } {
-    set extra_count 0
-    set extra_sum 0.0
-    dict for {label target} $branch_line {
-      if { $target eq $key } {
-        incr extra_count [count [list balance $label]]
-        set extra_sum [expr {$extra_sum + [figure $extra_power [list balance $label]]}]
-      }
-    }
-    puts [format "  %-50s %9d %11.4f" "(balance cells on this tree, in the last line)" $extra_count [expr {$extra_sum * 1e3}]]
-  }
+  set moved_title [expr {$key eq "rest" ? "less the balance and delay cells of running branches" \
+                           : "balance and delay cells of this line's branches"}]
+  puts [format "  %-50s %9d %11.4f" $moved_title [dict get $moved_count $key] [expr {[dict get $moved_power $key] * 1e3}]]
 }
 set difference [expr {100.0 * abs($sum - $idle_total) / $idle_total}]
 puts [format "%-52s %9d %11.4f %9.2f" total [dict size $assigned] [expr {$sum * 1e3}] $budget_total]
