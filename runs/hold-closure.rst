@@ -105,7 +105,9 @@ What sets each class, and what was taken back:
   for the same reason. What could carry this class instead is an SRAM clock
   about 0.3 ns ahead of its writers (useful skew), paid for by the write
   path's setup and by the read path, which would share less of its
-  registers' clock path, and bounded by the skew limit; not tried.
+  registers' clock path, and bounded by the skew limit. Two development
+  runs of the top tried it and neither paid
+  (``runs/prp-sram-clock-advance.rst``).
 * Host and front-end ports (121 to 111): the specification's 0.0 ns minimum
   input budgets against registers about 0.9 ns into the host tree.
 * Crossings (20 to 13) and reset (3 to 2): local paths into synchronizer

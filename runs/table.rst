@@ -315,3 +315,25 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - 0 (router and kit deck)
      - 410,826
      - ``release-1.2.rst``
+   * - SRAM write clocks moved up their branch after the window balance (development)
+     - 1132ef4 with the change, release 1.2 build from the top's tree
+     - prp
+     - GDS, sign-off electrical, slack and clocks (PASS)
+     - +0.119
+     - 0
+     - +0.052 (fast)
+     - not recorded
+     - not run
+     - 410,546
+     - ``prp-sram-clock-advance.rst``
+   * - SRAM write clocks moved up their branch before the window balance (development)
+     - 1132ef4 with the change, release 1.2 build from the top's tree
+     - prp
+     - routed ECO (stopped: RSZ-0074)
+     - -0.187 before the routed ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - ``prp-sram-clock-advance.rst``

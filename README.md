@@ -105,8 +105,11 @@ fixed at the freeze.
   an SRAM's write inputs need about 0.3 ns of hold at the fast corner, and
   the window balance now clocks each SRAM in the same window as its
   writers, where release 1.1 clocked the worst one 0.174 ns early. An SRAM
-  clock ahead of its writers could carry the class instead; not tried
-  ([runs/hold-closure.rst](runs/hold-closure.rst)).
+  clock ahead of its writers could carry the class instead: two
+  development runs of the top tried it and did not pay (34 cells fewer for
+  0.034 ns of setup and the sample domain's skew at 0.62 ns; or a routed ECO
+  crash), so the flow is unchanged
+  ([runs/prp-sram-clock-advance.rst](runs/prp-sram-clock-advance.rst)).
 - The top's idle share is 14.6% (limit 15%), against 12.6% for release 1.1
   measured with the same script, because full load fell from 16.1 to
   13.3 mW; idle power itself fell. The core free branch (0.79 mW) is the
