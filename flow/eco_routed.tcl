@@ -163,36 +163,77 @@ proc extract { db spef } {
 # Figures
 # Slew and capacitance count only on pins that the mode's case analysis does
 # not hold constant. sta::max_fanout_violation_count crashes on this
-# database, so every count comes from the violator report.
-proc electrical_violations {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set report [sta::redirect_string_end]
-  set counts [dict create slew 0 capacitance 0 fanout 0 constant 0]
+# database, so every count comes from the check report.
+#
+# The report lists every checked pin of one corner, and the misses are read
+# from the labels of its lines. Its -violators form, like the violation
+# counts, takes a slack within 1e-15 of zero as met, and in farads that hides
+# every capacitance miss under 1 fF at any corner: the capture SRAM's
+# B_DOUT[20], 64.39 fF against 64 at the slow corner, was left out of the
+# top's routed ECO in release 1.2.
+proc check_report_misses { report count } {
+  set misses {}
+  set sections {}
   set section ""
-  set parsed 0
+  set lines 0
+  set violated 0
   foreach line [split $report \n] {
-    if { [regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> kind] } {
+    set line [string trim $line]
+    if { $line eq "" || [regexp {^-+$} $line] || [regexp {^Pin +Limit +(Slew|Cap|Fanout) +Slack$} $line] } {
+      continue
+    }
+    if { [regexp {^max (slew|capacitance|fanout)$} $line -> kind] } {
       set section $kind
+      lappend sections $kind
+      set lines 0
       continue
     }
-    if { ![string match "*(VIOLATED)*" $line] } {
-      continue
-    }
-    incr parsed
-    set name [lindex $line 0]
-    set pin [get_pins -quiet $name]
-    if { $section ne "fanout" && [llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1} } {
-      dict incr counts constant
-      continue
+    set number {-?[0-9]+(\.[0-9]+)?}
+    if { ![regexp "^(\\S+) +$number +$number +$number +\\((MET|VIOLATED)\\)\$" $line -> name - - - state] } {
+      utl::error FLW 954 "check report line not read: $line"
     }
     if { $section eq "" } {
-      utl::error FLW 953 "violator outside a section of the check report: $line"
+      utl::error FLW 953 "pin outside a section of the check report: $line"
     }
-    dict incr counts $section
+    if { [incr lines] >= $count } {
+      utl::error FLW 956 "max $section report cut at $count pins"
+    }
+    if { $state eq "VIOLATED" } {
+      incr violated
+      lappend misses $section $name
+    }
   }
-  if { $parsed != [regexp -all {\(VIOLATED\)} $report] } {
-    utl::error FLW 954 "check report not parsed: $parsed of [regexp -all {\(VIOLATED\)} $report] violators read"
+  if { $violated != [regexp -all {\(VIOLATED\)} $report] } {
+    utl::error FLW 954 "check report not parsed: $violated of [regexp -all {\(VIOLATED\)} $report] violators read"
+  }
+  foreach kind {slew capacitance fanout} {
+    if { $kind ni $sections } {
+      utl::error FLW 957 "no max $kind section in the check report"
+    }
+  }
+  return $misses
+}
+
+proc electrical_violations {} {
+  set count [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]] + 1}]
+  set pins [dict create slew {} capacitance {} fanout {} constant {}]
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -scenes $corner -max_count $count -digits 4
+    set report [sta::redirect_string_end]
+    foreach {kind name} [check_report_misses $report $count] {
+      set pin [get_pins -quiet $name]
+      if { $kind ne "fanout" && [llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1} } {
+        set kind constant
+      }
+      dict set pins $kind $name 1
+      lappend misses [list $corner $kind $name]
+    }
+  }
+  set counts [dict create misses $misses]
+  dict for {kind names} $pins {
+    dict set counts $kind [dict size $names]
   }
   return $counts
 }
@@ -208,10 +249,9 @@ proc buffer_macro_outputs { cell margin } {
 
   # SRAM outputs over their Liberty limit less a margin, at the slow corner
   # repair_design keeps its margin on the cells that it can size but never
-  # buffers a macro's output. With both corners loaded, report_check_types
-  # -violators left out the capture SRAM's B_DOUT[20] (61.8 fF of wire at the
-  # slow corner), which its -verbose form and sign-off put over the 64 fF
-  # limit, so each output's load is read here from report_net.
+  # buffers a macro's output. A set_max_capacitance on an instance pin never
+  # reaches OpenSTA's check, so each output's load is read from report_net
+  # and compared here with the Liberty limit less the margin.
   set limits [dict create]
   foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
     if { ![regexp {(RM_IHPSG13_\w+?)_slow_} [file tail $lib] -> master] } {
@@ -294,8 +334,11 @@ proc report_figures { label figures } {
   utl::info FLW 941 [format "%s %s: %d max slew, %d max capacitance, %d max fanout violations (%d more on constant nets)" \
     $::mode $label [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] \
     [dict get $figures constant]]
-  if { [electrical $figures] > 0 } {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  foreach miss [dict get $figures misses] {
+    lassign $miss corner kind name
+    if { $kind ne "constant" } {
+      utl::info FLW 958 "$::mode $label $corner: max $kind missed at $name"
+    }
   }
   report_checks -path_delay max -format end -group_path_count 3
   report_checks -path_delay min -format end -group_path_count 3
