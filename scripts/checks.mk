@@ -129,6 +129,7 @@ $(addprefix four-state-,$(CHECK_LEVELS)): four-state-%:
 checks-test: idle-power-test
 	bash tests/checks/run.sh
 	bash tests/checks/recovery/run.sh
+	bash tests/eco_routed/run.sh
 
 idle-power-test:
 	bash tests/idle_power/run.sh
