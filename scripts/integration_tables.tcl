@@ -17,7 +17,7 @@ set groups(prp_corr) {
   {bc_valid bc_first bc_last bc_ref bc_sample}
   {pass_start pass_abort pass_accumulate pass_peer pass_lag_base hyp_phase_step}
   {prof_rd_valid prof_rd_addr}
-  {prof_rd_credit prof_rd_data prof_rd_data_valid pass_done busy}
+  {prof_rd_credit prof_rd_data_valid prof_rd_data pass_done busy}
 }
 
 # A group file given in TABLES_GROUPS can change the lists above

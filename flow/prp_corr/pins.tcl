@@ -6,10 +6,12 @@
 set ::pin_x 10.08
 set ::pin_pitch 0.96
 
-proc place_pin_row { patterns } {
-  foreach pattern $patterns {
+# Each port or bus is named in full, because a wildcard such as prof_rd_data*
+# also takes a neighbouring port and place_pin then moves that port again.
+proc place_pin_row { ports } {
+  foreach group $ports {
     set names {}
-    foreach port [get_ports $pattern] {
+    foreach port [get_ports $group] {
       lappend names [get_full_name $port]
     }
     foreach name [lsort -dictionary $names] {
@@ -24,12 +26,12 @@ proc place_pin_row { patterns } {
 place_pin_row {clk_core rst_core_n}
 
 # Scan
-place_pin_row {scan_mode scan_en scan_in* scan_out*}
+place_pin_row {scan_mode scan_en scan_in scan_out}
 
 # Broadcast stream and pass descriptor
-place_pin_row {bc_valid bc_first bc_last bc_ref* bc_sample*}
-place_pin_row {pass_start pass_abort pass_accumulate pass_peer* pass_lag_base* hyp_phase_step*}
+place_pin_row {bc_valid bc_first bc_last bc_ref bc_sample}
+place_pin_row {pass_start pass_abort pass_accumulate pass_peer pass_lag_base hyp_phase_step}
 
 # Profile readout and status
-place_pin_row {prof_rd_valid prof_rd_addr*}
-place_pin_row {prof_rd_credit prof_rd_data_valid prof_rd_data* pass_done busy}
+place_pin_row {prof_rd_valid prof_rd_addr}
+place_pin_row {prof_rd_credit prof_rd_data_valid prof_rd_data pass_done busy}
