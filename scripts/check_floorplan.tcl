@@ -335,6 +335,140 @@ if { $level eq "prp_corr" } {
   check_pins scan_clock clk_scan south $channel_x1 $channel_x2
 }
 
+# Pin plan, run again on the loaded design with each place_pin call logged.
+# A second place_pin on a pin only moves it, so the database alone cannot show
+# that a pin was placed twice.
+proc signal_pin_boxes {} {
+  set boxes {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      lappend shapes [box_um [$bpin getBBox]]
+    }
+    dict set boxes [$bterm getName] $shapes
+  }
+  return $boxes
+}
+
+proc run_pin_plan { file } {
+  source $file
+}
+
+set built_pins [signal_pin_boxes]
+set pin_calls {}
+rename place_pin place_pin_unlogged
+proc place_pin { args } {
+  set name_index [lsearch -exact $args -pin_name]
+  set location_index [lsearch -exact $args -location]
+  if { $name_index < 0 || $location_index < 0 } {
+    error "place_pin without -pin_name or -location: $args"
+  }
+  lappend ::pin_calls [list [lindex $args $name_index+1] [lindex $args $location_index+1]]
+  place_pin_unlogged {*}$args
+}
+set plan_file $::env(FOOTPRINT_TCL)
+set plan_error ""
+if { [catch { run_pin_plan $plan_file } message] } {
+  set plan_error ", stopped on: $message"
+}
+rename place_pin {}
+rename place_pin_unlogged place_pin
+set planned_pins [signal_pin_boxes]
+result [expr {$plan_error eq "" && [llength $pin_calls] > 0}] pin_plan \
+  "$plan_file made [llength $pin_calls] place_pin calls$plan_error"
+
+set calls_per_pin {}
+foreach call $pin_calls {
+  dict incr calls_per_pin [lindex $call 0]
+}
+set repeated {}
+dict for {name count} $calls_per_pin {
+  if { $count > 1 } {
+    lappend repeated "$name ($count times)"
+  }
+}
+set unplaced {}
+foreach name [dict keys $built_pins] {
+  if { ![dict exists $calls_per_pin $name] } {
+    lappend unplaced $name
+  }
+}
+result [expr {[llength $pin_calls] > 0 && [llength $repeated] == 0 && [llength $unplaced] == 0}] pins_placed_once \
+  "[dict size $built_pins] signal pins, placed more than once: [llength $repeated] [lrange $repeated 0 3], never placed: [llength $unplaced] [lrange $unplaced 0 3]"
+
+set moved {}
+dict for {name shapes} $built_pins {
+  if { ![dict exists $planned_pins $name] || [dict get $planned_pins $name] ne $shapes } {
+    lappend moved $name
+  }
+}
+result [expr {[llength $moved] == 0}] pins_as_planned \
+  "pins of the database away from where the plan puts them: [llength $moved] [lrange $moved 0 4]"
+
+# A row of the partition's plan is a run of calls one pin track apart, with
+# four empty tracks to the next row, and once the plan has run every track of
+# a row must hold exactly one pin. A pin placed again further on leaves its
+# first track empty.
+if { $level eq "prp_corr" } {
+  set track_pitch 0.96
+  set row_gap 4
+  set first_track_x [expr {[llength $pin_calls] > 0 ? [lindex $pin_calls 0 1 0] : 0.0}]
+  proc track_of { x } {
+    set track [expr {round(($x - $::first_track_x) / $::track_pitch)}]
+    if { ![near $x [expr {$::first_track_x + $track * $::track_pitch}]] } {
+      return ""
+    }
+    return $track
+  }
+
+  set off_grid {}
+  set pins_on_track {}
+  dict for {name shapes} $planned_pins {
+    foreach shape $shapes {
+      lassign $shape x1 y1 x2 y2
+      set track [track_of [expr {($x1 + $x2) / 2}]]
+      if { $track eq "" } {
+        lappend off_grid $name
+      } else {
+        dict lappend pins_on_track $track $name
+      }
+    }
+  }
+
+  set rows 0
+  set previous ""
+  set empty {}
+  set shared {}
+  set wrong_gaps {}
+  foreach call $pin_calls {
+    lassign $call name location
+    set track [track_of [lindex $location 0]]
+    if { $track eq "" } {
+      lappend off_grid "$name (call)"
+      continue
+    }
+    set x [format %.2f [expr {$first_track_x + $track * $track_pitch}]]
+    if { $previous eq "" || $track != $previous + 1 } {
+      incr rows
+      if { $previous ne "" && $track != $previous + $row_gap + 1 } {
+        lappend wrong_gaps "$x ($name after a gap of [expr {$track - $previous - 1}])"
+      }
+    }
+    set previous $track
+    set here [expr {[dict exists $pins_on_track $track] ? [dict get $pins_on_track $track] : {}}]
+    if { [llength $here] == 0 } {
+      lappend empty "$x ($name)"
+    } elseif { [llength $here] > 1 } {
+      lappend shared "$x ([join $here {, }])"
+    }
+  }
+  result [expr {$rows > 0 && [llength $off_grid] == 0 && [llength $wrong_gaps] == 0 && [llength $empty] == 0 && [llength $shared] == 0}] pin_tracks \
+    "$rows rows on $track_pitch um tracks, empty tracks: [llength $empty] [lrange $empty 0 3], tracks with more than one pin: [llength $shared] [lrange $shared 0 3], rows not $row_gap tracks apart: [llength $wrong_gaps] [lrange $wrong_gaps 0 3], off the tracks: [llength $off_grid] [lrange $off_grid 0 3]"
+}
+
 # Scan: every flop a scan flop
 set plain {}
 set scan_flops {}
