@@ -122,12 +122,31 @@ band next to the centre line.
 +----------------------------------------------------------+------------------------------------------+
 
 The table was written by ``make integration-tables`` from release 1.2's
-routed partition (103 signal pins; the two supplies are under "Power"). One
-track between ``prof_rd_credit`` and ``prof_rd_data[0]`` is empty:
-``flow/prp_corr/pins.tcl`` names ``prof_rd_data_valid`` in its row and the
-row's pattern ``prof_rd_data*`` takes it again, so the pin lands after
-``prof_rd_data[31]`` and leaves its first place free. The chip sees only the
-positions in the table. Unlike the top's, a partition's ``scan_out`` follows the last flop
+routed partition (103 signal pins; the two supplies are under "Power"). The
+chip sees only the positions in the table.
+
+In release 1.2 one track between ``prof_rd_credit`` and ``prof_rd_data[0]``
+is empty, because the pin plan's wildcard ``prof_rd_data*`` also took
+``prof_rd_data_valid`` and placed it a second time behind
+``prof_rd_data[31]``. The plan names every port in full since ce99f1c, and
+the next release moves three pins of the last group and leaves every other
+pin where it is (x of pin centres):
+
+======================  ================  =================
+Pin                     Release 1.2 (um)  Next release (um)
+======================  ================  =================
+``prof_rd_data_valid``  126.24            94.56
+``pass_done``           127.20            126.24
+``busy``                128.16            127.20
+======================  ================  =================
+
+The new positions are those of the partition placed with that plan
+(``runs/prp_corr-pin-rows.rst``), where the group reads 93.60 to 127.20,
+0.96 apart, in the order ``prof_rd_credit``, ``prof_rd_data_valid``,
+``prof_rd_data[31:0]``, ``pass_done``, ``busy``. The top's own pins do not
+move.
+
+Unlike the top's, a partition's ``scan_out`` follows the last flop
 of its chain in functional mode too. The top masks it, and a chip that used
 the partition on its own would have to do the same.
 
@@ -557,7 +576,8 @@ Open items
 ----------
 
 * Both levels are signed off in release 1.2 (3bbc799).
-* One partition pin track is left empty (under "Partition pins").
+* Release 1.2's partition leaves one pin track empty, which the next release
+  fills by moving three partition pins (under "Partition pins").
 * The flow's own drop analysis at the top stops on its connectivity check
   and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
   top instead.

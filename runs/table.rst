@@ -337,3 +337,25 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - not recorded
      - ``prp-sram-clock-advance.rst``
+   * - pin plan before the pin row fix, placed again (development)
+     - 103bf26, release 1.2 build from synthesis, 4 threads
+     - prp_corr
+     - detailed placement
+     - -0.80
+     - -31.03
+     - not met (no tree)
+     - not run
+     - not run
+     - 266,515
+     - ``prp_corr-pin-rows.rst``
+   * - pin rows with every port named, prof_rd_data_valid placed once
+     - ce99f1c, release 1.2 build from synthesis, 4 threads
+     - prp_corr
+     - detailed placement
+     - -0.89
+     - -40.97
+     - not met (no tree)
+     - not run
+     - not run
+     - 266,465
+     - ``prp_corr-pin-rows.rst``

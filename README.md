@@ -118,9 +118,13 @@ fixed at the freeze.
   out a slow-corner capacitance miss; the routed ECO reads SRAM outputs at
   the slow corner, but the flow's own repair of standard-cell outputs
   relies on the same check. Sign-off found no such miss there.
-- One pin track of the partition is empty: `flow/prp_corr/pins.tcl` places
-  `prof_rd_data_valid` twice, since its row's pattern `prof_rd_data*` takes
-  it again. Fixing it moves a partition pin, so it waits for a release.
+- Release 1.2's partition leaves one pin track empty, because the wildcard
+  `prof_rd_data*` in its pin plan placed `prof_rd_data_valid` a second time.
+  The plan names every port in full since ce99f1c, and the floorplan test
+  fails on a pin placed twice or an empty track in a row. The fix moves
+  `prof_rd_data_valid`, `pass_done` and `busy`, and the top's two reference
+  SRAMs will follow them 0.96 um west, so it reaches the hand-off at the
+  next release ([runs/prp_corr-pin-rows.rst](runs/prp_corr-pin-rows.rst)).
 - Mutants at `--seed 3` at the top reach 22 of 30 (bar 26) on the RTL of
   b6a14e9; every survivor is listed in
   [runs/function-mutants.rst](runs/function-mutants.rst).
