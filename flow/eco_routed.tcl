@@ -189,7 +189,9 @@ proc check_report_misses { report count } {
       continue
     }
     set number {-?[0-9]+(\.[0-9]+)?}
-    if { ![regexp "^(\\S+) +$number +$number +$number +\\((MET|VIOLATED)\\)\$" $line -> name - - - state] } {
+    # Fanout lines carry no slack
+    if { ![regexp "^(\\S+) +${number} +${number}( +${number})? +\\((MET|VIOLATED)\\)\$" $line -> name - - slack - state]
+         || ($slack eq "" && $section ne "fanout") } {
       utl::error FLW 954 "check report line not read: $line"
     }
     if { $section eq "" } {

@@ -102,18 +102,19 @@ if { $case eq "parser" } {
     finish
   }
   set header "Pin                                    Limit     Cap   Slack\n------------------------------------------------------------"
-  set good "max slew\n\nPin                                    Limit    Slew   Slack\n---\nu_a/X    2.5074    2.6000   -0.0926 (VIOLATED)\n\nmax capacitance\n\n$header\nu_b/X    0.3000    0.3004   -0.0004 (VIOLATED)\n\nu_c/X    0.3000    0.1000    0.2000 (MET)\n\nmax fanout\n\nPin                                   Limit Fanout  Slack\n---\nu_d/X    8    3    5 (MET)\n"
+  set good "max slew\n\nPin                                    Limit    Slew   Slack\n---\nu_a/X    2.5074    2.6000   -0.0926 (VIOLATED)\n\nmax capacitance\n\n$header\nu_b/X    0.3000    0.3004   -0.0004 (VIOLATED)\n\nu_c/X    0.3000    0.1000    0.2000 (MET)\n\nmax fanout\n\nPin                                   Limit Fanout  Slack\n---\nu_d/X    8    3    5 (MET)\nu_f/X    8    9 (VIOLATED)\n"
   set cases [list \
     good {} $good \
     split_line FLW-0954 [string map {"u_b/X    0.3000" "u_b/X\n    0.3000"} $good] \
     outside_section FLW-0953 "u_e/X    0.3000    0.3004   -0.0004 (VIOLATED)\n$good" \
     missing_section FLW-0957 [string range $good 0 [string first "max fanout" $good]-1] \
+    slew_without_slack FLW-0954 [string map {"2.6000   -0.0926" "2.6000"} $good] \
     cut_report FLW-0956 $good]
   foreach {name code text} $cases {
     set count [expr {$name eq "cut_report" ? 2 : 1000}]
     set status [catch { check_report_misses $text $count } result]
     if { $code eq "" } {
-      if { $status != 0 || $result ne {slew u_a/X capacitance u_b/X} } {
+      if { $status != 0 || $result ne {slew u_a/X capacitance u_b/X fanout u_f/X} } {
         fail "$name: read as '$result'"
       } else {
         puts "ok    $name: $result"
