@@ -22,6 +22,7 @@ export MACRO_HALO = 20
 export FOOTPRINT_TCL = $(FLOW_DIR)/prp_corr/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/prp_corr/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/prp_corr/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/prp_corr/post_pdn.tcl
 
 # Clock tree
 export SRAM_CLOCK_PINS = $(PROFILE_SRAM) A_CLK
