@@ -76,7 +76,7 @@ floorplan-prp: synth-prp
 
 place-prp: floorplan-prp
 	$(STAGE) $(STAMPS)/prp-place.sha256 $(RESULTS_prp)/3_place.odb \
-	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) $(addprefix flow/prp/,pre_resize.tcl post_resize.tcl) -- \
+	  $(STAMPS)/prp-floorplan.sha256 $(PLACE_COMMON) $(addprefix flow/prp/,post_global_place.tcl pre_resize.tcl post_resize.tcl) -- \
 	  $(ORFS_prp) do-place
 
 # Clock tree, routing and finishing of one level

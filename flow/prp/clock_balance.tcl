@@ -68,14 +68,14 @@ proc sink_arrival { iterm } {
 # A buffer or delay cell in front of some loads of a net, placed at their
 # centre. insert_buffer crashed on this build's clock nets (signal 11), so
 # this edits the database.
-proc delay_loads { net loads cell } {
+proc delay_loads { net loads cell {prefix clock_balance} } {
   set block [ord::get_db_block]
   set index [incr ::clock_balance_cells]
-  while { [$block findInst clock_balance_$index] ne "NULL" || [$block findNet clock_balance_net_$index] ne "NULL" } {
+  while { [$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL" } {
     set index [incr ::clock_balance_cells]
   }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$index]
-  set output [odb::dbNet_create $block clock_balance_net_$index]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$index]
+  set output [odb::dbNet_create $block ${prefix}_net_$index]
   $output setSigType CLOCK
   set x 0
   set y 0
@@ -95,6 +95,7 @@ proc delay_loads { net loads cell } {
   [$inst findITerm X] connect $output
   $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $inst setPlacementStatus PLACED
+  return $inst
 }
 set ::clock_balance_cells 0
 
@@ -192,7 +193,11 @@ proc load_window { iterm latest window margin } {
       lappend needs [expr {$latest - ($last - $first + 0.02) - $first}]
       lappend heads [expr {$::balance_ceiling + $::partition_overshoot - $last}]
     } else {
-      lappend needs [expr {$latest - $window + $margin - $first}]
+      set sink_window $window
+      if { [dict exists $::port_registers [[$sink getInst] getName]] } {
+        set sink_window $::port_window
+      }
+      lappend needs [expr {$latest - $sink_window + $margin - $first}]
       lappend heads [expr {$::balance_ceiling + $::register_overshoot - $last}]
     }
   }
@@ -379,14 +384,37 @@ proc sized_delay { net loads common target upper slew_limit } {
   return [list [lindex $pick 2] [lindex $pick 3]]
 }
 
+# Registers that capture from or launch to the ports of a name pattern
+proc port_registers { pattern } {
+  set registers [dict create]
+  if { $pattern eq "" } {
+    return $registers
+  }
+  set inputs [get_ports -filter "direction == input" $pattern]
+  set outputs [get_ports -filter "direction == output" $pattern]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  if { [dict size $registers] == 0 } {
+    utl::error FLW 946 "no registers on paths of the ports $pattern"
+  }
+  utl::info FLW 945 "[dict size $registers] registers on paths of [llength $inputs] inputs and [llength $outputs] outputs $pattern"
+  return $registers
+}
+
 # Window balance of a clock domain as a designed delay structure. The nets of
 # the tree are visited from the root down. At each net the loads whose every
 # sink lies early share one sized delay, as much as their least early sink
 # needs, so that a whole gated unit or a partition pair is delayed once ahead
 # of its gate or trunk. What is left reaches the leaves, where one sized cell
 # goes in front of the early registers of each leaf net.
-proc balance_tree { root window margin slew_limit } {
+proc balance_tree { root window margin slew_limit {ports ""} {port_window 0.0} } {
   set block [ord::get_db_block]
+  set ::port_window $port_window
+  set ::port_registers [port_registers $ports]
   estimate_parasitics -placement
   set latest [latest_arrival $root]
   set first_latest $latest
@@ -541,6 +569,94 @@ proc delay_branch { gate target step cell } {
     delay_loads $output [net_loads $output] $cell
   }
   utl::info FLW 923 "$gate: $count cells of $cell, [llength $arrivals] sinks at [format %.3f [mean $arrivals]] ns against [format %.3f $target]"
+}
+
+# Tree of a compact branch rebuilt for its loads
+# The tree builder sizes its levels for the whole domain, and on the core free
+# cluster (72 registers in 100 by 90 um) it built 26 buffers. The branch's
+# buffers and dummy loads go, and its sinks are taken in rows, a group of at
+# most fanout to one leaf buffer at their centre, with as many levels above
+# as the fanout limit needs.
+proc rebuild_branch { net fanout cell } {
+  set block [ord::get_db_block]
+  set sinks {}
+  set cells {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach branch_net $nets {
+      foreach iterm [net_loads $branch_net] {
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if { [string match sg13g2_buf_* $name] } {
+          lappend cells $inst
+          set output_net [[$inst findITerm X] getNet]
+          if { $output_net ne "NULL" } {
+            lappend next $output_net
+          }
+        } elseif { [string match clkload* [$inst getName]] } {
+          lappend cells $inst
+        } elseif { [[$inst getMaster] isSequential] && ![string match sg13g2_*lgcp_* $name] } {
+          lappend sinks $iterm
+        } else {
+          utl::error FLW 948 "[$net getName]: [$inst getName] ($name) is neither a buffer nor a register"
+        }
+      }
+    }
+    set nets $next
+  }
+  set old_nets {}
+  foreach inst $cells {
+    set output [$inst findITerm X]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+      lappend old_nets [$output getNet]
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach old_net $old_nets {
+    odb::dbNet_destroy $old_net
+  }
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+
+  # Rows of sinks, serpentine, cut into groups
+  set level [lsort -command compare_location $sinks]
+  set depth 0
+  set built 0
+  while { [llength $level] > $fanout || $depth == 0 } {
+    set groups [expr {int(ceil([llength $level] / double($fanout)))}]
+    set size [expr {int(ceil([llength $level] / double($groups)))}]
+    set upper {}
+    for { set first 0 } { $first < [llength $level] } { incr first $size } {
+      set buffer [delay_loads $net [lrange $level $first [expr {$first + $size - 1}]] $cell clock_free_tree]
+      lappend upper [$buffer findITerm A]
+      incr built
+    }
+    set level $upper
+    incr depth
+  }
+  utl::info FLW 949 "[$net getName]: [llength $cells] tree cells replaced by $built buffers in $depth levels for [llength $sinks] sinks"
+}
+
+proc compare_location { a b } {
+  lassign [[$a getInst] getLocation] ax ay
+  lassign [[$b getInst] getLocation] bx by
+  set row_height [ord::microns_to_dbu 15.12]
+  set arow [expr {$ay / $row_height}]
+  set brow [expr {$by / $row_height}]
+  if { $arow != $brow } {
+    return [expr {$arow < $brow ? -1 : 1}]
+  }
+  if { $arow % 2 } {
+    return [expr {$bx - $ax}]
+  }
+  return [expr {$ax - $bx}]
 }
 
 # Clock buffers of a free-running branch at the smallest size that keeps the

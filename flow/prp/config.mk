@@ -34,6 +34,7 @@ export SRAM_CLOCK_PINS = RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK \
 
 # Placement and repair
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prp/post_global_place.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

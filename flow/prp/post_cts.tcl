@@ -20,10 +20,16 @@ foreach mux {u_clocks/u_core_clock_mux/u_cell u_clocks/u_smp_clock_mux/u_cell u_
 # They are sized down before any delay is chosen, since a smaller buffer is
 # slower: sized down after the delay, the free branch's latest register came
 # 0.37 ns later and set the window for the whole domain.
+# The port buffers and the core trunk above the gates and the partitions'
+# pins run in idle too, and the tree builder made them all sg13g2_buf_16.
 set block [ord::get_db_block]
+rebuild_branch [[[$block findInst u_clocks/u_core_free_gate/u_cell] findITerm GCLK] getNet] 8 sg13g2_buf_2
 downsize_branch [[[$block findInst u_clocks/u_core_free_gate/u_cell] findITerm GCLK] getNet] 0.18
-foreach mux {u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
+foreach mux {u_clocks/u_core_clock_mux/u_cell u_clocks/u_smp_clock_mux/u_cell u_clocks/u_host_clock_mux/u_cell} {
   downsize_branch [[[$block findInst $mux] findITerm X] getNet] 0.18
+}
+foreach port {clk_core clk_smp clk_host} {
+  downsize_branch [[$block findBTerm $port] getNet] 0.18
 }
 
 # Balancing delay of the top's core branches
@@ -49,10 +55,11 @@ delay_branch u_clocks/u_core_wake_gate/u_cell [partition_arrival] 0.5 sg13g2_dly
 # 0.7 ns skew limit.
 # The host and sample domains get the same, since their free registers hang
 # on the root while the gated ones sit below a gate and its tree. The host's
-# window is 0.25 ns, because its port registers must lie within 0.3 ns of
-# its mean.
+# registers on port paths keep a window of 0.25 ns, because they must lie
+# within 0.3 ns of its mean. The rest of the domain, its free branch among
+# them, gets the sample domain's window, which its own paths need.
 balance_tree core_clk 0.45 0.03 0.2
-balance_tree host_clk 0.25 0.02 0.2
+balance_tree host_clk 0.55 0.03 0.2 host_* 0.25
 balance_tree smp_clk 0.55 0.03 0.2
 
 estimate_parasitics -placement

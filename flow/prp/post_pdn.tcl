@@ -43,3 +43,53 @@ foreach {name side} {VSS -1 VDD 1} {
 }
 
 source $::env(FLOW_DIR)/post_pdn.tcl
+
+# Free clusters
+# The registers on the free branches run in idle. Left beside their units
+# they spread over up to 1.5 mm of the band, and the core free tree that
+# reached them drew 0.41 mW in idle, more than its registers. Each free
+# branch's registers go into a fence of 210 sites' width above one end of a
+# reference SRAM, past its halo, at the placement density.
+proc free_cluster { name driver members sram side } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach iterm [[$driver getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { ![[$inst getMaster] isSequential] } {
+      utl::error FLW 942 "$name: [$inst getName] on the free branch is not a register"
+    }
+    lappend members $inst
+  }
+  set area 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set row_height [ord::microns_to_dbu 3.78]
+  set site_width [ord::microns_to_dbu 0.48]
+  set width [expr {210 * $site_width}]
+  set rows [expr {int(ceil($area / $::env(PLACE_DENSITY) / $width / $row_height))}]
+  set box [[$block findInst $sram] getBBox]
+  set x [expr {$side eq "west" ? [$box xMin] : [$box xMax] - $width}]
+  set x1 [expr {[$core xMin] + int(ceil(($x - [$core xMin]) / double($site_width))) * $site_width}]
+  set y [expr {[$box yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
+  set y1 [expr {[$core yMin] + int(ceil(($y - [$core yMin]) / double($row_height))) * $row_height}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $rows * $row_height}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 943 [format "%s: %d cells of %.0f um2 in %.1f by %.1f um at (%.2f, %.2f)" $name \
+    [llength $members] [expr {$area / 1e6}] [ord::dbu_to_microns $width] \
+    [ord::dbu_to_microns [expr {$rows * $row_height}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
+
+# The core cluster lies next to the core root with its gate, the host cluster
+# at the host root, towards the host pins on the east edge
+set free_gate [$block findInst u_clocks/u_core_free_gate/u_cell]
+free_cluster core_free_cluster [$free_gate findITerm GCLK] [list $free_gate] u_ref_ram0/u_macro west
+free_cluster host_free_cluster [[$block findInst u_clocks/u_host_clock_mux/u_cell] findITerm X] {} u_ref_ram1/u_macro east
