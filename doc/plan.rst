@@ -261,10 +261,10 @@ feed it (half full in replay, capture acknowledge and event flag in
 configuration), the host link's two pointer synchronizers, the stamp toggle
 synchronizer and the warm-up count. They hang on ``core_free_clk``, the
 output of a clock gate held open (``u_core_free_gate``), so that the tree
-gives them a branch of their own. The partitions' clock pins take ``core_clk`` itself, because
-each partition stops its own tree at its root. On the host clock the port
-valid register, the reset synchronizer, the reset link and the three
-synchronizers stay free.
+gives them a branch of their own (see "Free branches"). The partitions'
+clock pins take ``core_clk`` itself, because each partition stops its own
+tree at its root. On the host clock the port valid register, the reset
+synchronizer, the reset link and the three synchronizers stay free.
 
 A wake gate's enable is high in every cycle in which a register behind it
 would change at the next edge, so closing it changes no state. For the core
@@ -310,6 +310,69 @@ unit forms its own term, so that one wire from each reaches ``prp_clocks``.
 The unit gates and the FIFO row gates sit below the chain, as the unit gates
 sat below the tree before, and their enables are timed as clock-gating checks
 at both corners like any other register pair in the domain.
+
+Free branches
+~~~~~~~~~~~~~
+
+Seventy-one core registers and one scan lockup latch run in idle on
+``core_free_clk``. Each of them must see an event while the wake gate is
+closed, or computes an enable that opens it:
+
+==============================  ==================================================  =====  ==============================================
+Group                           Registers                                           Count  Why it runs in idle
+==============================  ==================================================  =====  ==============================================
+core reset synchronizer         ``u_clocks/u_core_reset_sync``, two stages          2      releases the core reset, which may come at any
+                                                                                           time
+sample reset link, core side    ``u_smp_reset_link``: request, acknowledge,         11     sees a sample reset while the core sleeps and
+                                request count (5), two synchronizers (4)                   raises the core hold, which opens the gate
+host reset link, core side      ``u_host_reset_link``, as above                     11     the same for a host reset
+warm-up count                   ``u_clocks/warm_count_q``                           2      counts the edges that the wake gate passes, so
+                                                                                           it must see the gate closed
+unit enables                    ``*_clk_en`` of replay, configuration, first        5      each unit's gate enable
+                                path, ranging and report
+pulse catchers                  ``start_pending_q`` of first path and ranging,      4      catch a pulse or level from another unit
+                                ranging's ``occ_done_q`` and ``running_input_q``           while the receiver's gate is closed
+configuration events            ``event_flag_q`` (5), capture acknowledge           8      hold configuration's events and the capture
+                                synchronizer (2), ``cap_cfg_ack_core_q``                   acknowledge for its enable
+replay half full                synchronizer (2 bits, 2 stages),                    6      wakes replay when a half fills, with no
+                                ``half_full_core_q`` (2)                                   latency
+stamp toggle synchronizer       ``u_timebase/u_tx_toggle_sync``                     2      a transmit event opens the gate on the edge
+                                                                                           that takes the toggle
+host link pointers              inbound write and outbound read pointer             20     a pointer that moves while the core sleeps
+                                synchronizers, 5 bits and 2 stages each                    opens the gate
+==============================  ==================================================  =====  ==============================================
+
+Only the two request counts of the reset links (10 registers, about
+0.05 mW) could stop in idle. They change only after their own side's reset,
+while the request holds the core hold, and so the wake gate, open. Moving
+them behind the gate needs a second clock on ``prp_reset_link``, an RTL
+change that has not been made or verified.
+
+On the host clock 36 registers stay free: the port valid register
+``in_port_valid_q``, the reset synchronizer (2), the host side of the reset
+link (11), and the synchronizers of the core ready level (2), the inbound
+read pointer (10) and the outbound write pointer (10). Only the port valid
+register is on a port path.
+
+Left beside their units, the core free registers spread over 1.5 mm of the
+band and their tree drew 0.41 mW in idle, more than the registers. The
+floorplan therefore puts each free branch into a fence of 210 sites
+(100.8 um) width, at the placement density, above one end of a reference
+SRAM past its halo (``flow/prp/post_pdn.tcl``). The core fence (71
+registers and ``u_core_free_gate``, 100.8 by 90.7 um) lies above the west
+end of ``u_ref_ram0``, next to the core root. The host fence (36 registers,
+100.8 by 45.4 um) lies above the east end of ``u_ref_ram1``, towards the
+host root and the host pins. The fences hold through global placement only,
+because OpenROAD's ``check_placement`` fails on a block with a region, and
+detailed placement keeps their cells close. Each crossing into a moved
+register keeps its 4.0 ns datapath-only bound. The longest are the host
+link's pointers from the host side, now about 700 um from the core fence.
+
+After the tree is built, the core free branch is built again for its loads
+(``rebuild_branch`` in ``flow/prp/clock_balance.tcl``). Its sinks are taken
+in bands of four rows, eight to one ``sg13g2_buf_2`` leaf, with one more
+level of two buffers below the gate, since IHP allows a fanout of eight on
+clocks too.
 
 Sample time base
 ~~~~~~~~~~~~~~~~
@@ -520,16 +583,27 @@ partitions' register arrival, and skew across the whole core domain, flat, is
 at most 0.7 ns. ``clk_smp`` and ``clk_host`` get 2.7 ns of insertion and
 0.7 ns of skew.
 
+Inside the partition the clock pin reaches the root gate and the few free
+registers above it, and everything else lies below the gate. The gate is
+placed beside the pin, followed by a kept ``sg13g2_buf_16`` that drives the
+1 mm to the middle of the partition, so that the wire stops with the gate
+and the pin loads the top's tree with 0.037 pF instead of 0.152 pF. The
+partition's registers lie 1.40 to 1.93 ns behind its pin at the slow corner,
+as before the move (development build of this structure).
+
 The delay that brings the top's core sinks to the partitions' register
 arrival (about 2 ns, the partition's own tree) is a clock structure of its
 own, since the tree builder inserts no balancing delay. It is designed after
 the tree is built, in two steps.
 
 First the branches that run in idle (the core free branch below
-``u_core_free_gate``, the sample and host trees) are sized down until the
-slew at their loads reaches 0.18 ns at the slow corner, because every size
-step costs idle power. Sized down after the delay was set, the free branch
-came 0.37 ns later and set the window for the whole domain. The gated branch
+``u_core_free_gate``, the sample and host trees, the core trunk above the
+gates and the partition pins, and the buffers at the clock ports) are sized
+down until the slew at their loads reaches 0.18 ns at the slow corner,
+because every size step costs idle power. The core free branch is built
+again for its fenced registers before that (see "Free branches"). Sized
+down after the delay was set, the free branch came 0.37 ns later and set
+the window for the whole domain. The gated branch
 below ``u_core_wake_gate`` then gets low-power delay cells at its head until
 its mean arrival is within half a nanosecond of the partitions' mean register
 arrival, so that the delay stops with the gate.
@@ -556,8 +630,10 @@ Domain       Window  Rule
 clk_core     0.45    every top register within 0.45 ns of the latest sink,
                      each partition's earliest register within its span
                      (0.54 ns) plus 0.02 ns of it, 0.03 ns to spare
-clk_host     0.25    port registers within 0.3 ns of the mean, 0.02 ns to
-                     spare
+clk_host     0.25    registers on host port paths, which must lie within
+                     0.3 ns of the mean, 0.02 ns to spare
+             0.55    every other host register, as the sample domain,
+                     0.03 ns to spare
 clk_smp      0.55    0.03 ns to spare
 ===========  ======  ======================================================
 

@@ -359,3 +359,14 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - 266,465
      - ``prp_corr-pin-rows.rst``
+   * - free-branch fences, rebuilt core free tree, partition root gate beside its pin
+     - af3d42b, release 1.2 build from the partition's floorplan, 8 threads
+     - prp
+     - routed ECO, round 1
+     - -0.670
+     - not read
+     - +0.042 (fast)
+     - not read
+     - not run
+     - not read
+     - ``prp-idle-margin.rst``

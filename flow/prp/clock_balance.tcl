@@ -573,7 +573,7 @@ proc delay_branch { gate target step cell } {
 
 # Tree of a compact branch rebuilt for its loads
 # The tree builder sizes its levels for the whole domain, and on the core free
-# cluster (72 registers in 100 by 90 um) it built 26 buffers. The branch's
+# cluster (72 registers in 100 by 90 um) it built 34 cells. The branch's
 # buffers and dummy loads go, and its sinks are taken in rows, a group of at
 # most fanout to one leaf buffer at their centre, with as many levels above
 # as the fanout limit needs.
