@@ -38,6 +38,22 @@ release 1.2 runs failed or were stopped on one SRAM output's capacitance at
 the top; the routed ECO now reads each SRAM output's load at the slow
 corner before buffering it.
 
+**Work after release 1.2 (not released, not signed off).** The flow on
+`main` since 470c4ab fences the top's free registers next to their roots,
+rebuilds the core free tree for its loads, sizes down the clock trunk and
+port buffers, gives host registers off the port paths a wider window, and
+places the partition's root clock gate beside its clock pin
+([runs/prp-idle-margin.rst](runs/prp-idle-margin.rst)). On one development
+build the top's idle power at the tree stage fell from 14.7% to 11.0% of
+full load and the partition closed (+0.239 ns setup, +0.050 ns hold after
+its routed ECO), but the top missed setup by 0.670 ns after the first
+routed ECO round, on core paths from the host link's pointer synchronizers
+that the core fence moved 700 um from the host link. That build was not
+signed off, and the figures in the table below are all release 1.2's. The
+partition pin plan now places every pin once, and the routed ECO reads
+each corner's electrical misses from the full check report; both take
+effect at the next release.
+
 The top has wake gates over its core and host clocks (RTL b6a14e9, with its
 reason in [runs/prp-idle-power.rst](runs/prp-idle-power.rst)); its idle
 power is 14.6% of full load on the routed top, and the whole processor's
