@@ -52,7 +52,7 @@ that the core fence moved 700 um from the host link. That build was not
 signed off, and the figures in the table below are all release 1.2's. The
 partition pin plan now places every pin once, and the routed ECO reads
 each corner's electrical misses from the full check report; both take
-effect at the next release.
+effect at the next release. CI (`.ci/run` with an empty HOME, in a fresh clone) passed at 81c99c7.
 
 The top has wake gates over its core and host clocks (RTL b6a14e9, with its
 reason in [runs/prp-idle-power.rst](runs/prp-idle-power.rst)); its idle
