@@ -356,23 +356,38 @@ register is on a port path.
 
 Left beside their units, the core free registers spread over 1.5 mm of the
 band and their tree drew 0.41 mW in idle, more than the registers. The
-floorplan therefore puts each free branch into a fence of 210 sites
-(100.8 um) width, at the placement density, above one end of a reference
-SRAM past its halo (``flow/prp/post_pdn.tcl``). The core fence (71
-registers and ``u_core_free_gate``, 100.8 by 90.7 um) lies above the west
-end of ``u_ref_ram0``, next to the core root. The host fence (36 registers,
-100.8 by 45.4 um) lies above the east end of ``u_ref_ram1``, towards the
-host root and the host pins. The fences hold through global placement only,
-because OpenROAD's ``check_placement`` fails on a block with a region, and
+floorplan therefore puts the free registers into two fences of 210 sites
+(100.8 um) width, above the two ends of the reference SRAMs past their halo
+(``flow/prp/post_pdn.tcl``):
+
+===========  ===================================================  ==============  ==============================
+Fence        Members                                              Size, um        Place
+===========  ===================================================  ==============  ==============================
+core         40 core free registers and ``u_core_free_gate``      100.8 by 64.3   west end of ``u_ref_ram0``,
+                                                                                  next to the core root
+host         36 host free registers, and the 31 core free         100.8 by 105.8  east end of ``u_ref_ram1``,
+             registers of the host link's pointer synchronizers                   towards the host root and pins
+             (20) and the host reset link's core side (11)
+===========  ===================================================  ==============  ==============================
+
+The host link's synchronizers and the host reset link feed logic beside the
+host link. In the core fence, 700 um west of it, they drew that logic apart,
+and the host's register decode through the configuration unit missed setup
+by 0.67 ns once routed, so they share the host fence with the host
+registers that they talk to. Each fence holds its cells at 80% of the
+placement density, because global placement diverged (GPL-0307) on fences
+sized at the density itself. The fences hold through global placement only,
+since OpenROAD's ``check_placement`` fails on a block with a region, and
 detailed placement keeps their cells close. Each crossing into a moved
-register keeps its 4.0 ns datapath-only bound. The longest are the host
-link's pointers from the host side, now about 700 um from the core fence.
+register keeps its 4.0 ns datapath-only bound.
 
 After the tree is built, the core free branch is built again for its loads
-(``rebuild_branch`` in ``flow/prp/clock_balance.tcl``). Its sinks are taken
-in bands of four rows, eight to one ``sg13g2_buf_2`` leaf, with one more
-level of two buffers below the gate, since IHP allows a fanout of eight on
-clocks too.
+(``rebuild_branch`` in ``flow/prp/clock_balance.tcl``). Its sinks are split
+into clusters (sinks within 50 um of another), and each cluster is taken in
+bands of four rows, eight to one ``sg13g2_buf_2`` leaf, since IHP allows a
+fanout of eight on clocks too. The leaves get one more level in the same
+way, so the branch has 13 buffers in two levels for its 72 sinks, and no
+leaf wire runs between the fences.
 
 Sample time base
 ~~~~~~~~~~~~~~~~

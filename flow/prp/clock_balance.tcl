@@ -574,9 +574,9 @@ proc delay_branch { gate target step cell } {
 # Tree of a compact branch rebuilt for its loads
 # The tree builder sizes its levels for the whole domain, and on the core free
 # cluster (72 registers in 100 by 90 um) it built 34 cells. The branch's
-# buffers and dummy loads go, and its sinks are taken in rows, a group of at
-# most fanout to one leaf buffer at their centre, with as many levels above
-# as the fanout limit needs.
+# buffers and dummy loads go, and its sinks are taken cluster by cluster, in
+# rows, a group of at most fanout to one leaf buffer at their centre, with as
+# many levels above as the fanout limit needs.
 proc rebuild_branch { net fanout cell } {
   set block [ord::get_db_block]
   set sinks {}
@@ -625,23 +625,78 @@ proc rebuild_branch { net fanout cell } {
     $iterm connect $net
   }
 
-  # Rows of sinks, serpentine, cut into groups
-  set level [lsort -command compare_location $sinks]
+  # Clusters of sinks, each in rows, serpentine, cut into groups
+  # The branch reaches more than one fence, and a group that took sinks from
+  # two of them would run its leaf wire between them. Each level is first
+  # split into clusters (sinks within 50 um of another), and each cluster
+  # gets groups of its own.
+  set level $sinks
   set depth 0
   set built 0
   while { [llength $level] > $fanout || $depth == 0 } {
-    set groups [expr {int(ceil([llength $level] / double($fanout)))}]
-    set size [expr {int(ceil([llength $level] / double($groups)))}]
     set upper {}
-    for { set first 0 } { $first < [llength $level] } { incr first $size } {
-      set buffer [delay_loads $net [lrange $level $first [expr {$first + $size - 1}]] $cell clock_free_tree]
-      lappend upper [$buffer findITerm A]
-      incr built
+    set clusters [location_clusters $level [ord::microns_to_dbu 50]]
+    # Clusters too small to cut the level down are taken as one
+    set groups 0
+    foreach cluster $clusters {
+      incr groups [expr {int(ceil([llength $cluster] / double($fanout)))}]
     }
+    if { $groups >= [llength $level] } {
+      set clusters [list $level]
+    }
+    foreach cluster $clusters {
+      set cluster [lsort -command compare_location $cluster]
+      set groups [expr {int(ceil([llength $cluster] / double($fanout)))}]
+      set size [expr {int(ceil([llength $cluster] / double($groups)))}]
+      for { set first 0 } { $first < [llength $cluster] } { incr first $size } {
+        set buffer [delay_loads $net [lrange $cluster $first [expr {$first + $size - 1}]] $cell clock_free_tree]
+        lappend upper [$buffer findITerm A]
+        incr built
+      }
+    }
+    utl::info FLW 966 "[$net getName]: level [expr {$depth + 1}] of [llength $level] loads in [llength $clusters] clusters"
     set level $upper
     incr depth
   }
   utl::info FLW 949 "[$net getName]: [llength $cells] tree cells replaced by $built buffers in $depth levels for [llength $sinks] sinks"
+}
+
+# Loads in single-linkage clusters: two loads whose instances lie within gap
+# of each other (Manhattan distance of their origins) share a cluster
+proc location_clusters { iterms gap } {
+  set count [llength $iterms]
+  set points {}
+  foreach iterm $iterms {
+    lappend points [[$iterm getInst] getLocation]
+  }
+  set cluster_of {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend cluster_of -1
+  }
+  set clusters {}
+  for { set seed 0 } { $seed < $count } { incr seed } {
+    if { [lindex $cluster_of $seed] >= 0 } {
+      continue
+    }
+    set id [llength $clusters]
+    lset cluster_of $seed $id
+    set members [list $seed]
+    for { set next 0 } { $next < [llength $members] } { incr next } {
+      lassign [lindex $points [lindex $members $next]] x y
+      for { set other 0 } { $other < $count } { incr other } {
+        if { [lindex $cluster_of $other] >= 0 } {
+          continue
+        }
+        lassign [lindex $points $other] ox oy
+        if { abs($ox - $x) + abs($oy - $y) <= $gap } {
+          lset cluster_of $other $id
+          lappend members $other
+        }
+      }
+    }
+    lappend clusters [lmap member $members { lindex $iterms $member }]
+  }
+  return $clusters
 }
 
 proc compare_location { a b } {

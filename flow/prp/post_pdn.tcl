@@ -49,10 +49,11 @@ source $::env(FLOW_DIR)/post_pdn.tcl
 # they spread over up to 1.5 mm of the band, and the core free tree that
 # reached them drew 0.41 mW in idle, more than its registers. Each free
 # branch's registers go into a fence of 210 sites' width above one end of a
-# reference SRAM, past its halo, at the placement density.
-proc free_cluster { name driver members sram side } {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
+# reference SRAM, past its halo. A fence sized at the placement density
+# leaves its edge bins over the target, and global placement diverged on it
+# (GPL-0307), so each fence holds its cells at 80% of that density.
+proc free_registers { name driver } {
+  set members {}
   foreach iterm [[$driver getNet] getITerms] {
     set inst [$iterm getInst]
     if { ![$iterm isInputSignal] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
@@ -63,6 +64,15 @@ proc free_cluster { name driver members sram side } {
     }
     lappend members $inst
   }
+  return $members
+}
+
+proc free_cluster { name members sram side } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if { [llength $members] == 0 } {
+    utl::error FLW 965 "$name: no members"
+  }
   set area 0
   foreach inst $members {
     set master [$inst getMaster]
@@ -71,7 +81,7 @@ proc free_cluster { name driver members sram side } {
   set row_height [ord::microns_to_dbu 3.78]
   set site_width [ord::microns_to_dbu 0.48]
   set width [expr {210 * $site_width}]
-  set rows [expr {int(ceil($area / $::env(PLACE_DENSITY) / $width / $row_height))}]
+  set rows [expr {int(ceil($area / (0.8 * $::env(PLACE_DENSITY)) / $width / $row_height))}]
   set box [[$block findInst $sram] getBBox]
   set x [expr {$side eq "west" ? [$box xMin] : [$box xMax] - $width}]
   set x1 [expr {[$core xMin] + int(ceil(($x - [$core xMin]) / double($site_width))) * $site_width}]
@@ -89,7 +99,24 @@ proc free_cluster { name driver members sram side } {
 }
 
 # The core cluster lies next to the core root with its gate, the host cluster
-# at the host root, towards the host pins on the east edge
+# at the host root, towards the host pins on the east edge.
+# The core free registers of the host link (its pointer synchronizers) and
+# of the host reset link feed logic beside the host link. In the core
+# cluster, 700 um west of it, they drew that logic apart, and the host's
+# register decode through the configuration unit missed setup by 0.67 ns
+# once routed. They join the host cluster, beside the host registers that
+# they exchange pointers and handshakes with, and the core free tree gets a
+# branch to it.
 set free_gate [$block findInst u_clocks/u_core_free_gate/u_cell]
-free_cluster core_free_cluster [$free_gate findITerm GCLK] [list $free_gate] u_ref_ram0/u_macro west
-free_cluster host_free_cluster [[$block findInst u_clocks/u_host_clock_mux/u_cell] findITerm X] {} u_ref_ram1/u_macro east
+set core_members [list $free_gate]
+set host_members [free_registers host_free_cluster [[$block findInst u_clocks/u_host_clock_mux/u_cell] findITerm X]]
+foreach inst [free_registers core_free_cluster [$free_gate findITerm GCLK]] {
+  set name [$inst getName]
+  if { [string match u_host_link/* $name] || [string match u_clocks/u_host_reset_link/* $name] } {
+    lappend host_members $inst
+  } else {
+    lappend core_members $inst
+  }
+}
+free_cluster core_free_cluster $core_members u_ref_ram0/u_macro west
+free_cluster host_free_cluster $host_members u_ref_ram1/u_macro east
