@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, a second time later on the plan as it then
 stood, a third time on the change of the clocking plan that added the
-wake gates, before the RTL took it, and a fourth time on the top's window
-balance and the partition port budgets derived from it. Each finding below has the case that failed, its severity, the fix now
+wake gates, before the RTL took it, a fourth time on the top's window
+balance and the partition port budgets derived from it, and a fifth time on
+the fenced free branches and the partition's root gate. Each finding below has the case that failed, its severity, the fix now
 in the plan or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/prp_tb.sv`` at the
 top, ``tb/prp_corr_tb.sv`` for the partition).
@@ -319,3 +320,153 @@ build. Two findings were faults of the plan.
      - ``scripts/flat_timing.tcl`` at the fast corner in both modes
        (partition-pin hold)
 
+
+Fifth review: free branches and the partition's clock root
+------------------------------------------------------------
+
+The reviewer had the requirements, the plan's "Wake gates", "Free
+branches", "Clock budgets", "Partition port budgets" and "Power, drop and
+hold budgets", and a routed development build of f370170 (top and
+partition at ``6_final``). Every figure below is from OpenROAD and OpenSTA
+sessions on that build, one corner a session, with the flow's own
+extraction (``6_final.spef`` at each level) rather than sign-off's, which
+the build does not carry. We worked the wake events through the moved
+synchronizers, every crossing into or out of a moved register, scan shift
+through the fences, hold at the moved registers and the partition pins
+(``scripts/flat_timing.tcl``), the core and scan windows
+(``scripts/check_clocks.tcl``), the partition's root gate, and the rebuilt
+free tree. Two findings are faults of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In shift mode at the slow corner, ``clk_scan`` reaches the top's
+       registers between 3.456 and 4.194 ns (0.739 ns) and the flat domain
+       between 3.279 and 4.194 ns (0.915 ns), against 0.7 ns, so
+       ``scripts/check_clocks.tcl`` fails at ``6_final``. Release 1.2 gave
+       0.485 and 0.572 ns with the same script. The scan legs put the sample
+       registers at a mean of 3.890 ns (3.657 to 3.948) and the host
+       registers at 3.905 ns (3.798 to 4.194), 0.28 to 0.30 ns after the
+       core mean of 3.607 ns, although ``delay_scan_leg`` stops within
+       0.15 ns of it. The host spread grew from 0.22 to 0.40 ns with the
+       0.55 ns window. The fast corner passes (0.316 ns flat).
+     - serious
+     - Set the sample and host scan legs against the core mean measured
+       after the window balance and the trunk sizing, and check them again
+       on the routed tree. Why the legs overshoot was not traced, because
+       the top's stage logs are not in the build copy.
+     - ``scripts/check_clocks.tcl`` in shift mode at the slow corner
+       (``make checks CHECK_STAGE=6_final``)
+   * - F2
+     - ``u_core_free_gate`` does not stay in its fence. It is at
+       (1672.8, 975.2) um in ``3_place`` and at (2086.6, 994.1) um from
+       ``4_1_cts`` on. That is 414 um east, outside the detailed placer's
+       500-site window, so the move happens in the tree stage. The free
+       branch is now the gate, two ``sg13g2_dlygate4sd3_1`` and an
+       ``sg13g2_buf_8`` from the window balance (1.29 ns at the slow
+       corner), all at about x = 2,220 um. The ``buf_8`` drives a net of
+       807 um (bounding box) to the three upper buffers, one in the core
+       fence at x = 1,721 um and two in the host fence at x = 2,435 to
+       2,482 um. The gate's clock net spans 815 um as well. Every one of
+       these cells and wires runs in idle. The plan has the gate next to
+       the core root, with 13 ``sg13g2_buf_2`` under it.
+     - moderate
+     - Give the gate a fixed place in the core fence, as the partition's
+       root gate has, or place it at the trunk between the two fences.
+       Give each fence's upper buffer its own head delay, so that no
+       balance cell drives both fences. Then measure the idle breakdown of
+       the routed top again.
+     - ``scripts/idle_breakdown.tcl`` on the routed top (not run in this
+       review)
+   * - F3
+     - The idle budget table in "Power, drop and hold budgets" still
+       derives the core free line (0.8 mW) from a tree of 37 cells that
+       spans the die, with the synchronizers beside their units. That is
+       release 1.2's structure. The fence table also leaves out the lockup
+       latch ``scan_lockup_17_1`` in the core fence (40 registers, the
+       latch and the gate).
+     - minor (plan text)
+     - Derive the line again from the fenced branch as built (see F2) and
+       its routed idle figure, and count the latch in the fence table.
+     - ``scripts/idle_breakdown.tcl``
+
+The cases that held are listed below with their figures, slow corner first
+and fast corner second, in ns unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Figures
+   * - Wake events into the moved synchronizers (bound 4.0)
+     - Sample reset 1.003 and 0.422 (699 um from the sample side). Host
+       reset 0.345 and 0.142. Transmit toggle 0.895 and 0.375. Captured
+       half 1.037 and 0.441. Inbound word (write pointer) 0.502 and 0.215.
+       Outbound word taken (read pointer) 0.726 and 0.304. Resets into the
+       core and host reset synchronizers take 1.106 and 1.229 at the slow
+       corner. The RTL did not change, and each wake term still comes from
+       a synchronizer output on the free branch. The core wake gate's
+       enable meets setup by 0.405 (the top's worst path, from
+       ``in_read_q[0]``) and 4.846, and by 0.462 from the host fence
+       (release 1.2: 0.551). Its hold slack is 2.977 and 1.225. Every
+       latency of the wake-up table therefore stands, with three core
+       cycles of warm-up only for an inbound word.
+   * - Crossings with moved registers, Gray skew
+     - All 68 synchronizer inputs meet 4.0 with at least 2.411 and 3.352 of
+       slack. The lines out of the moved registers take 0.320 to 0.738
+       (reset links) and the host-side pointer synchronizers in the host
+       fence 0.385 to 0.469. The bit-to-bit spread is 0.093 and 0.042
+       (inbound write), 0.330 and 0.136 (outbound read), 0.024 and 0.010
+       (inbound read) and 0.084 and 0.038 (outbound write). The launching
+       registers of each bus lie within 0.08 of each other.
+   * - Scan through the fences
+     - Chain 17 holds all 72 core free sinks. It enters the host fence
+       from ranging through ``scan_lockup_17_0``, runs to the core fence
+       on the same branch (hold 1.111 and 0.402 on that 700 um step) and
+       leaves through ``scan_lockup_17_1`` into configuration. Chain 21
+       starts in the host fence and leaves through ``scan_lockup_21_0``.
+       There is a latch at every change of branch. Worst shift hold at a
+       moved register is 0.473 and 0.167.
+   * - Hold at the moved registers and partition pins
+     - Functional mode at the fast corner, 0.161 into and 0.087 out of a
+       moved register. Shift mode, 0.167. Flat timing with the flow
+       extraction at the fast corner: functional +0.545 into and +0.579
+       out of the partitions, shift +0.506 and +0.579, against minimum
+       budgets of -0.3 and -0.4.
+   * - Core window, host port registers
+     - Top core registers 3.271 to 3.712, partition pins 1.697 to 1.779,
+       view 1.398 to 1.933, flat 0.618 (0.7 allowed). At the fast corner
+       the flat span is 0.250. Free sinks 3.283 to 3.401. The 93 host port
+       registers lie from -0.102 to +0.275 around the host mean of 2.197
+       (0.3 allowed), and from -0.060 to +0.110 at the fast corner.
+   * - Partition root gate beside its pin
+     - Latency behind the pin 1.398 to 1.933 and 0.674 to 0.880 (2.7
+       allowed), register skew 0.562 and 0.217. The pin loads 0.0372 pF
+       (release 1.2: 0.1517), two ``sg13g2_buf_16``. The 167 free
+       registers lie at 2.110 to 2.127, the 1,440 gated ones at 1.565 to
+       1.739. Worst hold at the fast corner is 0.750 (free) and 0.677
+       (gated), and +0.077 over the whole partition. The gate's enable
+       meets the clock-gating check by 3.117 and 6.022 for setup and by
+       2.316 and 0.978 for hold.
+   * - Rebuilt free tree and fence release
+     - The tree has 10 leaf and 3 upper ``sg13g2_buf_2``, with leaf
+       fanout 6 to 8. The top has no slew or capacitance violator, and
+       sink slew on the branch is at most 0.163. After detailed placement
+       every fenced register lies inside its fence's box, and only the
+       gate is outside (F2). The one fanout violator,
+       ``clkbuf_leaf_31_replay_gclk/X`` (10 against 8), is outside the
+       change. Two of its ten loads are antenna diodes.
+
+The sign-off command, the testbench and the idle power scripts were not
+run. Sign-off's extraction and the top's stage logs are not in the build
+copy. F1 and F2 are therefore shown by their figures, and their causes
+were not traced. The flat timing above uses the flow's ``6_final.spef``
+at both levels, not sign-off's extraction at each corner.
