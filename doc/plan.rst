@@ -387,7 +387,16 @@ into clusters (sinks within 50 um of another), and each cluster is taken in
 bands of four rows, eight to one ``sg13g2_buf_2`` leaf, since IHP allows a
 fanout of eight on clocks too. The leaves get one more level in the same
 way, so the branch has 13 buffers in two levels for its 72 sinks, and no
-leaf wire runs between the fences.
+leaf wire runs between the fences. The scan lockup latch on the branch
+(``scan_lockup_17_1``) is placed with the core fence's registers.
+
+The tree builder moves the free gate to the centre of its sinks, about
+400 um east of the core fence and between the two fences, and the window
+balance puts the branch's head delay (two ``sg13g2_dlygate4sd3_1`` and an
+``sg13g2_buf_8``) beside it, so that the ``buf_8`` drives 800 um of wire to
+both fences. Holding the gate in the core fence and giving each fence a
+head delay of its own would save about 0.03 mW more (an estimate from the
+wire, not run). That change is open.
 
 Sample time base
 ~~~~~~~~~~~~~~~~
@@ -759,27 +768,40 @@ domain and the partitions' clock feed run.
 
 The top's idle budget follows from what keeps running. Before the wake gates
 (``runs/prp-idle-power.rst``) the top drew 9.30 mW idle against 20.14 mW at
-full load, with 5.65 mW in ungated clock buffers, 2.0 mW of it in 115
-balancing buffers. The first budget took full load at about 17 mW and gave
-idle 1.9 mW. The window balance of one sized delay per group (see "Clock
-budgets") took about 1,100 balance buffers out of the gated branches, which
-switch at full load only, and full load fell to 13.3 mW on the routed
-development build, while idle fell less, from 2.04 to 1.94 mW. At 15% the
-top may draw 2.0 mW idle. Each line below is what keeps running there, with
-the balance and delay cells of its own branch counted in it:
+full load, with 5.65 mW in ungated clock buffers. The wake gates and the
+window balance of one sized delay per group (see "Clock budgets") took it to
+1.94 mW idle against 13.3 mW at full load in release 1.2, 14.6% and so
+within 0.4 points of the limit. The largest line then was the core free
+branch (0.79 mW), whose tree of 37 cells spanned the die. With the free
+registers fenced and their tree built for them (see "Free branches"), each
+line is now what its registers and the branch that reaches them draw. The
+budget of a line is its parts below, rounded up, with the balance and delay
+cells of its own branch counted in it:
 
-=============================================  ==========  =====================================
+=============================================  ==========  =============================================
 Still running in idle                          Budget, mW  What sets it
-=============================================  ==========  =====================================
-sample domain (time base, capture, tree)       0.3         300 registers at 0.5 uW each
-core free branch (72 registers and tree)       0.8         4.8 uW a register at 120 MHz, and a
-                                                           tree of 37 cells that spans the die,
-                                                           since the synchronizers and enables
-                                                           sit beside their units
-partitions' clock feed and its delay           0.3         two delays of 0.5 ns that drive a
-                                                           pair of partition pins each
-host free registers, tree and delay            0.35        37 registers and 1.2 ns of delay to
-                                                           the host window
-gates, hold cells on port data, logic, leakage 0.25
-total, 15% of full load                        2.0
-=============================================  ==========  =====================================
+=============================================  ==========  =============================================
+sample domain (time base, capture, tree)       0.26        300 registers at 0.51 uW (0.154 mW), their
+                                                           tree (0.070), logic and balance cells (0.029)
+core free branch (72 registers and tree)       0.51        72 registers at 4.8 uW (0.349 mW), a tree of
+                                                           13 ``sg13g2_buf_2`` over two fences (0.104)
+                                                           and the branch's head delay (0.052)
+partitions' clock feed and its delay           0.18        port buffer, root multiplexer and trunk to
+                                                           the partition pins (0.122) and the pins'
+                                                           balance delays (0.054)
+host free registers, tree and delay            0.32        37 registers (0.154 mW), their tree (0.099)
+                                                           and 0.55 ns window delay (0.063)
+gates, hold cells on port data, logic, leakage 0.25        hold and delay cells on running data paths
+                                                           (0.18), clock gates, logic and leakage
+total                                          1.52        11.5% of full load, against the 15% limit
+=============================================  ==========  =============================================
+
+The figures are those of the routed development build at f370170, read
+with release 1.2's activity by a copy of ``scripts/idle_breakdown.tcl`` that
+warns instead of failing on the 7 lockup latches that this activity does not
+hold. It drew 1.49 mW idle against 13.16 mW at full load, 11.3%. The aim was
+the 11% that the first idle budget kept. The 0.3 points that are missing
+lie in registers that must run (0.66 mW of the 1.49 mW), and in the trunk
+to the partition pins, whose two last buffers stay ``sg13g2_buf_16``: they
+are sized while they still drive the long wires to the partition pins,
+before the pins' balance delays go in below them.

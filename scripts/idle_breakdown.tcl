@@ -237,10 +237,10 @@ proc endpoint_branches { inst } {
 # ("Power, drop and hold budgets"). As there, the balance and delay cells of
 # each running branch count in that branch's line and not in the last one.
 set lines {
-  sample    {"sample domain (time base, capture, tree)" 0.3}
-  core_free {"core free branch" 0.8}
-  feed      {"partitions' clock feed and its delay" 0.3}
-  host      {"host free registers, tree and delay" 0.35}
+  sample    {"sample domain (time base, capture, tree)" 0.26}
+  core_free {"core free branch" 0.51}
+  feed      {"partitions' clock feed and its delay" 0.18}
+  host      {"host free registers, tree and delay" 0.32}
   rest      {"gates, hold cells on port data, logic and leakage" 0.25}
 }
 set branch_line {
