@@ -397,6 +397,18 @@ free tree. Two findings are faults of the change.
        its routed idle figure, and count the latch in the fence table.
      - ``scripts/idle_breakdown.tcl``
 
+F1's cause was found after the review. The flow's shift-mode session
+(``flow/prp/shift_hold.tcl``) took the core target from parasitics that it
+had estimated with the platform's clock wire values, and timed the scan
+legs with Metal4's. On the tree-stage database of the reviewed build the
+two give a core mean of 4.051 and 3.826 ns, so the legs were set about
+0.23 ns late and came out 0.3 ns after the core domain once routed. At
+55443bd the target is estimated again with the legs' wire values, and
+release 1.3's run checks the result with ``scripts/check_clocks.tcl``.
+F3 is taken up in the same commit (the idle table derived again from the
+routed build, and the latch named with the core fence). F2 stays open, with
+its estimate in the plan's "Free branches".
+
 The cases that held are listed below with their figures, slow corner first
 and fast corner second, in ns unless marked.
 

@@ -48,16 +48,78 @@ partition after routed ECO, setup / hold (ns)  +0.101 / +0.048   +0.239 / +0.050
 top routed ECO round 1, setup slow (ns)        met               -0.670
 =============================================  ================  ================
 
-What is open
+What the first build left open
+------------------------------
+
+The first build did not close. After the first round of the routed ECO the
+slow corner missed setup by up to 0.670 ns at ``u_host_link/in_word[*]`` and
+0.62 ns at ``u_config/reg_rd_data[*]``. The worst path starts at
+``u_host_link/in_word[2]`` (not at a synchronizer, as first read), runs
+through the configuration unit's register decode and back into the host
+link. The core fence had drawn the host link's pointer synchronizers from
+about x = 2,450 to 1,745 um and the host reset link's core side from a
+median of x = 2,318 to 1,802 um, and with them the logic between the host
+link and the configuration unit, whose decode path spanned 1,100 um there.
+
+Second build
 ------------
 
-The top does not close on this build. After the first round of the routed
-ECO the slow corner misses setup by up to 0.670 ns at
-``u_host_link/in_word[*]`` and 0.62 ns at ``u_config/reg_rd_data[*]``, core
-paths that start at the host link's pointer synchronizers. The core fence
-put those 20 synchronizers about 700 um from the host link's core side,
-which they feed through the FIFO's read selection. The next attempt keeps
-the host link's core-side synchronizers beside the host link (a fence of
-their own, or none) and fences only the rest of the branch. The build's
-later stages, sign-off, the own scripts, the routed idle figures and the
-review of the changed structure were not run in this session.
+Changes (f370170, 55443bd):
+
+* The 31 core free registers of the host link's synchronizers and of the
+  host reset link's core side join the host fence, beside the host
+  registers that they talk to. The core fence keeps 40 registers and the
+  gate.
+* ``rebuild_branch`` splits the branch's sinks into clusters before it cuts
+  them into groups, so no leaf wire runs between the fences (13
+  ``sg13g2_buf_2`` in two levels).
+* Fences hold their cells at 80% of the placement density. Sized at the
+  density itself, global placement stopped with GPL-0307 (divergence)
+  twice: with a third fence of its own for the 31 registers, and with them
+  in the host fence.
+* The shift-mode scan legs are set against a core target estimated with
+  the legs' own clock wire values (fifth review, F1).
+
+The development build ran the top from its floorplan at f370170 (8
+threads, the partition unchanged). Idle figures are from a copy of
+``scripts/idle_breakdown.tcl`` that warns instead of failing on the 7 new
+lockup latches that release 1.2's activity does not hold; sign-off's
+``electrical``, ``slack`` and ``clocks`` checks were run on its final
+database (``signoff run signoff/prp.toml --only electrical,slack,clocks``).
+
+=============================================  ================  ================
+Figure                                         release 1.2       second build
+=============================================  ================  ================
+top idle, tree stage (mW, share)               1.977, 14.7%      1.497, 11.3%
+top idle, routed (mW, share)                   1.939, 14.6%      1.491, 11.3%
+core free branch, routed (mW)                  0.786             0.504
+partitions' clock feed, routed (mW)            0.314             0.176
+host free branch, routed (mW)                  0.355             0.316
+top full load, routed (mW)                     13.299            13.159
+top setup at global route (ns)                 +0.036            +0.005
+top setup routed, before the ECO (ns)          -0.330            -0.730
+top setup after the setup round (ns)           +0.153            +0.068
+sign-off electrical, slack, clocks             pass              pass (+0.068 /
+                                                                 +0.057 ns)
+=============================================  ================  ================
+
+The routed top closes, with less setup slack than release 1.2. The
+configuration decode paths lose about 0.7 ns between global route and the
+routed extraction (0.37 ns in release 1.2). Three weak gates on the worst
+path (``sg13g2_nand4_1``, ``sg13g2_nor4_2``) drive 79 to 89 fF once routed,
+where the global-route estimate read 29 to 51 fF for two of the nets, so
+repair at global route left them alone. A setup margin of 0.5 ns for the
+tree and global-route repairs (``SETUP_SLACK_MARGIN``) was tried on a copy
+of the build from the tree stage: global route read +0.507 ns and the
+routed top -0.217 ns before the ECO, but the routed ECO ended at +0.042 ns,
+so the margin did not pay and was not kept.
+
+The routed ECO's repair predicts more than it gains. In the first build's
+round it read +0.078 ns after resizing seven cells and swapping pins on
+three, and the routed extraction then gave -0.670 ns. The repair warns
+that it has no estimated parasitics (EST-0027) and falls back on wire load
+models for what it changes. That is open.
+
+The fifth review (``doc/design_review.rst``) found the shift-mode scan
+domain at 0.915 ns in this build (F1, fixed at 55443bd) and the free gate
+moved 414 um out of its fence by the tree builder (F2, open).
