@@ -404,7 +404,9 @@ legs with Metal4's. On the tree-stage database of the reviewed build the
 two give a core mean of 4.051 and 3.826 ns, so the legs were set about
 0.23 ns late and came out 0.3 ns after the core domain once routed. At
 55443bd the target is estimated again with the legs' wire values, and
-release 1.3's run checks the result with ``scripts/check_clocks.tcl``.
+release 1.3's run (``runs/release-1.3.rst``) reads the flat scan domain
+at 0.625 ns in shift mode at the slow corner with ``scripts/check_clocks.tcl``,
+which passes.
 F3 is taken up in the same commit (the idle table derived again from the
 routed build, and the latch named with the core fence). F2 stays open, with
 its estimate in the plan's "Free branches".

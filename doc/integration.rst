@@ -13,12 +13,13 @@ are specified in the interface specification ("Positioning reference
 processor: interface"), and the floorplan and clocking in the plan
 ("Positioning reference processor: plan").
 
-Every table and figure below comes from release 1.2 at 3bbc799: one
+Every table and figure below comes from release 1.3 at 55443bd: one
 ``make signoff`` from an empty build, then ``make handoff`` and ``make
-integration-tables`` on the same build (``runs/release-1.2.rst``). Both
+integration-tables`` on the same build (``runs/release-1.3.rst``). Both
 levels are signed off there (``SIGNOFF PASS``), the partition with setup
-+0.101 ns and hold +0.048 ns, the top with setup +0.153 ns, hold +0.054 ns
-and 101.89 mW.
++0.240 ns and hold +0.062 ns, the top with setup +0.035 ns, hold +0.053 ns
+and 101.76 mW. The scan chain table under "Scan" is release 1.2's, as noted
+there.
 
 Outline and placement
 ---------------------
@@ -38,7 +39,7 @@ supply routing inside ``prp``       TopMetal1 and TopMetal2
 ==================================  ==========================================
 
 The outline and channel figures are those of ``scripts/check_outline.tcl``
-in release 1.2's run, and the orientations and core area were read from the
+in release 1.3's run, and the orientations and core area were read from the
 same routed database.
 
 The abstract of the top blocks every layer from Metal1 to TopMetal2 over the
@@ -81,7 +82,7 @@ centres on the edge named.
 Pin shapes are 0.80 by 0.20 um on Metal3 and 0.20 by 0.80 um on Metal4, and
 the supply pins are described under "Power". The table was written by
 ``make integration-tables`` (``scripts/integration_tables.tcl``) from
-release 1.2's routed database. ``flow/prp/pins.tcl`` derives the positions
+release 1.3's routed database. ``flow/prp/pins.tcl`` derives the positions
 from the outline and the SRAM heights, so they stay put across rebuilds of
 the same outline.
 
@@ -116,35 +117,28 @@ band next to the centre line.
 | ``prof_rd_valid``, ``prof_rd_addr[10:0]``                | 78.24 to 88.80, 0.96 apart, in this      |
 |                                                          | order                                    |
 +----------------------------------------------------------+------------------------------------------+
-| ``prof_rd_credit``, ``prof_rd_data[31:0]``,              | 93.60 to 128.16, 0.96 apart except 1.92  |
-| ``prof_rd_data_valid``, ``pass_done``, ``busy``          | from ``prof_rd_credit`` to               |
-|                                                          | ``prof_rd_data[0]``, in this order       |
+| ``prof_rd_credit``, ``prof_rd_data_valid``,              | 93.60 to 127.20, 0.96 apart, in this     |
+| ``prof_rd_data[31:0]``, ``pass_done``, ``busy``          | order                                    |
 +----------------------------------------------------------+------------------------------------------+
 
-The table was written by ``make integration-tables`` from release 1.2's
+The table was written by ``make integration-tables`` from release 1.3's
 routed partition (103 signal pins; the two supplies are under "Power"). The
 chip sees only the positions in the table.
 
-In release 1.2 one track between ``prof_rd_credit`` and ``prof_rd_data[0]``
-is empty, because the pin plan's wildcard ``prof_rd_data*`` also took
-``prof_rd_data_valid`` and placed it a second time behind
-``prof_rd_data[31]``. The plan names every port in full since ce99f1c, and
-the next release moves three pins of the last group and leaves every other
-pin where it is (x of pin centres):
+Release 1.2 placed ``prof_rd_data_valid`` twice (its pin plan's wildcard
+``prof_rd_data*`` took it again) and left one track empty. In release 1.3
+three pins of the last group moved against release 1.2 and every other pin
+stayed where it was:
 
 ======================  ================  =================
-Pin                     Release 1.2 (um)  Next release (um)
+Pin                     Release 1.2 (um)  Release 1.3 (um)
 ======================  ================  =================
 ``prof_rd_data_valid``  126.24            94.56
 ``pass_done``           127.20            126.24
 ``busy``                128.16            127.20
 ======================  ================  =================
 
-The new positions are those of the partition placed with that plan
-(``runs/prp_corr-pin-rows.rst``), where the group reads 93.60 to 127.20,
-0.96 apart, in the order ``prof_rd_credit``, ``prof_rd_data_valid``,
-``prof_rd_data[31:0]``, ``pass_done``, ``busy``. The top's own pins do not
-move.
+The top's own pins do not move.
 
 Unlike the top's, a partition's ``scan_out`` follows the last flop
 of its chain in functional mode too. The top masks it, and a chip that used
@@ -225,8 +219,8 @@ clocks. Each functional clock passes a root multiplexer (``prp_clock_mux``)
 that selects ``clk_scan`` when ``scan_mode`` is 1, so in scan mode
 ``clk_scan`` replaces all three functional clocks at their roots, and each
 partition's ``clk_core`` pin carries ``clk_scan``. The ``clk_scan`` legs into the sample
-and host roots are delayed to match the core tree (11
-``sg13g2_dlygate4sd1_1`` cells, 7 on the sample root's leg and 4 on the
+and host roots are delayed to match the core tree (10
+``sg13g2_dlygate4sd1_1`` cells, 6 on the sample root's leg and 4 on the
 host root's).
 
 What each source must give:
@@ -253,20 +247,20 @@ Insertion delay and skew from each port to the registers:
 Clock and sinks               Limit (ns)  Slow corner (ns)  Fast corner (ns)  Skew, slow
                                                                               and fast (ns)
 ============================  ==========  ================  ================  =============
-``clk_core``, flat over top   5.1         3.005 to 3.577    1.306 to 1.601    0.572, 0.295
+``clk_core``, flat over top   5.1         3.074 to 3.684    1.389 to 1.642    0.609, 0.252
 and partitions
-``clk_core`` to the four      none        1.611 to 1.643    0.707 to 0.719    0.032, 0.012
+``clk_core`` to the four      none        1.677 to 1.750    0.728 to 0.761    0.074, 0.034
 partition pins
-``clk_core`` inside a         2.7         1.726 to 2.317    0.784 to 1.020    0.592, 0.236
+``clk_core`` inside a         2.7         1.565 to 2.127    0.745 to 0.962    0.562, 0.217
 partition
-``clk_smp``                   2.7         1.620 to 2.003    0.700 to 0.864    0.383, 0.164
-``clk_host``                  2.7         2.210 to 2.432    0.953 to 1.048    0.221, 0.096
-``clk_scan``, flat            5.1         3.215 to 3.787    1.430 to 1.730    0.572, 0.300
+``clk_smp``                   2.7         1.735 to 2.032    0.755 to 0.899    0.297, 0.144
+``clk_host``                  2.7         2.199 to 2.583    0.930 to 1.106    0.384, 0.176
+``clk_scan``, flat            5.1         3.264 to 3.890    1.389 to 1.774    0.625, 0.386
 ============================  ==========  ================  ================  =============
 
 The skew limit is 0.7 ns in each domain. These are late arrivals with the
 SDC's derates, from ``scripts/check_clocks.tcl`` on the extracted 6_final
-databases of release 1.2 (its ``make signoff``). The top reads the
+databases of release 1.3 (its ``make signoff``). The top reads the
 partitions through their timing views, so the flat ``clk_core`` and
 ``clk_scan`` rows are estimates.
 
@@ -317,7 +311,7 @@ Reset alone         What the chip sees
 
 The interface specification, section "Resets", gives the full rules, which
 the testbench checks; the table restates them and holds no build figure.
-The testbench passed in sign-off's ``bench`` check of release 1.2 at both
+The testbench passed in sign-off's ``bench`` check of release 1.3 at both
 levels, and ``scripts/four_state_sim`` found no unknown control output
 after reset on either level's routed netlist in the same run.
 
@@ -382,9 +376,10 @@ whole ``prp``     24      core, host, smp              9,800    484      46
 ================  ======  ===========================  =======  =======  ========
 
 The chain counts come from the stitching reports of release 1.2
-(``scan_chains.rpt`` of each level). ``scripts/scan_shift_sim`` shifted
-through all 4 partition chains and all 24 top chains on the final netlists of
-that build.
+(``scan_chains.rpt`` of each level) and were not read again for release
+1.3, whose fences moved some top flops. ``scripts/scan_shift_sim`` shifted
+through all 4 partition chains and all 24 top chains on the final netlists
+of release 1.3.
 
 A shift runs in this order:
 
@@ -439,11 +434,11 @@ at each level's own pins and the workload's power at the typical corner:
 ==============  ====================  ====================  ========
 Level           ``VDD``               ``VSS``               Limit
 ==============  ====================  ====================  ========
-``prp_corr``    1.17 mV (0.098%)      0.73 mV (0.061%)      1.25%
-``prp``         2.19 mV (0.183%)      0.99 mV (0.083%)      1.25%
+``prp_corr``    1.19 mV (0.100%)      0.70 mV (0.058%)      1.25%
+``prp``         3.57 mV (0.297%)      0.89 mV (0.074%)      1.25%
 ==============  ====================  ====================  ========
 
-Both rows come from the sign-off ``ir`` check of release 1.2. The top's
+Both rows come from the sign-off ``ir`` check of release 1.3. The top's
 analysis draws each partition's sign-off power (21.68 mW) at its pins
 and does not see the partition's own grid, so the top's row is an estimate.
 
@@ -457,20 +452,20 @@ the top.
 =======================================  =============  ==============  ===============
 Standard-cell power (mW)                 ``prp_corr``   ``prp`` alone   whole processor
 =======================================  =============  ==============  ===============
-full load, release 1.2, routed           43.18          13.30           186.01
-idle, release 1.2, routed                2.18           1.94            10.67
-idle share (limit 15%)                   5.1%           14.6%           5.7%
+full load, release 1.3, routed           43.20          13.12           185.92
+idle, release 1.3, routed                2.19           1.47            10.23
+idle share (limit 15%)                   5.1%           11.2%           5.5%
 =======================================  =============  ==============  ===============
 
-The figures come from the strict ``scripts/idle_power`` in release 1.2's
+The figures come from the strict ``scripts/idle_power`` in release 1.3's
 ``make signoff``, which fails on any register without activity and holds
 tie outputs constant. The whole-processor column joins two levels measured
 apart, so it is an estimate. ``scripts/idle_breakdown.tcl`` splits the
-top's idle power by the plan's budget lines (``runs/recovery-1.2.rst``);
-the core free branch, 0.79 mW with its delay cells, is the largest.
+top's idle power by the plan's budget lines (``runs/recovery-1.3.rst``);
+the core free branch, 0.50 mW with its delay cells, is the largest.
 Sign-off's own power figure, on each level's workload run at the typical
-corner with the SRAMs and parasitics, is 21.68 mW for the partition and
-101.89 mW for the whole top, of which 89.01 mW is macros (the four
+corner with the SRAMs and parasitics, is 21.69 mW for the partition and
+101.76 mW for the whole top, of which 89.03 mW is macros (the four
 partitions at their sign-off figure and the five SRAMs). The two full-load
 figures come from different benches and windows, and the larger is the
 safer one, so the supply should be sized from the standard-cell figures
@@ -481,9 +476,9 @@ joins two benches.
 Hold buffers
 ------------
 
-Hold is met in both modes at every corner in release 1.2 (sign-off
-``hold_slack`` at the fast corner +0.048 ns func and +0.070 ns shift for the
-partition, +0.054 ns func and +0.066 ns shift for the top, an estimate that
+Hold is met in both modes at every corner in release 1.3 (sign-off
+``hold_slack`` at the fast corner +0.062 ns func and +0.066 ns shift for the
+partition, +0.053 ns in both modes for the top, an estimate that
 rests on the partitions' timing views). The hold cells stay well under the
 10% limit at each level:
 
@@ -491,17 +486,17 @@ rests on the partitions' timing views). The hold cells stay well under the
 Level               Hold cells  Area (um2)   Standard-cell area  Share
                                              (um2)
 ==================  ==========  ===========  ==================  =======
-``prp_corr``        408         6,662.5      290,394.7           2.29%
-``prp`` alone       535         8,736.3      410,825.5           2.13%
-whole processor     2,167       35,386.3     1,572,404.4         2.25%
+``prp_corr``        424         6,923.8      290,494.5           2.38%
+``prp`` alone       538         8,785.3      412,970.1           2.13%
+whole processor     2,234       36,480.5     1,574,948.2         2.32%
 ==================  ==========  ===========  ==================  =======
 
 The level figures come from ``scripts/check_hold_buffers.tcl`` in release
-1.2's ``make signoff``, and the whole processor is four partitions plus the
-top. The top's 127 clock-balance cells (2,447.6 um2), 82 of them delay
-cells (1,284.6 um2), are on the clock and are not counted.
-``runs/hold-closure.rst`` splits the cells by the class of endpoint that
-they serve. At the top the SRAM inputs took the most (262), and in the
+1.3's ``make signoff``, and the whole processor is four partitions plus the
+top. The top's 134 clock-balance cells (2,050.3 um2), 64 of them delay
+cells (1,017.9 um2), are on the clock and are not counted.
+``runs/hold-closure.rst`` splits release 1.2's cells by the class of
+endpoint that they serve. At the top the SRAM inputs took the most (262), and in the
 partition the SRAM inputs (185) and the partition ports (167), whose
 outputs must hold 0.4 ns past the mean arrival.
 
@@ -542,8 +537,8 @@ The models have these limits:
   partitions are timed through their own Liberty views. ``make
   handoff-compare`` checks the top's functional models against the routed
   top at the slow and fast corners, port group by port group, with a
-  tolerance of 0.020 ns. In release 1.2 the largest difference was
-  0.0023 ns (setup of ``host_in_ready``, slow corner). Shift mode and the
+  tolerance of 0.020 ns. In release 1.3 the largest difference was
+  0.0064 ns (hold of ``host_out_data``, slow corner). Shift mode and the
   typical corner are not compared.
 * Each model is written in its own session with one corner loaded, because
   with several corners the tool writes the slow corner's clock to output
@@ -575,9 +570,8 @@ The models have these limits:
 Open items
 ----------
 
-* Both levels are signed off in release 1.2 (3bbc799).
-* Release 1.2's partition leaves one pin track empty, which the next release
-  fills by moving three partition pins (under "Partition pins").
+* Both levels are signed off in release 1.3 (55443bd). The top's worst
+  setup slack is +0.035 ns.
 * The flow's own drop analysis at the top stops on its connectivity check
   and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
   top instead.

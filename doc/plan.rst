@@ -805,3 +805,5 @@ lie in registers that must run (0.66 mW of the 1.49 mW), and in the trunk
 to the partition pins, whose two last buffers stay ``sg13g2_buf_16``: they
 are sized while they still drive the long wires to the partition pins,
 before the pins' balance delays go in below them.
+Release 1.3's run, built the same way, reads 1.468 mW against 13.123 mW,
+11.2%, with every line within its budget (``runs/release-1.3.rst``).

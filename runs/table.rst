@@ -370,3 +370,36 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - not read
      - ``prp-idle-margin.rst``
+   * - core free registers of the host link in the host fence, clustered free tree
+     - f370170, development build from the top's floorplan, 8 threads
+     - prp
+     - GDS, sign-off electrical, slack and clocks
+     - +0.068
+     - 0.0
+     - +0.057 (fast)
+     - not read
+     - not run
+     - not read
+     - ``prp-idle-margin.rst``
+   * - release 1.3, clean run from empty
+     - 55443bd, 8 threads
+     - prp_corr
+     - sign-off PASS
+     - +0.240
+     - 0.0
+     - +0.062 (fast)
+     - not read
+     - clean
+     - 290,495
+     - ``release-1.3.rst``
+   * - release 1.3, clean run from empty
+     - 55443bd, 8 threads
+     - prp
+     - sign-off PASS
+     - +0.035
+     - 0.0
+     - +0.053 (fast)
+     - not read
+     - clean
+     - 412,970
+     - ``release-1.3.rst``

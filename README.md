@@ -19,70 +19,59 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Release 1.2 (3bbc799) is the last signed-off release.** One `make -j2
+**Release 1.3 (55443bd) is the last signed-off release.** One `make -j2
 signoff` from an empty build in a fresh clone beside the locked limits, then
 `make handoff` and `make integration-tables` on the same build, gave
 `SIGNOFF PASS prp_corr: 29 passed` and `SIGNOFF PASS prp: 30 passed` (the
-lock check passed at both levels), with every own script passing, in 144
-minutes ([runs/release-1.2.rst](runs/release-1.2.rst)). The table below is
-from that run. Release 1.1 (41f35a1) stays buildable from its commit.
+lock check passed at both levels), with every own script passing, in 174
+minutes ([runs/release-1.3.rst](runs/release-1.3.rst)). The table below is
+from that run. Releases 1.2 (3bbc799) and 1.1 (41f35a1) stay buildable from
+their commits.
 
-Release 1.2 takes back power and area that closure spent
-([runs/recovery-1.2.rst](runs/recovery-1.2.rst)): the top's leaf balance is
-one sized delay per group of early loads (127 balance cells where release
-1.1 had 1,248), and the partition's minimum port budgets are derived from
-that clock structure, which took its hold cells from 762 to 408. Over the
-processor, standard-cell area fell by 46,955 um2 and hold cells by 1,313,
-with both levels' setup slack higher than in release 1.1. Two earlier
-release 1.2 runs failed or were stopped on one SRAM output's capacitance at
-the top; the routed ECO now reads each SRAM output's load at the slow
-corner before buffering it.
-
-**Work after release 1.2 (not released, not signed off).** The flow on
-`main` since 470c4ab fences the top's free registers next to their roots,
-rebuilds the core free tree for its loads, sizes down the clock trunk and
-port buffers, gives host registers off the port paths a wider window, and
-places the partition's root clock gate beside its clock pin
-([runs/prp-idle-margin.rst](runs/prp-idle-margin.rst)). On one development
-build the top's idle power at the tree stage fell from 14.7% to 11.0% of
-full load and the partition closed (+0.239 ns setup, +0.050 ns hold after
-its routed ECO), but the top missed setup by 0.670 ns after the first
-routed ECO round, on core paths from the host link's pointer synchronizers
-that the core fence moved 700 um from the host link. That build was not
-signed off, and the figures in the table below are all release 1.2's. The
-partition pin plan now places every pin once, and the routed ECO reads
-each corner's electrical misses from the full check report; both take
-effect at the next release. CI (`.ci/run` with an empty HOME, in a fresh clone) passed at 81c99c7.
-
-The top has wake gates over its core and host clocks (RTL b6a14e9, with its
-reason in [runs/prp-idle-power.rst](runs/prp-idle-power.rst)); its idle
-power is 14.6% of full load on the routed top, and the whole processor's
-5.7%.
+Release 1.3 takes back the top's idle-power margin
+([runs/recovery-1.3.rst](runs/recovery-1.3.rst),
+[runs/prp-idle-margin.rst](runs/prp-idle-margin.rst)). The top's free
+registers are fenced next to their roots (the host link's core-side
+synchronizers with the host registers), the core free tree is built for
+them (13 cells where release 1.2 had 37), the idle trunk and port buffers
+are sized down, host registers off the port paths get a wider window, and
+the partition's root gate sits beside its clock pin. The top's idle share
+fell from 14.6% to 11.2% of full load (1.939 to 1.468 mW), the partition's
+stayed at 5.1% and the processor's fell from 5.7% to 5.5%. The cost is
+2,145 um2 of top area and the top's worst setup slack, which fell from
++0.153 to +0.035 ns. The release also places every partition pin once,
+and the routed ECO reads each corner's electrical misses from the full
+check report. The fifth review ([doc/design_review.rst](doc/design_review.rst))
+of the changed structure found the shift-mode scan skew over its limit in
+the development build (fixed before the release run) and the free gate
+moved out of its fence by the tree builder (open). CI (`.ci/run` with an
+empty HOME, in a fresh clone) passed at 83e72c0, the commit before the
+release record, in 751 s.
 
 ![Routed top prp](runs/prp_routed.png)
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | release 1.2, sign-off `bench` |
-| occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.2, sign-off `bench` (top) |
-| lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,836 final cells) | release 1.2; `runs/prp_corr-place-lags24.rst` |
+| pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | release 1.3, sign-off `bench` |
+| occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.3, sign-off `bench` (top) |
+| lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,839 final cells) | release 1.3; `runs/prp_corr-place-lags24.rst` |
 | planned sizes | about 16,000 and 13,000 cells | partition 17,572 synthesized, 18,698 placed; top 15,620 and 17,319; whole processor 85,908 and 92,111 | [doc/plan.rst](doc/plan.rst) "Sizing" |
-| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.101 ns, hold +0.048 ns, 21.68 mW | release 1.2 (3bbc799) |
-| top sign-off | `SIGNOFF PASS` | PASS: setup +0.153 ns, hold +0.054 ns, 101.89 mW | release 1.2 (3bbc799) |
-| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.005 to 3.577 ns (slow); partition 1.726 to 2.317 ns | release 1.2, `scripts/check_clocks.tcl` |
-| skew per domain, both modes | 0.7 ns | partition 0.592; top core flat 0.572, sample 0.383, host 0.221, scan flat 0.572 ns (slow) | release 1.2, `scripts/check_clocks.tcl` |
-| hold-buffer area | under 10% a level | partition 2.29%, top 2.13% | release 1.2, `scripts/check_hold_buffers.tcl` |
-| hold closure by class | met in both modes | met in every class at both levels | release 1.2, [runs/hold-closure.rst](runs/hold-closure.rst) |
-| standard-cell idle power | at most 15% of full load | top 14.6%, partition 5.1%, whole processor 5.7% | release 1.2, `scripts/idle_power` (strict) |
-| static IR drop | 1.25% a level | top 0.18%, partition 0.10% | release 1.2, sign-off `ir` |
-| DRC, LVS, antenna | clean | clean at both levels | release 1.2, sign-off |
-| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.2, `scripts/check_outline.tcl` |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.240 ns, hold +0.062 ns, 21.69 mW | release 1.3 (55443bd) |
+| top sign-off | `SIGNOFF PASS` | PASS: setup +0.035 ns, hold +0.053 ns, 101.76 mW | release 1.3 (55443bd) |
+| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.074 to 3.684 ns (slow); partition 1.565 to 2.127 ns | release 1.3, `scripts/check_clocks.tcl` |
+| skew per domain, both modes | 0.7 ns | partition 0.562; top core flat 0.609, sample 0.297, host 0.384, scan flat 0.625 ns (slow) | release 1.3, `scripts/check_clocks.tcl` |
+| hold-buffer area | under 10% a level | partition 2.38%, top 2.13% | release 1.3, `scripts/check_hold_buffers.tcl` |
+| hold closure by class | met in both modes | met in every class at both levels | release 1.3, [runs/hold-closure.rst](runs/hold-closure.rst) |
+| standard-cell idle power | at most 15% of full load | top 11.2%, partition 5.1%, whole processor 5.5% | release 1.3, `scripts/idle_power` (strict) |
+| static IR drop | 1.25% a level | top 0.30%, partition 0.10% | release 1.3, sign-off `ir` |
+| DRC, LVS, antenna | clean | clean at both levels | release 1.3, sign-off |
+| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.3, `scripts/check_outline.tcl` |
 | utilization | partition 52%, top 50% (-2/+6) | partition 53.5%, top 51.9% (placed) | release 1.2 build, `make check-floorplan-*` run on it after its sign-off |
-| mutants and coverage | sign-off bars | pass at both levels at the default draw (partition 28 of 30, top 26 of 30) | release 1.2, sign-off |
-| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.2, `scripts/scan_shift_sim` |
-| four-state reset | no unknown control output | pass at both levels | release 1.2, `scripts/four_state_sim` |
-| flat timing across the hierarchy | met | met in both modes at both corners | release 1.2, `scripts/flat_timing.tcl` |
-| hand-off views | build from the Makefile | both levels; top models within 0.0023 ns of its routed timing | release 1.2, `make handoff` |
+| mutants and coverage | sign-off bars | pass at both levels at the default draw | release 1.3, sign-off |
+| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.3, `scripts/scan_shift_sim` |
+| four-state reset | no unknown control output | pass at both levels | release 1.3, `scripts/four_state_sim` |
+| flat timing across the hierarchy | met | met in both modes at both corners | release 1.3, `scripts/flat_timing.tcl` |
+| hand-off views | build from the Makefile | both levels; top models within 0.0064 ns of its routed timing | release 1.3, `make handoff` |
 
 ### RTL
 
@@ -101,22 +90,44 @@ fixed at the freeze.
   default draw.
 - Constraints of both levels in both modes, each exception with its reason.
 - Both levels through the whole flow to GDS from an empty build, with
-  `SIGNOFF PASS` at both levels in release 1.2 from one run at one commit,
+  `SIGNOFF PASS` at both levels in release 1.3 from one run at one commit,
   the lock check included, and every own check passing.
 - Leaf balance as one sized delay per group of early loads, and partition
   port budgets derived from it, with before-and-after figures of each level
   and the processor in [runs/recovery-1.2.rst](runs/recovery-1.2.rst).
 - Idle power at every level within 15%, measured by a check that fails on
   any register without activity, and split by the plan's budget lines.
+- The top's idle margin: 11.2% of full load in release 1.3 (14.6% in
+  release 1.2), with the plan's idle budget derived again from what each
+  line holds (1.52 mW, 11.6% at the release's full load).
+- Every partition pin placed once, with a floorplan check seen failing on
+  the old plan ([runs/prp_corr-pin-rows.rst](runs/prp_corr-pin-rows.rst));
+  the routed ECO reads every corner's electrical misses from the full check
+  report, with a test seen failing on the old reading
+  ([runs/prp-eco-routed.rst](runs/prp-eco-routed.rst)).
 - Hand-off views of both levels from `make handoff`, and integration notes
-  in [doc/integration.rst](doc/integration.rst) whose every table comes from
-  release 1.2's run.
+  in [doc/integration.rst](doc/integration.rst) (see there which tables are
+  from release 1.3's run).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at de854ba, the commit of the release 1.2 record (10.5
-  minutes); the commits after it change only records and documents.
+  empty HOME at 83e72c0 (751 s); the commits after it change only records,
+  documents and the release's generated files.
 
 ### Open
 
+- The top's worst setup slack is +0.035 ns in release 1.3, against +0.153 ns
+  in release 1.2, so the thinnest path did not hold through the idle work.
+  The configuration unit's decode paths lose about 0.7 ns between global
+  route and the routed extraction, and a 0.5 ns setup margin at the tree
+  and global route did not pay; the routed ECO's repair predicts more slack
+  than the extraction then gives
+  ([runs/prp-idle-margin.rst](runs/prp-idle-margin.rst)).
+- The idle share is 11.2% against the aim of about 11%. The tree builder
+  moves the core free gate 414 um out of its fence, so one head delay
+  drives 800 um of wire to both fences (fifth review F2, about 0.03 mW,
+  estimated); the two last trunk buffers to the partition pins stay
+  `sg13g2_buf_16`.
+- The reset links' request counts (10 registers, about 0.05 mW) could stop
+  in idle only with an RTL change, which has not been made.
 - The top's SRAM input hold class took 262 hold cells (129 in release 1.1):
   an SRAM's write inputs need about 0.3 ns of hold at the fast corner, and
   the window balance now clocks each SRAM in the same window as its
@@ -126,21 +137,6 @@ fixed at the freeze.
   0.034 ns of setup and the sample domain's skew at 0.62 ns; or a routed ECO
   crash), so the flow is unchanged
   ([runs/prp-sram-clock-advance.rst](runs/prp-sram-clock-advance.rst)).
-- The top's idle share is 14.6% (limit 15%), against 12.6% for release 1.1
-  measured with the same script, because full load fell from 16.1 to
-  13.3 mW; idle power itself fell. The core free branch (0.79 mW) is the
-  largest idle line and over its first budget of 0.5 mW.
-- With both corners loaded, OpenSTA's `report_check_types -violators` left
-  out a slow-corner capacitance miss; the routed ECO reads SRAM outputs at
-  the slow corner, but the flow's own repair of standard-cell outputs
-  relies on the same check. Sign-off found no such miss there.
-- Release 1.2's partition leaves one pin track empty, because the wildcard
-  `prof_rd_data*` in its pin plan placed `prof_rd_data_valid` a second time.
-  The plan names every port in full since ce99f1c, and the floorplan test
-  fails on a pin placed twice or an empty track in a row. The fix moves
-  `prof_rd_data_valid`, `pass_done` and `busy`, and the top's two reference
-  SRAMs will follow them 0.96 um west, so it reaches the hand-off at the
-  next release ([runs/prp_corr-pin-rows.rst](runs/prp_corr-pin-rows.rst)).
 - Mutants at `--seed 3` at the top reach 22 of 30 (bar 26) on the RTL of
   b6a14e9; every survivor is listed in
   [runs/function-mutants.rst](runs/function-mutants.rst).
@@ -150,7 +146,7 @@ fixed at the freeze.
   the idle-power figure.
 - The flow's own drop analysis at the top is skipped; sign-off's grid and IR
   checks judge the top.
-- The recovery record's "before" column is release 1.1's build as the same
+- Release 1.2's recovery record's "before" column is release 1.1's build as the same
   script read it before 3bbc799; that build is no longer at hand, so the
   column is read from the report that the script wrote then
   (`scripts/recovery_figures.py --before-report`), not from a build.
