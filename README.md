@@ -45,8 +45,8 @@ check report. The fifth review ([doc/design_review.rst](doc/design_review.rst))
 of the changed structure found the shift-mode scan skew over its limit in
 the development build (fixed before the release run) and the free gate
 moved out of its fence by the tree builder (open). CI (`.ci/run` with an
-empty HOME, in a fresh clone) passed at 83e72c0, the commit before the
-release record, in 751 s.
+empty HOME, in a fresh clone) passed at 6e18aed, the commit of the release
+record, in 665 s.
 
 ![Routed top prp](runs/prp_routed.png)
 
@@ -109,8 +109,7 @@ fixed at the freeze.
   in [doc/integration.rst](doc/integration.rst) (see there which tables are
   from release 1.3's run).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at 83e72c0 (751 s); the commits after it change only records,
-  documents and the release's generated files.
+  empty HOME at 6e18aed, the commit of the release 1.3 record (665 s).
 
 ### Open
 
