@@ -36,6 +36,9 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 export KEEP_CELLS = sg13g2_slgcp_1 sg13g2_mux2_2
 
+# Wire values of every estimate, fitted to the kit's extraction (flow/wire_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # Floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

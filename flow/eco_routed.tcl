@@ -117,7 +117,7 @@ if { [info exists ::env(ECO_EXTRACT_DB)] } {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints of this session's mode

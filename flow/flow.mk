@@ -30,7 +30,7 @@ ECO_LOGS_prp_corr = build/prp_corr/logs/ihp-sg13g2/prp_corr/eco
 ECO_LOGS_prp = build/prp/logs/ihp-sg13g2/prp/eco
 
 FLOW_COMMON = flow/common.mk flow/sources.mk flow/stage.sh
-FLOORPLAN_COMMON = flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl flow/clock_cells.tcl
+FLOORPLAN_COMMON = flow/wire_rc.tcl flow/wire_rc_values.tcl flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/post_pdn.tcl flow/clock_cells.tcl
 PLACE_COMMON = flow/post_global_place.tcl flow/post_detail_place.tcl flow/supply_connect.tcl $(wildcard $(PRP_ROOT)/flow/scan_stitch.tcl)
 
 .PHONY: synth-prp_corr floorplan-prp_corr place-prp_corr views-prp_corr \
@@ -95,54 +95,54 @@ ECO_ROUTED = ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 ECO_CAP_MARGIN=10 ECO_SL
 
 define finishing_stages
 cts-$(1): place-$(1)
-	$$(STAGE) $$(STAMPS)/$(1)-cts.sha256 $$(RESULTS_$(1))/4_cts.odb \
+	$$(STAGE) $$(STAMPS)/$(1)-cts.sha256 $(RESULTS_$(1))/4_cts.odb \
 	  $$(STAMPS)/$(1)-place.sha256 $$(CTS_COMMON) $(2) -- \
-	  sh -c '$$(ORFS_$(1)) do-4_1_cts && \
-	         $$(ORFS_$(1)) RUN_SCRIPT=$$(PRP_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run && \
-	         $$(ORFS_$(1)) do-4_cts'
+	  sh -c '$(ORFS_$(1)) do-4_1_cts && \
+	         $(ORFS_$(1)) RUN_SCRIPT=$$(PRP_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run && \
+	         $(ORFS_$(1)) do-4_cts'
 
 grt-$(1): cts-$(1)
-	$$(STAGE) $$(STAMPS)/$(1)-grt.sha256 $$(RESULTS_$(1))/5_1_grt.odb \
+	$$(STAGE) $$(STAMPS)/$(1)-grt.sha256 $(RESULTS_$(1))/5_1_grt.odb \
 	  $$(STAMPS)/$(1)-cts.sha256 $$(ROUTE_COMMON) -- \
-	  $$(ORFS_$(1)) do-5_1_grt
+	  $(ORFS_$(1)) do-5_1_grt
 
 route-$(1): grt-$(1)
-	$$(STAGE) $$(STAMPS)/$(1)-route.sha256 $$(RESULTS_$(1))/5_3_fillcell.odb \
+	$$(STAGE) $$(STAMPS)/$(1)-route.sha256 $(RESULTS_$(1))/5_3_fillcell.odb \
 	  $$(STAMPS)/$(1)-grt.sha256 -- \
-	  $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	  $(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Timing ECO on the routed database, on extracted parasitics, first in the
 # functional mode and then in shift mode (flow/eco_hold.tcl). The flow's own
 # route step then routes the result again in a variant folder of its own.
 eco-$(1): route-$(1)
-	$$(STAGE) $$(STAMPS)/$(1)-eco.sha256 $$(RESULTS_$(1))/5_route.odb \
+	$$(STAGE) $$(STAMPS)/$(1)-eco.sha256 $(RESULTS_$(1))/5_route.odb \
 	  $$(STAMPS)/$(1)-route.sha256 flow/eco_hold.tcl $$(ECO_COMMON) $(2) -- \
-	  sh -c '$$(ORFS_$(1)) $$(ECO) ECO_MODE=func ECO_IN=5_3_fillcell ECO_OUT=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func run && \
-	         $$(ORFS_$(1)) $$(ECO) ECO_MODE=shift ECO_IN=5_4_eco_func ECO_OUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco_shift run && \
+	  sh -c '$(ORFS_$(1)) $$(ECO) ECO_MODE=func ECO_IN=5_3_fillcell ECO_OUT=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func run && \
+	         $(ORFS_$(1)) $$(ECO) ECO_MODE=shift ECO_IN=5_4_eco_func ECO_OUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco_shift run && \
 	         rm -rf $$(RESULTS_$(1):base=eco) $$(ECO_LOGS_$(1)) && \
 	         mkdir -p $$(RESULTS_$(1):base=eco) $$(ECO_LOGS_$(1)) && \
-	         cp $$(RESULTS_$(1))/5_5_eco.odb $$(RESULTS_$(1):base=eco)/5_1_grt.odb && \
-	         cp $$(RESULTS_$(1))/5_1_grt.sdc $$(RESULTS_$(1):base=eco)/5_1_grt.sdc && \
-	         $$(ORFS_$(1)) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell && \
-	         cp $$(RESULTS_$(1):base=eco)/5_3_fillcell.odb $$(RESULTS_$(1))/5_route.odb'
+	         cp $(RESULTS_$(1))/5_5_eco.odb $$(RESULTS_$(1):base=eco)/5_1_grt.odb && \
+	         cp $(RESULTS_$(1))/5_1_grt.sdc $$(RESULTS_$(1):base=eco)/5_1_grt.sdc && \
+	         $(ORFS_$(1)) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell && \
+	         cp $$(RESULTS_$(1):base=eco)/5_3_fillcell.odb $(RESULTS_$(1))/5_route.odb'
 
 # Second ECO round on the routed database (flow/eco_routed.tcl), on its own
 # extraction, in the functional mode and then in shift mode. Only the nets
 # that the repair changed are routed again. The stage reads the eco variant's
 # database, since it writes 5_route.odb itself.
 eco-routed-$(1): eco-$(1)
-	$$(STAGE) $$(STAMPS)/$(1)-eco-routed.sha256 $$(RESULTS_$(1))/5_route.odb \
+	$$(STAGE) $$(STAMPS)/$(1)-eco-routed.sha256 $(RESULTS_$(1))/5_route.odb \
 	  $$(STAMPS)/$(1)-eco.sha256 $$(RESULTS_$(1):base=eco)/5_3_fillcell.odb flow/eco_routed.tcl $$(ECO_COMMON) $(2) -- \
-	  sh -c '$$(ORFS_$(1)) $$(ECO_ROUTED) ECO_MODE=func ECO_IN=$$(PRP_ROOT)/$$(RESULTS_$(1):base=eco)/5_3_fillcell.odb \
-	           ECO_OUT=$$(PRP_ROOT)/$$(RESULTS_$(1))/5_6_eco_routed_func.odb RUN_LOG_NAME_STEM=5_6_eco_routed_func run && \
-	         $$(ORFS_$(1)) $$(ECO_ROUTED) ECO_MODE=shift ECO_IN=$$(PRP_ROOT)/$$(RESULTS_$(1))/5_6_eco_routed_func.odb \
-	           ECO_OUT=$$(PRP_ROOT)/$$(RESULTS_$(1))/5_7_eco_routed.odb RUN_LOG_NAME_STEM=5_7_eco_routed_shift run && \
-	         cp $$(RESULTS_$(1))/5_7_eco_routed.odb $$(RESULTS_$(1))/5_route.odb'
+	  sh -c '$(ORFS_$(1)) $$(ECO_ROUTED) ECO_MODE=func ECO_IN=$$(PRP_ROOT)/$$(RESULTS_$(1):base=eco)/5_3_fillcell.odb \
+	           ECO_OUT=$$(PRP_ROOT)/$(RESULTS_$(1))/5_6_eco_routed_func.odb RUN_LOG_NAME_STEM=5_6_eco_routed_func run && \
+	         $(ORFS_$(1)) $$(ECO_ROUTED) ECO_MODE=shift ECO_IN=$$(PRP_ROOT)/$(RESULTS_$(1))/5_6_eco_routed_func.odb \
+	           ECO_OUT=$$(PRP_ROOT)/$(RESULTS_$(1))/5_7_eco_routed.odb RUN_LOG_NAME_STEM=5_7_eco_routed_shift run && \
+	         cp $(RESULTS_$(1))/5_7_eco_routed.odb $(RESULTS_$(1))/5_route.odb'
 
 final-$(1): $(FINAL_FROM_$(1))-$(1)
-	$$(STAGE) $$(STAMPS)/$(1)-final.sha256 $$(RESULTS_$(1))/6_final.gds \
+	$$(STAGE) $$(STAMPS)/$(1)-final.sha256 $(RESULTS_$(1))/6_final.gds \
 	  $$(STAMPS)/$(1)-$(FINAL_FROM_$(1)).sha256 -- \
-	  $$(ORFS_$(1)) $$(FINAL_ARGS_$(1)) do-finish do-gds
+	  $(ORFS_$(1)) $$(FINAL_ARGS_$(1)) do-finish do-gds
 endef
 
 # Stage that the final stage reads
@@ -229,3 +229,27 @@ ci-prp_corr: floorplan-prp_corr
 	  $(ORFS_prp_corr) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS_prp_corr) RUN_SCRIPT=$(PRP_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check run
 
+
+# Wire values of every estimate (flow/wire_rc_values.tcl), fitted to the kit's
+# extraction of both levels' routed databases as detailed routing left them
+# (5_2_route, before any ECO). The databases come from an earlier build of
+# this flow; the fit is written into the source tree and committed.
+WIRE_FIT_DIR = build/wire-rc-fit
+WIRE_FIT_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+.PHONY: wire-rc-fit
+define wire_fit_level
+	$(ORFS_$(1)) ECO_EXTRACT_DB=$(PRP_ROOT)/$(RESULTS_$(1))/5_2_route.odb ECO_EXTRACT_SPEF=$(PRP_ROOT)/$(WIRE_FIT_DIR)/$(1) \
+	  RUN_SCRIPT=$(PRP_ROOT)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=wire_rc_fit_extract run
+	WIRE_DB=$(RESULTS_$(1))/5_2_route.odb WIRE_OUT=$(WIRE_FIT_DIR)/$(1) \
+	  $(WIRE_FIT_OPENROAD) scripts/wire_lengths.tcl > $(WIRE_FIT_DIR)/$(1).log 2>&1 || { cat $(WIRE_FIT_DIR)/$(1).log; exit 1; }
+endef
+
+wire-rc-fit:
+	mkdir -p $(WIRE_FIT_DIR)
+	$(call wire_fit_level,prp_corr)
+	$(call wire_fit_level,prp)
+	$${PYTHON:-python3} scripts/wire_rc_fit.py --out flow/wire_rc_values.tcl \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --level prp $(WIRE_FIT_DIR)/prp_slow.spef 1.12 $(WIRE_FIT_DIR)/prp.length.txt $(WIRE_FIT_DIR)/prp.clock.txt \
+	  --level prp_corr $(WIRE_FIT_DIR)/prp_corr_slow.spef 1.12 $(WIRE_FIT_DIR)/prp_corr.length.txt \
+	    $(WIRE_FIT_DIR)/prp_corr.clock.txt

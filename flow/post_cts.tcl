@@ -6,6 +6,19 @@
 source $::env(FLOW_DIR)/clock_cells.tcl
 keep_clock_cells 1
 
+# Cells that the tree builder moved go back to their placed location (noted
+# in PRE_CTS_TCL); the detailed placement below legalizes them in their
+# fence again
+dict for {name place} $::cts_kept_places {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign $place x y orient
+  lassign [$inst getLocation] moved_x moved_y
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  utl::info FLW 971 [format "%s kept at (%.2f, %.2f) um, where the tree builder had moved it to (%.2f, %.2f) um" \
+    $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $moved_x] [ord::dbu_to_microns $moved_y]]
+}
+
 source $::env(FLOW_DIR)/sram_clocks.tcl
 hang_sram_clocks $::env(SRAM_CLOCK_PINS)
 

@@ -1,5 +1,9 @@
 # Setup repair on the placed design
 
+# The flow's detailed placement step reads the platform's wire values after
+# the design is loaded; every estimate here takes the fitted ones again.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Global placement cannot be timing driven on this kit once scan flops are in
 # (GPL_TIMING_DRIVEN = 0), so setup is repaired here with ideal clocks. Hold
 # is left to the step after the clock tree.

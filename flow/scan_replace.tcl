@@ -9,4 +9,4 @@ scan_replace
 # afresh from the source SDC.
 sta::clear_sta
 read_sdc $::env(PRP_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)

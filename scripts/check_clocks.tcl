@@ -84,7 +84,8 @@ if { [file exists $spef] } {
   read_spef $spef
   set parasitics "extracted, $spef"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set ::wire_rc_corner $corner
+  source [file dirname [info script]]/../flow/wire_rc.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

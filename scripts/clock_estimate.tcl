@@ -2,7 +2,8 @@
 # the slow corner in functional mode, for the top's core domain. It compares
 # each register's late clock arrival (and each partition clock pin's) under
 # the routed SPEF with its arrival under estimate_parasitics -placement, for
-# the platform's clock wire values and for each metal layer's values. It is a
+# the platform's clock wire values, for each metal layer's values and for the
+# fitted values of flow/wire_rc.tcl. It is a
 # probe for choosing the estimate that the clock balance runs on; make does
 # not run it.
 #   CHECK_DB=.../6_final.odb PARTITION_VIEWS=build/prp_corr/views openroad -exit scripts/clock_estimate.tcl
@@ -79,4 +80,9 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_wire_rc -clock -layer $layer
   compare $layer
 }
+# The fitted values that every estimate of the flow uses, last, since they
+# set the layers' values as well
+set ::wire_rc_corner slow
+source [file dirname [info script]]/../flow/wire_rc.tcl
+compare fitted
 exit 0

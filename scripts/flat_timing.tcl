@@ -32,7 +32,8 @@ if { [info commands read_db] ne "" } {
           read_liberty $sram_lib/${master}_typ_1p20V_25C.lib
         }
       }
-      source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+      set ::wire_rc_corner typ
+      source [file dirname [info script]]/../flow/wire_rc.tcl
       estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
     }
     write_verilog -remove_cells $physical $::env(FLAT_NETLIST)

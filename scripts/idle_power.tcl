@@ -92,7 +92,8 @@ if { [file exists $spef] } {
   read_spef $spef
   puts "POWER parasitics extracted, $spef"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set ::wire_rc_corner typ
+  source [file dirname [info script]]/../flow/wire_rc.tcl
   estimate_parasitics -placement
   puts "POWER parasitics estimated from placement"
 }

@@ -1,15 +1,17 @@
 # Clock balance of the top after the tree builder, shared by both modes
 
-# Clock wires at Metal4's resistance and capacitance
+# Clock wire values
 # The balance below runs on placement estimates. With the platform's clock
 # wire values (2.49 ohm and 0.145 fF a micron) the estimate put release 1.0's
 # routed top core registers 0.27 to 0.44 ns late against its extraction (5th
 # to 95th percentile) and the partitions' clock pins 0.24 ns late, so leaves
 # balanced on it came out up to 0.2 ns early against the partitions, and the
-# flat core domain 0.09 ns over its skew limit. With Metal4's values, where
-# the routed tree runs, the registers were 0.17 to 0.23 ns late and the pins
-# 0.17 ns (runs/prp-clock-estimate.rst).
-set_wire_rc -clock -layer Metal4
+# flat core domain 0.09 ns over its skew limit (runs/prp-clock-estimate.rst).
+# Releases up to 1.3 set the platform's Metal4 values here (0.63 ohm and
+# 0.166 fF a micron). Every estimate now takes the clock wire values fitted
+# to the kit's extraction (flow/wire_rc.tcl, 0.44 ohm and 0.149 fF a micron
+# nominal, scaled to each corner), which the session has already read, so
+# the balance, the shift-mode legs and the repairs share one estimate.
 
 # Clock pins of registers, latches and macros behind a clock net, through
 # buffers, inverters, multiplexers and clock gates
@@ -287,6 +289,11 @@ set ::balance_singles {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dly
 set ::balance_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::balance_heads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# Nets whose early loads get a delay for each place they lie in, and the
+# distance that parts two places
+set ::balance_split_nets {}
+set ::balance_split_gap 200.0
+
 proc remove_stage { cell } {
   set input [[$cell findITerm A] getNet]
   set output [[$cell findITerm X] getNet]
@@ -431,9 +438,7 @@ proc balance_tree { root window margin slew_limit {ports ""} {port_window 0.0} }
     }
     dict set seen [$net getName] 1
     set group {}
-    set common ""
-    set target ""
-    set upper ""
+    set bounds_of [dict create]
     foreach load [net_loads $net] {
       if { [gated_below $load] } {
         continue
@@ -445,20 +450,39 @@ proc balance_tree { root window margin slew_limit {ports ""} {port_window 0.0} }
       lassign $bounds need most head
       if { $need > $::balance_tolerance } {
         lappend group $load
+        dict set bounds_of $load $bounds
+      }
+    }
+    # On a net whose loads lie in places far apart (the core free gate's,
+    # which reaches the core and the host fence), each place gets a delay of
+    # its own beside its loads, so that no delay cell drives both
+    set subgroups [list $group]
+    if { [llength $group] > 1 && [$net getName] in $::balance_split_nets } {
+      set subgroups [location_clusters $group [ord::microns_to_dbu $::balance_split_gap]]
+      utl::info FLW 972 "[$net getName]: [llength $group] early loads in [llength $subgroups] places, a delay for each"
+    }
+    set kept {}
+    foreach subgroup $subgroups {
+      if { [llength $subgroup] == 0 } {
+        continue
+      }
+      set common ""
+      set target ""
+      set upper ""
+      foreach load $subgroup {
+        lassign [dict get $bounds_of $load] need most head
         set common [expr {$common eq "" ? $need : min($common, $need)}]
         set target [expr {$target eq "" ? min($most, $head) : max($target, min($most, $head))}]
         set upper [expr {$upper eq "" ? $head : min($upper, $head)}]
       }
-    }
-    if { [llength $group] > 0 } {
-      lassign [sized_delay $net $group $common [expr {min($target, $upper)}] $upper $slew_limit] cells delay
+      lassign [sized_delay $net $subgroup $common [expr {min($target, $upper)}] $upper $slew_limit] cells delay
       set latest [expr {max($latest, [latest_arrival $root])}]
       incr inserted [llength $cells]
       set area [expr {$area + [master_area $cells]}]
-      utl::info FLW 927 "[$net getName]: [llength $group] loads [format %.3f $common] to [format %.3f $target] ns early, $cells adds [format %.3f $delay] ns"
+      utl::info FLW 927 "[$net getName]: [llength $subgroup] loads [format %.3f $common] to [format %.3f $target] ns early, $cells adds [format %.3f $delay] ns"
       # The group now hangs on the new cell and is visited again there, unless
       # the cell gave too little to matter
-      set moved [[lindex $group 0] getNet]
+      set moved [[lindex $subgroup 0] getNet]
       set stage [[net_driver $moved] getInst]
       while { [string match clock_balance_* [$stage getName]] && [[$stage findITerm A] getNet] ne $net } {
         set inner [[$stage findITerm A] getNet]
@@ -467,11 +491,12 @@ proc balance_tree { root window margin slew_limit {ports ""} {port_window 0.0} }
       }
       if { $delay >= 0.02 } {
         lappend nets $moved
-        set group {}
       } else {
         dict set seen [$moved getName] 1
+        lappend kept {*}$subgroup
       }
     }
+    set group $kept
     foreach load [net_loads $net] {
       if { [lsearch -exact $group $load] >= 0 && [$load getNet] eq $net } {
         continue

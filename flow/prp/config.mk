@@ -28,6 +28,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/prp/post_pdn.tcl
 
 # Clock tree: the core-clock SRAM pins. The capture SRAMs' write port (A_CLK)
 # is on clk_smp and stays on the tree builder's branch.
+# The core free gate keeps its place in the core free fence through the tree
+export CTS_KEEP_PLACE = u_clocks/u_core_free_gate/u_cell
 export SRAM_CLOCK_PINS = RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK \
                          RM_IHPSG13_1P_512x32_c2_bm_bist A_CLK \
                          RM_IHPSG13_1P_64x64_c2_bm_bist A_CLK

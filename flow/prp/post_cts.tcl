@@ -58,7 +58,12 @@ delay_branch u_clocks/u_core_wake_gate/u_cell [partition_arrival] 0.5 sg13g2_dly
 # registers on port paths keep a window of 0.25 ns, because they must lie
 # within 0.3 ns of its mean. The rest of the domain, its free branch among
 # them, gets the sample domain's window, which its own paths need.
+# The core free branch reaches two fences 700 um apart, and one delay below
+# its gate drove both (a buf_8 on 807 um of wire, fifth review F2): each
+# fence gets a delay of its own.
+set ::balance_split_nets [list [[[[$block findInst u_clocks/u_core_free_gate/u_cell] findITerm GCLK] getNet] getName]]
 balance_tree core_clk 0.45 0.03 0.2
+set ::balance_split_nets {}
 balance_tree host_clk 0.55 0.03 0.2 host_* 0.25
 balance_tree smp_clk 0.55 0.03 0.2
 

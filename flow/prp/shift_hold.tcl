@@ -5,9 +5,10 @@ source $::env(FLOW_DIR)/prp/clock_balance.tcl
 # and the partitions behind it. Their scan legs get delay cells until the
 # registers behind them arrive with the core domain's mean, so that every port
 # register in shift mode lies within the sign-off window.
-# The session's parasitics were estimated with the platform's clock wire
-# values, which put the core tree 0.23 ns later than Metal4's that the legs
-# are delayed with, and the legs then overshot the core domain by 0.3 ns.
+# The target and the legs are estimated on the same wire values: with the
+# platform's clock values for the target and Metal4's for the legs, the core
+# tree read 0.23 ns later than the legs were set against, and the legs
+# overshot the core domain by 0.3 ns (fifth review, F1).
 estimate_parasitics -placement
 set core_mux u_clocks/u_core_clock_mux/u_cell
 set core_sinks {}
