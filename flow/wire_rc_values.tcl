@@ -4,18 +4,18 @@
 # Median error of the capacitance fit on a net: 13.7%.
 # Units: kohm and pF per micron; a via's kohm from the technology LEF.
 # flow/wire_rc.tcl applies them to each corner.
-set wire_rc_layers {
+set ::wire_rc_layers {
   Metal1 {4.44901e-04 1.26203e-04}
   Metal2 {4.44901e-04 1.26203e-04}
   Metal3 {4.42400e-04 1.56355e-04}
   Metal4 {4.36511e-04 1.42229e-04}
   Metal5 {4.39642e-04 1.60497e-04}
 }
-set wire_rc_vias {
+set ::wire_rc_vias {
   Via1 2.00000e-02
   Via2 2.00000e-02
   Via3 2.00000e-02
   Via4 2.00000e-02
 }
-set wire_rc_signal {4.43741e-04 1.50892e-04}
-set wire_rc_clock {4.40649e-04 1.49394e-04}
+set ::wire_rc_signal {4.43741e-04 1.50892e-04}
+set ::wire_rc_clock {4.40649e-04 1.49394e-04}

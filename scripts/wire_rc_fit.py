@@ -192,16 +192,16 @@ def main():
     out.append(f"# Median error of the capacitance fit on a net: {100 * residual:.1f}%.")
     out.append("# Units: kohm and pF per micron; a via's kohm from the technology LEF.")
     out.append("# flow/wire_rc.tcl applies them to each corner.")
-    out.append("set wire_rc_layers {")
+    out.append("set ::wire_rc_layers {")
     for layer, c, r in [("Metal1", c_fit[0], r_fit[0])] + list(zip(LAYERS, c_fit, r_fit)):
         out.append(f"  {layer} {{{r * 1e-3:.5e} {c * 1e-3:.5e}}}")
     out.append("}")
-    out.append("set wire_rc_vias {")
+    out.append("set ::wire_rc_vias {")
     for name in ("Via1", "Via2", "Via3", "Via4"):
         out.append(f"  {name} {cuts[name] * 1e-3:.5e}")
     out.append("}")
-    out.append(f"set wire_rc_signal {{{signal_r * 1e-3:.5e} {signal_c * 1e-3:.5e}}}")
-    out.append(f"set wire_rc_clock {{{clock_r * 1e-3:.5e} {clock_c * 1e-3:.5e}}}")
+    out.append(f"set ::wire_rc_signal {{{signal_r * 1e-3:.5e} {signal_c * 1e-3:.5e}}}")
+    out.append(f"set ::wire_rc_clock {{{clock_r * 1e-3:.5e} {clock_c * 1e-3:.5e}}}")
     with open(args.out, "w") as stream:
         stream.write("\n".join(out) + "\n")
     for layer, c, r in zip(LAYERS, c_fit, r_fit):
