@@ -155,6 +155,7 @@ proc extract { db spef } {
   unset ::env(ECO_EXTRACT_DB) ::env(ECO_EXTRACT_SPEF)
   read_spef -corner slow ${spef}_slow.spef
   read_spef -corner fast ${spef}_fast.spef
+  set ::extracted_spef $spef
   set channel [open ${spef}_unreadable.txt]
   set ::unreadable_names [split [string trim [read $channel]] \n]
   close $channel
@@ -559,7 +560,28 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 
   remove_fillers
-  global_route -start_incremental
+
+  # Parasitics that the repair works on
+  # The repair times the nets that it leaves alone on the extraction, and the
+  # nets that it adds or changes on the global route's estimate with the
+  # fitted wire values (flow/wire_rc.tcl), rerouted globally as it goes. So
+  # every net is routed globally in this session, estimated, and the
+  # extraction read over the estimate. Repair on the extraction alone had no
+  # parasitics for what it changed and fell back on wire-load models
+  # (EST-0027): in release 1.3's first round it predicted +0.072 ns at the
+  # slow corner, and the extraction after routing read -0.499 ns.
+  pin_access
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  read_spef -corner slow ${::extracted_spef}_slow.spef
+  read_spef -corner fast ${::extracted_spef}_fast.spef
+  set reread [figures]
+  foreach corner $::env(CORNERS) {
+    if { abs([dict get $reread setup_$corner] - [dict get $current setup_$corner]) > 0.001 } {
+      utl::error FLW 974 [format "%s round %d: the extraction read over the estimate gives %.3f ns at %s, not %.3f" \
+        $mode $round [dict get $reread setup_$corner] $corner [dict get $current setup_$corner]]
+    }
+  }
 
   # Repair on the extracted parasitics
   # Unlike flow/eco_hold.tcl, the scan ports keep their constants here, so
@@ -581,8 +603,16 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   if { $mode ne "func" } {
     unset_dont_touch $guarded
   }
+  set predicted [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set predicted setup_$corner [sta::worst_slack -max -scene $corner]
+    dict set predicted hold_$corner [sta::worst_slack -min -scene $corner]
+  }
 
   # Only new and resized cells move
+  # The repair has routed what it changed globally as it went. Global
+  # routing follows the cells that legalization moves from here on.
+  global_route -start_incremental
   set locked 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -664,6 +694,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   extract $::env(ECO_OUT) ${spef}_round$round
   set current [figures]
   report_figures "after round $round" $current
+  # The repair's prediction against the extraction of what routing built
+  foreach corner $::env(CORNERS) {
+    foreach kind {setup hold} {
+      set guess [dict get $predicted ${kind}_$corner]
+      set found [dict get $current ${kind}_$corner]
+      utl::info FLW 973 [format "%s round %d %s: worst %s predicted %.3f ns, extracted %.3f ns, error %+.3f ns" \
+        $mode $round $corner $kind $guess $found [expr {$found - $guess}]]
+    }
+  }
 }
 
 if { $mode eq "func" } {
