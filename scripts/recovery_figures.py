@@ -85,7 +85,7 @@ def hold_buffers(build, level):
         ("masters", r"hold buffer masters:( \S+ \d+)*"),
         ("delay", r"delay cells not named hold<N>: \d+"),
         ("repairs", r"hold repair runs in the logs: \d+, buffers they report: \d+"),
-        ("share", rf"hold buffer area ({NUMBER})% of standard-cell area, limit under \d+%: (PASS|FAIL)"),
+        ("share", rf"hold buffer area ({NUMBER})% of standard-cell area, limit under (\d+)%: (PASS|FAIL)"),
         ("fail", r"FAIL .*"),
         ("status", r"check_hold_buffers: (passed|\d+ failed)"),
     ], relative)
@@ -94,9 +94,10 @@ def hold_buffers(build, level):
         fail(f"{relative} is of {title.group(3)}, not the {STAGE} database of {level}")
     cells = one(found, "cells", relative, "the standard-cell line")
     hold = one(found, "hold", relative, "the hold-buffer line")
-    one(found, "share", relative, "the share line")
+    share = one(found, "share", relative, "the share line")
     status = one(found, "status", relative, "the status line")
     return relative, status.group(1) == "passed", {
+        "limit": int(share.group(2)),
         "cells": int(cells.group(1)),
         "cell_area": number(cells.group(2), relative),
         "hold_cells": int(hold.group(1)),
@@ -104,21 +105,24 @@ def hold_buffers(build, level):
     }
 
 
-# Clock check (scripts/check_clocks.tcl), one mode at the slow corner
+# Clock check (scripts/check_clocks.tcl), one mode and corner
 
-def clocks(build, level, mode):
-    relative = f"checks/{level}/clocks_{STAGE}_{mode}_slow.log"
+def clock_table(build, level, mode, corner):
+    """Every row of one clock log as (clock, sinks) -> count, min, max, limit, skew and skew limit."""
+    relative = f"checks/{level}/clocks_{STAGE}_{mode}_{corner}.log"
     lines = read_lines(build, relative)
     found = match_all(lines, [
         ("title", r"check_clocks (\S+), mode (\S+), corner (\S+): (\S+), parasitics (.*), late arrivals .*"),
         ("columns", r"clock +sinks +count +min_ns +max_ns +limit_ns +skew_ns +limit_ns +result"),
-        ("row", rf"(clk_\w+) +(\w+) +(\d+) +({NUMBER}) +({NUMBER}) +{NUMBER} +({NUMBER}|-) +({NUMBER}|-) +(PASS|FAIL)"),
+        ("row", rf"(clk_\w+) +(\w+) +(\d+) +({NUMBER}) +({NUMBER}) +({NUMBER}) +({NUMBER}|-) +({NUMBER}|-) "
+                r"+(PASS|FAIL)"),
         ("fail", r"FAIL .*"),
         ("status", r"check_clocks: (passed|\d+ failed)"),
     ], relative)
     title = one(found, "title", relative, "the title line")
-    if title.group(1, 2, 3) != (level, mode, "slow") or not routed(title.group(4), level):
-        fail(f"{relative} is of {', '.join(title.group(4, 2, 3))}, not the {STAGE} database of {level}, {mode}, slow")
+    if title.group(1, 2, 3) != (level, mode, corner) or not routed(title.group(4), level):
+        fail(f"{relative} is of {', '.join(title.group(4, 2, 3))}, not the {STAGE} database of {level}, {mode}, "
+             f"{corner}")
     if not title.group(5).startswith("extracted"):
         fail(f"{relative} has parasitics {title.group(5)}, not extracted ones")
     status = one(found, "status", relative, "the status line")
@@ -129,9 +133,16 @@ def clocks(build, level, mode):
         clock, sinks = match.group(1), match.group(2)
         if (clock, sinks) in rows:
             fail(f"{relative}: {clock} {sinks} found twice")
-        skew = None if match.group(6) == "-" else number(match.group(6), relative)
-        rows[(clock, sinks)] = (number(match.group(5), relative), skew)
+        values = [None if text == "-" else number(text, relative) for text in match.group(4, 5, 6, 7, 8)]
+        rows[(clock, sinks)] = dict(zip(("min", "max", "limit", "skew", "skew_limit"), values),
+                                    count=int(match.group(3)), result=match.group(9))
     return relative, status.group(1) == "passed", rows
+
+
+def clocks(build, level, mode):
+    """Insertion delay and skew of each row at the slow corner."""
+    relative, passed, rows = clock_table(build, level, mode, "slow")
+    return relative, passed, {key: (row["max"], row["skew"]) for key, row in rows.items()}
 
 
 # Idle and full-load power (scripts/idle_power)
@@ -145,7 +156,7 @@ def idle_power(build, level):
         ("registers", r"registers \d+ mapped to RTL signals, \d+ scan lockup latches .*"),
         ("columns", r"run +window_ns +mapped +lockups +internal_mW +switching_mW +leakage_mW +total_mW"),
         ("run", rf"(idle|workload) +\d+-\d+ +\d+ +\d+ +{NUMBER} +{NUMBER} +{NUMBER} +({NUMBER})"),
-        ("share", rf"(PASS|FAIL) idle power {NUMBER}% of full load, limit \d+%"),
+        ("share", rf"(PASS|FAIL) idle power {NUMBER}% of full load, limit (\d+)%"),
         ("listing", r"(UNMAPPED|UNANNOTATED|FAIL) .*"),
         ("status", r"idle_power: (passed|failed)"),
     ], relative)
@@ -167,7 +178,9 @@ def idle_power(build, level):
             fail(f"{relative}: no {run} run")
     if runs["workload"] <= 0:
         fail(f"{relative}: full-load power is {runs['workload']}")
-    return relative, status.group(1) == "passed", {"idle_power": runs["idle"], "full_power": runs["workload"]}
+    share = one(found, "share", relative, "the share line")
+    return relative, status.group(1) == "passed", {"idle_power": runs["idle"], "full_power": runs["workload"],
+                                                   "idle_limit": int(share.group(2)), "scope": title.group(1)}
 
 
 # Hold by class (scripts/hold_closure.tcl), partition ports and totals
@@ -218,7 +231,11 @@ def hold_closure(build, level, mode):
         "port_hold_cells": int(partition.group(3)),
         "port_hold_area": number(partition.group(4), relative),
         "hold_cells": int(hold.group(1)),
+        "hold_area": number(hold.group(2), relative),
         "clock_delay_cells": int(delay.group(1)),
+        "clock_delay_area": number(delay.group(2), relative),
+        "classes": {name: {"endpoints": int(match.group(2)), "hold_cells": int(match.group(3)),
+                           "hold_area": number(match.group(4), relative)} for name, match in classes.items()},
     }
 
 
