@@ -163,15 +163,31 @@ handoff-test: $(HANDOFF_DIR)/prp/manifest.json
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEWS=$(HANDOFF_VIEWS) bash tests/handoff/run.sh
 	TABLES_DIR=$(INTEGRATION_TABLES_DIR) bash tests/handoff/tables/run.sh
 
-# Pin tables of the integration notes, one file a level
+# Build-figure tables of the integration notes, one file a table. The pin
+# tables and the top's placement come from each level's database, every other
+# table from the reports of the build, and the files replace doc/tables only
+# once all of them are written. INTEGRATION_RELEASE names the release, whose
+# record runs/release-NAME.rst must give the build's commit.
 INTEGRATION_TABLES_DIR ?= build/handoff/tables
+INTEGRATION_DOC_DIR ?= doc/tables
+INTEGRATION_BUILD ?= build
+INTEGRATION_RELEASE ?=
 
 .PHONY: integration-tables
 
-integration-tables: $(HANDOFF_RESULTS_prp_corr)/6_final.odb $(HANDOFF_RESULTS_prp)/6_final.odb scripts/integration_tables.tcl
+integration-tables: $(HANDOFF_RESULTS_prp_corr)/6_final.odb $(HANDOFF_RESULTS_prp)/6_final.odb \
+  scripts/integration_tables.tcl scripts/integration_doc.py
 	mkdir -p $(INTEGRATION_TABLES_DIR)
-	rm -f $(addprefix $(INTEGRATION_TABLES_DIR)/,$(addsuffix _pins.rst,$(HANDOFF_LEVELS)))
+	rm -rf $(addprefix $(INTEGRATION_TABLES_DIR)/,$(addsuffix _pins.rst,$(HANDOFF_LEVELS)) prp_placement.txt doc)
 	$(foreach level,$(HANDOFF_LEVELS),TABLES_LEVEL=$(level) TABLES_DB=$(HANDOFF_RESULTS_$(level))/6_final.odb \
-	  TABLES_OUTPUT=$(INTEGRATION_TABLES_DIR)/$(level)_pins.rst $(HANDOFF_OPENROAD) scripts/integration_tables.tcl \
+	  TABLES_OUTPUT=$(INTEGRATION_TABLES_DIR)/$(level)_pins.rst \
+	  $(if $(filter prp,$(level)),TABLES_PLACEMENT=$(INTEGRATION_TABLES_DIR)/prp_placement.txt) \
+	  $(HANDOFF_OPENROAD) scripts/integration_tables.tcl \
 	  > $(INTEGRATION_TABLES_DIR)/$(level)_pins.log 2>&1 || { cat $(INTEGRATION_TABLES_DIR)/$(level)_pins.log; exit 1; };)
-	cat $(addprefix $(INTEGRATION_TABLES_DIR)/,$(addsuffix _pins.rst,$(HANDOFF_LEVELS)))
+	$(HANDOFF_PYTHON) scripts/integration_doc.py $(INTEGRATION_BUILD) --tables $(INTEGRATION_TABLES_DIR) \
+	  --out $(INTEGRATION_TABLES_DIR)/doc --compare $(HANDOFF_COMPARE_MODE) $(HANDOFF_COMPARE_CORNERS) \
+	  $(if $(INTEGRATION_RELEASE),--release $(INTEGRATION_RELEASE))
+	mkdir -p $(INTEGRATION_DOC_DIR)
+	rm -f $(INTEGRATION_DOC_DIR)/*.rst
+	cp $(INTEGRATION_TABLES_DIR)/doc/*.rst $(INTEGRATION_DOC_DIR)/
+	git status --short -- $(INTEGRATION_DOC_DIR)

@@ -334,6 +334,26 @@ if { [llength $edges] == 1 } {
 }
 set summary "All [dict size $pins] signal pins of ``$level`` lie on $edge_text, with [join $shape_text { and }]."
 
+# Die, core and macros for the outline table, in um without separators
+if { [info exists ::env(TABLES_PLACEMENT)] && $::env(TABLES_PLACEMENT) ne "" } {
+  proc box_microns { box } {
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      format %.3f [expr {double($value) / $::units}]
+    }]
+  }
+  set listing [list "level $level" "die [box_microns $die]" "core [box_microns [$block getCoreArea]]"]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend listing "macro [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [box_microns [$inst getBBox]]"
+    }
+  }
+  set file [open $::env(TABLES_PLACEMENT) w]
+  puts $file ".. Written by scripts/integration_tables.tcl from $database."
+  puts $file [join $listing \n]
+  close $file
+  puts "integration_tables: $level, [expr {[llength $listing] - 3}] macros, placement written to $::env(TABLES_PLACEMENT)"
+}
+
 # Top table: every column. Partition table: group and centres, all on one axis.
 set output ".. Written by scripts/integration_tables.tcl from $database.\n\n"
 if { $level eq "prp" } {
