@@ -1,46 +1,32 @@
 Positioning reference processor: integration notes
 ===================================================
 
-The chip places ``prp`` as one hard macro of 3,008.64 by 2,007.18 um. It
-holds its own logic, five SRAMs and four instances of the correlator
-partition ``prp_corr`` (1,474.56 by 721.98 um each), which are already
-placed, routed and joined to the top's grid. We hand over the partition's
-views as well, so that the chip can run its hierarchical checks on them, but
-the partition is never placed by the chip itself.
+The chip places ``prp`` as one hard macro. It holds its own logic, five
+SRAMs and four instances of the correlator partition ``prp_corr``, which are
+already placed, routed and joined to the top's grid. We hand over the
+partition's views as well, so that the chip can run its hierarchical checks
+on them, but the partition is never placed by the chip itself.
 
 The functional behaviour at the ports, the host packets and the registers
 are specified in the interface specification ("Positioning reference
 processor: interface"), and the floorplan and clocking in the plan
 ("Positioning reference processor: plan").
 
-Every table and figure below comes from release 1.3 at 55443bd: one
-``make signoff`` from an empty build, then ``make handoff`` and ``make
-integration-tables`` on the same build (``runs/release-1.3.rst``). Both
-levels are signed off there (``SIGNOFF PASS``), the partition with setup
-+0.240 ns and hold +0.062 ns, the top with setup +0.035 ns, hold +0.053 ns
-and 101.76 mW. The scan chain table under "Scan" is release 1.2's, as noted
-there.
+A release build is one ``make signoff`` from an empty build, then ``make
+handoff`` and ``make integration-tables`` on the same build, and its record
+in ``runs/`` gives the run. The tables that hold no build figure give
+constraints, behaviour at the ports and script settings, and are written by
+hand.
+
+.. include:: tables/build.rst
 
 Outline and placement
 ---------------------
 
-==================================  ==========================================
-Item                                Value
-==================================  ==========================================
-``prp`` outline                     3,008.64 by 2,007.18 um (6.039 mm2)
-``prp`` core area                   10.08, 11.34 to 2,998.56, 1,995.84 um
-``prp_corr`` outline                1,474.56 by 721.98 um
-partition orientations              ``u_corr0`` R0 (north-east), ``u_corr1``
-                                    MY (north-west), ``u_corr2`` R180
-                                    (south-west), ``u_corr3`` MX (south-east)
-centre channel between partitions   39.36 um
-signal routing inside ``prp``       Metal1 to Metal5
-supply routing inside ``prp``       TopMetal1 and TopMetal2
-==================================  ==========================================
+.. include:: tables/outline.rst
 
-The outline and channel figures are those of ``scripts/check_outline.tcl``
-in release 1.3's run, and the orientations and core area were read from the
-same routed database.
+Signals route on Metal1 to Metal5 inside ``prp``, and TopMetal1 and
+TopMetal2 carry the supplies.
 
 The abstract of the top blocks every layer from Metal1 to TopMetal2 over the
 whole outline, so the chip routes nothing across the block and reaches it
@@ -59,32 +45,11 @@ pins sit in the band of top logic across the middle of the die, and the
 clock and scan pins at the two ends of the centre channel. Positions are pin
 centres on the edge named.
 
-+--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
-| Pins                                                         | Dir   | Edge  | Layer  | Position (um)                            |
-+==============================================================+=======+=======+========+==========================================+
-| ``clk_smp``, ``rst_smp_n``, ``fe_valid``,                    | in    | west  | Metal3 | y 980.28 to 1,026.90, 1.68 apart except  |
-| ``fe_symbol_start``, ``fe_tx_event``, ``fe_i[11:0]``,        |       |       |        | 1.26 from ``rst_smp_n`` to ``fe_valid``, |
-| ``fe_q[11:0]``                                               |       |       |        | in this order                            |
-+--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
-| ``clk_host``, ``rst_host_n``, ``host_in_valid``,             | both  | east  | Metal3 | y 903.42 to 1,019.34, 1.68 apart, in     |
-| ``host_in_ready``, ``host_in_data[31:0]``,                   |       |       |        | this order                               |
-| ``host_out_valid``, ``host_out_ready``,                      |       |       |        |                                          |
-| ``host_out_data[31:0]``                                      |       |       |        |                                          |
-+--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
-| ``clk_core``, ``rst_core_n``                                 | in    | north | Metal4 | x 1,501.92 and 1,506.72, in this order   |
-+--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
-| ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in[23:0]``  | in    | south | Metal4 | x 1,492.32 to 1,504.80, 0.48 apart, in   |
-|                                                              |       |       |        | this order                               |
-+--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
-| ``scan_out[23:0]``                                           | out   | south | Metal4 | x 1,505.28 to 1,516.32, 0.48 apart       |
-+--------------------------------------------------------------+-------+-------+--------+------------------------------------------+
+.. include:: tables/prp_pins.rst
 
-Pin shapes are 0.80 by 0.20 um on Metal3 and 0.20 by 0.80 um on Metal4, and
-the supply pins are described under "Power". The table was written by
-``make integration-tables`` (``scripts/integration_tables.tcl``) from
-release 1.3's routed database. ``flow/prp/pins.tcl`` derives the positions
-from the outline and the SRAM heights, so they stay put across rebuilds of
-the same outline.
+The supply pins are described under "Power". ``flow/prp/pins.tcl`` derives
+the positions from the outline and the SRAM heights, so they stay put across
+rebuilds of the same outline.
 
 The test controller must hold ``scan_in`` low outside scan mode, because the
 functional constraints take the chain heads as constant. The top gates every
@@ -94,51 +59,19 @@ mode.
 Partition pins
 ~~~~~~~~~~~~~~
 
-All 103 signal pins of ``prp_corr`` are on Metal4 along the south edge (in
-the R0 view), 0.96 um apart and in groups four tracks apart, starting at the
-west end. At the top every instance is turned so that this end faces the
-band next to the centre line.
+The signal pins of ``prp_corr`` are on Metal4 along the south edge (in the
+R0 view), one track apart within a group and four tracks apart between
+groups, starting at the west end. At the top every instance is turned so that
+this end faces the band next to the centre line. The two supplies are under
+"Power", and the chip sees only the positions in the table.
 
-+----------------------------------------------------------+------------------------------------------+
-| Group                                                    | x of pin centres (um)                    |
-+==========================================================+==========================================+
-| ``clk_core``, ``rst_core_n``                             | 10.08 and 11.04, in this order           |
-+----------------------------------------------------------+------------------------------------------+
-| ``scan_mode``, ``scan_en``, ``scan_in[3:0]``,            | 15.84 to 24.48, 0.96 apart, in this      |
-| ``scan_out[3:0]``                                        | order                                    |
-+----------------------------------------------------------+------------------------------------------+
-| ``bc_valid``, ``bc_first``, ``bc_last``,                 | 29.28 to 40.80, 0.96 apart, in this      |
-| ``bc_ref[1:0]``, ``bc_sample[7:0]``                      | order                                    |
-+----------------------------------------------------------+------------------------------------------+
-| ``pass_start``, ``pass_abort``, ``pass_accumulate``,     | 45.60 to 73.44, 0.96 apart, in this      |
-| ``pass_peer[4:0]``, ``pass_lag_base[5:0]``,              | order                                    |
-| ``hyp_phase_step[15:0]``                                 |                                          |
-+----------------------------------------------------------+------------------------------------------+
-| ``prof_rd_valid``, ``prof_rd_addr[10:0]``                | 78.24 to 88.80, 0.96 apart, in this      |
-|                                                          | order                                    |
-+----------------------------------------------------------+------------------------------------------+
-| ``prof_rd_credit``, ``prof_rd_data_valid``,              | 93.60 to 127.20, 0.96 apart, in this     |
-| ``prof_rd_data[31:0]``, ``pass_done``, ``busy``          | order                                    |
-+----------------------------------------------------------+------------------------------------------+
-
-The table was written by ``make integration-tables`` from release 1.3's
-routed partition (103 signal pins; the two supplies are under "Power"). The
-chip sees only the positions in the table.
+.. include:: tables/prp_corr_pins.rst
 
 Release 1.2 placed ``prof_rd_data_valid`` twice (its pin plan's wildcard
-``prof_rd_data*`` took it again) and left one track empty. In release 1.3
-three pins of the last group moved against release 1.2 and every other pin
-stayed where it was:
-
-======================  ================  =================
-Pin                     Release 1.2 (um)  Release 1.3 (um)
-======================  ================  =================
-``prof_rd_data_valid``  126.24            94.56
-``pass_done``           127.20            126.24
-``busy``                128.16            127.20
-======================  ================  =================
-
-The top's own pins do not move.
+``prof_rd_data*`` took it again) and left one track empty. Release 1.3 moved
+``prof_rd_data_valid``, ``pass_done`` and ``busy`` and left every other pin
+of both levels where it was. ``runs/prp_corr-pin-rows.rst`` gives the
+positions of both releases.
 
 Unlike the top's, a partition's ``scan_out`` follows the last flop
 of its chain in functional mode too. The top masks it, and a chip that used
@@ -218,10 +151,9 @@ The constraints create the four clocks on their ports, with no generated
 clocks. Each functional clock passes a root multiplexer (``prp_clock_mux``)
 that selects ``clk_scan`` when ``scan_mode`` is 1, so in scan mode
 ``clk_scan`` replaces all three functional clocks at their roots, and each
-partition's ``clk_core`` pin carries ``clk_scan``. The ``clk_scan`` legs into the sample
-and host roots are delayed to match the core tree (10
-``sg13g2_dlygate4sd1_1`` cells, 6 on the sample root's leg and 4 on the
-host root's).
+partition's ``clk_core`` pin carries ``clk_scan``. The ``clk_scan`` legs
+into the sample and host roots are delayed with ``sg13g2_dlygate4sd1_1``
+cells to match the core tree (``flow/prp/shift_hold.tcl``).
 
 What each source must give:
 
@@ -243,26 +175,7 @@ needs the block timed again.
 
 Insertion delay and skew from each port to the registers:
 
-============================  ==========  ================  ================  =============
-Clock and sinks               Limit (ns)  Slow corner (ns)  Fast corner (ns)  Skew, slow
-                                                                              and fast (ns)
-============================  ==========  ================  ================  =============
-``clk_core``, flat over top   5.1         3.074 to 3.684    1.389 to 1.642    0.609, 0.252
-and partitions
-``clk_core`` to the four      none        1.677 to 1.750    0.728 to 0.761    0.074, 0.034
-partition pins
-``clk_core`` inside a         2.7         1.565 to 2.127    0.745 to 0.962    0.562, 0.217
-partition
-``clk_smp``                   2.7         1.735 to 2.032    0.755 to 0.899    0.297, 0.144
-``clk_host``                  2.7         2.199 to 2.583    0.930 to 1.106    0.384, 0.176
-``clk_scan``, flat            5.1         3.264 to 3.890    1.389 to 1.774    0.625, 0.386
-============================  ==========  ================  ================  =============
-
-The skew limit is 0.7 ns in each domain. These are late arrivals with the
-SDC's derates, from ``scripts/check_clocks.tcl`` on the extracted 6_final
-databases of release 1.3 (its ``make signoff``). The top reads the
-partitions through their timing views, so the flat ``clk_core`` and
-``clk_scan`` rows are estimates.
+.. include:: tables/clocks.rst
 
 Resets
 ------
@@ -311,9 +224,9 @@ Reset alone         What the chip sees
 
 The interface specification, section "Resets", gives the full rules, which
 the testbench checks; the table restates them and holds no build figure.
-The testbench passed in sign-off's ``bench`` check of release 1.3 at both
-levels, and ``scripts/four_state_sim`` found no unknown control output
-after reset on either level's routed netlist in the same run.
+Sign-off's ``bench`` check runs the testbench at both levels, and in ``make
+signoff`` ``scripts/four_state_sim`` checks that no control output is unknown
+after reset on each level's routed netlist.
 
 In scan mode the synchronizers are bypassed and each reset port drives its
 domain's flops directly. The shift-mode constraints time the reset ports as
@@ -358,28 +271,15 @@ Scan
 ----
 
 Scan is full, with scan flops (``sg13g2_sdfrbp``) stitched by location
-after global placement. The partitions' chains run straight to top ports, so
-``u_corrN`` owns chains ``4N`` to ``4N + 3``, and chains 16 to 23 are the
-top's own, each within one clock domain. A lockup latch
-(``sg13g2_dllrq_1``) sits wherever a chain passes between tree branches of
-different latency.
+after global placement. The partitions' chains run straight to top ports,
+and each of the top's own chains stays within one clock domain. A lockup
+latch (``sg13g2_dllrq_1``) sits wherever a chain passes between tree branches
+of different latency.
 
-================  ======  ===========================  =======  =======  ========
-Level             Chains  Domains                      Flops    Longest  Lockup
-                                                                         latches
-================  ======  ===========================  =======  =======  ========
-``prp_corr``      4       core                         1,606    402      1
-(each)
-``prp`` top       8       core 5 (2,418 flops),        3,376    484      42
-                          host 2 (660), smp 1 (298)
-whole ``prp``     24      core, host, smp              9,800    484      46
-================  ======  ===========================  =======  =======  ========
+.. include:: tables/scan.rst
 
-The chain counts come from the stitching reports of release 1.2
-(``scan_chains.rpt`` of each level) and were not read again for release
-1.3, whose fences moved some top flops. ``scripts/scan_shift_sim`` shifted
-through all 4 partition chains and all 24 top chains on the final netlists
-of release 1.3.
+``make signoff`` shifts through every chain of both levels' final netlists
+with ``scripts/scan_shift_sim``, and the release record gives the result.
 
 A shift runs in this order:
 
@@ -388,9 +288,10 @@ A shift runs in this order:
    cells, so a change of ``scan_mode`` while a clock is high can cut a
    short pulse.
 2. Hold ``rst_core_n``, ``rst_smp_n`` and ``rst_host_n`` high.
-3. Set ``scan_en`` to 1 and clock ``clk_scan`` (40 ns or slower) for 484
-   cycles to load and unload every chain at once. Inputs are timed with
-   16 ns of input delay and ``scan_out`` with 16 ns of output delay.
+3. Set ``scan_en`` to 1 and clock ``clk_scan`` (40 ns or slower) for as
+   many cycles as the longest chain has flops (column "Longest" of the
+   whole ``prp``) to load and unload every chain at once. Inputs are timed
+   with 16 ns of input delay and ``scan_out`` with 16 ns of output delay.
 4. To leave scan mode, set ``scan_en`` to 0, stop ``clk_scan`` low, set
    ``scan_mode`` to 0 and assert all three resets before functional use,
    because shift leaves every register, the reset links included, at an
@@ -414,91 +315,56 @@ to ``VDD`` inside the block.
 Level           Supply pins                                  Grid
 ==============  ===========================================  ============================================
 ``prp``         TopMetal2 straps across the die, 4.0 um      Metal1 rails, upright TopMetal1 straps (3.2
-                wide, 75.6 um apart, 26 for each net,        um, 75.6 um apart), a TopMetal1 pair the
-                ``VDD`` and ``VSS`` interleaved              height of the centre channel, Metal5 straps
+                wide, 75.6 um apart, ``VDD`` and ``VSS``     um, 75.6 um apart), a TopMetal1 pair the
+                interleaved                                  height of the centre channel, Metal5 straps
                                                              across each SRAM's Metal4 supply pins
 ``prp_corr``    TopMetal1 straps over the full height,       Metal1 rails, Metal5 straps halfway between
-                3.2 um wide, 75.6 um apart, 19 for each      two rails every twentieth rail pair,
-                net, interleaved                             Metal5 straps across each SRAM
+                3.2 um wide, 75.6 um apart, interleaved      two rails every twentieth rail pair,
+                                                             Metal5 straps across each SRAM
 ==============  ===========================================  ============================================
 
-The top's TopMetal2 straps run over the partitions and land on their
-TopMetal1 pins. The chip's grid joins the top's TopMetal2 straps, which are
-pins over their whole length and reach both the west and the east edge.
+The table gives the settings of each level's grid script
+(``flow/LEVEL/pdn.tcl``). The top's TopMetal2 straps run over the partitions
+and land on their TopMetal1 pins. The chip's grid joins the top's TopMetal2
+straps, which are pins over their whole length and reach both the west and
+the east edge.
 
 Static IR drop is 2.5% per rail, shared as 1.25% (15 mV) at each level,
 because the two levels' drops add. That leaves nothing of the 2.5% to the
-chip's own grid above the top's pins. Sign-off measured, with ideal supplies
-at each level's own pins and the workload's power at the typical corner:
+chip's own grid above the top's pins. Sign-off measured:
 
-==============  ====================  ====================  ========
-Level           ``VDD``               ``VSS``               Limit
-==============  ====================  ====================  ========
-``prp_corr``    1.19 mV (0.100%)      0.70 mV (0.058%)      1.25%
-``prp``         3.57 mV (0.297%)      0.89 mV (0.074%)      1.25%
-==============  ====================  ====================  ========
+.. include:: tables/ir.rst
 
-Both rows come from the sign-off ``ir`` check of release 1.3. The top's
-analysis draws each partition's sign-off power (21.68 mW) at its pins
-and does not see the partition's own grid, so the top's row is an estimate.
+The top's analysis draws each partition's sign-off power at its pins and does
+not see the partition's own grid, so the top's row is an estimate.
 
 The power at full load (back-to-back occasions) and in idle (clocks
-running, configuration loaded, no occasion armed) was measured by
-``scripts/idle_power`` on the top testbench's activity at the typical
-corner. The figures cover standard cells only. The partition column is the
-activity of ``u_corr0``, and the whole processor is four times that plus
-the top.
+running, configuration loaded, no occasion armed) is measured by
+``scripts/idle_power``, which fails on any register without activity and
+holds tie outputs constant:
 
-=======================================  =============  ==============  ===============
-Standard-cell power (mW)                 ``prp_corr``   ``prp`` alone   whole processor
-=======================================  =============  ==============  ===============
-full load, release 1.3, routed           43.20          13.12           185.92
-idle, release 1.3, routed                2.19           1.47            10.23
-idle share (limit 15%)                   5.1%           11.2%           5.5%
-=======================================  =============  ==============  ===============
+.. include:: tables/power.rst
 
-The figures come from the strict ``scripts/idle_power`` in release 1.3's
-``make signoff``, which fails on any register without activity and holds
-tie outputs constant. The whole-processor column joins two levels measured
-apart, so it is an estimate. ``scripts/idle_breakdown.tcl`` splits the
-top's idle power by the plan's budget lines (``runs/recovery-1.3.rst``);
-the core free branch, 0.50 mW with its delay cells, is the largest.
-Sign-off's own power figure, on each level's workload run at the typical
-corner with the SRAMs and parasitics, is 21.69 mW for the partition and
-101.76 mW for the whole top, of which 89.03 mW is macros (the four
-partitions at their sign-off figure and the five SRAMs). The two full-load
-figures come from different benches and windows, and the larger is the
-safer one, so the supply should be sized from the standard-cell figures
-above plus the SRAMs (2.28 mW at the top and 0.52 mW in each partition in
-sign-off's runs). That gives about 190 mW at full load, an estimate that
-joins two benches.
+``scripts/idle_breakdown.tcl`` splits the top's idle power by the plan's
+budget lines (``runs/recovery-1.3.rst``). Sign-off's own power figure (in
+the table at the top of these notes) is taken on each level's workload run
+with the SRAMs and parasitics. The two full-load figures come from different
+benches and windows, and the larger is the safer one, so the supply should
+be sized from the last row of the power table.
 
 Hold buffers
 ------------
 
-Hold is met in both modes at every corner in release 1.3 (sign-off
-``hold_slack`` at the fast corner +0.062 ns func and +0.066 ns shift for the
-partition, +0.053 ns in both modes for the top, an estimate that
-rests on the partitions' timing views). The hold cells stay well under the
-10% limit at each level:
+Sign-off's hold slack of each level is in the table at the top of these
+notes, and the top's rests on the partitions' timing views, so it is an
+estimate. The hold cells of each level, and the classes of endpoint that
+they serve:
 
-==================  ==========  ===========  ==================  =======
-Level               Hold cells  Area (um2)   Standard-cell area  Share
-                                             (um2)
-==================  ==========  ===========  ==================  =======
-``prp_corr``        424         6,923.8      290,494.5           2.38%
-``prp`` alone       538         8,785.3      412,970.1           2.13%
-whole processor     2,234       36,480.5     1,574,948.2         2.32%
-==================  ==========  ===========  ==================  =======
+.. include:: tables/hold.rst
 
-The level figures come from ``scripts/check_hold_buffers.tcl`` in release
-1.3's ``make signoff``, and the whole processor is four partitions plus the
-top. The top's 134 clock-balance cells (2,050.3 um2), 64 of them delay
-cells (1,017.9 um2), are on the clock and are not counted.
-``runs/hold-closure.rst`` splits release 1.2's cells by the class of
-endpoint that they serve. At the top the SRAM inputs took the most (262), and in the
-partition the SRAM inputs (185) and the partition ports (167), whose
-outputs must hold 0.4 ns past the mean arrival.
+Each partition output must hold 0.4 ns past the mean arrival, so the
+partition's port paths need hold cells in every build.
+``runs/hold-closure.rst`` explains what sets each class.
 
 Hand-off views
 --------------
@@ -536,10 +402,8 @@ The models have these limits:
 * Every figure of the top's models is an estimate, because the four
   partitions are timed through their own Liberty views. ``make
   handoff-compare`` checks the top's functional models against the routed
-  top at the slow and fast corners, port group by port group, with a
-  tolerance of 0.020 ns. In release 1.3 the largest difference was
-  0.0064 ns (hold of ``host_out_data``, slow corner). Shift mode and the
-  typical corner are not compared.
+  top at the slow and fast corners, port group by port group (table
+  below). Shift mode and the typical corner are not compared.
 * Each model is written in its own session with one corner loaded, because
   with several corners the tool writes the slow corner's clock to output
   into the fast model and hides hold at the next level. The fast models use
@@ -567,15 +431,20 @@ The models have these limits:
   which they source by its installed path. A chip tool without it must set
   the same delays against the measured mean arrival.
 
+The top's models against the routed top:
+
+.. include:: tables/compare.rst
+
 Open items
 ----------
 
-* Both levels are signed off in release 1.3 (55443bd). The top's worst
-  setup slack is +0.035 ns.
+* The top's worst setup slack (table at the top of these notes) is the
+  thinnest margin of the block, and ``runs/prp-idle-margin.rst`` gives its
+  cause.
 * The flow's own drop analysis at the top stops on its connectivity check
   and is skipped there, and sign-off's ``grid`` and ``ir`` checks judge the
   top instead.
-* At ``--seed 3`` the top's testbench kills 22 of 30 mutants, below the
-  bar (``runs/function-mutants.rst``).
+* At ``--seed 3`` the top's testbench kills fewer mutants than the bar
+  (``runs/function-mutants.rst``).
 * The shift-mode argument for the reset synchronizers rests on the tester
   holding the resets during shift, as stated under "Resets".

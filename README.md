@@ -106,8 +106,8 @@ fixed at the freeze.
   report, with a test seen failing on the old reading
   ([runs/prp-eco-routed.rst](runs/prp-eco-routed.rst)).
 - Hand-off views of both levels from `make handoff`, and integration notes
-  in [doc/integration.rst](doc/integration.rst) (see there which tables are
-  from release 1.3's run).
+  in [doc/integration.rst](doc/integration.rst), whose build-figure tables
+  `make integration-tables` generated from release 1.3's build.
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
   empty HOME at 6e18aed, the commit of the release 1.3 record (665 s).
 
@@ -170,7 +170,7 @@ and the machine's `signoff` command, which is the sign-off. Only a
 | `make signoff` | rebuilds both levels to GDS, runs both sign-off runs with `--record` and every own check, and fails if any failed |
 | `make handoff` | GDS, LEF, Liberty models, netlists, SPEF, SDC and a manifest of both levels into `build/handoff/` (see `scripts/handoff.mk`) |
 | `make hold-closure` | hold by class of endpoint on sign-off's export of each level (see `scripts/hold.mk`) |
-| `make integration-tables` | the pin tables of `doc/integration.rst`, written from each level's routed database into `build/handoff/tables/` |
+| `make integration-tables` | every table of `doc/integration.rst` that holds a build figure, written into `doc/tables/` from one build's routed databases and reports, each file naming the build's commit and sign-off verdicts; it fails on a missing report and runs after `make handoff`, and `INTEGRATION_RELEASE=NAME` names the release (see `scripts/handoff.mk`) |
 | `make recovery-figures` | area, hold, clock, power and slack figures of a routed build, alone or against an earlier build or report (see `scripts/checks.mk`) |
 
 The test command that CI runs is `make test`.
