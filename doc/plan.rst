@@ -665,11 +665,16 @@ A partition must end within 0.02 ns of the latest sink, which no cell hits
 exactly, so a delay may take a partition 0.1 ns and a register 0.05 ns past
 the latest sink that the balance started from. The flat core domain then
 spans the partition's 0.54 ns plus at most 0.1 ns, and the estimate's error
-spreads the routed top's registers by about 0.07 ns more. The estimate takes
-Metal4's wire values for clock nets, which put the routed top's registers
-and partition pins within 0.025 ns of each other at the median and spread
-the registers' error over 0.07 ns (runs/prp-clock-estimate.rst); the
-platform's clock wire values spread it over 0.17 ns.
+spreads the routed top's registers by about 0.07 ns more. Every estimate of
+both levels takes the wire values fitted to the kit's extraction of the
+routed levels (``flow/wire_rc.tcl``, runs/prp-rc-correlation.rst). On
+release 1.3's routed top their clock value puts the registers and the
+partition pins within 0.025 ns of each other at the median and spreads the
+registers' error over 0.04 ns from the 5th to the 95th percentile (0.09 ns
+in all, ``scripts/clock_estimate.tcl``), as Metal4's values, which the
+balance took up to release 1.3, did on the same build. The platform's
+clock values spread it over 0.17 ns on release 1.0
+(runs/prp-clock-estimate.rst).
 
 The derates charge each structure on the paths that it does not share. A
 register behind d ns of balance delay meets one without it with 5% of d
