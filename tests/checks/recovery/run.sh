@@ -119,9 +119,11 @@ check_case report_short fail "^FAIL table 'Partition prp_corr' has 22 rows in th
 check_case report_no_column fail "^FAIL .*: table 'Partition prp_corr' has no column 'Before'" \
   figures "$good" --before-report "$work/good_report.rst"
 
-# The census on a placed database, which has no clock tree yet
+# The census on the floorplan's first database, which has no clock cell yet.
+# The placed database no longer serves: the floorplan puts the partition's
+# root gate and its kept buffer beside the clock pin.
 check_case census_no_tree fail '^FAIL prp_corr: no clock buffer' \
-  env CLOCK_DB="$build/prp_corr/results/ihp-sg13g2/prp_corr/base/3_place.odb" \
+  env CLOCK_DB="$build/prp_corr/results/ihp-sg13g2/prp_corr/base/2_1_floorplan.odb" \
   openroad -no_init -no_splash -threads 2 -exit scripts/clock_network.tcl
 
 echo "$passed passed, $failed failed"
