@@ -154,19 +154,13 @@ $(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_SHIFT_SDC) $(PRP_CROSSINGS_S
   flow/prp/clock_balance.tcl flow/prp/post_cts.tcl flow/prp/shift_hold.tcl \
   $(foreach corner,slow typ fast,$(VIEWS_prp_corr)/prp_corr_$(corner).lib)))
 
-# Setup round of the top on its routed database
-# In the clean build at 0155cef the routed ECO left the top at +0.010 ns of
-# setup on its own extraction, and sign-off read -0.032 ns on the same path
-# (host_out_ready to the host link's remaining_q[2]). This stage runs the
-# routed ECO once more in each mode with 0.1 ns of setup margin, and with a
-# hold margin of 0.03 ns so that it adds no hold cells where the round
-# before left hold met.
-ECO_SETUP = ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_ROUNDS=1 \
-  ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_8_eco_setup_nets.txt RUN_SCRIPT=$(PRP_ROOT)/flow/eco_routed.tcl
+# Setup round of the top on its routed database (margins in
+# flow/prp/eco_setup.mk, which the stage's hash covers)
+include $(FLOW_MK_DIR)/prp/eco_setup.mk
 
 eco-setup-prp: eco-routed-prp
 	$(STAGE) $(STAMPS)/prp-eco-setup.sha256 $(RESULTS_prp)/5_9_eco_setup.odb \
-	  $(STAMPS)/prp-eco-routed.sha256 flow/eco_routed.tcl $(ECO_COMMON) $(PRP_SDC) $(PRP_SHIFT_SDC) -- \
+	  $(STAMPS)/prp-eco-routed.sha256 flow/eco_routed.tcl flow/prp/eco_setup.mk $(ECO_COMMON) $(PRP_SDC) $(PRP_SHIFT_SDC) -- \
 	  sh -c '$(ORFS_prp) $(ECO_SETUP) ECO_MODE=func ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_7_eco_routed.odb \
 	           ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb RUN_LOG_NAME_STEM=5_8_eco_setup_func run && \
 	         $(ORFS_prp) $(ECO_SETUP) ECO_MODE=shift ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb \
