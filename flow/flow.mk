@@ -155,8 +155,10 @@ $(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_SHIFT_SDC) $(PRP_CROSSINGS_S
   $(foreach corner,slow typ fast,$(VIEWS_prp_corr)/prp_corr_$(corner).lib)))
 
 # Setup round of the top on its routed database (margins in
-# flow/prp/eco_setup.mk, which the stage's hash covers)
-include $(FLOW_MK_DIR)/prp/eco_setup.mk
+# flow/prp/eco_setup.mk, which the stage's hash covers). The file is read
+# rather than included, since an include would move PROJECT_ROOT in
+# flow/sources.mk, which follows the last makefile read.
+$(eval $(file < $(FLOW_MK_DIR)/prp/eco_setup.mk))
 
 eco-setup-prp: eco-routed-prp
 	$(STAGE) $(STAMPS)/prp-eco-setup.sha256 $(RESULTS_prp)/5_9_eco_setup.odb \
