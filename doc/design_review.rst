@@ -484,3 +484,164 @@ run. Sign-off's extraction and the top's stage logs are not in the build
 copy. F1 and F2 are therefore shown by their figures, and their causes
 were not traced. The flat timing above uses the flow's ``6_final.spef``
 at both levels, not sign-off's extraction at each corner.
+
+Sixth review: wire values, routed ECO and the free gate
+-------------------------------------------------------
+
+The reviewer had the requirements, the plan, the correlation record
+(``runs/prp-rc-correlation.rst``) and a routed development build of the
+change at d6024a5, whose last setup round repaired to 0.1 ns instead of
+0.25. Every figure below comes from our own OpenROAD sessions on that build,
+one corner a session, on the top's ``6_final`` with the extraction of the
+setup round's result (``5_9_eco_setup_shift_before``), unless a flow log is
+named. The estimate was compared with the extraction by
+``scripts/rc_correlation.tcl`` on both levels (``5_2_route`` extracted in
+``flow/eco_routed.tcl``'s extraction mode, ``5_1_grt`` estimated with
+``flow/wire_rc.tcl``), and release 1.3's build was read for the "before"
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The corrected estimate still misses the extraction by more than the
+       0.1 ns aimed at, and at the partition for another cause than the
+       record gives. Top, 200 worst setup endpoints: estimate minus
+       extraction has a median of -0.238 ns and runs from -0.545 to +0.521
+       (standard deviation 0.184). The worst routed path,
+       ``u_host_link/in_word[17]`` to ``u_config/reg_rd_data[7]``, reads
+       -0.160 routed and +0.362 estimated. The estimate also puts the
+       clock late (launch +0.187, capture +0.159, medians). Partition, 100
+       endpoints: median -0.442 (the record had -0.347 on release 1.3), and
+       the worst routed endpoint ``u_prof_ram0/u_macro/A_DIN[47]`` reads
+       +0.426 routed against +0.021 estimated. There the 78 Metal4 nets of
+       100 to 300 um in the SRAM column extract at 0.111 fF/um against
+       0.153 estimated, and Metal3 at 0.181 against 0.140. Nets under 25 um
+       carry 8.5 of 218 ns of stage delay, so short nets are not the main
+       cause. ``scripts/rc_correlation.py table`` fails on the top of this
+       build ("host_out_ready and hold5404/A are not on one net") because
+       29 of the 200 paths start at a port, so the top's figures come from
+       our own join of the two sessions' path files.
+     - moderate
+     - Fit the partition's SRAM column apart from its logic part, or fit
+       each level separately, and derive the clock's wire values from clock
+       nets only. Let the script take paths that start at a port. Until the
+       estimate holds, keep the setup margin in the routed ECO.
+     - ``scripts/rc_correlation.tcl`` and ``.py`` on both levels
+   * - F2
+     - The top's worst setup path is now the core wake gate's enable, at
+       +0.067 ns at the slow corner (release 1.3, fifth review: +0.405). On
+       the path, ``u_host_link/_5289_`` (``sg13g2_nand3_1``) drives the host
+       link's wake term to ``prp_clocks`` on 0.128 pF with a slew of
+       1.734 ns and a stage delay of 1.476 ns. The setup round
+       (``5_8_eco_setup_func``) predicted +0.121 and read +0.067 after
+       routing (FLW-0973, error -0.054 ns), against the "within 0.01 ns"
+       that ``flow/prp/eco_setup.mk`` and d6024a5 cite from the first
+       routed round (-0.007). Every latency of the wake-up table still
+       stands, because the enable meets setup (+0.067, and +5.097 at the
+       fast corner) and hold (+3.324 and +1.220).
+     - moderate
+     - Buffer the host link's wake term next to its driver. State the
+       round's error from both routed rounds. At the committed 0.25 ns the
+       round keeps about 0.15 ns with this error.
+     - Top setup at ``6_final``, slow corner, and the FLW-0973 lines of
+       both routed rounds
+   * - F3
+     - Keeping the free gate in its fence moved the 800 um wire onto the
+       gate and added two ``sg13g2_buf_16``, so idle power rose. The gate is
+       kept at (1687.68, 971.46) um in the core fence (FLW-0971, the tree
+       builder had put it at (2090.40, 994.14)). Its ``sg13g2_slgcp_1``
+       now drives 0.094 pF of wire to the host fence's delay at
+       (2471.0, 994.1), with a slew of 0.683 ns at the slow corner and
+       0.204 at the fast (the kit's limit is 2.507, so the slew is met).
+       Each fence got two ``sg13g2_dlygate4sd3_1`` and an ``sg13g2_buf_16``
+       that drives three ``sg13g2_buf_2`` (FLW-0927: +0.476 ns host fence,
+       +0.450 ns core fence). At the typical corner, with the clock's own
+       activity on ``6_final.spef``, the branch above its registers draws
+       0.0592 mW against 0.0491 in release 1.3. The gate and balance cells
+       alone draw 0.0275 against 0.0177, and each ``buf_16`` 0.0061 mW,
+       mostly internal power. The fifth review's F2 expected a saving of
+       about 0.03 mW.
+     - moderate
+     - Take the host fence's branch from the trunk next to that fence, or
+       place the gate where the two branches part, and let the balance
+       size its last stage for three loads (a ``buf_2`` or ``buf_4``).
+       Then measure the idle breakdown of the routed top.
+     - ``scripts/idle_breakdown.tcl`` on the routed top (not run here)
+   * - F4
+     - Hold at the fast corner after the setup round is under the
+       0.05 ns that the routed ECO keeps, in both modes. Functional:
+       +0.048, ``u_ranging/rng_range[24]`` to ``u_peer_ram`` ``A_DIN[56]``.
+       Shift: +0.036 at the port ``host_out_data[20]`` in a one-corner
+       session, where the flow's two-corner session logs +0.044. A second
+       round runs only on a miss below zero, so the margin binds only the
+       first round. Hold is met against zero.
+     - minor
+     - Run the second round when hold is under its margin, and take hold
+       figures from one-corner sessions.
+     - Hold at ``6_final`` in both modes at the fast corner, one corner a
+       session
+   * - F5
+     - The routed ECO's first functional round reads its input
+       (``5_3_fillcell`` with ``5_6_eco_routed_func_func_before_slow.spef``)
+       at -0.828 ns of worst setup (FLW-0940). A one-corner session on the
+       same database and SPEF reads -0.028 ns
+       (``u_config/reg_rd_data[7]``). The round then changed 51 nets. The
+       cause was not traced.
+     - moderate (not traced)
+     - Compare the ECO session's worst path with a one-corner session
+       before trusting its "before" figure, and report it in the run
+       record.
+     - The ECO session's worst path against a one-corner session
+
+The cases that held are listed below, slow corner first and fast corner
+second, in ns unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Figures
+   * - Shift-mode clock legs
+     - Core registers 3.804 to 4.115 (mean 3.984). Sample mean +0.101 and
+       host mean +0.016 from the core mean. At the fast corner -0.027 and
+       -0.013. The top's own registers span 0.381 ns in shift mode.
+   * - Crossings against 4.0
+     - All 127 synchronizer inputs meet with at least 2.115 and 3.356 of
+       slack, the worst into the sample reset link's synchronizers in the
+       core fence. The worst held word is ``out_words_q[203]`` to
+       ``remaining_q[11]`` at 0.468 and 2.824, outside the moved logic.
+   * - Host port window
+     - The 92 registers on host port paths lie from -0.185 to +0.158
+       around the host mean of 2.297, and from -0.094 to +0.068 around
+       0.923. They are within 0.3 in shift mode as well.
+   * - Scan through the fences
+     - Chain 17 crosses into the core free branch through
+       ``scan_lockup_17_1`` and chain 21 leaves the host branch through
+       ``scan_lockup_21_0``. Worst shift-mode hold over the whole top is
+       0.183 and 0.036 (F4), so no latch or fence register is below that.
+   * - Free gate's enable
+     - The gate's enable is tied high and its test enable is ``scan_en``,
+       a constant in both modes, so there is no clock-gating check.
+   * - Partition after the routed ECO
+     - Setup +0.365 and hold +0.053 (flow). Sign-off reads +0.363 and
+       +0.066 on the same database.
+   * - Corner factors
+     - Sign-off extracts at nominal with the same rules and cut
+       resistances, and reads its SPEF with C_UNIT 1.12 and 0.88, the
+       resistance unscaled. ``flow/wire_rc.tcl`` scales in the same way.
+
+We did not check the fit itself (13.7% median error on a net), because
+its inputs (``build/wire-rc-fit``) are not in the build copy. The shift-mode
+sessions failed before their lockup-latch and fence-register queries, so
+those holds are bounded by the top's worst shift hold and were not measured
+one by one. The sign-off command, the testbench, the idle power scripts and
+``scripts/check_clocks.tcl`` were not run. The top has no sign-off run in
+the build copy.
