@@ -131,6 +131,9 @@ def stages(path):
     result = []
     for index in range(0, len(points), 2):
         gate_out, load = points[index], points[index + 1]
+        if index == 0 and not gate_out.get("instance") and "net" not in gate_out:
+            # An input port as startpoint carries no net of its own
+            gate_out = dict(gate_out, net=load.get("net"))
         if gate_out.get("net") != load.get("net"):
             fail(f"path to {path['endpoint']}: {gate_out['pin']} and {load['pin']} are not on one net")
         if index > 0:
