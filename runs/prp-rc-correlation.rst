@@ -173,3 +173,81 @@ error (ns)                           -0.571              +0.015
 
 Hold at the fast corner was predicted within 2 ps. The shift session and a
 second functional round were not part of this copy's comparison.
+
+Development build
+-----------------
+
+Both levels were built again on the fitted values and the new routed ECO,
+from the floorplan on (``make -f flow/flow.mk final-prp`` at a9efb86 with
+the flow of 2e586be, 8 threads, then the top's setup round again at
+d6024a5 with its margin raised, below). The partition ran the whole
+sign-off (``SIGNOFF PASS``, 29 passed) and the top every sign-off check as
+well (figures below from its ``slack`` check).
+
+=============================================  ==============  ==============
+Top (prp), slow corner, func                   Release 1.3     Development
+=============================================  ==============  ==============
+setup after placement repair (ns)              -5.226          -4.964
+setup at the tree (ns)                         -0.878          -1.068
+setup at global route (ns)                     +0.012          -0.183
+setup after the first routing (extraction)     -0.756          -0.160
+setup after the ECO's second routing           -0.175          -0.828
+setup after the routed ECO (flow)              -0.530          +0.042
+setup after the setup round (flow)             +0.035          +0.210
+sign-off setup, slow (ns)                      +0.035          +0.210
+sign-off hold, fast, func and shift (ns)       +0.053, +0.053  +0.055, +0.055
+=============================================  ==============  ==============
+
+=============================================  ==============  ==============
+Partition (prp_corr)                           Release 1.3     Development
+=============================================  ==============  ==============
+setup at global route (ns)                     +0.008          +0.028
+sign-off setup, slow (ns)                      +0.240          +0.363
+sign-off hold, fast (ns)                       +0.062          +0.066
+sign-off power (mW)                            21.69           21.6
+=============================================  ==============  ==============
+
+Global route now reads the top's decode paths as failing, where release 1.3
+read them as met, and the repair at global route works on them (169
+endpoints, ending at -0.190 ns on the core wake gate's enable). The two
+routings of the same netlist still differ by up to 0.7 ns on the decode
+paths (-0.160 after the first, -0.828 after the hold ECO's second), so the
+estimate cannot carry the top's setup margin alone.
+
+The routed ECO's rounds, prediction against the extraction after routing,
+slow corner:
+
+===============================================  ==========  ==========  ========
+Round                                            Predicted   Extracted   Error
+===============================================  ==========  ==========  ========
+partition, functional                            +0.347      +0.365      +0.018
+top, functional (margin 0.05 ns)                 +0.049      +0.042      -0.007
+top, setup round (margin 0.1 ns)                 +0.121      +0.067      -0.054
+top, setup round (margin 0.25 ns)                +0.147      +0.210      +0.064
+===============================================  ==========  ==========  ========
+
+Hold at the fast corner came within 2 ps in every round. Two rounds miss
+the aim of 0.03 ns. In the first, the repair reached +0.121 ns on the
+register decode, and the extraction put the worst path on the core wake
+gate's enable at +0.067 ns, a path at +0.136 ns before the round whose
+``u_host_link/_5286_`` and ``_5289_`` stages came out 0.068 ns slower;
+which change of the round slowed them was not traced. Each round also
+routes again the 410 to 460 nets whose wires the router cannot read back,
+and 210 nets changed by more than 0.5 fF in that round, so part of every
+round's result is a new routing that the repair could not foresee. In the
+second, the repair stopped at +0.147 ns and the extraction read 0.064 ns
+better: the estimate of the nets that it changed, most of them short, is
+pessimistic by the routing-cell count described above. Sign-off read the
+top at +0.210 ns, the flow's own figure.
+
+The spread of the corrected estimate on this build, measured in the sixth
+review with the same scripts: the top's 200 worst paths read 0.238 ns
+worse on the estimate than on the extraction at the median (from -0.545 to
++0.521 ns), with the worst routed path (``in_word[17]`` to
+``reg_rd_data[7]``) at +0.362 estimated against -0.160 ns; the partition's
+read 0.442 ns worse at the median. The review traces the partition's
+pessimism mainly to its Metal4 nets in the SRAM column, which extract at
+0.111 fF/um against the fit's 0.153 at the slow corner, more than to the
+short nets, which carry only 8.5 of its 218 ns of stage delay. One set of
+values for both levels cannot serve both, which the job asks for, so the
+aim of 0.1 ns stays missed.
