@@ -645,3 +645,23 @@ those holds are bounded by the top's worst shift hold and were not measured
 one by one. The sign-off command, the testbench, the idle power scripts and
 ``scripts/check_clocks.tcl`` were not run. The top has no sign-off run in
 the build copy.
+
+After the review, the top's setup round was run again on the same build at
+its committed margin of 0.25 ns, and the top went through every sign-off
+check (``runs/prp-rc-correlation.rst``, "Development build"). F2: the wake
+gate's enable reads +0.369 ns at the slow corner and the top's worst setup
++0.210 ns (``reg_rd_data[20]``), and ``flow/prp/eco_setup.mk`` now states
+the errors of every routed round (-0.007, -0.054 and +0.064 ns). F4:
+sign-off reads hold +0.055 ns at the fast corner in both modes, one corner a
+session, so it is closed at the sign-off figure. F5: the routed ECO reads
+the eco variant's database (``eco/5_3_fillcell.odb``, routed a second time
+after the hold ECO), not the first routing's ``5_3_fillcell``; a one-corner
+session on the eco variant's database with the same SPEF reads -0.828 ns on
+``in_word[6]`` to ``reg_rd_data[20]``, the ECO's own figure, so F5 is
+closed without a change. F1: ``scripts/rc_correlation.py`` takes paths
+that start at a port since 9eb4f5c. The fit stays one set for both levels,
+as the job asks, and the fit's clock value comes from clock nets already
+(0.149 fF/um against 0.151 for signal nets), so the estimate's spread stays
+open with its causes in the record. F3 stays open: the idle figure of the
+routed top is in ``runs/release-1.4-dev.rst``, and the balance still sizes
+each fence's last stage for the most delay within its bound.
