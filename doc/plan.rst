@@ -391,12 +391,17 @@ leaf wire runs between the fences. The scan lockup latch on the branch
 (``scan_lockup_17_1``) is placed with the core fence's registers.
 
 The tree builder moves the free gate to the centre of its sinks, about
-400 um east of the core fence and between the two fences, and the window
-balance puts the branch's head delay (two ``sg13g2_dlygate4sd3_1`` and an
-``sg13g2_buf_8``) beside it, so that the ``buf_8`` drives 800 um of wire to
-both fences. Holding the gate in the core fence and giving each fence a
-head delay of its own would save about 0.03 mW more (an estimate from the
-wire, not run). That change is open.
+400 um east of the core fence. The flow puts it back at its placed location
+in the core fence after the tree (``CTS_KEEP_PLACE``), and the window
+balance gives each fence a head delay of its own beside its upper buffers
+(two ``sg13g2_dlygate4sd3_1`` and an ``sg13g2_buf_16`` each), so that no
+balance cell drives both fences. The gate itself now drives the 780 um of
+wire to the host fence's delay (0.094 pF, 0.68 ns of slew at the slow
+corner). The saving of about 0.03 mW that this was expected to bring did
+not come: the branch above its registers draws 0.059 mW at the typical
+corner against 0.049 mW in release 1.3 (sixth review, F3), because the
+balance sizes each fence's last stage for the most delay within its bound
+and takes a ``buf_16`` for three ``buf_2`` loads.
 
 Sample time base
 ~~~~~~~~~~~~~~~~
