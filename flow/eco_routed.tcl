@@ -132,6 +132,18 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/port_hold.tcl
 port_hold_margin $::env(PORT_HOLD_MARGIN_ROUTED)
 
+# Output hold margin in shift mode
+# The shift SDC takes the tester's budgets from the mean clk_scan arrival.
+# Flat, that mean counts the partitions' registers, which lie 0.07 to
+# 0.08 ns later at the fast corner than the mean over the top's registers
+# and the partitions' views that this session reads, so an output that met
+# hold here by 0.070 ns missed by 0.005 ns in the flat timing. The outputs'
+# minimum delay is taken lower by the margin in this session only.
+if { $mode eq "shift" && [info exists ::env(ECO_OUTPUT_HOLD_MARGIN)] && $::env(ECO_OUTPUT_HOLD_MARGIN) > 0 } {
+  set_output_delay {*}$::tester -min [expr {-$::env(ECO_OUTPUT_HOLD_MARGIN)}] $::outputs
+  utl::info FLW 975 "shift: output hold margin of $::env(ECO_OUTPUT_HOLD_MARGIN) ns at [llength $::outputs] outputs"
+}
+
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)

@@ -7,6 +7,7 @@
 # each mode, which leaves room for the round's own error and for the 0.04 ns
 # that sign-off has read below the flow's extraction (clean build at
 # 0155cef). Its hold margin of 0.03 ns adds no hold cells where the round
-# before left hold met.
-ECO_SETUP = ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.25 ECO_CAP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_ROUNDS=1 \
+# before left hold met. The outputs get 0.1 ns more hold in shift mode, for
+# the flat mean of clk_scan (flow/eco_routed.tcl).
+ECO_SETUP = ECO_OUTPUT_HOLD_MARGIN=0.1 ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.25 ECO_CAP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_ROUNDS=1 \
   ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_8_eco_setup_nets.txt RUN_SCRIPT=$(PRP_ROOT)/flow/eco_routed.tcl
