@@ -28,25 +28,23 @@ minutes ([runs/release-1.3.rst](runs/release-1.3.rst)). The table below is
 from that run. Releases 1.2 (3bbc799) and 1.1 (41f35a1) stay buildable from
 their commits.
 
-Release 1.3 takes back the top's idle-power margin
-([runs/recovery-1.3.rst](runs/recovery-1.3.rst),
-[runs/prp-idle-margin.rst](runs/prp-idle-margin.rst)). The top's free
-registers are fenced next to their roots (the host link's core-side
-synchronizers with the host registers), the core free tree is built for
-them (13 cells where release 1.2 had 37), the idle trunk and port buffers
-are sized down, host registers off the port paths get a wider window, and
-the partition's root gate sits beside its clock pin. The top's idle share
-fell from 14.6% to 11.2% of full load (1.939 to 1.468 mW), the partition's
-stayed at 5.1% and the processor's fell from 5.7% to 5.5%. The cost is
-2,145 um2 of top area and the top's worst setup slack, which fell from
-+0.153 to +0.035 ns. The release also places every partition pin once,
-and the routed ECO reads each corner's electrical misses from the full
-check report. The fifth review ([doc/design_review.rst](doc/design_review.rst))
-of the changed structure found the shift-mode scan skew over its limit in
-the development build (fixed before the release run) and the free gate
-moved out of its fence by the tree builder (open). CI (`.ci/run` with an
-empty HOME, in a fresh clone) passed at 6e18aed, the commit of the release
-record, in 665 s.
+Release 1.4 is in preparation and has not had its clean run yet. Its
+changes take the top's setup margin back at its cause
+([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)). The
+platform's wire values, which every estimate before routing used, give
+Metal5 half the capacitance that the kit's extraction gives, so the top's
+decode nets on Metal5 grew 2.1 to 2.3 times once routed. Every estimating
+session of both levels now uses one set of wire values fitted to the kit's
+extraction (`make wire-rc-fit`), and the routed ECO times what it changes
+on global-route estimates instead of wire-load models, so that its rounds
+land within 0.007 to 0.064 ns of the extraction after routing (0.571 ns off
+in release 1.3). The top's last setup round repairs to 0.25 ns. The core
+free gate keeps its place in its fence and each fence has a head delay of
+its own (fifth review F2). On the development build (flow at 9eb4f5c with
+the setup round's output hold margin of 9d44182), sign-off read the top at
+setup +0.210 ns and hold +0.055 ns (release 1.3: +0.035 and +0.053) and the
+partition at +0.363 and +0.066 ns (+0.240 and +0.062), and the
+integration notes' tables are now all generated from one build.
 
 ![Routed top prp](runs/prp_routed.png)
 
@@ -108,26 +106,54 @@ fixed at the freeze.
 - Hand-off views of both levels from `make handoff`, and integration notes
   in [doc/integration.rst](doc/integration.rst), whose build-figure tables
   `make integration-tables` generated from release 1.3's build.
+- The correlation of the global-route estimate with the routed extraction
+  on both levels' worst paths, and its cause (the platform's Metal5
+  capacitance at half the extraction's, no corner factor), with one set
+  of wire values fitted to the kit's extraction for every estimate
+  (`flow/wire_rc.tcl`, `make wire-rc-fit`, tested by `make wire-rc-test`)
+  ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)).
+- The routed ECO times what it changes on global-route estimates and logs
+  each round's prediction beside the extraction; the top's setup on the
+  development build is +0.210 ns at sign-off (target +0.15 ns).
+- The core free gate keeps its place in its fence, and no balance cell
+  drives both fences (fifth review F2); the sixth review's findings and
+  their answers are in [doc/design_review.rst](doc/design_review.rst).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
   empty HOME at 6e18aed, the commit of the release 1.3 record (665 s).
 
 ### Open
 
-- The top's worst setup slack is +0.035 ns in release 1.3, against +0.153 ns
-  in release 1.2, so the thinnest path did not hold through the idle work.
-  The configuration unit's decode paths lose about 0.7 ns between global
-  route and the routed extraction, and a 0.5 ns setup margin at the tree
-  and global route did not pay; the routed ECO's repair predicts more slack
-  than the extraction then gives
-  ([runs/prp-idle-margin.rst](runs/prp-idle-margin.rst)).
-- The idle share is 11.2% against the aim of about 11%. The tree builder
-  moves the core free gate 414 um out of its fence, so one head delay
-  drives 800 um of wire to both fences (fifth review F2, about 0.03 mW,
-  estimated); the two last trunk buffers to the partition pins stay
-  `sg13g2_buf_16`.
+- Release 1.4 has not had its clean run: release 1.3 stays the last
+  signed-off release until one `make signoff` from an empty build passes
+  at the release commit.
+- The corrected estimate still misses its aim of 0.1 ns against the routed
+  extraction on the worst paths. On the development build the top's 200
+  worst paths read 0.238 ns worse estimated than extracted at the median
+  (from -0.545 to +0.521 ns), and the partition's 100 read 0.442 ns worse:
+  coupling in the band makes the top's decode nets heavier than any
+  average value, and the partition's Metal4 nets in its SRAM column
+  lighter, and the job keeps one set of values for both levels. The top
+  therefore keeps its setup margin in its last routed round.
+- Two of the routed ECO's four development rounds missed the aim of
+  0.03 ns between prediction and extraction (-0.054 and +0.064 ns). Each
+  round routes again the 410 to 460 nets whose wires the router cannot
+  read back, and estimates the short nets that it changes by whole routing
+  cells ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)).
+- The configuration decode was not placed by query with a lasting result:
+  a fence of its 489 gates beside the host link (development run
+  ``exp3``) made the top worse at global route (-0.451 against
+  -0.183 ns). The decode runs from the inbound words at x = 2,400 to
+  2,980 um to read-mux gates around the spine (x = 1,390 to 2,000 um).
+- The top's idle share rose from 11.2% to 11.3% of full load on the
+  development build (1.512 of 13.392 mW), against the job's bar that it
+  does not rise. Holding the free gate in its fence with a head delay for
+  each fence costs 0.010 mW more than release 1.3's single delay (sixth
+  review F3), and the two last trunk buffers to the partition pins stay
+  `sg13g2_buf_16`. The partition fell to 4.9% and the processor to 5.3%.
 - The reset links' request counts (10 registers, about 0.05 mW) could stop
   in idle only with an RTL change, which has not been made.
-- The top's SRAM input hold class took 262 hold cells (129 in release 1.1):
+- The top's SRAM input hold class took 280 hold cells in release 1.3 (129
+  in release 1.1; the 262 given before were release 1.2's):
   an SRAM's write inputs need about 0.3 ns of hold at the fast corner, and
   the window balance now clocks each SRAM in the same window as its
   writers, where release 1.1 clocked the worst one 0.174 ns early. An SRAM
