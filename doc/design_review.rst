@@ -662,6 +662,15 @@ closed without a change. F1: ``scripts/rc_correlation.py`` takes paths
 that start at a port since 9eb4f5c. The fit stays one set for both levels,
 as the job asks, and the fit's clock value comes from clock nets already
 (0.149 fF/um against 0.151 for signal nets), so the estimate's spread stays
-open with its causes in the record. F3 stays open: the idle figure of the
-routed top is in ``runs/release-1.4-dev.rst``, and the balance still sizes
-each fence's last stage for the most delay within its bound.
+open with its causes in the record. F3 stays open: on the routed top, ``scripts/idle_breakdown.tcl`` reads
+the core free branch at 0.522 mW (release 1.3: 0.503) and the top at 1.512
+of 13.392 mW, 11.3% of full load (release 1.3: 11.2%), and the balance
+still sizes each fence's last stage for the most delay within its bound.
+The flat timing of the same build missed output hold at ``host_out_data[20]``
+in shift mode at the fast corner by 0.005 ns, where sign-off read +0.070
+on the views. The flat mean of ``clk_scan`` counts the partitions'
+registers and lies 0.07 to 0.08 ns later, so the top's setup round now
+repairs output hold in shift mode with 0.1 ns more (9d44182). Run again on
+a copy of the build, that round left sign-off at setup +0.210 and hold
++0.055 ns (``slack`` and ``electrical`` only) and the flat timing passing
+in both modes at both corners.
