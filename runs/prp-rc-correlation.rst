@@ -251,3 +251,33 @@ pessimism mainly to its Metal4 nets in the SRAM column, which extract at
 short nets, which carry only 8.5 of its 218 ns of stage delay. One set of
 values for both levels cannot serve both, which the job asks for, so the
 aim of 0.1 ns stays missed.
+
+The decode placed by query
+--------------------------
+
+On the development build the register read decode (the fan-in of
+``reg_rd_data``, ``reg_rd_valid`` and ``peer_wr_data`` inside the
+configuration unit, 421 gates from 308 registers) lies at x = 1,389 to
+1,997 um (10th to 90th percentile) around the spine, and the 544 inbound
+word registers that feed it at x = 2,403 to 2,980 um, so each path carries
+600 to 1,000 um of wire. A run of the top from its floorplan (``exp3``, a
+copy of the development build with flow/prp/post_pdn.tcl extended, 8
+threads) put the 489 gates of that fan-in into a fence of 100.8 by
+102.1 um above the west end of ``u_ref_ram1``, next to the host link:
+
+==========================================  ============  ============
+Top, slow corner, func (ns)                 Development   With fence
+==========================================  ============  ============
+setup at global route                       -0.183        -0.451
+setup after the first routing               -0.160        -0.783
+setup before the routed ECO                 -0.828        -0.512
+==========================================  ============  ============
+
+Global placement converged with the third fence. The routed ECO then
+stopped on a crash of OpenROAD (signal 11 at the end of ``repair_timing``'s
+passes, with global-route parasitics), so the run has no finished figure,
+and the fence is not kept. The read mux's 308 inputs come from registers
+placed by their consumers along the band, so moving the decode east
+lengthens those paths as much as it shortens the inbound word's. The path
+meets with margin in this floorplan after the routed rounds (+0.210 ns at
+sign-off), so the register read was not pipelined.

@@ -139,11 +139,17 @@ fixed at the freeze.
   round routes again the 410 to 460 nets whose wires the router cannot
   read back, and estimates the short nets that it changes by whole routing
   cells ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)).
-- The configuration decode was not placed by query with a lasting result:
-  a fence of its 489 gates beside the host link (development run
-  ``exp3``) made the top worse at global route (-0.451 against
-  -0.183 ns). The decode runs from the inbound words at x = 2,400 to
-  2,980 um to read-mux gates around the spine (x = 1,390 to 2,000 um).
+- The configuration decode was not placed by query with a lasting result.
+  It runs from the inbound words at x = 2,400 to 2,980 um to read-mux
+  gates around the spine (x = 1,390 to 2,000 um). One development run
+  (``exp3``) fenced its 489 gates beside the host link: global route read
+  the top at -0.451 ns (-0.183 without the fence), the first routing at
+  -0.783 (-0.160) and the routed ECO's input at -0.512 (-0.828), and the
+  routed ECO then stopped on a crash of OpenROAD's `repair_timing`
+  (signal 11) after its last pass, so the run gave no finished figure. The
+  fence is not kept. The same crash was not seen on the development build,
+  whose flow the release uses, but it is a risk of the new ECO's repair on
+  global-route parasitics.
 - The top's idle share rose from 11.2% to 11.3% of full load on the
   development build (1.512 of 13.392 mW), against the job's bar that it
   does not rise. Holding the free gate in its fence with a head delay for
