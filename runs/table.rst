@@ -403,3 +403,36 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - clean
      - 412,970
      - ``release-1.3.rst``
+   * - fitted wire values and routed ECO on global-route estimates, development
+     - a9efb86 (flow of 2e586be), 8 threads
+     - prp_corr
+     - sign-off PASS
+     - +0.363
+     - 0.0
+     - +0.066 (fast)
+     - not read
+     - clean
+     - 290,642
+     - ``prp-rc-correlation.rst``
+   * - fitted wire values, free gate in its fence, setup round to 0.25 ns, development
+     - d6024a5, 8 threads
+     - prp
+     - every sign-off check passed but ``record`` (figures against release 1.3's record)
+     - +0.210
+     - 0.0
+     - +0.055 (fast)
+     - not read
+     - clean
+     - 413,859
+     - ``prp-rc-correlation.rst``
+   * - configuration decode fenced beside the host link
+     - d6024a5 with flow/prp/post_pdn.tcl extended, 8 threads
+     - prp
+     - routed ECO, stopped on a crash of ``repair_timing``
+     - -0.451 (global route)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``prp-rc-correlation.rst``
