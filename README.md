@@ -203,6 +203,7 @@ and the machine's `signoff` command, which is the sign-off. Only a
 | `make handoff` | GDS, LEF, Liberty models, netlists, SPEF, SDC and a manifest of both levels into `build/handoff/` (see `scripts/handoff.mk`) |
 | `make hold-closure` | hold by class of endpoint on sign-off's export of each level (see `scripts/hold.mk`) |
 | `make integration-tables` | every table of `doc/integration.rst` that holds a build figure, written into `doc/tables/` from one build's routed databases and reports, each file naming the build's commit and sign-off verdicts; it fails on a missing report and runs after `make handoff`, and `INTEGRATION_RELEASE=NAME` names the release (see `scripts/handoff.mk`) |
+| `make wire-rc-fit` | fits the wire values of every estimate (`flow/wire_rc_values.tcl`) to the kit's extraction of both levels' routed databases in `build/` (see `flow/flow.mk`); `make wire-rc-test` checks the fit on a known sample and on bad inputs |
 | `make recovery-figures` | area, hold, clock, power and slack figures of a routed build, alone or against an earlier build or report (see `scripts/checks.mk`) |
 
 The test command that CI runs is `make test`.
