@@ -119,7 +119,8 @@ fixed at the freeze.
   drives both fences (fifth review F2); the sixth review's findings and
   their answers are in [doc/design_review.rst](doc/design_review.rst).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at 6e18aed, the commit of the release 1.3 record (665 s).
+  empty HOME at 6e18aed, the commit of the release 1.3 record (665 s), and
+  again at 0ec8a90 with the wire value test (about 650 s).
 
 ### Open
 
