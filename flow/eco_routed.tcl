@@ -600,20 +600,39 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # that repair leaves scan_en and scan_mode alone. Buffered again, they were
   # routed anew past the diodes that the flow had placed for them and broke
   # the antenna rule (a ratio of 587 against 200).
-  if { $mode eq "func" } {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-    buffer_macro_outputs sg13g2_buf_4 $cap_margin
-  } else {
-    set guarded [guard_nets $guard_file]
+  # The repair can stop with RSZ-0074 where a net's global route misses one
+  # of its pins (seen on a development build of the top). The round then
+  # goes on with placement estimates of the fitted wire values for what it
+  # changes, the extraction read over them again.
+  set repair {
+    if { $mode eq "func" } {
+      repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+      buffer_macro_outputs sg13g2_buf_4 $cap_margin
+    } else {
+      set guarded [guard_nets $guard_file]
+    }
+    if { [worst $current setup] < $setup_margin } {
+      repair_timing -setup -setup_margin $setup_margin -verbose
+    }
+    if { [sta::worst_slack -min] < $hold_margin } {
+      repair_timing -hold -hold_margin $hold_margin -verbose
+    }
+    if { $mode ne "func" } {
+      unset_dont_touch $guarded
+    }
   }
-  if { [worst $current setup] < $setup_margin } {
-    repair_timing -setup -setup_margin $setup_margin -verbose
-  }
-  if { [sta::worst_slack -min] < $hold_margin } {
-    repair_timing -hold -hold_margin $hold_margin -verbose
-  }
-  if { $mode ne "func" } {
-    unset_dont_touch $guarded
+  if { [catch $repair message] } {
+    if { ![string match *RSZ-0074* $message] && ![string match *RSZ-0074* $::errorInfo] } {
+      error $message $::errorInfo
+    }
+    utl::warn FLW 976 "$mode round $round: repair on global-route estimates stopped ($message), repairing on placement estimates"
+    if { $mode ne "func" && [info exists guarded] } {
+      unset_dont_touch $guarded
+    }
+    estimate_parasitics -placement
+    read_spef -corner slow ${::extracted_spef}_slow.spef
+    read_spef -corner fast ${::extracted_spef}_fast.spef
+    eval $repair
   }
   set predicted [dict create]
   foreach corner $::env(CORNERS) {
