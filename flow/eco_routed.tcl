@@ -582,7 +582,6 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # parasitics for what it changed and fell back on wire-load models
   # (EST-0027): in release 1.3's first round it predicted +0.072 ns at the
   # slow corner, and the extraction after routing read -0.499 ns.
-  pin_access
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
   read_spef -corner slow ${::extracted_spef}_slow.spef
