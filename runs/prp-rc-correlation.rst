@@ -284,3 +284,19 @@ placed by their consumers along the band, so moving the decode east
 lengthens those paths as much as it shortens the inbound word's. The path
 meets with margin in this floorplan after the routed rounds (+0.210 ns at
 sign-off), so the register read was not pipelined.
+
+Faults of the new routed ECO
+----------------------------
+
+Two more runs of the top met faults in the new routed ECO. In the decode
+fence run the session crashed (signal 11) at the end of ``repair_timing``.
+In a run that built each fence's free-branch delay from small cells only
+(``f3``, not kept: its idle figure was not measured before this record),
+``repair_design`` stopped with RSZ-0074 on ``u_host_link/in_read_q[3]``,
+whose global route reached one of its two pins. The round now repairs on
+placement estimates of the fitted values when that happens (FLW-0976,
+ed93a0a). Run again on ``f3``'s database, it then crashed in detailed
+routing's pin access (signal 11 in ``FlexPA``); without the session's own
+``pin_access`` before its global route (0fc6c55) the same round routed
+through. The development build above ran before both fixes and met neither
+fault.

@@ -148,9 +148,14 @@ fixed at the freeze.
   -0.783 (-0.160) and the routed ECO's input at -0.512 (-0.828), and the
   routed ECO then stopped on a crash of OpenROAD's `repair_timing`
   (signal 11) after its last pass, so the run gave no finished figure. The
-  fence is not kept. The same crash was not seen on the development build,
-  whose flow the release uses, but it is a risk of the new ECO's repair on
-  global-route parasitics.
+  fence is not kept.
+- The new routed ECO is not yet robust. Besides that crash, a run with
+  small-cell fence delays (``f3``, not kept) stopped with RSZ-0074 in the
+  repair, which now falls back to placement estimates (ed93a0a), and then
+  crashed in detailed routing's pin access, which went away once the
+  session ran no pin access of its own (0fc6c55). The development build,
+  whose flow the release uses up to these two fixes, ran clean, and the
+  fixed flow has been run only on that one round of ``f3``.
 - The top's idle share rose from 11.2% to 11.3% of full load on the
   development build (1.512 of 13.392 mW), against the job's bar that it
   does not rise. Holding the free gate in its fence with a head delay for
