@@ -248,6 +248,9 @@ module prp (
   logic [7:0]  reg_rd_addr;
   logic [31:0] reg_rd_data;
   logic        lost_valid;
+  logic [9:0]  lost_pending;
+  logic        reg_rd_after_lost;
+  logic        load_pending;
   logic        lost_ready;
   logic [1:0]  lost_reason;
   logic        occasion_running;
@@ -278,6 +281,7 @@ module prp (
     .occ_done           (occ_done),
     .occ_lost           (occ_lost),
     .occasion_running   (occasion_running),
+    .load_pending       (load_pending),
     .ref_wr_valid       (ref_wr_valid),
     .ref_wr_ready       (ref_wr_ready),
     .ref_wr_addr        (ref_wr_addr),
@@ -290,9 +294,11 @@ module prp (
     .reg_rd_ready       (reg_rd_ready),
     .reg_rd_addr        (reg_rd_addr),
     .reg_rd_data        (reg_rd_data),
+    .reg_rd_after_lost  (reg_rd_after_lost),
     .lost_valid         (lost_valid),
     .lost_ready         (lost_ready),
     .lost_reason        (lost_reason),
+    .lost_pending       (lost_pending),
     .epoch              (epoch),
     .tx_stamp_valid     (tx_stamp_valid),
     .time_core          (time_core),
@@ -384,6 +390,7 @@ module prp (
     .occ_hyp_steps       (occ_hyp_steps),
     .occ_captured        (occ_captured),
     .occ_start           (occ_start),
+    .load_pending        (load_pending),
     .occ_refs_free       (occ_refs_free),
     .occ_lost            (occ_lost),
     .fp_busy             (fp_busy),
@@ -653,9 +660,11 @@ module prp (
     .reg_rd_ready    (reg_rd_ready),
     .reg_rd_addr     (reg_rd_addr),
     .reg_rd_data     (reg_rd_data),
+    .reg_rd_after_lost (reg_rd_after_lost),
     .lost_valid      (lost_valid),
     .lost_ready      (lost_ready),
     .lost_reason     (lost_reason),
+    .lost_pending    (lost_pending),
     .host_hold       (host_link_hold_core),
     .out_word        (out_word),
     .out_valid       (out_valid),

@@ -43,7 +43,7 @@ module prp_capture (
   logic [1:0] release_sync;
   logic [1:0] release_sync_q;
   logic [1:0] release_seen_q;
-  logic [1:0] arm_count_q;
+  logic [7:0] arm_count_q;
   logic       capturing_q;
   logic       complete_q;
 
@@ -129,7 +129,7 @@ module prp_capture (
   assign update_pending = update_sync_q != update_seen_q;
   assign release_pending = |(release_sync_q ^ release_seen_q);
 
-  assign capture_clk_en = smp_hold | (arm_count_q != 2'd0) | capturing_q | complete_q |
+  assign capture_clk_en = smp_hold | (arm_count_q != 8'd0) | capturing_q | complete_q |
                           update_taken_q | update_pending | release_pending;
 
   // Front-end input registers
@@ -177,7 +177,7 @@ module prp_capture (
   logic       word_done;
   logic       last_word;
 
-  assign start = (arm_count_q != 2'd0) && !capturing_q && !complete_q &&
+  assign start = (arm_count_q != 8'd0) && !capturing_q && !complete_q &&
                  !half_busy_q[fill_half_q] && fe_valid_q && fe_start_q &&
                  !cancel && !smp_hold;
   assign accept = fe_valid_q && (capturing_q || start) && !cancel && !smp_hold;
@@ -186,18 +186,18 @@ module prp_capture (
   assign last_word = word_done && (sample_count_q[10:2] == 9'd511);
 
   // Ungated control
-  logic [1:0] arm_count_next;
+  logic [7:0] arm_count_next;
 
   always_comb begin
     arm_count_next = arm_count_q;
-    if (complete_q && arm_count_next != 2'd0) begin
-      arm_count_next = arm_count_next - 2'd1;
+    if (complete_q && arm_count_next != 8'd0) begin
+      arm_count_next = arm_count_next - 8'd1;
     end
     if (cancel) begin
-      arm_count_next = 2'd0;
+      arm_count_next = 8'd0;
     end
-    if (arm && arm_count_next != 2'd3) begin
-      arm_count_next = arm_count_next + 2'd1;
+    if (arm && arm_count_next != 8'hFF) begin
+      arm_count_next = arm_count_next + 8'd1;
     end
   end
 

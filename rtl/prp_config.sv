@@ -1,9 +1,10 @@
 // Packet decoder, registers and occasion state. We decode each inbound header
 // while it is still at the head of the inbound FIFO, so that a packet that
-// must wait (a load while references or peer state are locked, a capture
-// update while one is in flight) holds back the link. The unit also counts
-// armed and running occasions and turns timeouts, cancels and sample-domain
-// resets into LOST reports.
+// must wait (a load while a captured or replaying occasion uses references or
+// peer state, a capture update while one is in flight) holds back the link.
+// No packet waits for a capture, so a CANCEL behind it always gets through.
+// The unit also counts armed and running occasions and turns timeouts,
+// cancels and sample-domain resets into LOST reports.
 module prp_config
   import prp_pkg::*;
 (
@@ -34,6 +35,7 @@ module prp_config
   input  logic                  occ_done,
   input  logic                  occ_lost,
   output logic                  occasion_running,
+  output logic                  load_pending,
 
   output logic                  ref_wr_valid,
   input  logic                  ref_wr_ready,
@@ -47,9 +49,11 @@ module prp_config
   input  logic                  reg_rd_ready,
   output logic [7:0]            reg_rd_addr,
   output logic [31:0]           reg_rd_data,
+  output logic                  reg_rd_after_lost,
   output logic                  lost_valid,
   input  logic                  lost_ready,
   output logic [1:0]            lost_reason,
+  output logic [9:0]            lost_pending,
 
   input  logic [7:0]            epoch,
   input  logic                  tx_stamp_valid,
@@ -88,10 +92,8 @@ module prp_config
   localparam logic [1:0] LOST_CANCEL = 2'd1;
   localparam logic [1:0] LOST_SAMPLE_RESET = 2'd2;
 
-  // ARM waits while this many occasions are armed or captured and not yet
-  // started. Capture keeps no more arms than that, and a sample hold then
-  // loses no more occasions than the LOST queue holds.
-  localparam logic [2:0] OCCASIONS_AHEAD_MAX = 3'd3;
+  // An ARM beyond this many pending arms is dropped as a bad packet
+  localparam logic [7:0] ARMS_PENDING_MAX = 8'd255;
 
   // Cycles after a cancel's acknowledge in which an occ_captured still counts
   localparam logic [1:0] CANCEL_WINDOW_LAST = 2'd3;
@@ -178,22 +180,22 @@ module prp_config
                      peers_field_q;
 
   // Occasion state
-  logic [1:0] arms_pending_q;
+  // References and peer state are locked only by an occasion that has
+  // captured, since one that waits for its capture may wait for good.
+  logic [7:0] arms_pending_q;
   logic [1:0] captures_waiting_q;
   logic [1:0] occasions_active_q;
   logic       refs_in_use_q;
-  logic [2:0] occasions_ahead;
   logic       occasion_armed;
   logic       refs_locked;
   logic       peer_locked;
-  logic [1:0] arms_after_capture;
+  logic [7:0] arms_after_capture;
   logic [1:0] waiting_after_start;
 
-  assign occasions_ahead = {1'b0, arms_pending_q} + {1'b0, captures_waiting_q};
-  assign occasion_armed = occasions_ahead != 3'd0;
-  assign refs_locked = occasion_armed || refs_in_use_q;
-  assign peer_locked = occasion_armed || (occasions_active_q != 2'd0);
-  assign arms_after_capture = (captured_event && arms_pending_q != 2'd0) ? arms_pending_q - 2'd1 :
+  assign occasion_armed = (arms_pending_q != 8'd0) || (captures_waiting_q != 2'd0);
+  assign refs_locked = (captures_waiting_q != 2'd0) || refs_in_use_q;
+  assign peer_locked = (captures_waiting_q != 2'd0) || (occasions_active_q != 2'd0);
+  assign arms_after_capture = (captured_event && arms_pending_q != 8'd0) ? arms_pending_q - 8'd1 :
                               arms_pending_q;
 
   // A capture and its start can arrive together
@@ -245,17 +247,23 @@ module prp_config
   assign cap_cfg_data = {10'd0, cap_cfg_q};
 
   // LOST report queue
-  logic [1:0] lost_entry_q [4];
-  logic [2:0] lost_fill_q;
-  logic [1:0] lost_read_q;
-  logic [1:0] lost_write_q;
+  // Each entry is a run of losses with one reason, since one event can lose
+  // every pending arm. A run with the reason of the newest entry joins it.
+  logic [1:0] lost_run_reason_q [4];
+  logic [8:0] lost_run_count_q [4];
+  logic [2:0] lost_runs_q;
+  logic [1:0] lost_head_q;
+  logic [9:0] lost_pending_q;
+  logic [9:0] register_lost_ahead_q;
   logic       lost_pop;
-  logic [2:0] lost_push_count;
+  logic [8:0] lost_push_count;
   logic [1:0] lost_push_reason;
 
-  assign lost_valid = lost_fill_q != 3'd0;
-  assign lost_reason = lost_entry_q[lost_read_q];
+  assign lost_valid = lost_runs_q != 3'd0;
+  assign lost_reason = lost_run_reason_q[lost_head_q];
   assign lost_pop = lost_valid && lost_ready;
+  assign lost_pending = lost_pending_q;
+  assign reg_rd_after_lost = register_lost_ahead_q != 10'd0;
 
   // Inbound decoder
   rx_state_t   rx_state_q;
@@ -268,6 +276,9 @@ module prp_config
   logic        ref_load_valid;
   logic        peer_load_valid;
   logic        arm_allowed;
+  logic        arms_full;
+  logic        time_unsettled;
+  logic        load_header_ready;
   logic        header_go;
   logic        word_go;
   logic        take;
@@ -280,16 +291,24 @@ module prp_config
 
   assign ref_load_valid = (index < 8'd8) && (length == REF_LOAD_WORDS);
   assign peer_load_valid = (index < 8'd64) && (length == PEER_LOAD_WORDS);
-  assign arm_allowed = channel_free && (occasions_ahead < OCCASIONS_AHEAD_MAX) && !lost_valid;
+  assign arm_allowed = channel_free && !lost_valid;
+  assign arms_full = arms_pending_q == ARMS_PENDING_MAX;
+  assign load_header_ready = in_valid && (rx_state_q == RX_HEADER) &&
+                             (((opcode == OP_REF_LOAD) && ref_load_valid && !refs_locked) ||
+                              ((opcode == OP_PEER_LOAD) && peer_load_valid && !peer_locked && !peer_wr_valid));
+
+  // A sample reset clears the Gray time base in many bits at once, so TIME is
+  // not read while the hold that the same reset raises is up.
+  assign time_unsettled = smp_hold && (index == ADDR_TIME);
   assign ref_slot_free = !ref_wr_valid || ref_wr_ready;
   assign write_cap_cfg = !rx_addr_q[8] && (rx_addr_q[7:0] == ADDR_CAP_CFG);
 
   always_comb begin
     case (opcode)
       OP_WRITE:     header_go = 1'b1;
-      OP_READ:      header_go = !reg_rd_valid;
-      OP_REF_LOAD:  header_go = !ref_load_valid || !refs_locked;
-      OP_PEER_LOAD: header_go = !peer_load_valid || (!peer_locked && !peer_wr_valid);
+      OP_READ:      header_go = !reg_rd_valid && !time_unsettled;
+      OP_REF_LOAD:  header_go = !ref_load_valid || (!refs_locked && !captured_event);
+      OP_PEER_LOAD: header_go = !peer_load_valid || (!peer_locked && !peer_wr_valid && !captured_event);
       OP_ARM:       header_go = arm_allowed;
       OP_CANCEL:    header_go = channel_free;
       default:      header_go = 1'b1;
@@ -315,7 +334,7 @@ module prp_config
   logic send_cap_cfg;
 
   assign header_take = take && (rx_state_q == RX_HEADER);
-  assign send_arm = header_take && (opcode == OP_ARM);
+  assign send_arm = header_take && (opcode == OP_ARM) && !arms_full;
   assign send_cancel = header_take && (opcode == OP_CANCEL);
   assign send_cap_cfg = take && (rx_state_q == RX_WRITE) && write_cap_cfg;
 
@@ -382,7 +401,12 @@ module prp_config
       bad_packets_q <= 8'd0;
     end else if (header_take) begin
       case (opcode)
-        OP_WRITE, OP_READ, OP_ARM, OP_CANCEL: begin
+        OP_WRITE, OP_READ, OP_CANCEL: begin
+        end
+        OP_ARM: begin
+          if (arms_full) begin
+            bad_packets_q <= bad_packets_q + 8'd1;
+          end
         end
         OP_REF_LOAD: begin
           if (!ref_load_valid) begin
@@ -455,6 +479,22 @@ module prp_config
       reg_rd_valid <= 1'b0;
     end
   end
+
+  // LOST reports that a REGISTER report must follow: those of the losses
+  // that its value counts
+  always_ff @(posedge config_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      register_lost_ahead_q <= 10'd0;
+    end else if (header_take && opcode == OP_READ) begin
+      register_lost_ahead_q <= lost_pending_q - {9'd0, lost_pop};
+    end else if (lost_pop && register_lost_ahead_q != 10'd0) begin
+      register_lost_ahead_q <= register_lost_ahead_q - 10'd1;
+    end
+  end
+
+  // References and peer state are written before an occasion starts
+  assign load_pending = load_header_ready || (rx_state_q == RX_REF) || (rx_state_q == RX_PEER_LOW) ||
+                        (rx_state_q == RX_PEER_HIGH) || ref_wr_valid || peer_wr_valid;
 
   // Reference and peer-state writes
   always_ff @(posedge config_gclk or negedge core_rst_n) begin
@@ -559,7 +599,7 @@ module prp_config
   logic [15:0] timeout_units_q;
   logic        timeout_counting;
 
-  assign timeout_counting = (arms_pending_q != 2'd0) && (timeout_q != 16'd0) && !captured_event &&
+  assign timeout_counting = (arms_pending_q != 8'd0) && (timeout_q != 16'd0) && !captured_event &&
                             !timeout_expired_q && (cancel_state_q == CANCEL_IDLE) && !smp_hold;
 
   always_ff @(posedge config_gclk or negedge core_rst_n) begin
@@ -589,23 +629,23 @@ module prp_config
   end
 
   // Arms, occasions and losses
-  logic [2:0] arms_lost;
+  logic [8:0] arms_lost;
 
   always_comb begin
-    arms_lost = 3'd0;
+    arms_lost = 9'd0;
     lost_push_reason = LOST_SAMPLE_RESET;
     if (smp_hold) begin
-      arms_lost = {1'b0, arms_after_capture} + {1'b0, waiting_after_start};
+      arms_lost = {1'b0, arms_after_capture} + {7'd0, waiting_after_start};
     end else if (cancel_resolve) begin
       arms_lost = {1'b0, arms_after_capture};
       lost_push_reason = cancel_reason_q;
     end
-    lost_push_count = arms_lost + {2'b00, lost_event};
+    lost_push_count = arms_lost + {8'd0, lost_event};
   end
 
   always_ff @(posedge config_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      arms_pending_q <= 2'd0;
+      arms_pending_q <= 8'd0;
       captures_waiting_q <= 2'd0;
       occasions_active_q <= 2'd0;
       occasion_running <= 1'b0;
@@ -616,9 +656,9 @@ module prp_config
       logic [1:0] active;
 
       if (smp_hold || cancel_resolve) begin
-        arms_pending_q <= 2'd0;
+        arms_pending_q <= 8'd0;
       end else if (send_arm) begin
-        arms_pending_q <= arms_after_capture + 2'd1;
+        arms_pending_q <= arms_after_capture + 8'd1;
       end else begin
         arms_pending_q <= arms_after_capture;
       end
@@ -652,34 +692,59 @@ module prp_config
       if (done_event) begin
         completed_count_q <= completed_count_q + 16'd1;
       end
-      lost_count_q <= lost_count_q + {13'd0, lost_push_count};
+      lost_count_q <= lost_count_q + {7'd0, lost_push_count};
+    end
+  end
+
+  // LOST queue update
+  logic [1:0] lost_tail;
+  logic [1:0] lost_head_next;
+  logic [2:0] lost_runs_next;
+  logic [1:0] lost_run_reason_next [4];
+  logic [8:0] lost_run_count_next [4];
+
+  assign lost_tail = lost_head_q + lost_runs_q[1:0] - 2'd1;
+
+  always_comb begin
+    lost_head_next = lost_head_q;
+    lost_runs_next = lost_runs_q;
+    lost_run_reason_next = lost_run_reason_q;
+    lost_run_count_next = lost_run_count_q;
+
+    if (lost_push_count != 9'd0) begin
+      if (lost_valid && lost_run_reason_q[lost_tail] == lost_push_reason) begin
+        lost_run_count_next[lost_tail] = lost_run_count_q[lost_tail] + lost_push_count;
+      end else begin
+        lost_run_reason_next[lost_tail + 2'd1] = lost_push_reason;
+        lost_run_count_next[lost_tail + 2'd1] = lost_push_count;
+        lost_runs_next = lost_runs_next + 3'd1;
+      end
+    end
+
+    if (lost_pop) begin
+      lost_run_count_next[lost_head_q] = lost_run_count_next[lost_head_q] - 9'd1;
+      if (lost_run_count_next[lost_head_q] == 9'd0) begin
+        lost_head_next = lost_head_q + 2'd1;
+        lost_runs_next = lost_runs_next - 3'd1;
+      end
     end
   end
 
   always_ff @(posedge config_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lost_fill_q <= 3'd0;
-      lost_read_q <= 2'd0;
-      lost_write_q <= 2'd0;
+      lost_runs_q <= 3'd0;
+      lost_head_q <= 2'd0;
+      lost_pending_q <= 10'd0;
       for (int entry = 0; entry < 4; entry++) begin
-        lost_entry_q[entry] <= 2'd0;
+        lost_run_reason_q[entry] <= 2'd0;
+        lost_run_count_q[entry] <= 9'd0;
       end
     end else begin
-      logic [2:0] room;
-      logic [2:0] pushed;
-      logic [1:0] offset;
-
-      room = 3'd4 - lost_fill_q + {2'b00, lost_pop};
-      pushed = (lost_push_count > room) ? room : lost_push_count;
-      for (int entry = 0; entry < 4; entry++) begin
-        offset = 2'(entry) - lost_write_q;
-        if ({1'b0, offset} < pushed) begin
-          lost_entry_q[entry] <= lost_push_reason;
-        end
-      end
-      lost_write_q <= lost_write_q + pushed[1:0];
-      lost_read_q <= lost_read_q + {1'b0, lost_pop};
-      lost_fill_q <= lost_fill_q + pushed - {2'b00, lost_pop};
+      lost_runs_q <= lost_runs_next;
+      lost_head_q <= lost_head_next;
+      lost_pending_q <= lost_pending_q + {1'b0, lost_push_count} - {9'd0, lost_pop};
+      lost_run_reason_q <= lost_run_reason_next;
+      lost_run_count_q <= lost_run_count_next;
     end
   end
 
@@ -689,7 +754,7 @@ module prp_config
   assign wake = host_hold || smp_hold || in_valid || (rx_state_q != RX_HEADER) || ref_wr_valid ||
                 peer_wr_valid || reg_rd_valid || lost_valid || update_in_flight || resend_q ||
                 timeout_expired_q || (cancel_state_q != CANCEL_IDLE) ||
-                ((arms_pending_q != 2'd0) && (timeout_q != 16'd0)) || (occasion_event != 5'b00000);
+                ((arms_pending_q != 8'd0) && (timeout_q != 16'd0)) || (occasion_event != 5'b00000);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -44,6 +44,7 @@ module prp_replay
   input  logic [63:0]           occ_hyp_steps,
   output logic                  occ_captured,
   output logic                  occ_start,
+  input  logic                  load_pending,
   output logic                  occ_refs_free,
   output logic                  occ_lost,
   input  logic                  fp_busy,
@@ -162,7 +163,7 @@ module prp_replay
   assign half_ready = half_full_core_q[next_half_q] != half_seen_q[next_half_q];
   assign capture_seen = half_captured && !smp_hold;
   assign start_occasion = (state_q == REPLAY_IDLE) && half_ready && !fp_busy &&
-                          (settle_q == 2'd0) && !smp_hold;
+                          (settle_q == 2'd0) && !smp_hold && !load_pending;
 
   // Pass schedule
   logic [PARTITIONS-1:0] pass_done_q;
@@ -558,6 +559,8 @@ module prp_replay
   // Broadcast latency: a read made at one core edge reaches the bc_ outputs
   // at the fourth edge after it, so the partitions register it at the fifth.
   // The check runs on the ungated clock to catch a gate that closes mid-stream.
+  // It starts five edges after a core reset, since the samples it looks back
+  // to are cleared by the reset.
   logic core_in_reset;
   logic stream_read;
 
@@ -565,11 +568,15 @@ module prp_replay
   assign stream_read = clk_en_q && streaming_q;
 
   broadcast_latency: assert property (@(posedge core_clk) disable iff (core_in_reset)
+    !$past(core_in_reset, 1) && !$past(core_in_reset, 2) && !$past(core_in_reset, 3) &&
+    !$past(core_in_reset, 4) && !$past(core_in_reset, 5) |->
     bc_valid == $past(stream_read, 5) &&
     bc_first == $past(stream_read && sample_index_q == 11'd0, 5) &&
     bc_last == $past(stream_read && sample_index_q == LAST_SAMPLE, 5));
 
   broadcast_data: assert property (@(posedge core_clk) disable iff (core_in_reset)
+    !$past(core_in_reset, 1) && !$past(core_in_reset, 2) && !$past(core_in_reset, 3) &&
+    !$past(core_in_reset, 4) && !$past(core_in_reset, 5) |->
     bc_sample == $past(read_tag_q.valid ?
                        word_sample(read_tag_q.half ? cap_rd_data1 : cap_rd_data0, read_tag_q.sample_lane) :
                        8'd0, 4) &&

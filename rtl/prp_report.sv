@@ -2,8 +2,10 @@
 //
 // Three sources (LOST, RANGE and REGISTER) hold their report until we take
 // it, and we write one whole packet at a time in the order in which the
-// sources raised their requests. A RESET report goes first after a core
-// reset. Host hold drops the packet being written and releases its source.
+// sources raised their requests. LOST holds a queue of losses, and each
+// RANGE or REGISTER report waits for the LOST reports of the losses that came
+// before it. A RESET report goes first after a core reset. Host hold drops the
+// packet being written and releases its source.
 module prp_report (
   input  logic        core_clk,
   input  logic        report_gclk,
@@ -28,10 +30,12 @@ module prp_report (
   output logic        reg_rd_ready,
   input  logic [7:0]  reg_rd_addr,
   input  logic [31:0] reg_rd_data,
+  input  logic        reg_rd_after_lost,
 
   input  logic        lost_valid,
   output logic        lost_ready,
   input  logic [1:0]  lost_reason,
+  input  logic [9:0]  lost_pending,
 
   input  logic        host_hold,
   output logic [31:0] out_word,
@@ -39,7 +43,7 @@ module prp_report (
   input  logic        out_ready
 );
 
-  // Sources in order of precedence for requests raised in the same cycle
+  // Sources, LOST first for requests raised in the same cycle
   localparam int LOST = 0;
   localparam int RANGE = 1;
   localparam int REGISTER = 2;
@@ -64,8 +68,7 @@ module prp_report (
   logic [SOURCES-1:0] arrival;
   logic [SOURCES-1:0] queued_q;
   logic [SOURCES-1:0] release_q;
-  logic               lost_ahead_range_q;
-  logic               lost_ahead_register_q;
+  logic [9:0]         range_lost_ahead_q;
   logic               range_ahead_register_q;
   logic [SOURCES-1:0] oldest;
 
@@ -99,28 +102,25 @@ module prp_report (
 
   assign report_clk_en = clock_enable_q;
 
-  // Request order. A request is queued in the cycle after it is first seen,
-  // and each pair of sources keeps one bit saying which came first.
+  // Request order. A request is queued in the cycle after it is first seen.
+  // A RANGE request counts the losses queued when it arrives, and config does
+  // the same for a REGISTER report at its READ. RANGE and REGISTER keep one bit
+  // saying which came first, with REGISTER first in a tie so that the three
+  // orders never disagree.
   assign arrival = source_valid & ~queued_q & ~release_q;
 
   always_ff @(posedge report_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lost_ahead_range_q <= 1'b0;
-      lost_ahead_register_q <= 1'b0;
+      range_lost_ahead_q <= 10'd0;
       range_ahead_register_q <= 1'b0;
     end else begin
       if (arrival[RANGE]) begin
-        lost_ahead_range_q <= queued_q[LOST] | arrival[LOST];
-      end else if (arrival[LOST]) begin
-        lost_ahead_range_q <= ~queued_q[RANGE];
+        range_lost_ahead_q <= lost_pending - {9'd0, release_q[LOST]};
+      end else if (release_q[LOST] && range_lost_ahead_q != 10'd0) begin
+        range_lost_ahead_q <= range_lost_ahead_q - 10'd1;
       end
       if (arrival[REGISTER]) begin
-        lost_ahead_register_q <= queued_q[LOST] | arrival[LOST];
-      end else if (arrival[LOST]) begin
-        lost_ahead_register_q <= ~queued_q[REGISTER];
-      end
-      if (arrival[REGISTER]) begin
-        range_ahead_register_q <= queued_q[RANGE] | arrival[RANGE];
+        range_ahead_register_q <= queued_q[RANGE];
       end else if (arrival[RANGE]) begin
         range_ahead_register_q <= ~queued_q[REGISTER];
       end
@@ -128,13 +128,13 @@ module prp_report (
   end
 
   assign oldest[LOST] = queued_q[LOST]
-                      & (~queued_q[RANGE] | lost_ahead_range_q)
-                      & (~queued_q[REGISTER] | lost_ahead_register_q);
+                      & (~queued_q[RANGE] | (range_lost_ahead_q != 10'd0))
+                      & (~queued_q[REGISTER] | reg_rd_after_lost);
   assign oldest[RANGE] = queued_q[RANGE]
-                       & (~queued_q[LOST] | ~lost_ahead_range_q)
+                       & (range_lost_ahead_q == 10'd0)
                        & (~queued_q[REGISTER] | range_ahead_register_q);
   assign oldest[REGISTER] = queued_q[REGISTER]
-                          & (~queued_q[LOST] | ~lost_ahead_register_q)
+                          & ~reg_rd_after_lost
                           & (~queued_q[RANGE] | ~range_ahead_register_q);
 
   // Packet words
@@ -171,7 +171,7 @@ module prp_report (
   end
 
   // Packet writer
-  assign start = ~host_hold & ~packet_active_q & ~(|release_q) & (reset_pending_q | (|queued_q));
+  assign start = ~host_hold & ~packet_active_q & ~(|release_q) & (reset_pending_q | (|oldest));
   assign load = ~host_hold & packet_active_q & (~out_valid_q | out_ready);
   assign last_word = word_index_q == last_index;
 
