@@ -196,9 +196,10 @@ transfer:
 
 * ``host_in_ready`` stays 0 for at least 32 ``clk_host`` cycles after
   ``rst_host_n`` rises.
-* The capture unit and the time base stay on hold for 32 to 64 ``clk_smp``
-  cycles after ``rst_smp_n`` or ``rst_core_n`` rises, and ignore a symbol
-  start or a transmit event meanwhile.
+* The sample domain ignores a symbol start or a transmit event while it is
+  on hold, which lasts 32 to 64 ``clk_smp`` cycles after ``rst_smp_n`` rises
+  and 10 to 13 after ``rst_core_n`` rises (at the nominal clocks). The time
+  base counts through the hold.
 * The first report after a core reset is RESET.
 
 A reset is handed to the other domains through two reset links (sample to
@@ -226,7 +227,7 @@ The interface specification, section "Resets", gives the full rules, which
 the testbench checks; the table restates them and holds no build figure.
 Sign-off's ``bench`` check runs the testbench at both levels, and in ``make
 signoff`` ``scripts/four_state_sim`` checks that no control output is unknown
-after reset on each level's routed netlist.
+after reset on each level's RTL with the kit's SRAM models.
 
 In scan mode the synchronizers are bypassed and each reset port drives its
 domain's flops directly. The shift-mode constraints time the reset ports as
@@ -246,10 +247,10 @@ partitions' gating never shows at the top's ports.
 
 The top stops most of its core and host trees behind two wake gates, and two
 load gates stop the host data port register and the transmit stamp between
-loads (the plan, section "Wake gates"). Once the ports have been quiet for
-128 ``clk_smp`` cycles (about 4.2 us), these gates pass no edge until the
-quiet ends, as the interface specification describes in section "Clock
-gates when idle". The chip sees only these latencies:
+loads (the plan, section "Wake gates"). Each gate closes in the cycle after
+nothing behind it changes, with no hang-over, as the interface specification
+describes in section "Clock gates when idle", so a host word after any idle
+gap may wait for the warm-up. The chip sees only these latencies:
 
 ===================================  ============================================
 Event while the top sleeps           Extra latency at the ports

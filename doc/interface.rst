@@ -268,11 +268,17 @@ side learns of a core reset two or three ``clk_host`` edges after
 still receive up to four real words of a report after ``rst_core_n`` falls,
 the word already shown included, before the zero words begin.
 
-The sample-domain handshake keeps the capture unit and the time base on hold
-for at least 32 ``clk_smp`` cycles after the end of ``rst_smp_n`` or
-``rst_core_n``, and it ends within 64. A symbol start or a transmit event
-during the hold is ignored. Capture is armed within 16 ``clk_smp`` cycles
-after the ARM header is taken.
+After ``rst_smp_n`` the sample-domain handshake keeps the capture unit on
+hold for at least 32 ``clk_smp`` cycles, and the hold ends within 64. After
+``rst_core_n`` alone the sample domain was not reset, and its hold lasts only
+while the core side's request is up. That request falls 32 ``clk_core``
+cycles after the core's reset synchronizer releases, and the sample side
+sees the fall through a synchronizer, so at the nominal clocks the hold ends
+10 to 13 ``clk_smp`` cycles after ``rst_core_n`` rises. A symbol start or a
+transmit event during the hold is ignored. The time base keeps counting
+through the hold, and ``rst_core_n`` does not touch it. Capture is armed
+within 16 ``clk_smp`` cycles of the cycle in which the core takes the ARM
+from the head of the inbound FIFO.
 
 Clock gates when idle
 ---------------------
@@ -281,9 +287,9 @@ The top stops its clocks while nothing happens at its ports (the gates are
 described in the plan, "Wake gates"). The ports are quiet while every reset
 is released, no word is offered on ``host_in_data`` or crosses
 ``host_out_data``, ``fe_tx_event`` does not rise, and no occasion is armed,
-captured, running or waiting for its reports to be taken. After 128
-``clk_smp`` cycles of quiet ports (about 4.2 us) the following gates pass no
-edge until the quiet ends:
+captured, running or waiting for its reports to be taken. Each of the
+following gates closes in the cycle after nothing behind it changes, with no
+hang-over, and passes no edge while the ports are quiet:
 
 * the core wake gate and the five core unit gates
 * the capture gate and the transmit stamp gate
@@ -299,12 +305,12 @@ the full half wakes the core.
 The gates are invisible at the ports apart from two effects, which the
 testbench checks:
 
-* A host word that arrives after a quiet stretch waits for the core's
-  three-edge warm-up. A READ from sleep is therefore answered about three
-  ``clk_core`` cycles later than the same READ while the core is running (for
-  example during a replay). Over eight READs of each kind, spread over the
-  phases of the two clocks, the difference must be at least 1.5 cycles. A
-  core gate that stays open in idle removes it.
+* A host word that arrives after any idle gap, however short, may wait for
+  the core's three-edge warm-up. A READ from sleep is therefore answered
+  about three ``clk_core`` cycles later than the same READ while the core is
+  running (for example during a replay). Over eight READs of each kind,
+  spread over the phases of the two clocks, the difference must be at least
+  1.5 cycles. A core gate that stays open in idle removes it.
 * The transmit stamp is loaded only at a rising ``fe_tx_event`` outside the
   sample hold. A stamp register that followed the time base would be a cycle
   or more late when the core takes it, and the range would be wrong.
