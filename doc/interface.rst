@@ -91,9 +91,10 @@ Opcode  Name         Index      Length   Action
 Any other opcode, and a REF_LOAD or PEER_LOAD whose index or length is out of
 range, is dropped together with its payload, and ``STATUS.bad_packets`` counts
 it. A READ, ARM or CANCEL with a length other than 0 acts as usual and its
-payload is skipped without being counted. A WRITE to a read-only or unused
-address writes nothing, and a WRITE of several words goes on past such an
-address, dropping any word beyond address 0xFF. A register reads back the
+payload is skipped without being counted. The index of an ARM or CANCEL is
+ignored. A WRITE to a read-only or unused address writes nothing, and a
+WRITE of several words goes on past such an address, dropping any word
+beyond address 0xFF. A register reads back the
 field values written, masked to the listed bits, even where a value acts as
 another (``shift`` above 8, ``peers`` of 0 or above 8).
 
@@ -141,7 +142,7 @@ Address  Name            Type  Reset        Fields
 0x02     OCC_CFG         RW    0x8          3:0 ``peers`` (1 to 8; 0 acts as 1, above 8 as 8),
                                             5:4 ``slot_bank``, 8 ``accumulate``
 0x03     THRESHOLD       RW    0x40         7:0 ``factor``, 4 fractional bits
-0x04     CAL_OFFSET      RW    0x0          15:0 in 1/64 sample
+0x04     CAL_OFFSET      RW    0x0          15:0 unsigned, in 1/64 sample
 0x05     TIMEOUT         RW    0x40         15:0 in units of 1,024 core cycles, 0 for none
 0x08     HYP_STEP0       RW    0x0          15:0 phase step of ``u_corr0``
 0x09     HYP_STEP1       RW    0x0          15:0 phase step of ``u_corr1``
@@ -157,10 +158,11 @@ Address  Name            Type  Reset        Fields
 
 The counters wrap, and an unused address reads as 0. ``armed`` counts an
 occasion from ARM until its replay starts. A sample-domain reset loses every
-occasion that is armed, captured or running, each with a LOST report of
-reason 2. The peer-state word of slot ``s`` (0 to 31 used, 64 words
-present) holds the peer's reply delay ``t_reply`` in bits 31:0, in 1/64
-sample, and ranging writes the last valid range into bits 63:32.
+occasion that is armed, captured or in replay, each with a LOST report of
+reason 2. An occasion whose replay has ended is reported as usual. The
+peer-state word of slot ``s`` (0 to 31 used, 64 words present) holds the
+peer's reply delay ``t_reply`` in bits 31:0, in 1/64 sample, and ranging
+writes the last valid range into bits 63:32.
 
 Occasions
 ---------
@@ -195,9 +197,13 @@ Where requests meet
   which back-pressures the link, until the occasion's last pass has read its
   last reference word (peer state: until its last RANGE report is queued).
   The packets behind it wait too.
-* **Hypothesis and occasion settings.** A WRITE takes effect at once in the
-  register and reaches the partitions at the next occasion start, so an
-  occasion never mixes settings. THRESHOLD is taken when the first path of an
+  A REF_LOAD or PEER_LOAD whose index or length is out of range is dropped at
+  once and never waits.
+* **Hypothesis and occasion settings.** Each word of a WRITE takes effect at
+  once in its register, and the settings reach the partitions at the next
+  occasion start, so they never change during an occasion. An occasion that
+  starts during a WRITE of several words takes the words written so far.
+  THRESHOLD is taken when the first path of an
   occasion starts and CAL_OFFSET when its ranging starts, so a write while an
   occasion is being detected applies from the next occasion.
 * **Transmit stamp.** An occasion uses the transmit stamp, and its validity,
@@ -208,11 +214,17 @@ Where requests meet
   A transmit event during the replay therefore never changes the range being
   computed.
 * **Timeout and cancel.** With TIMEOUT not 0, an occasion that has been armed
-  for longer than the timeout without completing its capture is cancelled and
-  reported as LOST with reason 0, and waiting packets are released. The LOST
-  report follows within one more timeout unit. CANCEL
-  does the same with reason 1. A capture that completed before the cancel
-  was taken runs on and is reported normally, with no LOST report.
+  for longer than the timeout without completing its capture is cancelled,
+  and so is every other arm pending at that moment, each with its own LOST
+  report of reason 0. Waiting packets are released, and the LOST reports
+  follow within one more timeout unit. CANCEL
+  does the same with reason 1. A write of TIMEOUT applies at once to the arm
+  being timed, and a write of 0 clears its count. A capture that completed
+  before the cancel was taken runs on and is reported normally, with no LOST
+  report.
+* **Register reads.** A READ waits at the head of the inbound FIFO until the
+  REGISTER report of the previous READ is in the outbound FIFO, so the
+  inbound link stops while the host takes no reports.
 * **Profile store.** Inside a partition a drain's read-modify-write goes
   ahead of readout, and readout waits.
 * **Reports.** Reports leave in the order in which their events occur, and
@@ -232,18 +244,25 @@ Reset alone         Outcome
 ==================  ============================================================================
 ``rst_smp_n``       Capture is cleared and the occasion in capture or replay is abandoned: the
                     partitions get ``pass_abort``, and a LOST report with reason 2 follows.
-                    Both halves become free. The time base restarts at 0 and the epoch
-                    advances, so a transmit stamp taken before the reset is never used.
+                    Both halves become free. The time base restarts at 0, and a transmit
+                    stamp taken before the reset is never used for a later occasion. The
+                    epoch advances once for each handshake of the sample link, so a reset
+                    that comes while the core is still on hold from an earlier handshake
+                    (the power-up's, a core reset's or a sample reset's) adds nothing.
                     The capture configuration is sent again before the next ARM takes effect.
 ``rst_core_n``      Every core-domain unit and partition is cleared (a power-on reset included),
-                    the epoch returns to 0, registers return to their
-                    reset values and references must be loaded again. Capture abandons its
-                    occasion. On the host side the report being sent is padded with zero words
-                    to its stated length and the rest of the outbound FIFO is dropped. The
-                    first report after the reset is RESET.
+                    the epoch returns to 0 and registers return to their reset values. The
+                    reference, peer-state and profile memories hold no defined values, so
+                    references and peer state must be loaded again and the first pass into
+                    a profile slot must overwrite it (``accumulate`` clear). Capture
+                    abandons its occasion. On the host side the report being sent is padded
+                    with zero words to its stated length and the rest of the outbound FIFO
+                    is dropped. The first report after the reset is RESET.
 ``rst_host_n``      The host side of both FIFOs is cleared. The core drops the rest of an
                     inbound packet that was cut off, and treats the next word as a header.
-                    Reports not yet taken by the host are dropped.
+                    Reports that the core has begun to send and the host has not yet taken
+                    are dropped, a RESET report included. Reports not yet begun are sent
+                    after the handshake.
 ==================  ============================================================================
 
 After any reset ends, the first word that the host offers is a header, and
