@@ -92,7 +92,8 @@ Any other opcode, and a REF_LOAD or PEER_LOAD whose index or length is out of
 range, is dropped together with its payload, and ``STATUS.bad_packets`` counts
 it. A READ, ARM or CANCEL with a length other than 0 acts as usual and its
 payload is skipped without being counted. The index of an ARM or CANCEL is
-ignored. A WRITE to a read-only or unused address writes nothing, and a
+ignored. Up to 255 arms can be pending, and an ARM beyond them is dropped and
+counted in ``STATUS.bad_packets``. A WRITE to a read-only or unused address writes nothing, and a
 WRITE of several words goes on past such an address, dropping any word
 beyond address 0xFF. A register reads back the
 field values written, masked to the listed bits, even where a value acts as
@@ -153,11 +154,13 @@ Address  Name            Type  Reset        Fields
                                             16 ``tx_stamp_valid``, 31:24 ``bad_packets``
 0x11     OCCASIONS       RO    0x0          15:0 completed occasions, 31:16 lost occasions
 0x12     TIME            RO    -            31:0 sample time base, lags the sample domain by
-                                            a few cycles
+                                            a few cycles, restarts at 0 after ``rst_smp_n``
 =======  ==============  ====  ===========  ==================================================
 
 The counters wrap, and an unused address reads as 0. ``armed`` counts an
-occasion from ARM until its replay starts. A sample-domain reset loses every
+occasion from ARM until its replay starts. ``refs_locked`` is set while a
+captured occasion waits for its replay or its passes still read references,
+which is when a REF_LOAD waits. A sample-domain reset loses every
 occasion that is armed, captured or in replay, each with a LOST report of
 reason 2. An occasion whose replay has ended is reported as usual. The
 peer-state word of slot ``s`` (0 to 31 used, 64 words present) holds the
@@ -185,18 +188,23 @@ An occasion runs as follows.
    the first path and the range of every peer follow, each reported by a
    RANGE report.
 
-One ARM captures one occasion. A second ARM while the first is still
-capturing is taken once the first has completed its capture. Two halves let
-the next occasion be captured while the current one is replayed.
+One ARM captures one occasion. Further ARMs are taken at once and stay
+pending, and each captures at the first symbol start after the occasion
+before it has completed its capture and a half is free. Two halves let the
+next occasion be captured while the current one is replayed.
 
 Where requests meet
 -------------------
 
-* **References and peer state.** A REF_LOAD or PEER_LOAD that arrives while
-  an occasion is armed or running waits at the head of the inbound FIFO,
-  which back-pressures the link, until the occasion's last pass has read its
-  last reference word (peer state: until its last RANGE report is queued).
-  The packets behind it wait too.
+* **References and peer state.** An occasion uses the references and peer
+  state that are loaded when its replay starts. A REF_LOAD or PEER_LOAD that
+  arrives while an occasion has captured and waits for its replay, or is in
+  replay, waits at the head of the inbound FIFO, which back-pressures the
+  link, until the occasion's last pass has read its last reference word (peer
+  state: until its last RANGE report is queued). The packets behind it wait
+  too. An occasion that is armed but has not completed its capture holds no
+  load, and one whose capture completes during a load starts its replay once
+  the load's last word is written.
   A REF_LOAD or PEER_LOAD whose index or length is out of range is dropped at
   once and never waits.
 * **Hypothesis and occasion settings.** Each word of a WRITE takes effect at
@@ -219,16 +227,28 @@ Where requests meet
   report of reason 0. Waiting packets are released, and the LOST reports
   follow within one more timeout unit. CANCEL
   does the same with reason 1. A write of TIMEOUT applies at once to the arm
-  being timed, and a write of 0 clears its count. A capture that completed
+  being timed, and a write of 0 clears its count. A timeout that has already
+  expired still cancels. A capture that completed
   before the cancel was taken runs on and is reported normally, with no LOST
   report.
 * **Register reads.** A READ waits at the head of the inbound FIFO until the
   REGISTER report of the previous READ is in the outbound FIFO, so the
-  inbound link stops while the host takes no reports.
+  inbound link stops while the host takes no reports. A READ of TIME also
+  waits while the core is on hold after ``rst_smp_n`` falls, since the reset
+  clears the time base's Gray copy in many bits at once. It returns the old
+  count or a count of the new time base.
+* **Waits at the head.** No packet waits for a capture, so a CANCEL or READ
+  behind an armed occasion is always reached, whatever TIMEOUT holds. Besides
+  the waits above, an ARM or CANCEL waits a few cycles while a capture update,
+  a cancel or a timeout is in flight, and an ARM waits while a LOST report is
+  queued, until the host has taken it. Each of these ends without a symbol
+  start.
 * **Profile store.** Inside a partition a drain's read-modify-write goes
   ahead of readout, and readout waits.
 * **Reports.** Reports leave in the order in which their events occur, and
-  a RANGE report is never split by another.
+  a RANGE report is never split by another. A REGISTER report leaves after
+  the LOST reports of every loss that its value counts, and a RANGE report
+  after those of the losses queued when it was queued.
 
 Resets
 ------

@@ -286,7 +286,11 @@ sleeps. Two core edges refresh the synchronizers and the third
 ``time_core``. A two-bit count on the free clock counts the edges that the
 gate has passed in a row, and the host link loads an inbound word only once
 it has counted three. A TIME read is the only reader of ``time_core``, and it
-always starts with an inbound word, so it never sees a stale time.
+always starts with an inbound word, so it never sees a stale time. A sample
+reset clears the Gray copy asynchronously, and the synchronizers may then take
+any mix of old and new bits. ``time_core`` is one register past them, so such
+a value shows no earlier than the core-side sample hold, and a READ of TIME
+waits while that hold is up.
 
 ===============================  =============================================
 Event while the core sleeps      Wake-up latency
@@ -437,8 +441,9 @@ Replay and broadcast
 ~~~~~~~~~~~~~~~~~~~~
 
 ``prp_replay`` takes full halves in order. It starts an occasion when a half
-is full and the first path has finished reading the previous occasion
-(``fp_busy`` low). It pulses ``occ_captured`` in the cycle in which it first
+is full, the first path has finished reading the previous occasion
+(``fp_busy`` low) and no reference or peer-state load is being written
+(``load_pending`` low). It pulses ``occ_captured`` in the cycle in which it first
 sees a half full, also when the half must wait for the occasion in replay or
 for ``fp_busy`` to fall, and in that cycle it keeps ``tx_stamp`` and
 ``tx_stamp_valid`` for the half (one copy for each half). At the start it
@@ -467,12 +472,18 @@ Configuration
 ``prp_config`` decodes inbound packets, holds the registers and owns the
 occasion state. It looks at a header while it is still at the head of the
 inbound FIFO, so that a REF_LOAD waits there while references are locked (from
-ARM until ``occ_refs_free`` of the last armed occasion) and a PEER_LOAD while
-peer state is locked (while an occasion is armed or running, until
-``occ_done``). On host hold it drops a partial packet and expects a header.
-ARM, CANCEL and a write of CAP_CFG each send one capture update, and the
-capture configuration is sent again after every sample hold. An arm is pending
-until replay reports its capture (``occ_captured``). The timeout counts while
+``occ_captured`` until ``occ_refs_free`` of the last captured occasion) and a
+PEER_LOAD while peer state is locked (from ``occ_captured`` until
+``occ_done``). An arm that has not captured locks neither, because without a
+symbol start it may never capture, and the CANCEL that would end it lies
+behind the waiting load. ``load_pending`` holds replay's start while a load
+that was taken is being written. On host hold it drops a partial packet and
+expects a header. ARM, CANCEL and a write of CAP_CFG each send one capture
+update, and the capture configuration is sent again after every sample hold.
+An ARM is taken whatever the number of occasions ahead, up to 255 pending
+arms (capture counts as many), and waits only for a capture update in flight
+or a queued LOST report. An arm is pending until replay reports its capture
+(``occ_captured``). The timeout counts while
 an arm is pending and starts again for the next pending arm at each capture.
 When it expires, a cancel is sent, and every arm still pending four cycles
 after the acknowledge is reported lost (``lost_valid``, reason 0). A CANCEL
@@ -480,7 +491,12 @@ loses the pending arms in the same way with reason 1, and a captured occasion
 that waits for replay is not affected by either. An ``occ_lost`` from replay
 gives reason 2. ``occasion_running`` is high from ``occ_start`` to
 ``occ_done`` or ``occ_lost``, and the reference lock also ends at
-``occ_lost``.
+``occ_lost``. The LOST queue holds up to four runs of losses, each with one
+reason and a count, since one event can lose every pending arm. An ARM waits
+while the queue holds anything, so it never needs more than two runs. The
+count of queued losses (``lost_pending``) goes to ``prp_report``, and a READ
+records how many of them its REGISTER report must follow
+(``reg_rd_after_lost``).
 
 First path, ranging and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,7 +512,12 @@ and hands the result to ``prp_report``. It pulses ``occ_done`` after the last
 peer's result is taken. Peer-state writes from ``prp_config`` are accepted
 when no occasion is being ranged. ``prp_report`` writes whole packets into the
 outbound FIFO, one source at a time: RESET first after a core reset, then
-LOST, RANGE and REGISTER. On host hold it drops the packet it is writing.
+the sources in the order of their requests. A RANGE request counts the
+losses queued when it arrives and waits for their LOST reports, and a
+REGISTER request waits for those that its value counts. Between RANGE and
+REGISTER one bit records which came first, REGISTER winning a tie, so that
+the three orders never disagree. On host hold it drops the packet it is
+writing.
 
 Host link
 ~~~~~~~~~
@@ -801,7 +822,7 @@ partitions' clock feed and its delay           0.18        port buffer, root mul
                                                            balance delays (0.054)
 host free registers, tree and delay            0.32        37 registers (0.154 mW), their tree (0.099)
                                                            and 0.55 ns window delay (0.063)
-gates, hold cells on port data, logic, leakage 0.25        hold and delay cells on running data paths
+clock gates, port hold cells, logic, leakage   0.25        hold and delay cells on running data paths
                                                            (0.18), clock gates, logic and leakage
 total                                          1.52        11.5% of full load, against the 15% limit
 =============================================  ==========  =============================================
