@@ -258,6 +258,8 @@ module prp_config
   logic       lost_pop;
   logic [8:0] lost_push_count;
   logic [1:0] lost_push_reason;
+  logic [8:0] lost_push_count_q;
+  logic [1:0] lost_push_reason_q;
 
   assign lost_valid = lost_runs_q != 3'd0;
   assign lost_reason = lost_run_reason_q[lost_head_q];
@@ -291,7 +293,7 @@ module prp_config
 
   assign ref_load_valid = (index < 8'd8) && (length == REF_LOAD_WORDS);
   assign peer_load_valid = (index < 8'd64) && (length == PEER_LOAD_WORDS);
-  assign arm_allowed = channel_free && !lost_valid;
+  assign arm_allowed = channel_free && !lost_valid && (lost_push_count_q == 9'd0);
   assign arms_full = arms_pending_q == ARMS_PENDING_MAX;
   assign load_header_ready = in_valid && (rx_state_q == RX_HEADER) &&
                              (((opcode == OP_REF_LOAD) && ref_load_valid && !refs_locked) ||
@@ -692,40 +694,54 @@ module prp_config
       if (done_event) begin
         completed_count_q <= completed_count_q + 16'd1;
       end
-      lost_count_q <= lost_count_q + {7'd0, lost_push_count};
+      lost_count_q <= lost_count_q + {7'd0, lost_push_count_q};
+    end
+  end
+
+  // Losses reach the count and the queue one cycle after their event, which
+  // keeps the arm counts out of the queue's timing path
+  always_ff @(posedge config_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lost_push_count_q <= 9'd0;
+      lost_push_reason_q <= LOST_TIMEOUT;
+    end else begin
+      lost_push_count_q <= lost_push_count;
+      lost_push_reason_q <= lost_push_reason;
     end
   end
 
   // LOST queue update
   logic [1:0] lost_tail;
+  logic       lost_merge;
+  logic       lost_append;
+  logic       lost_head_done;
   logic [1:0] lost_head_next;
   logic [2:0] lost_runs_next;
   logic [1:0] lost_run_reason_next [4];
   logic [8:0] lost_run_count_next [4];
 
   assign lost_tail = lost_head_q + lost_runs_q[1:0] - 2'd1;
+  assign lost_merge = (lost_push_count_q != 9'd0) && lost_valid &&
+                      (lost_run_reason_q[lost_tail] == lost_push_reason_q);
+  assign lost_append = (lost_push_count_q != 9'd0) && !lost_merge;
+  assign lost_head_done = lost_pop && (lost_run_count_q[lost_head_q] == 9'd1) &&
+                          !(lost_merge && lost_runs_q == 3'd1);
+  assign lost_head_next = lost_head_q + {1'b0, lost_head_done};
+  assign lost_runs_next = lost_runs_q + {2'b00, lost_append} - {2'b00, lost_head_done};
 
   always_comb begin
-    lost_head_next = lost_head_q;
-    lost_runs_next = lost_runs_q;
-    lost_run_reason_next = lost_run_reason_q;
-    lost_run_count_next = lost_run_count_q;
-
-    if (lost_push_count != 9'd0) begin
-      if (lost_valid && lost_run_reason_q[lost_tail] == lost_push_reason) begin
-        lost_run_count_next[lost_tail] = lost_run_count_q[lost_tail] + lost_push_count;
-      end else begin
-        lost_run_reason_next[lost_tail + 2'd1] = lost_push_reason;
-        lost_run_count_next[lost_tail + 2'd1] = lost_push_count;
-        lost_runs_next = lost_runs_next + 3'd1;
+    for (int entry = 0; entry < 4; entry++) begin
+      lost_run_reason_next[entry] = lost_run_reason_q[entry];
+      lost_run_count_next[entry] = lost_run_count_q[entry];
+      if (lost_merge && 2'(entry) == lost_tail) begin
+        lost_run_count_next[entry] = lost_run_count_next[entry] + lost_push_count_q;
       end
-    end
-
-    if (lost_pop) begin
-      lost_run_count_next[lost_head_q] = lost_run_count_next[lost_head_q] - 9'd1;
-      if (lost_run_count_next[lost_head_q] == 9'd0) begin
-        lost_head_next = lost_head_q + 2'd1;
-        lost_runs_next = lost_runs_next - 3'd1;
+      if (lost_pop && 2'(entry) == lost_head_q) begin
+        lost_run_count_next[entry] = lost_run_count_next[entry] - 9'd1;
+      end
+      if (lost_append && 2'(entry) == lost_tail + 2'd1) begin
+        lost_run_reason_next[entry] = lost_push_reason_q;
+        lost_run_count_next[entry] = lost_push_count_q;
       end
     end
   end
@@ -742,7 +758,7 @@ module prp_config
     end else begin
       lost_runs_q <= lost_runs_next;
       lost_head_q <= lost_head_next;
-      lost_pending_q <= lost_pending_q + {1'b0, lost_push_count} - {9'd0, lost_pop};
+      lost_pending_q <= lost_pending_q + {1'b0, lost_push_count_q} - {9'd0, lost_pop};
       lost_run_reason_q <= lost_run_reason_next;
       lost_run_count_q <= lost_run_count_next;
     end
@@ -753,7 +769,7 @@ module prp_config
 
   assign wake = host_hold || smp_hold || in_valid || (rx_state_q != RX_HEADER) || ref_wr_valid ||
                 peer_wr_valid || reg_rd_valid || lost_valid || update_in_flight || resend_q ||
-                timeout_expired_q || (cancel_state_q != CANCEL_IDLE) ||
+                timeout_expired_q || (cancel_state_q != CANCEL_IDLE) || (lost_push_count_q != 9'd0) ||
                 ((arms_pending_q != 8'd0) && (timeout_q != 16'd0)) || (occasion_event != 5'b00000);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
