@@ -58,7 +58,8 @@
       "+test=cfg_events",
       "+test=tx_epoch",
       "+test=timeout",
-      "+test=packets"
+      "+test=packets",
+      "+test=losses"
     ]
   },
   "spec": "doc/plan.rst",

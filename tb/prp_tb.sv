@@ -349,6 +349,11 @@ module prp_tb;
   int lost_count_at_register = 0;
   logic [31:0] register_value = '0;
   realtime register_header_time = 0;
+
+  // LOST reports since the last RESET report, exact until a host reset drops some
+  int lost_count_at_reset = 0;
+  bit lost_tally_exact = 0;
+  logic [7:0] report_order [$];
   realtime last_range_time = 0;
 
   // Report parser
@@ -391,6 +396,7 @@ module prp_tb;
 
     if (expect_reset && opcode != OP_RESET)
       fail($sformatf("report %08x came before the RESET report", word));
+    report_order.push_back(opcode);
 
     case (opcode)
       OP_RESET: begin
@@ -400,6 +406,8 @@ module prp_tb;
           fail("unexpected RESET report");
         expect_reset = 0;
         reset_count++;
+        lost_count_at_reset = lost_count;
+        lost_tally_exact = 1;
       end
       OP_LOST: begin
         if (length != 0)
@@ -494,6 +502,10 @@ module prp_tb;
         register_count++;
         range_count_at_register = range_count;
         lost_count_at_register = lost_count;
+        if (parse_current.index == REG_OCCASIONS && lost_tally_exact
+            && int'(register_value[31:16]) != lost_count - lost_count_at_reset)
+          fail($sformatf("REGISTER OCCASIONS counts %0d losses, but %0d LOST reports came before it",
+                         register_value[31:16], lost_count - lost_count_at_reset));
       end
       default: ;
     endcase
@@ -1063,6 +1075,7 @@ module prp_tb;
     #(0.43 * HOST_PERIOD);
     rst_host_n = 1'b0;
     host_in_reset = 1;
+    lost_tally_exact = 0;
     relax_until = host_cycle + 1_000_000;
     inbound.delete();
     inbound_header.delete();
@@ -2001,6 +2014,152 @@ module prp_tb;
     wait_reports();
   endtask
 
+  // With TIMEOUT 0 and no symbol start from the front end, a CANCEL must
+  // still reach the core behind a load and behind more ARMs than capture keeps
+  task automatic run_losses();
+    power_on();
+    write_register(REG_TIMEOUT, 32'h0);
+    wait_inbound();
+    decoys_on = 0;
+    cancel_behind_load(OP_REF_LOAD);
+    cancel_behind_load(OP_PEER_LOAD);
+    for (int arms = 1; arms <= 5; arms++)
+      cancel_behind_arms(arms);
+    read_occasions();
+    wait_reports();
+
+    // A READ placed a step later each time behind a CANCEL of three arms
+    for (int filler = 12; filler < 36; filler++)
+      cancel_burst(filler);
+    read_status();
+    read_occasions();
+    wait_reports();
+
+    prepare(RESET_SMP_LOST);
+    wait_inbound();
+    for (int delay = 0; delay < 40; delay += 8)
+      reset_burst(delay);
+    read_status();
+    read_occasions();
+    wait_reports();
+  endtask
+
+  task automatic cancel_behind_load(input logic [7:0] opcode);
+    string name;
+    name = opcode == OP_REF_LOAD ? "REF_LOAD" : "PEER_LOAD";
+    send_arm();
+    if (opcode == OP_REF_LOAD)
+      send_ref_load(1, 0);
+    else
+      send_peer_load(2);
+    send_cancel();
+    expect_lost_report(1);
+    lost++;
+    wait_inbound(60_000);
+    wait_reports(100_000);
+    if (inbound.size() > 0)
+      fail($sformatf("a CANCEL behind an ARM and a %s never reached the core", name));
+    arms_pending = 0;
+  endtask
+
+  // The READ ahead of the CANCEL is answered before its LOST reports
+  task automatic cancel_behind_arms(input int arms);
+    int lost_before;
+    repeat (arms)
+      send_arm();
+    read_status(1, 0, 0, ~(ST_BUSY | ST_REFS_LOCKED));
+    send_cancel();
+    repeat (arms)
+      expect_lost_report(1);
+    lost += arms;
+    lost_before = lost_count;
+    wait_inbound(60_000);
+    wait_reports(100_000);
+    if (registers_required() > 0 || expect_lost.size() > 0)
+      fail($sformatf("the READ and CANCEL behind %0d ARM packets did not act", arms));
+    else if (lost_count_at_register != lost_before)
+      fail($sformatf("the READ ahead of a CANCEL of %0d arms was answered after a LOST report", arms));
+    arms_pending = 0;
+  endtask
+
+  // The READ may come before or after the losses, but the REGISTER report
+  // must not come between their LOST reports
+  task automatic cancel_burst(input int filler);
+    int first;
+    logic [31:0] unused [$];
+    repeat (3)
+      send_arm();
+    send_cancel();
+    unused = {};
+    repeat (filler)
+      unused.push_back(32'h0);
+    if (filler > 0)
+      send_write(8'hC0, unused);
+    send_read(REG_OCCASIONS, 32'h0, 32'h0000_FFFF);
+    repeat (3)
+      expect_lost_report(1);
+    lost += 3;
+    first = report_order.size();
+    wait_inbound(60_000);
+    wait_reports(100_000);
+    check_burst(first, 3, $sformatf("a CANCEL of three arms, READ %0d words behind it", filler));
+    arms_pending = 0;
+  endtask
+
+  // The LOST reports of one event leave together
+  task automatic check_burst(input int first, input int losses, input string text);
+    int seen;
+    int last;
+    seen = 0;
+    last = -1;
+    for (int index = first; index < report_order.size(); index++)
+      if (report_order[index] == OP_LOST) begin
+        if (seen > 0 && index != last + 1)
+          fail($sformatf("%s report between the LOST reports of %s", report_name(report_order[last + 1]), text));
+        seen++;
+        last = index;
+      end
+    if (seen != losses)
+      fail($sformatf("%0d LOST reports after %s, expected %0d", seen, text, losses));
+  endtask
+
+  // A sample reset loses a replaying occasion and two pending arms while a
+  // READ waits behind a peer-state load that the replay holds up. The host
+  // holds the reports of nine READs made before it and starts taking words a
+  // step later each time.
+  task automatic reset_burst(input int delay);
+    int first;
+    int registers_before;
+    send_arm();
+    send_arm();
+    send_arm();
+    capture(RESET_SMP_LOST);
+    poll_status(ST_RUNNING, ST_RUNNING);
+    out_mode = OUT_STALL;
+    for (int count = 0; count < 9; count++)
+      send_read(REG_ID, ID_VALUE);
+    send_peer_load(6);
+    send_read(REG_OCCASIONS, {16'(lost + 3), 16'(completed)});
+    registers_before = register_count;
+    wait_core(600);
+    if (register_count != registers_before)
+      fail("bench: the host did not hold up the reports");
+    repeat (3)
+      expect_lost_report(2);
+    lost += 3;
+    first = report_order.size();
+
+    smp_reset_assert();
+    wait_core(delay);
+    out_mode = OUT_ALWAYS;
+    wait_smp(3);
+    smp_reset_release();
+    arms_pending = 0;
+    decoys_on = 0;
+    wait_reports(100_000);
+    check_burst(first, 3, $sformatf("a sample reset, the host taking reports %0d clk_core cycles later", delay));
+  endtask
+
   task automatic run_packets();
     logic [31:0] ones [$];
 
@@ -2112,6 +2271,7 @@ module prp_tb;
       "tx_epoch": run_tx_epoch();
       "timeout": run_timeout();
       "packets": run_packets();
+      "losses": run_losses();
       default: fail($sformatf("unknown test %s", test));
     endcase
     read_time();
