@@ -1177,7 +1177,7 @@ module prp_tb;
     send_arm();
     send_arm();
     wait_inbound();
-    read_status(1, 0, 1, ~ST_BUSY);
+    read_status(1, 0, 0, ~ST_BUSY);
     wait_reports();
 
     // The second capture follows the first, so that it is taken during the first replay
@@ -1250,15 +1250,16 @@ module prp_tb;
   endtask
 
   // Time from the edge that registers an occasion's last sample to the end
-  // of the stall of a reference load waiting behind it
+  // of the stall of a reference load waiting behind it. The load is sent once
+  // the captured occasion holds the references.
   task automatic occasion_release(input int occasion, output realtime released);
     prepare(occasion);
     send_arm();
-    start_capture(occasion);
+    capture(occasion);
+    expect_occasion(occasion, cap_start_index, 1);
+    poll_status(ST_REFS_LOCKED, ST_REFS_LOCKED);
     send_ref_load(0, int'(occasion_word(occasion, 9) & 1));
     send_read(REG_OCC_CFG, occasion_word(occasion, 2));
-    expect_occasion(occasion, cap_start_index, 1);
-    wait_capture();
     wait_reports();
     released = in_stall_end - cap_end_time;
     if (in_stall_end < cap_end_time)
@@ -1888,7 +1889,6 @@ module prp_tb;
   task automatic run_timeout();
     realtime armed_at;
     realtime lost_at;
-    int registers_before;
 
     power_on();
     prepare(TIMEOUT_LATE_CANCEL);
@@ -1896,20 +1896,21 @@ module prp_tb;
     transmit_once();
     wait_inbound();
 
-    // Timeout with a reference load and a read waiting behind the occasion
+    // Timeout, with a reference load and a read behind the armed occasion.
+    // Neither waits for an occasion that has not captured.
     decoys_on = 0;
     send_arm();
     wait_inbound();
     armed_at = in_last_time;
     send_ref_load(0, 0);
     send_read(REG_ID, ID_VALUE);
-    registers_before = register_count;
     expect_lost_report(0);
+    wait_registers();
+    if (lost_count != 0)
+      fail("the read behind a reference load was answered only after the timeout of an armed occasion");
     while (lost_count == 0 && $realtime < armed_at + 100_000)
       wait_host(1);
     lost_at = $realtime;
-    if (register_count != registers_before)
-      fail("the read behind the waiting reference load was answered before the timeout");
     // Armed for longer than two units, and at most one unit of counting granularity later
     if (lost_at < armed_at + 2048 * core_period || lost_at > armed_at + (3072 + 256) * core_period)
       fail($sformatf("LOST after %0d clk_core cycles with TIMEOUT 2", int'((lost_at - armed_at) / core_period)));
