@@ -288,7 +288,8 @@ module prp_tb;
 
     // The core stays on hold for 32 of its own cycles after its reset, and
     // the inbound port takes nothing while the logic behind it is on hold
-    if (rst_core_n && $realtime < core_release_time + HOLD_CYCLES * core_period && host_in_ready !== 1'b0)
+    if (rst_core_n && !core_in_reset_window_open() && $realtime < core_release_time + HOLD_CYCLES * core_period
+        && host_in_ready !== 1'b0)
       fail("host_in_ready is high within 32 clk_core cycles of rst_core_n ending");
     if (!core_in_reset_window_open() && core_in_reset && host_in_ready !== 1'b0)
       fail("host_in_ready is high while rst_core_n is asserted");
@@ -1619,7 +1620,49 @@ module prp_tb;
     read_status();
     wait_reports();
     $display("%0d zero words padded the RANGE report cut at full rate", padded);
+    short_core_resets();
     wake_resets(RESET_CORE_KIND);
+  endtask
+
+  // Core resets of one to three cycles early, midway and late in the first
+  // pass of a replay, which starts about 20 cycles after the capture ends.
+  // The ports show the RESET report and registers at their reset values, and
+  // the next occasion runs as usual.
+  task automatic short_core_resets();
+    realtime reset_at;
+    for (int width = 1; width <= 3; width++) begin
+      prepare(RESET_CORE_AFTER);
+      send_arm();
+      capture(RESET_CORE_AFTER);
+      reset_at = cap_end_time + (20 + 250 + 750 * (width - 1)) * core_period;
+      if (reset_at > $realtime)
+        wait_ns(reset_at - $realtime);
+      core_reset_assert();
+      wait_core(width - 1);
+      core_reset_release();
+
+      // A word offered before the host side learns of the reset would be lost
+      if (core_reset_time + 5 * HOST_PERIOD > $realtime)
+        wait_ns(core_reset_time + 5 * HOST_PERIOD - $realtime);
+      for (int address = 1; address <= 5; address++)
+        read_register(8'(address));
+      for (int index = 0; index < 4; index++)
+        read_register(REG_HYP_STEP0 + 8'(index));
+      read_status();
+      read_occasions();
+      wait_reports();
+    end
+
+    prepare(RESET_CORE_AFTER);
+    transmit_once();
+    send_arm();
+    capture(RESET_CORE_AFTER);
+    expect_occasion(RESET_CORE_AFTER, cap_start_index, 1);
+    wait_reports();
+    completed++;
+    read_status();
+    read_occasions();
+    wait_reports();
   endtask
 
   task automatic run_reset_host();
