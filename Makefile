@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := prp_corr prp
 
-.PHONY: all ci test cases check-cases model-test bench mutants early signoff ci-function floorplan-test wire-rc-test ci-early-prp \
+.PHONY: all ci test cases check-cases model-test bench probe-test mutants early signoff ci-function floorplan-test wire-rc-test ci-early-prp \
         $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
         $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) $(addprefix ci-function-,$(LEVELS))
 
@@ -38,6 +38,10 @@ bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$*.bench
+
+# Testbench runs that force signals inside the top, outside the sign-off bench
+probe-test:
+	bash tests/probe/run.sh
 
 mutants: $(addprefix mutants-,$(LEVELS))
 
@@ -95,4 +99,4 @@ wire-rc-test:
 ci-early-prp:
 	$(MAKE) early-prp VIEW_STAGE=4_cts
 
-ci test: model-test check-cases wire-rc-test ci-function early-prp_corr floorplan-test scan-sim-prp_corr scan-sim-test ci-early-prp
+ci test: model-test check-cases wire-rc-test probe-test ci-function early-prp_corr floorplan-test scan-sim-prp_corr scan-sim-test ci-early-prp

@@ -2204,6 +2204,128 @@ module prp_tb;
     check_burst(first, 3, $sformatf("a sample reset, the host taking reports %0d clk_core cycles later", delay));
   endtask
 
+`ifdef PRP_TB_PROBE
+  // rst_smp_n clears the Gray copy of the time base in many bits at once, and
+  // in silicon the core-side synchronizers can take a mix of old and new bits
+  // one cycle before the sample hold rises. No RTL simulation shows it, so we
+  // force such a mix and step a READ of TIME across the cycle that follows.
+  localparam logic [31:0] TIME_READ = 32'h0212_0000;
+
+  int probe_hold_edges = 0;
+  int probe_window_hits = 0;
+
+  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
+    logic [31:0] binary;
+    binary = gray;
+    for (int level = 0; level < 5; level++)
+      binary = binary ^ (binary >> (1 << level));
+    return binary;
+  endfunction
+
+  // Core edges from the fall of rst_smp_n to the one at which the hold is seen
+  task automatic probe_hold_latency();
+    smp_reset_assert();
+    probe_hold_edges = 0;
+    while (dut.u_timebase.core_hold !== 1'b1 && probe_hold_edges < 20) begin
+      @(posedge clk_core);
+      #0.1;
+      probe_hold_edges++;
+    end
+    if (dut.u_timebase.core_hold !== 1'b1)
+      fail("bench: the core-side sample hold did not rise after rst_smp_n");
+    $display("the core-side sample hold rises at the %0d clk_core edge after rst_smp_n falls", probe_hold_edges);
+    wait_smp(3);
+    smp_reset_release();
+  endtask
+
+  // Mixed Gray value in the cycle before the hold edge
+  task automatic probe_mixed_time(output bit loaded);
+    logic [31:0] gray;
+    logic [31:0] mixed;
+    repeat (probe_hold_edges - 1)
+      @(posedge clk_core);
+    #0.1;
+    gray = dut.u_timebase.time_gray_sync;
+    mixed = '0;
+    for (int index = 31; index >= 0; index--)
+      if (gray[index]) begin
+        mixed[index] = 1'b1;
+        break;
+      end
+    force dut.u_timebase.time_gray_sync = mixed;
+    @(posedge clk_core);
+    #0.1;
+
+    // The synchronizers now hold the cleared time base. The force is held at
+    // that value for a cycle, because a released net keeps the forced value
+    // until its driver changes.
+    force dut.u_timebase.time_gray_sync = '0;
+    if (dut.u_timebase.core_hold !== 1'b1)
+      fail("bench: the core-side sample hold did not rise at the measured edge");
+    loaded = dut.u_timebase.time_core == gray_to_binary(mixed);
+    #(core_period - 0.6);
+    if (loaded && dut.u_config.in_valid === 1'b1 && dut.u_config.in_word == TIME_READ)
+      probe_window_hits++;
+    @(posedge clk_core);
+    #0.1;
+    release dut.u_timebase.time_gray_sync;
+  endtask
+
+  task automatic probe_time_read(input realtime offset);
+    longint old_high;
+    longint new_high;
+    realtime transfer;
+    bit loaded;
+
+    // An armed occasion keeps the core awake while TIMEOUT counts, so that the
+    // time synchronizers are clocked at the hold edge. The time base stands
+    // well past a power of two, so that the mix reads far from both counts.
+    send_arm();
+    expect_lost_report(2);
+    lost++;
+    while (longint'(smp_edge) - smp_release_edge < 700)
+      wait_smp(1);
+    wait_inbound();
+    @(posedge clk_host);
+    transfer = $realtime + 6 * HOST_PERIOD;
+    expect_read(REG_TIME, 32'h0, 32'h0);
+    fork
+      begin
+        wait_host(5);
+        send_header(OP_READ, REG_TIME, 0);
+      end
+      begin
+        wait_ns(transfer + offset - $realtime);
+        rst_smp_n = 1'b0;
+        cap_active = 0;
+        cap_request = 0;
+        old_high = longint'(smp_edge) - smp_release_edge;
+        probe_mixed_time(loaded);
+      end
+    join
+    wait_smp(3);
+    smp_reset_release();
+    arms_pending = 0;
+    wait_registers();
+    new_high = longint'(smp_edge) - smp_release_edge;
+    if (!(longint'(register_value) >= old_high - 12 && longint'(register_value) <= old_high)
+        && !(longint'(register_value) <= new_high))
+      fail($sformatf("TIME read with rst_smp_n falling %0.1f ns after its transfer is %0d, neither %0d to %0d nor 0 to %0d",
+                     offset, register_value, old_high - 12, old_high, new_high));
+  endtask
+
+  task automatic run_time_reset_probe();
+    power_on();
+    probe_hold_latency();
+    for (int step = 0; step < 14; step++)
+      probe_time_read(6.0 + 3.0 * step);
+    wait_reports();
+    if (probe_window_hits == 0)
+      fail("bench: no READ of TIME reached the core in the cycle after the mixed time was loaded");
+    $display("%0d READs of TIME met the mixed time", probe_window_hits);
+  endtask
+`endif
+
   task automatic run_packets();
     logic [31:0] ones [$];
 
@@ -2316,6 +2438,9 @@ module prp_tb;
       "timeout": run_timeout();
       "packets": run_packets();
       "losses": run_losses();
+`ifdef PRP_TB_PROBE
+      "time_reset_probe": run_time_reset_probe();
+`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
     read_time();
