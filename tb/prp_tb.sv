@@ -2083,6 +2083,7 @@ module prp_tb;
     wait_inbound();
     for (int delay = 0; delay < 40; delay += 8)
       reset_burst(delay);
+    range_behind_losses();
     read_status();
     read_occasions();
     wait_reports();
@@ -2165,6 +2166,44 @@ module prp_tb;
       end
     if (seen != losses)
       fail($sformatf("%0d LOST reports after %s, expected %0d", seen, text, losses));
+  endtask
+
+  // A CANCEL loses two pending arms while the host holds the reports and the
+  // occasion captured ahead of them replays. Its RANGE report is queued after
+  // both losses and must leave after both LOST reports.
+  task automatic range_behind_losses();
+    int first;
+    int last_lost;
+    prepare(RESET_CORE_AFTER);
+    send_arm();
+    send_arm();
+    send_arm();
+    capture(RESET_CORE_AFTER);
+    expect_occasion(RESET_CORE_AFTER, cap_start_index, tx_valid);
+    out_mode = OUT_STALL;
+    for (int count = 0; count < 9; count++)
+      send_read(REG_ID, ID_VALUE);
+    send_cancel();
+    repeat (2)
+      expect_lost_report(1);
+    lost += 2;
+    first = report_order.size();
+    wait_inbound();
+    arms_pending = 0;
+    wait_core(occasion_peers(RESET_CORE_AFTER) * ((WINDOW_LAGS + LAGS - 1) / LAGS) * 2200 + 4000);
+    if (report_order.size() != first)
+      fail("bench: the host did not hold up the reports");
+    out_mode = OUT_ALWAYS;
+    wait_reports();
+    completed++;
+    check_burst(first, 2, "a CANCEL while the host held the reports");
+    last_lost = -1;
+    for (int index = first; index < report_order.size(); index++)
+      if (report_order[index] == OP_LOST)
+        last_lost = index;
+    for (int index = first; index < last_lost; index++)
+      if (report_order[index] == OP_RANGE)
+        fail("a RANGE report queued after two losses left ahead of one of their LOST reports");
   endtask
 
   // A sample reset loses a replaying occasion and two pending arms while a
