@@ -2069,6 +2069,9 @@ module prp_tb;
     cancel_behind_load(OP_PEER_LOAD);
     for (int arms = 1; arms <= 5; arms++)
       cancel_behind_arms(arms);
+
+    // The ARM beyond 255 pending arms is dropped and counted
+    cancel_behind_arms(256);
     read_occasions();
     wait_reports();
 
@@ -2110,13 +2113,16 @@ module prp_tb;
   // The READ ahead of the CANCEL is answered before its LOST reports
   task automatic cancel_behind_arms(input int arms);
     int lost_before;
+    int pending;
+    pending = arms > 255 ? 255 : arms;
     repeat (arms)
       send_arm();
+    bad_packets += arms - pending;
     read_status(1, 0, 0, ~(ST_BUSY | ST_REFS_LOCKED));
     send_cancel();
-    repeat (arms)
+    repeat (pending)
       expect_lost_report(1);
-    lost += arms;
+    lost += pending;
     lost_before = lost_count;
     wait_inbound(60_000);
     wait_reports(100_000);
