@@ -351,11 +351,14 @@ module prp_tb;
   logic [31:0] register_value = '0;
   realtime register_header_time = 0;
 
+  realtime last_range_time = 0;
+
   // LOST reports since the last RESET report, exact until a host reset drops some
   int lost_count_at_reset = 0;
   bit lost_tally_exact = 0;
+
+  // Opcodes of the report headers in the order taken
   logic [7:0] report_order [$];
-  realtime last_range_time = 0;
 
   // Report parser
   int      parse_remaining = 0;
@@ -2092,6 +2095,7 @@ module prp_tb;
     wait_reports();
   endtask
 
+  // Neither load waits for an armed occasion that has not captured
   task automatic cancel_behind_load(input logic [7:0] opcode);
     string name;
     name = opcode == OP_REF_LOAD ? "REF_LOAD" : "PEER_LOAD";
@@ -2118,7 +2122,7 @@ module prp_tb;
     repeat (arms)
       send_arm();
     bad_packets += arms - pending;
-    read_status(1, 0, 0, ~(ST_BUSY | ST_REFS_LOCKED));
+    read_status(1, 0, 0, ~ST_BUSY);
     send_cancel();
     repeat (pending)
       expect_lost_report(1);
