@@ -305,7 +305,10 @@ synchronizers in both domains and is not specified, so the host waits for
 side learns of a core reset two or three ``clk_host`` edges after
 ``rst_core_n`` falls. A host that takes a word in every cycle can therefore
 still receive up to four real words of a report after ``rst_core_n`` falls,
-the word already shown included, before the zero words begin.
+the word already shown included, before the zero words begin. In the same
+edges ``host_in_ready`` can still be high, and the words taken then are
+dropped with the rest of the cut packet, so the host sends again whatever it
+offered after ``rst_core_n`` fell.
 
 After ``rst_smp_n`` the sample-domain handshake keeps the capture unit on
 hold for at least 32 ``clk_smp`` cycles, and the hold ends within 64. After
