@@ -216,11 +216,13 @@ Reset alone         What the chip sees
 ``rst_smp_n``       The occasion in capture or replay is lost (LOST report,
                     reason 2), and the time base restarts with a new epoch.
 ``rst_core_n``      Every core unit and partition is cleared, so registers
-                    return to their reset values and references must be loaded
-                    again. An outbound report in progress is padded with zero
-                    words to its length, and a RESET report follows.
-``rst_host_n``      Reports not yet taken are dropped, and the core drops the
-                    rest of an inbound packet that was cut off.
+                    return to their reset values and references and peer state
+                    must be loaded again. An outbound report in progress is
+                    padded with zero words to its length, and a RESET report
+                    follows.
+``rst_host_n``      Reports begun and not yet taken are dropped, those not yet
+                    begun follow the handshake, and the core drops the rest of
+                    an inbound packet that was cut off.
 ==================  ===========================================================
 
 The interface specification, section "Resets", gives the full rules, which
