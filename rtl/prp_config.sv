@@ -759,8 +759,10 @@ module prp_config
       lost_runs_q <= lost_runs_next;
       lost_head_q <= lost_head_next;
       lost_pending_q <= lost_pending_q + {1'b0, lost_push_count_q} - {9'd0, lost_pop};
-      lost_run_reason_q <= lost_run_reason_next;
-      lost_run_count_q <= lost_run_count_next;
+      for (int entry = 0; entry < 4; entry++) begin
+        lost_run_reason_q[entry] <= lost_run_reason_next[entry];
+        lost_run_count_q[entry] <= lost_run_count_next[entry];
+      end
     end
   end
 

@@ -560,7 +560,8 @@ module prp_replay
   // at the fourth edge after it, so the partitions register it at the fifth.
   // The check runs on the ungated clock to catch a gate that closes mid-stream.
   // It starts five edges after a core reset, since the samples it looks back
-  // to are cleared by the reset.
+  // to are cleared by the reset. The hold-off is an OR term rather than an
+  // implication, which the four-state simulator cannot parse.
   logic core_in_reset;
   logic stream_read;
 
@@ -568,20 +569,20 @@ module prp_replay
   assign stream_read = clk_en_q && streaming_q;
 
   broadcast_latency: assert property (@(posedge core_clk) disable iff (core_in_reset)
-    !$past(core_in_reset, 1) && !$past(core_in_reset, 2) && !$past(core_in_reset, 3) &&
-    !$past(core_in_reset, 4) && !$past(core_in_reset, 5) |->
-    bc_valid == $past(stream_read, 5) &&
-    bc_first == $past(stream_read && sample_index_q == 11'd0, 5) &&
-    bc_last == $past(stream_read && sample_index_q == LAST_SAMPLE, 5));
+    $past(core_in_reset, 1) || $past(core_in_reset, 2) || $past(core_in_reset, 3) ||
+    $past(core_in_reset, 4) || $past(core_in_reset, 5) ||
+    (bc_valid == $past(stream_read, 5) &&
+     bc_first == $past(stream_read && sample_index_q == 11'd0, 5) &&
+     bc_last == $past(stream_read && sample_index_q == LAST_SAMPLE, 5)));
 
   broadcast_data: assert property (@(posedge core_clk) disable iff (core_in_reset)
-    !$past(core_in_reset, 1) && !$past(core_in_reset, 2) && !$past(core_in_reset, 3) &&
-    !$past(core_in_reset, 4) && !$past(core_in_reset, 5) |->
-    bc_sample == $past(read_tag_q.valid ?
-                       word_sample(read_tag_q.half ? cap_rd_data1 : cap_rd_data0, read_tag_q.sample_lane) :
-                       8'd0, 4) &&
-    bc_ref == $past(read_tag_q.ref_valid ?
-                    word_symbol(read_tag_q.ref_ram ? ref_ram_rdata1 : ref_ram_rdata0, read_tag_q.ref_lane) :
-                    2'd0, 4));
+    $past(core_in_reset, 1) || $past(core_in_reset, 2) || $past(core_in_reset, 3) ||
+    $past(core_in_reset, 4) || $past(core_in_reset, 5) ||
+    (bc_sample == $past(read_tag_q.valid ?
+                        word_sample(read_tag_q.half ? cap_rd_data1 : cap_rd_data0, read_tag_q.sample_lane) :
+                        8'd0, 4) &&
+     bc_ref == $past(read_tag_q.ref_valid ?
+                     word_symbol(read_tag_q.ref_ram ? ref_ram_rdata1 : ref_ram_rdata0, read_tag_q.ref_lane) :
+                     2'd0, 4)));
 
 endmodule
