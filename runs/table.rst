@@ -436,3 +436,47 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - not read
      - ``prp-rc-correlation.rst``
+   * - top RTL repairs, first run
+     - 4a8470e (partition of a624325), 8 threads
+     - prp
+     - global route, stopped on GRT-0116
+     - -0.594 (global route)
+     - -8.9
+     - not read
+     - overflow along the band's north edge after repair
+     - not run
+     - not read
+     - ``prp-rtl-repairs.rst``
+   * - LOST push registered, development
+     - 364c69f (partition of a624325), 8 threads
+     - prp
+     - sign-off: ``bench`` and ``gatesim`` failed on the bench of 364c69f, ``drc`` stopped
+     - +0.077
+     - 0.0
+     - +0.059 (fast)
+     - not read
+     - stopped
+     - 429,581
+     - ``prp-rtl-repairs.rst``
+   * - release 1.4
+     - 0ed2ec4, 8 threads
+     - prp_corr
+     - sign-off PASS
+     - +0.363
+     - 0.0
+     - +0.066 (fast)
+     - not read
+     - clean
+     - 290,641
+     - ``release-1.4.rst``
+   * - release 1.4
+     - 0ed2ec4, 8 threads
+     - prp
+     - sign-off PASS; own four-state check failed (Icarus could not read the RTL)
+     - +0.077
+     - 0.0
+     - +0.059 (fast)
+     - not read
+     - clean
+     - 429,581
+     - ``release-1.4.rst``

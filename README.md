@@ -24,60 +24,69 @@ signoff` from an empty build in a fresh clone beside the locked limits, then
 `make handoff` and `make integration-tables` on the same build, gave
 `SIGNOFF PASS prp_corr: 29 passed` and `SIGNOFF PASS prp: 30 passed` (the
 lock check passed at both levels), with every own script passing, in 174
-minutes ([runs/release-1.3.rst](runs/release-1.3.rst)). The table below is
-from that run. Releases 1.2 (3bbc799) and 1.1 (41f35a1) stay buildable from
-their commits.
+minutes ([runs/release-1.3.rst](runs/release-1.3.rst)). Releases 1.3, 1.2
+(3bbc799) and 1.1 (41f35a1) stay buildable from their commits.
 
-Release 1.4 is in preparation and has not had its clean run yet. Its
-changes take the top's setup margin back at its cause
-([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)). The
-platform's wire values, which every estimate before routing used, give
-Metal5 half the capacitance that the kit's extraction gives, so the top's
-decode nets on Metal5 grew 2.1 to 2.3 times once routed. Every estimating
-session of both levels now uses one set of wire values fitted to the kit's
-extraction (`make wire-rc-fit`), and the routed ECO times what it changes
-on global-route estimates instead of wire-load models, so that its rounds
-land within 0.007 to 0.064 ns of the extraction after routing (0.571 ns off
-in release 1.3). The top's last setup round repairs to 0.25 ns. The core
-free gate keeps its place in its fence and each fence has a head delay of
-its own (fifth review F2). On the development build (flow at 9eb4f5c with
-the setup round's output hold margin of 9d44182), sign-off read the top at
-setup +0.210 ns and hold +0.055 ns (release 1.3: +0.035 and +0.053) and the
-partition at +0.363 and +0.066 ns (+0.240 and +0.062), and the
-integration notes' tables are now all generated from one build.
+**Release 1.4 (0ed2ec4) is not signed off.** One `make -j2 signoff` from
+an empty build in a fresh clone beside the locked limits gave `SIGNOFF PASS
+prp_corr: 29 passed` and `SIGNOFF PASS prp: 30 passed` (the lock check
+passed at both levels), and every own script passed but one: the top's
+four-state simulation, because Icarus could not read two statements of the
+top's new RTL ([runs/release-1.4.rst](runs/release-1.4.rst)). 23a4349
+rewrites them without changing the logic: the four-state simulation of the
+top passes there, and the flow's synthesis gives the same netlist apart
+from source-line attributes, but no layout run has been made at that
+commit. The table below is from the release 1.4 run. Release 1.4 carries
+the wire values fitted to the kit's extraction and the routed ECO on
+global-route estimates ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)),
+the free gate held in its fence (fifth review F2), and the repairs of four
+faults in the top's RTL ([runs/prp-rtl-repairs.rst](runs/prp-rtl-repairs.rst)).
+Its figures against release 1.3 are in
+[runs/recovery-1.4-figures.rst](runs/recovery-1.4-figures.rst), and the
+integration notes' tables in [doc/tables/](doc/tables/) are from its build.
 
 ![Routed top prp](runs/prp_routed.png)
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | release 1.3, sign-off `bench` |
-| occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.3, sign-off `bench` (top) |
-| lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,839 final cells) | release 1.3; `runs/prp_corr-place-lags24.rst` |
+| pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | release 1.4, sign-off `bench` |
+| occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.4, sign-off `bench` (top) |
+| lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,847 final cells) | release 1.4; `runs/prp_corr-place-lags24.rst` |
 | planned sizes | about 16,000 and 13,000 cells | partition 17,572 synthesized, 18,698 placed; top 15,620 and 17,319; whole processor 85,908 and 92,111 | [doc/plan.rst](doc/plan.rst) "Sizing" |
-| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.240 ns, hold +0.062 ns, 21.69 mW | release 1.3 (55443bd) |
-| top sign-off | `SIGNOFF PASS` | PASS: setup +0.035 ns, hold +0.053 ns, 101.76 mW | release 1.3 (55443bd) |
-| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.074 to 3.684 ns (slow); partition 1.565 to 2.127 ns | release 1.3, `scripts/check_clocks.tcl` |
-| skew per domain, both modes | 0.7 ns | partition 0.562; top core flat 0.609, sample 0.297, host 0.384, scan flat 0.625 ns (slow) | release 1.3, `scripts/check_clocks.tcl` |
-| hold-buffer area | under 10% a level | partition 2.38%, top 2.13% | release 1.3, `scripts/check_hold_buffers.tcl` |
-| hold closure by class | met in both modes | met in every class at both levels | release 1.3, [runs/hold-closure.rst](runs/hold-closure.rst) |
-| standard-cell idle power | at most 15% of full load | top 11.2%, partition 5.1%, whole processor 5.5% | release 1.3, `scripts/idle_power` (strict) |
-| static IR drop | 1.25% a level | top 0.30%, partition 0.10% | release 1.3, sign-off `ir` |
-| DRC, LVS, antenna | clean | clean at both levels | release 1.3, sign-off |
-| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.3, `scripts/check_outline.tcl` |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.363 ns, hold +0.066 ns, 21.60 mW | release 1.4 (0ed2ec4) |
+| top sign-off | `SIGNOFF PASS` | PASS: setup +0.077 ns, hold +0.059 ns, 102.33 mW | release 1.4 (0ed2ec4) |
+| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.606 to 3.897 ns (slow); partition 1.562 to 1.734 ns | release 1.4, `scripts/check_clocks.tcl` |
+| skew per domain, both modes | 0.7 ns | partition 0.172; top core flat 0.291, sample 0.386, host 0.318, scan flat 0.586 ns (slow) | release 1.4, `scripts/check_clocks.tcl` |
+| hold-buffer area | under 10% a level | partition 2.48%, top 1.97% | release 1.4, `scripts/check_hold_buffers.tcl` |
+| hold closure by class | met in both modes | met in every class at both levels | release 1.4, `make hold-closure` ([runs/hold-closure.rst](runs/hold-closure.rst) holds release 1.3's record) |
+| standard-cell idle power | at most 15% of full load | top 11.15%, partition 4.9%, whole processor 5.35% | release 1.4, `scripts/idle_power` (strict) |
+| static IR drop | 1.25% a level | top 0.19%, partition 0.09% | release 1.4, sign-off `ir` |
+| DRC, LVS, antenna | clean | clean at both levels | release 1.4, sign-off |
+| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.4, `scripts/check_outline.tcl` |
 | utilization | partition 52%, top 50% (-2/+6) | partition 53.5%, top 51.9% (placed) | release 1.2 build, `make check-floorplan-*` run on it after its sign-off |
-| mutants and coverage | sign-off bars | pass at both levels at the default draw | release 1.3, sign-off |
-| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.3, `scripts/scan_shift_sim` |
-| four-state reset | no unknown control output | pass at both levels | release 1.3, `scripts/four_state_sim` |
-| flat timing across the hierarchy | met | met in both modes at both corners | release 1.3, `scripts/flat_timing.tcl` |
-| hand-off views | build from the Makefile | both levels; top models within 0.0064 ns of its routed timing | release 1.3, `make handoff` |
+| mutants and coverage | sign-off bars | pass at both levels at the default draw | release 1.4, sign-off |
+| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.4, `scripts/scan_shift_sim` |
+| four-state reset | no unknown control output | partition pass; top **failed** in release 1.4 (Icarus could not read its RTL); top pass on the RTL of 23a4349 (1,041 checks), outside a release run | release 1.4 and 23a4349, `scripts/four_state_sim` |
+| flat timing across the hierarchy | met | met in both modes at both corners | release 1.4, `scripts/flat_timing.tcl` |
+| hand-off views | build from the Makefile | both levels; top models within 0.0171 ns of its routed timing | release 1.4, `make handoff` |
 
 ### RTL
 
-The RTL was frozen at 0bc22cf and changed once since, at b6a14e9, to add
-the wake gates that the idle-power analysis called for; the change of the
-clocking plan was reviewed before the RTL took it (third review in
-[doc/design_review.rst](doc/design_review.rst)). The outline is the one
-fixed at the freeze.
+The RTL was frozen at 0bc22cf and changed at b6a14e9, to add the wake
+gates that the idle-power analysis called for; the change of the clocking
+plan was reviewed before the RTL took it (third review in
+[doc/design_review.rst](doc/design_review.rst)). It changed again at
+77cd030 and 364c69f, in the top's own units only, to mend four faults
+against [doc/interface.rst](doc/interface.rst): no inbound packet waits for
+a capture any more, so a CANCEL or READ behind an armed occasion always
+acts whatever TIMEOUT holds; LOST reports keep their place ahead of any
+later REGISTER or RANGE report; a READ of TIME waits out the sample hold
+of a sample reset; and the replay's broadcast assertions hold off for five
+core edges after a core reset. Each has a bench test that fails on the RTL
+before the mend ([runs/prp-rtl-repairs.rst](runs/prp-rtl-repairs.rst)).
+The partition's RTL did not change. The top is laid out anew for the
+repairs, since no earlier layout carries an ECO or a metal patch. The
+outline is the one fixed at the freeze.
 
 ### Closed
 
@@ -89,7 +98,9 @@ fixed at the freeze.
 - Constraints of both levels in both modes, each exception with its reason.
 - Both levels through the whole flow to GDS from an empty build, with
   `SIGNOFF PASS` at both levels in release 1.3 from one run at one commit,
-  the lock check included, and every own check passing.
+  the lock check included, and every own check passing; release 1.4's run
+  (0ed2ec4) gave `SIGNOFF PASS` at both levels again, with every own check
+  but the top's four-state simulation passing.
 - Leaf balance as one sized delay per group of early loads, and partition
   port budgets derived from it, with before-and-after figures of each level
   and the processor in [runs/recovery-1.2.rst](runs/recovery-1.2.rst).
@@ -105,7 +116,7 @@ fixed at the freeze.
   ([runs/prp-eco-routed.rst](runs/prp-eco-routed.rst)).
 - Hand-off views of both levels from `make handoff`, and integration notes
   in [doc/integration.rst](doc/integration.rst), whose build-figure tables
-  `make integration-tables` generated from release 1.3's build.
+  `make integration-tables` generated from release 1.4's build.
 - The correlation of the global-route estimate with the routed extraction
   on both levels' worst paths, and its cause (the platform's Metal5
   capacitance at half the extraction's, no corner factor), with one set
@@ -113,20 +124,64 @@ fixed at the freeze.
   (`flow/wire_rc.tcl`, `make wire-rc-fit`, tested by `make wire-rc-test`)
   ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)).
 - The routed ECO times what it changes on global-route estimates and logs
-  each round's prediction beside the extraction; the top's setup on the
-  development build is +0.210 ns at sign-off (target +0.15 ns).
+  each round's prediction beside the extraction, and falls back to
+  placement estimates when the repair stops with RSZ-0074: in release 1.4
+  the top's two functional rounds and its setup round took that fallback
+  and every round routed clean.
 - The core free gate keeps its place in its fence, and no balance cell
   drives both fences (fifth review F2); the sixth review's findings and
   their answers are in [doc/design_review.rst](doc/design_review.rst).
+- Four faults of the top's RTL against the interface specification
+  mended, each with a bench test that fails on the RTL before the mend: a
+  packet that waited for a capture and blocked the CANCEL behind it, a
+  REGISTER report between the LOST reports of one burst, a READ of TIME
+  against a mixed Gray time base at a sample reset (`make probe-test`,
+  outside sign-off's bench), and the broadcast assertions after a short
+  core reset ([runs/prp-rtl-repairs.rst](runs/prp-rtl-repairs.rst)).
+- The interface specification and integration notes corrected where they
+  promised more than the design does (the sample hold after a core reset,
+  the clock gates' quiet count, the four-state check) and completed where
+  verification had to guess.
+- The top's idle share did not rise: 11.15% of full load in release 1.4
+  against 11.19% in release 1.3 (but see the open item on idle power).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at 6e18aed, the commit of the release 1.3 record (665 s), and
-  again at 0ec8a90 with the wire value test (about 650 s).
+  empty HOME at 23a4349 (748 s).
 
 ### Open
 
-- Release 1.4 has not had its clean run: release 1.3 stays the last
-  signed-off release until one `make signoff` from an empty build passes
-  at the release commit.
+- Release 1.4 is not signed off: its run at 0ed2ec4 failed the top's
+  four-state simulation, which Icarus could not read (an implication in a
+  concurrent assertion, a whole unpacked array copied). 23a4349 rewrites
+  the two statements with the same logic and the check passes there, but
+  the next release run, one `make signoff` from an empty build at 23a4349
+  or later, has not been made; release 1.3 stays the last signed-off
+  release. Until then the layout and sign-off figures are those of 0ed2ec4,
+  whose synthesized top differs from 23a4349's only in source-line
+  attributes.
+- The top's idle power rose from 1.468 to 1.562 mW (plan budget 1.52 mW),
+  and three budget lines are over: the partitions' clock feed with a head
+  delay for each fence (0.220 against 0.18 mW), the core free branch (0.517
+  against 0.51) and the delay, balance and logic line (0.259 against 0.25).
+  The share held only because full load rose too (13.12 to 14.01 mW).
+  Holding the free gate in its fence with a head delay for each fence
+  (sixth review F3) and the two `sg13g2_buf_16` trunk buffers to the
+  partition pins carry most of the feed line.
+- The top's sign-off setup is +0.077 ns in release 1.4, below the 0.15 ns
+  that its last routed round aims at: that round predicted +0.242 ns and
+  the extraction gave +0.077 ns (error -0.165 ns), on the configuration
+  decode into `u_config/cap_cfg_data`.
+- Weaknesses found while mending the top's RTL and not covered by a test:
+  a RANGE report is ordered against LOST reports by the cycle in which the
+  report unit first sees it, which can lag its event by up to two cycles
+  while the report unit's clock is stopped, so a loss in that gap can leave
+  ahead of it; no test places a RANGE report before a loss and checks that
+  it leaves first; in the timeout run the check that a cancel before the
+  capture leaves nothing armed holds now only because the 129-word load
+  behind it takes longer than the cancel. The epoch, which counts the
+  core's sample holds, could in silicon count one extra at the end of a
+  core-initiated handshake if the falling acknowledge and the rising
+  request resolve a cycle apart in their synchronizers; RTL simulation
+  cannot show it.
 - The corrected estimate still misses its aim of 0.1 ns against the routed
   extraction on the worst paths. On the development build the top's 200
   worst paths read 0.238 ns worse estimated than extracted at the median
@@ -149,19 +204,11 @@ fixed at the freeze.
   routed ECO then stopped on a crash of OpenROAD's `repair_timing`
   (signal 11) after its last pass, so the run gave no finished figure. The
   fence is not kept.
-- The new routed ECO is not yet robust. Besides that crash, a run with
-  small-cell fence delays (``f3``, not kept) stopped with RSZ-0074 in the
-  repair, which now falls back to placement estimates (ed93a0a), and then
-  crashed in detailed routing's pin access, which went away once the
-  session ran no pin access of its own (0fc6c55). The development build,
-  whose flow the release uses up to these two fixes, ran clean, and the
-  fixed flow has been run only on that one round of ``f3``.
-- The top's idle share rose from 11.2% to 11.3% of full load on the
-  development build (1.512 of 13.392 mW), against the job's bar that it
-  does not rise. Holding the free gate in its fence with a head delay for
-  each fence costs 0.010 mW more than release 1.3's single delay (sixth
-  review F3), and the two last trunk buffers to the partition pins stay
-  `sg13g2_buf_16`. The partition fell to 4.9% and the processor to 5.3%.
+- The routed ECO's crash in `repair_timing` (signal 11) in ``exp3`` has no
+  fix. Its two other faults have one each: the fallback to placement
+  estimates after RSZ-0074 (ed93a0a), which release 1.4 took in three of
+  the top's rounds, and no pin access run of its own (0fc6c55), after
+  which the pin-access crash of ``f3`` has not come back.
 - The reset links' request counts (10 registers, about 0.05 mW) could stop
   in idle only with an RTL change, which has not been made.
 - The top's SRAM input hold class took 280 hold cells in release 1.3 (129
@@ -183,6 +230,9 @@ fixed at the freeze.
   the idle-power figure.
 - The flow's own drop analysis at the top is skipped; sign-off's grid and IR
   checks judge the top.
+- Release 1.4's recovery figures read their "before" column from
+  release 1.3's report ([runs/recovery-1.3-figures.rst](runs/recovery-1.3-figures.rst)),
+  since release 1.3's build is no longer at hand.
 - Release 1.2's recovery record's "before" column is release 1.1's build as the same
   script read it before 3bbc799; that build is no longer at hand, so the
   column is read from the report that the script wrote then
@@ -199,7 +249,8 @@ and the machine's `signoff` command, which is the sign-off. Only a
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: model tests, generated cases, bench, mutants and coverage at both levels, the partition through global placement with its gate and early check, the floorplan and scan tests, and the top's early check |
+| `make test` | the CI set: model tests, generated cases, the wire value and probe tests, bench, mutants and coverage at both levels, the partition through global placement with its gate and early check, the floorplan and scan tests, and the top's early check |
+| `make probe-test` | the top bench's runs that force signals inside the design, which sign-off's bench rules exclude (a READ of TIME against a mixed Gray time base at a sample reset), built with Verilator outside sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place-prp_corr`, `make final-prp_corr`, `make final-prp` | the flow by stage and level (see `flow/flow.mk`) |
 | `make checks CHECK_STAGE=6_final` | the project's own checks on the routed databases (see `scripts/checks.mk`) |
