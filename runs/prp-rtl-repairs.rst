@@ -123,5 +123,12 @@ unpacked array. 23a4349 writes the assertions' hold-off as an OR term and
 the queue's registers entry by entry. The top's four-state simulation then
 passes (1,041 checks, no unknown), the bench's eleven runs pass, and the
 flow's synthesis gives a netlist (``1_2_yosys.v``) equal to 0ed2ec4's once
-the source-line attributes are removed. No layout run has been made at
-23a4349.
+the source-line attributes are removed.
+
+The top's flow was then run at 680c3f9 (the RTL of 23a4349) in a clone of
+its own, on a copy of the release build's partition, whose stages make kept
+since their inputs are unchanged. Every stage's database written as DEF
+equals the release build's (``write_def`` of ``5_1_grt``, ``5_3_fillcell``,
+``5_5_eco`` and ``6_final``, compared byte for byte), and ``6_final.gds`` has
+the same size and differs only in the date fields of its BGNLIB record and
+414 BGNSTR records. Sign-off and the own checks were not run on this layout.

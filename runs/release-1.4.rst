@@ -94,8 +94,11 @@ used at 0ed2ec4, nor, once past it, the copy of a whole unpacked array in
 the LOST queue. 23a4349 writes both without them. On that commit the
 four-state simulation of the top passes (1,041 checks, no unknown), the
 bench passes, CI passed, and the flow's synthesis gives a netlist equal to
-0ed2ec4's apart from its source-line attributes, but the layout and
-sign-off have not been run there.
+0ed2ec4's apart from its source-line attributes. A run of the top's flow
+at 680c3f9 (the RTL of 23a4349) on this build's partition gave the same
+final database (DEF equal byte for byte, GDS equal but for its date
+records); sign-off and the own checks were not run on it
+(``runs/prp-rtl-repairs.rst``).
 
 Idle breakdown of the top (``checks/prp/idle_breakdown_6_final.log``):
 

@@ -480,3 +480,14 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - clean
      - 429,581
      - ``release-1.4.rst``
+   * - top flow on the RTL of 23a4349, layout comparison
+     - 680c3f9 (partition copied from release 1.4's build), 8 threads
+     - prp
+     - GDS; sign-off not run
+     - not read (same DEF as release 1.4)
+     - not read
+     - not read
+     - 0
+     - not run
+     - 429,581 (same DEF)
+     - ``prp-rtl-repairs.rst``

@@ -35,8 +35,12 @@ four-state simulation, because Icarus could not read two statements of the
 top's new RTL ([runs/release-1.4.rst](runs/release-1.4.rst)). 23a4349
 rewrites them without changing the logic: the four-state simulation of the
 top passes there, and the flow's synthesis gives the same netlist apart
-from source-line attributes, but no layout run has been made at that
-commit. The table below is from the release 1.4 run. Release 1.4 carries
+from source-line attributes. The top's flow was run once more at 680c3f9
+(RTL of 23a4349), on the release build's partition: its final database
+written as DEF equals the release's byte for byte, and its GDS differs only
+in the stream's date records (BGNLIB, BGNSTR). Sign-off and the own checks
+were not run on that layout, and no `make signoff` from an empty build has
+been made at 23a4349 or later. The table below is from the release 1.4 run. Release 1.4 carries
 the wire values fitted to the kit's extraction and the routed ECO on
 global-route estimates ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)),
 the free gate held in its fence (fifth review F2), and the repairs of four
@@ -145,7 +149,7 @@ outline is the one fixed at the freeze.
 - The top's idle share did not rise: 11.15% of full load in release 1.4
   against 11.19% in release 1.3 (but see the open item on idle power).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at 23a4349 (748 s).
+  empty HOME at 23a4349 (748 s) and at 680c3f9 (677 s).
 
 ### Open
 
@@ -155,9 +159,10 @@ outline is the one fixed at the freeze.
   the two statements with the same logic and the check passes there, but
   the next release run, one `make signoff` from an empty build at 23a4349
   or later, has not been made; release 1.3 stays the last signed-off
-  release. Until then the layout and sign-off figures are those of 0ed2ec4,
-  whose synthesized top differs from 23a4349's only in source-line
-  attributes.
+  release. Until then the layout and sign-off figures are those of 0ed2ec4.
+  The top's flow at 680c3f9 rebuilt the same layout (DEF equal, GDS equal
+  but for its date records), so the next run is expected to reproduce
+  release 1.4's figures; that is not yet shown by a run.
 - The top's idle power rose from 1.468 to 1.562 mW (plan budget 1.52 mW),
   and three budget lines are over: the partitions' clock feed with a head
   delay for each fence (0.220 against 0.18 mW), the core free branch (0.517
