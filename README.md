@@ -80,7 +80,8 @@ The RTL was frozen at 0bc22cf and changed at b6a14e9, to add the wake
 gates that the idle-power analysis called for; the change of the clocking
 plan was reviewed before the RTL took it (third review in
 [doc/design_review.rst](doc/design_review.rst)). It changed again at
-77cd030 and 364c69f, in the top's own units only, to mend four faults
+77cd030, 364c69f and 23a4349 (the last without a change of logic), in the
+top's own units only, to mend four faults
 against [doc/interface.rst](doc/interface.rst): no inbound packet waits for
 a capture any more, so a CANCEL or READ behind an armed occasion always
 acts whatever TIMEOUT holds; LOST reports keep their place ahead of any
