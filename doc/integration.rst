@@ -16,9 +16,8 @@ A release build is one ``make signoff`` from an empty build, then ``make
 handoff`` and ``make integration-tables`` on the same build, and its record
 in ``runs/`` gives the run. The tables that hold no build figure give
 constraints, behaviour at the ports and script settings, and are written by
-hand. Release 1.4, whose build the generated tables come from, passed
-sign-off at both levels but not the top's four-state simulation, which
-could not read two statements of its RTL, so it is not signed off.
+hand. Release 1.4.1, whose build the generated tables come from, is signed
+off: sign-off passed at both levels and every own script passed.
 
 .. include:: tables/build.rst
 

@@ -131,4 +131,7 @@ since their inputs are unchanged. Every stage's database written as DEF
 equals the release build's (``write_def`` of ``5_1_grt``, ``5_3_fillcell``,
 ``5_5_eco`` and ``6_final``, compared byte for byte), and ``6_final.gds`` has
 the same size and differs only in the date fields of its BGNLIB record and
-414 BGNSTR records. Sign-off and the own checks were not run on this layout.
+414 BGNSTR records. Sign-off and the own checks were not run on this layout;
+they were run in release 1.4.1 (``runs/release-1.4.1.rst``), one ``make
+signoff`` from an empty build at 9c404bd, which passed at both levels with
+every own script and built the same databases again.

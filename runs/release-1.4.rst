@@ -14,8 +14,9 @@ head delay for each fence, and the repairs of four faults in the top's RTL
 **The release is not signed off.** Sign-off passed at both levels and every
 own script passed but one: the four-state simulation (Icarus) could not
 read the top's RTL at 0ed2ec4. 23a4349 rewrites the two statements that it
-stopped on without changing the logic, but no layout run has been made at
-that commit.
+stopped on without changing the logic; release 1.4.1
+(``runs/release-1.4.1.rst``) is the clean run of that RTL, at 9c404bd, and
+it is signed off.
 
 The run
 -------
@@ -122,7 +123,7 @@ cells with the logic.
 What was not done
 -----------------
 
-The release is not signed off, as above: the next run is one ``make
-signoff`` from an empty build at 23a4349 or later. The routed ECO's last
+The release is not signed off, as above; release 1.4.1 is its clean run at
+9c404bd, signed off with the same figures. The routed ECO's last
 setup round still predicts more slack than the extraction gives (0.165 ns
 here). The idle power rose against release 1.3, as above.

@@ -491,3 +491,25 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - not run
      - 429,581 (same DEF)
      - ``prp-rtl-repairs.rst``
+   * - release 1.4.1
+     - 9c404bd, 8 threads
+     - prp_corr
+     - sign-off PASS
+     - +0.363
+     - 0.0
+     - +0.066 (fast)
+     - not read
+     - clean
+     - 290,641
+     - ``release-1.4.1.rst``
+   * - release 1.4.1
+     - 9c404bd, 8 threads
+     - prp
+     - sign-off PASS; every own check passed
+     - +0.077
+     - 0.0
+     - +0.059 (fast)
+     - not read
+     - clean
+     - 429,581
+     - ``release-1.4.1.rst``

@@ -19,60 +19,62 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Release 1.3 (55443bd) is the last signed-off release.** One `make -j2
-signoff` from an empty build in a fresh clone beside the locked limits, then
-`make handoff` and `make integration-tables` on the same build, gave
-`SIGNOFF PASS prp_corr: 29 passed` and `SIGNOFF PASS prp: 30 passed` (the
-lock check passed at both levels), with every own script passing, in 174
-minutes ([runs/release-1.3.rst](runs/release-1.3.rst)). Releases 1.3, 1.2
-(3bbc799) and 1.1 (41f35a1) stay buildable from their commits.
-
-**Release 1.4 (0ed2ec4) is not signed off.** One `make -j2 signoff` from
-an empty build in a fresh clone beside the locked limits gave `SIGNOFF PASS
+**Release 1.4.1 (9c404bd) is signed off.** One `make -j2 signoff` from an
+empty build in a fresh clone beside the locked limits, then `make handoff`
+and `make integration-tables` on the same build, gave `SIGNOFF PASS
 prp_corr: 29 passed` and `SIGNOFF PASS prp: 30 passed` (the lock check
-passed at both levels), and every own script passed but one: the top's
-four-state simulation, because Icarus could not read two statements of the
-top's new RTL ([runs/release-1.4.rst](runs/release-1.4.rst)). 23a4349
-rewrites them without changing the logic: the four-state simulation of the
-top passes there, and the flow's synthesis gives the same netlist apart
-from source-line attributes. The top's flow was run once more at 680c3f9
-(RTL of 23a4349), on the release build's partition: its final database
-written as DEF equals the release's byte for byte, and its GDS differs only
-in the stream's date records (BGNLIB, BGNSTR). Sign-off and the own checks
-were not run on that layout, and no `make signoff` from an empty build has
-been made at 23a4349 or later. The table below is from the release 1.4 run. Release 1.4 carries
-the wire values fitted to the kit's extraction and the routed ECO on
-global-route estimates ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)),
-the free gate held in its fence (fifth review F2), and the repairs of four
-faults in the top's RTL ([runs/prp-rtl-repairs.rst](runs/prp-rtl-repairs.rst)).
-Its figures against release 1.3 are in
-[runs/recovery-1.4-figures.rst](runs/recovery-1.4-figures.rst), and the
-integration notes' tables in [doc/tables/](doc/tables/) are from its build.
+passed at both levels), with every own script passing, the top's four-state
+simulation among them, in 135 minutes
+([runs/release-1.4.1.rst](runs/release-1.4.1.rst)). Its design is release
+1.4's: the RTL of 23a4349, which writes two statements of release 1.4's
+top RTL (0ed2ec4) in a form that Icarus reads, with the same logic. Its
+final databases equal release 1.4's byte for byte and every figure is the
+same ([runs/recovery-1.4.1-figures.rst](runs/recovery-1.4.1-figures.rst)).
+The table below, the pictures and the integration notes' tables in
+[doc/tables/](doc/tables/) are from its build.
+
+Release 1.4.1 carries, against release 1.3, the wire values fitted to the
+kit's extraction and the routed ECO on global-route estimates
+([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)), the free
+gate held in its fence (fifth review F2), and the repairs of four faults
+in the top's RTL ([runs/prp-rtl-repairs.rst](runs/prp-rtl-repairs.rst));
+its figures against release 1.3 are those of release 1.4 in
+[runs/recovery-1.4-figures.rst](runs/recovery-1.4-figures.rst). Release
+1.4's own run (0ed2ec4, [runs/release-1.4.rst](runs/release-1.4.rst))
+passed sign-off but not the top's four-state simulation, which could not
+read its RTL, so it is not signed off. Releases 1.3 (55443bd), 1.2
+(3bbc799) and 1.1 (41f35a1) were signed off and stay buildable from their
+commits.
+
+The layout of both levels is made by the flow alone: the routed ECO
+(`flow/eco_routed.tcl`) is a scripted stage that runs in every build, and
+no hand ECO or metal patch has been made on any layout, so the tree holds
+no ECO or metal-change script outside the flow.
 
 ![Routed top prp](runs/prp_routed.png)
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | release 1.4, sign-off `bench` |
-| occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.4, sign-off `bench` (top) |
-| lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,847 final cells) | release 1.4; `runs/prp_corr-place-lags24.rst` |
+| pass cycles | at most 2,200 | 2,086 (top bench), 2,078 (partition bench) | release 1.4.1, sign-off `bench` |
+| occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.4.1, sign-off `bench` (top) |
+| lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,847 final cells) | release 1.4.1; `runs/prp_corr-place-lags24.rst` |
 | planned sizes | about 16,000 and 13,000 cells | partition 17,572 synthesized, 18,698 placed; top 15,620 and 17,319; whole processor 85,908 and 92,111 | [doc/plan.rst](doc/plan.rst) "Sizing" |
-| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.363 ns, hold +0.066 ns, 21.60 mW | release 1.4 (0ed2ec4) |
-| top sign-off | `SIGNOFF PASS` | PASS: setup +0.077 ns, hold +0.059 ns, 102.33 mW | release 1.4 (0ed2ec4) |
-| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.606 to 3.897 ns (slow); partition 1.562 to 1.734 ns | release 1.4, `scripts/check_clocks.tcl` |
-| skew per domain, both modes | 0.7 ns | partition 0.172; top core flat 0.291, sample 0.386, host 0.318, scan flat 0.586 ns (slow) | release 1.4, `scripts/check_clocks.tcl` |
-| hold-buffer area | under 10% a level | partition 2.48%, top 1.97% | release 1.4, `scripts/check_hold_buffers.tcl` |
-| hold closure by class | met in both modes | met in every class at both levels | release 1.4, `make hold-closure` ([runs/hold-closure.rst](runs/hold-closure.rst) holds release 1.3's record) |
-| standard-cell idle power | at most 15% of full load | top 11.15%, partition 4.9%, whole processor 5.35% | release 1.4, `scripts/idle_power` (strict) |
-| static IR drop | 1.25% a level | top 0.19%, partition 0.09% | release 1.4, sign-off `ir` |
-| DRC, LVS, antenna | clean | clean at both levels | release 1.4, sign-off |
-| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.4, `scripts/check_outline.tcl` |
-| utilization | partition 52%, top 50% (-2/+6) | partition 53.5%, top 51.9% (placed) | release 1.2 build, `make check-floorplan-*` run on it after its sign-off |
-| mutants and coverage | sign-off bars | pass at both levels at the default draw | release 1.4, sign-off |
-| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.4, `scripts/scan_shift_sim` |
-| four-state reset | no unknown control output | partition pass; top **failed** in release 1.4 (Icarus could not read its RTL); top pass on the RTL of 23a4349 (1,041 checks), outside a release run | release 1.4 and 23a4349, `scripts/four_state_sim` |
-| flat timing across the hierarchy | met | met in both modes at both corners | release 1.4, `scripts/flat_timing.tcl` |
-| hand-off views | build from the Makefile | both levels; top models within 0.0171 ns of its routed timing | release 1.4, `make handoff` |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.363 ns, hold +0.066 ns, 21.60 mW | release 1.4.1 (9c404bd) |
+| top sign-off | `SIGNOFF PASS` | PASS: setup +0.077 ns, hold +0.059 ns, 102.33 mW | release 1.4.1 (9c404bd) |
+| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.606 to 3.897 ns (slow); partition 1.562 to 1.734 ns | release 1.4.1, `scripts/check_clocks.tcl` |
+| skew per domain, both modes | 0.7 ns | partition 0.172; top core flat 0.291, sample 0.386, host 0.318, scan flat 0.586 ns (slow) | release 1.4.1, `scripts/check_clocks.tcl` |
+| hold-buffer area | under 10% a level | partition 2.48%, top 1.97% | release 1.4.1, `scripts/check_hold_buffers.tcl` |
+| hold closure by class | met in both modes | met in every class at both levels | release 1.4.1, `make hold-closure` ([runs/hold-closure.rst](runs/hold-closure.rst) holds release 1.3's record) |
+| standard-cell idle power | at most 15% of full load | top 11.15%, partition 4.9%, whole processor 5.35% | release 1.4.1, `scripts/idle_power` (strict) |
+| static IR drop | 1.25% a level | top 0.19%, partition 0.09% | release 1.4.1, sign-off `ir` |
+| DRC, LVS, antenna | clean | clean at both levels | release 1.4.1, sign-off |
+| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.4.1, `scripts/check_outline.tcl` |
+| utilization | partition 52%, top 50% (-2/+6) | partition 53.5%, top 52.9% (placed) | release 1.4.1 build, `make check-floorplan-prp_corr check-floorplan-prp` run on it after its sign-off |
+| mutants and coverage | sign-off bars | pass at both levels at the default draw | release 1.4.1, sign-off |
+| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.4.1, `scripts/scan_shift_sim` |
+| four-state reset | no unknown control output | partition pass (2,000 checks), top pass (1,041 checks), no unknown | release 1.4.1, `scripts/four_state_sim` |
+| flat timing across the hierarchy | met | met in both modes at both corners | release 1.4.1, `scripts/flat_timing.tcl` |
+| hand-off views | build from the Makefile | both levels; top models within 0.0171 ns of its routed timing | release 1.4.1, `make handoff` |
 
 ### RTL
 
@@ -90,7 +92,7 @@ of a sample reset; and the replay's broadcast assertions hold off for five
 core edges after a core reset. Each has a bench test that fails on the RTL
 before the mend ([runs/prp-rtl-repairs.rst](runs/prp-rtl-repairs.rst)).
 The partition's RTL did not change. The top is laid out anew for the
-repairs, since no earlier layout carries an ECO or a metal patch. The
+repairs. The
 outline is the one fixed at the freeze.
 
 ### Closed
@@ -102,10 +104,9 @@ outline is the one fixed at the freeze.
   default draw.
 - Constraints of both levels in both modes, each exception with its reason.
 - Both levels through the whole flow to GDS from an empty build, with
-  `SIGNOFF PASS` at both levels in release 1.3 from one run at one commit,
-  the lock check included, and every own check passing; release 1.4's run
-  (0ed2ec4) gave `SIGNOFF PASS` at both levels again, with every own check
-  but the top's four-state simulation passing.
+  `SIGNOFF PASS` at both levels from one run at one commit, the lock
+  check included, and every own check passing: release 1.4.1 (9c404bd),
+  with the repaired top RTL, as releases 1.3, 1.2 and 1.1 before it.
 - Leaf balance as one sized delay per group of early loads, and partition
   port budgets derived from it, with before-and-after figures of each level
   and the processor in [runs/recovery-1.2.rst](runs/recovery-1.2.rst).
@@ -121,7 +122,7 @@ outline is the one fixed at the freeze.
   ([runs/prp-eco-routed.rst](runs/prp-eco-routed.rst)).
 - Hand-off views of both levels from `make handoff`, and integration notes
   in [doc/integration.rst](doc/integration.rst), whose build-figure tables
-  `make integration-tables` generated from release 1.4's build.
+  `make integration-tables` generated from release 1.4.1's build.
 - The correlation of the global-route estimate with the routed extraction
   on both levels' worst paths, and its cause (the platform's Metal5
   capacitance at half the extraction's, no corner factor), with one set
@@ -130,7 +131,7 @@ outline is the one fixed at the freeze.
   ([runs/prp-rc-correlation.rst](runs/prp-rc-correlation.rst)).
 - The routed ECO times what it changes on global-route estimates and logs
   each round's prediction beside the extraction, and falls back to
-  placement estimates when the repair stops with RSZ-0074: in release 1.4
+  placement estimates when the repair stops with RSZ-0074: in release 1.4.1
   the top's two functional rounds and its setup round took that fallback
   and every round routed clean.
 - The core free gate keeps its place in its fence, and no balance cell
@@ -147,23 +148,13 @@ outline is the one fixed at the freeze.
   promised more than the design does (the sample hold after a core reset,
   the clock gates' quiet count, the four-state check) and completed where
   verification had to guess.
-- The top's idle share did not rise: 11.15% of full load in release 1.4
+- The top's idle share did not rise: 11.15% of full load in release 1.4.1
   against 11.19% in release 1.3 (but see the open item on idle power).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
   empty HOME at 23a4349 (748 s) and at 680c3f9 (677 s).
 
 ### Open
 
-- Release 1.4 is not signed off: its run at 0ed2ec4 failed the top's
-  four-state simulation, which Icarus could not read (an implication in a
-  concurrent assertion, a whole unpacked array copied). 23a4349 rewrites
-  the two statements with the same logic and the check passes there, but
-  the next release run, one `make signoff` from an empty build at 23a4349
-  or later, has not been made; release 1.3 stays the last signed-off
-  release. Until then the layout and sign-off figures are those of 0ed2ec4.
-  The top's flow at 680c3f9 rebuilt the same layout (DEF equal, GDS equal
-  but for its date records), so the next run is expected to reproduce
-  release 1.4's figures; that is not yet shown by a run.
 - The top's idle power rose from 1.468 to 1.562 mW (plan budget 1.52 mW),
   and three budget lines are over: the partitions' clock feed with a head
   delay for each fence (0.220 against 0.18 mW), the core free branch (0.517
@@ -172,7 +163,7 @@ outline is the one fixed at the freeze.
   Holding the free gate in its fence with a head delay for each fence
   (sixth review F3) and the two `sg13g2_buf_16` trunk buffers to the
   partition pins carry most of the feed line.
-- The top's sign-off setup is +0.077 ns in release 1.4, below the 0.15 ns
+- The top's sign-off setup is +0.077 ns in release 1.4.1, below the 0.15 ns
   that its last routed round aims at: that round predicted +0.242 ns and
   the extraction gave +0.077 ns (error -0.165 ns), on the configuration
   decode into `u_config/cap_cfg_data`.
