@@ -151,7 +151,8 @@ outline is the one fixed at the freeze.
 - The top's idle share did not rise: 11.15% of full load in release 1.4.1
   against 11.19% in release 1.3 (but see the open item on idle power).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at 23a4349 (748 s) and at 680c3f9 (677 s).
+  empty HOME at 7ad044c (675 s), the commit of release 1.4.1's records;
+  later commits change only the README.
 
 ### Open
 
