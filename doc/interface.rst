@@ -241,8 +241,8 @@ Where requests meet
   behind an armed occasion is always reached, whatever TIMEOUT holds. Besides
   the waits above, an ARM or CANCEL waits a few cycles while a capture update,
   a cancel or a timeout is in flight, and an ARM waits while a LOST report is
-  queued, until the host has taken it. Each of these ends without a symbol
-  start.
+  queued in the core, until the report unit has passed it on to the outbound
+  FIFO. Each of these ends without a symbol start.
 * **Profile store.** Inside a partition a drain's read-modify-write goes
   ahead of readout, and readout waits.
 * **Reports.** Reports leave in the order in which their events occur, and
