@@ -146,13 +146,14 @@ outline is the one fixed at the freeze.
   core reset ([runs/prp-rtl-repairs.rst](runs/prp-rtl-repairs.rst)).
 - The interface specification and integration notes corrected where they
   promised more than the design does (the sample hold after a core reset,
-  the clock gates' quiet count, the four-state check) and completed where
-  verification had to guess.
+  the clock gates' quiet count, the four-state check, an ARM's wait for a
+  queued LOST report) and completed where verification had to guess.
 - The top's idle share did not rise: 11.15% of full load in release 1.4.1
   against 11.19% in release 1.3 (but see the open item on idle power).
 - CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at 7ad044c (675 s), the commit of release 1.4.1's records;
-  later commits change only the README.
+  empty HOME at c7d79ff (about 645 s), which changes only the interface
+  specification after release 1.4.1's records; later commits change only
+  the README.
 
 ### Open
 
