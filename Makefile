@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := prp_corr prp
 
-.PHONY: all ci test cases check-cases model-test bench probe-test mutants early signoff ci-function floorplan-test wire-rc-test ci-early-prp \
+.PHONY: all ci test cases check-cases model-test bench probe-test mutants early signoff ci-function floorplan-test wire-rc-test antenna-gds-test ci-early-prp \
         $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
         $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) $(addprefix ci-function-,$(LEVELS))
 
@@ -94,9 +94,14 @@ floorplan-test:
 wire-rc-test:
 	bash tests/wire_rc/run.sh
 
+# The GDS antenna check (scripts/antenna_gds) on small cases that it must
+# fail and pass
+antenna-gds-test:
+	bash tests/antenna_gds/run.sh
+
 # CI takes the partition's views from its clock tree, which carry its ports and
 # arcs, so that the top's early check needs no routed partition
 ci-early-prp:
 	$(MAKE) early-prp VIEW_STAGE=4_cts
 
-ci test: model-test check-cases wire-rc-test probe-test ci-function early-prp_corr floorplan-test scan-sim-prp_corr scan-sim-test ci-early-prp
+ci test: model-test check-cases wire-rc-test probe-test antenna-gds-test ci-function early-prp_corr floorplan-test scan-sim-prp_corr scan-sim-test ci-early-prp

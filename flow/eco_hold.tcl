@@ -22,6 +22,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN).odb
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_DIR)/pin_diodes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set mode $::env(ECO_MODE)
@@ -268,6 +269,10 @@ if { $worst_hold < $margin } {
 if { $mode eq "shift" } {
   unset_dont_touch $guarded
 }
+
+# A repair that buffered the net of a pin with a diode can have left the
+# diode behind
+rejoin_pin_diodes
 
 # Only new and resized cells move
 set locked 0

@@ -130,6 +130,7 @@ if { $mode eq "func" } {
 }
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/port_hold.tcl
+source $::env(FLOW_DIR)/pin_diodes.tcl
 port_hold_margin $::env(PORT_HOLD_MARGIN_ROUTED)
 
 # Output hold margin in shift mode
@@ -229,6 +230,40 @@ proc check_report_misses { report count } {
   return $misses
 }
 
+# Sign-off sets antenna diodes aside in the kit's fanout limit, and so does
+# this count: a driver over its limit only by diodes meets it. The limit is
+# read from the driver's line in the report's fanout section.
+proc fanout_met_without_diodes { report name } {
+  set limit ""
+  set section ""
+  foreach line [split $report \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if { [regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> kind] } {
+      set section $kind
+    } elseif { $section eq "fanout" && [lindex $words 0] eq $name && [llength $words] >= 3 } {
+      set limit [lindex $words 1]
+      break
+    }
+  }
+  if { ![string is double -strict $limit] } {
+    utl::error FLW 977 "fanout limit of $name not read from the check report"
+  }
+  set driver [get_pins -quiet $name]
+  if { [llength $driver] == 0 } {
+    set driver [get_ports -quiet $name]
+  }
+  if { [llength $driver] != 1 } {
+    utl::error FLW 978 "fanout miss $name names no single pin or port"
+  }
+  set loads 0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    if { ![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]] } {
+      incr loads
+    }
+  }
+  return [expr {$loads <= $limit}]
+}
+
 proc electrical_violations {} {
   set count [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]] + 1}]
   set pins [dict create slew {} capacitance {} fanout {} constant {}]
@@ -238,6 +273,9 @@ proc electrical_violations {} {
     report_check_types -max_slew -max_capacitance -max_fanout -scenes $corner -max_count $count -digits 4
     set report [sta::redirect_string_end]
     foreach {kind name} [check_report_misses $report $count] {
+      if { $kind eq "fanout" && [fanout_met_without_diodes $report $name] } {
+        continue
+      }
       set pin [get_pins -quiet $name]
       if { $kind ne "fanout" && [llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1} } {
         set kind constant
@@ -643,6 +681,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # The repair has routed what it changed globally as it went. Global
   # routing follows the cells that legalization moves from here on.
   global_route -start_incremental
+  rejoin_pin_diodes
   set locked 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -82,8 +82,8 @@ place-prp: floorplan-prp
 # Clock tree, routing and finishing of one level
 CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl flow/shift_hold.tcl \
   flow/clock_fanout.tcl flow/port_hold.tcl
-ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl
-ECO_COMMON = flow/port_hold.tcl flow/fastroute.tcl flow/supply_connect.tcl
+ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl flow/pin_diodes.tcl
+ECO_COMMON = flow/port_hold.tcl flow/fastroute.tcl flow/supply_connect.tcl flow/pin_diodes.tcl
 # Hold margin of the ECO on the flow's own extraction. Against sign-off's
 # extraction the flow read the partition's SRAM input hold 0.05 ns better.
 ECO = ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_4_eco_setup_nets.txt \

@@ -23,7 +23,17 @@ CHECK_LEVELS := prp_corr prp
 
 checks: $(addprefix check-clocks-,$(CHECK_LEVELS)) $(addprefix check-hold-buffers-,$(CHECK_LEVELS)) \
         $(addprefix idle-power-,$(CHECK_LEVELS)) $(addprefix four-state-,$(CHECK_LEVELS)) \
-        check-outline-prp flat-timing-prp idle-breakdown-prp
+        check-outline-prp flat-timing-prp idle-breakdown-prp \
+        $(if $(filter 6_final,$(CHECK_STAGE)),$(addprefix antenna-gds-,$(CHECK_LEVELS)))
+
+# Antenna ratios of each level's GDS, with the metal and gates inside its
+# macros, which check_antennas does not see (scripts/antenna_gds). It reads
+# the GDS, so it joins the checks at 6_final only.
+.PHONY: $(addprefix antenna-gds-,$(CHECK_LEVELS))
+$(addprefix antenna-gds-,$(CHECK_LEVELS)): antenna-gds-%:
+	@mkdir -p $(CHECK_DIR)/$*
+	set -o pipefail; scripts/antenna_gds $(CHECK_RESULTS_$*)/6_final.gds $* $(CHECK_DIR)/$*/antenna_gds 2>&1 \
+	  | tee $(CHECK_DIR)/$*/antenna_gds.log
 
 # Insertion delay and skew, each mode at the slow and fast corners
 $(addprefix check-clocks-,$(CHECK_LEVELS)): check-clocks-%:
