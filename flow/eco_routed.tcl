@@ -640,7 +640,13 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # The repair can stop with RSZ-0074 where a net's global route misses one
   # of its pins (seen on a development build of the top). The round then
   # goes on with placement estimates of the fitted wire values for what it
-  # changes, the extraction read over them again.
+  # changes, the extraction read over them again. The repair can stop there
+  # too, since it still builds some trees from the global routes: the top's
+  # setup round at 7fa8e15 stopped twice on u_clocks/_11_, a net of three
+  # pins that it had not changed, and holding each net that it stopped on
+  # only moved the stop to nets that the repair itself had made. After a
+  # second stop the round goes on with what the repair changed until then,
+  # and the extraction after routing gives what it reached.
   set repair {
     if { $mode eq "func" } {
       repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -669,7 +675,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     estimate_parasitics -placement
     read_spef -corner slow ${::extracted_spef}_slow.spef
     read_spef -corner fast ${::extracted_spef}_fast.spef
-    eval $repair
+    if { [catch $repair message] } {
+      if { ![string match *RSZ-0074* $message] && ![string match *RSZ-0074* $::errorInfo] } {
+        error $message $::errorInfo
+      }
+      if { $mode ne "func" && [info exists guarded] } {
+        unset_dont_touch $guarded
+      }
+      utl::warn FLW 979 "$mode round $round: repair on placement estimates stopped too ($message); the round goes on with what the repair changed"
+    }
   }
   set predicted [dict create]
   foreach corner $::env(CORNERS) {
