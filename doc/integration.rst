@@ -78,6 +78,39 @@ Unlike the top's, a partition's ``scan_out`` follows the last flop
 of its chain in functional mode too. The top masks it, and a chip that used
 the partition on its own would have to do the same.
 
+Antennas
+~~~~~~~~
+
+The kit's antenna rule counts a driver or diode only from the metal layer
+that joins it to a gate, and neither level can see the chip's wire before
+the chip is routed. So each level protects its own gates at its inputs: every
+input pin has an ``sg13g2_antennanp`` inside the level in the nearest free
+row site to the pin, and one beside each cell that the pin drives. Every
+SRAM input has one too, in the first row outside the SRAM's 20 um halo, and
+at the top every partition input has one outside the partition's halo. A
+partition output drives the top's cells through one buffer with a diode
+beside it, or, where it also reaches a top pin, has a diode beside each
+cell that it drives. The flow keeps each diode on its pin's net when a
+repair buffers the net.
+
+The chip's own gates need their own diodes: those on the net of a ``prp``
+input, and every gate that a ``prp`` output drives, since the output's
+driver protects the chip's wire only from the layer that joins the driver
+to it, which is the pin's layer (Metal3 on the east and west edges, Metal4
+on the north and south) or a higher one. ``scripts/antenna_gds`` runs the
+kit's antenna deck on a level's GDS, with the metal and gates inside its
+macros, counting each driver or diode only from the layer that joins it;
+``make checks CHECK_STAGE=6_final`` runs it on both levels.
+
+The top's 29 pins at the two ends of the centre channel (``clk_core`` and
+``rst_core_n`` on the north edge; ``clk_scan``, ``scan_en``, ``scan_mode``
+and the 24 ``scan_in`` on the south) lie about 755 um from the nearest row,
+since the channel between the partitions' halos has none, so their diodes
+stand at the band's edge, beside the cells that they drive. The chip's wire
+to those pins should carry a diode of its own near the pin.
+``runs/prp-antenna-gds.rst`` gives the diodes' distances and the check's
+results on the development build of 7fa8e15.
+
 Port timing
 -----------
 
@@ -442,6 +475,9 @@ The top's models against the routed top:
 Open items
 ----------
 
+* On the development build of b617321 the top's GDS breaks the antenna rule
+  on one net by ``scripts/antenna_gds``: ``cap_rd_addr[1]`` at the hold cell
+  ``hold5562``, 203.2 against 200 from Metal3 (``runs/prp-antenna-gds.rst``).
 * The top's worst setup slack (table at the top of these notes) is the
   thinnest margin of the block, and ``runs/prp-idle-margin.rst`` gives its
   cause.

@@ -513,3 +513,25 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - clean
      - 429,581
      - ``release-1.4.1.rst``
+   * - antenna diodes at every input, ECO fallback
+     - b617321, 8 threads
+     - prp_corr
+     - sign-off PASS; GDS antenna check passed
+     - +0.256
+     - 0.0
+     - +0.066 (fast)
+     - 0
+     - clean
+     - 294,591
+     - ``prp-antenna-gds.rst``
+   * - antenna diodes at every input, ECO fallback
+     - b617321, 8 threads
+     - prp
+     - sign-off PASS; GDS antenna check failed on one net (203.2 against 200)
+     - +0.121
+     - 0.0
+     - +0.057 (fast)
+     - 0
+     - clean
+     - 436,884
+     - ``prp-antenna-gds.rst``

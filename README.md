@@ -19,7 +19,29 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Release 1.4.1 (9c404bd) is signed off.** One `make -j2 signoff` from an
+**Antenna diodes at every input (b617321), not yet a release.** Release
+1.4.1's top GDS breaks the kit's antenna rule on two partition inputs
+(`prof_rd_addr`, 246 on Metal4 against 200) when a driver or diode counts
+only from the metal that joins it to the gate, which sign-off's `antenna`
+check (`check_antennas` on the routed database, blind to a macro's own
+metal) does not see. The flow now puts an `sg13g2_antennanp` beside every
+input port of each level, beside each cell that such a port drives and
+beside every macro input, and `scripts/antenna_gds` runs the kit's antenna
+deck, made that strict, on each level's GDS
+([runs/prp-antenna-gds.rst](runs/prp-antenna-gds.rst)). One `make -j2
+signoff` in this checkout's build at b617321 (the partition built from an
+empty build this session, every later stage run again where its inputs'
+content changed) gave `SIGNOFF PASS prp_corr: 29 passed` and `SIGNOFF PASS
+prp: 30 passed`, with the lock check, at setup +0.256 and +0.121 ns. The
+GDS check passed on the partition and found one net of the top over the
+limit (203.2 against 200, under Open), so `make signoff` failed on it;
+every other own check passed. No run from an empty build in a fresh clone
+has been made at b617321. The table below keeps release 1.4.1's figures
+except where a row names b617321, and the routed pictures are from the
+build of b617321.
+
+**Release 1.4.1 (9c404bd) is signed off** (but its top GDS breaks the
+stricter antenna count, above). One `make -j2 signoff` from an
 empty build in a fresh clone beside the locked limits, then `make handoff`
 and `make integration-tables` on the same build, gave `SIGNOFF PASS
 prp_corr: 29 passed` and `SIGNOFF PASS prp: 30 passed` (the lock check
@@ -30,8 +52,8 @@ simulation among them, in 135 minutes
 top RTL (0ed2ec4) in a form that Icarus reads, with the same logic. Its
 final databases equal release 1.4's byte for byte and every figure is the
 same ([runs/recovery-1.4.1-figures.rst](runs/recovery-1.4.1-figures.rst)).
-The table below, the pictures and the integration notes' tables in
-[doc/tables/](doc/tables/) are from its build.
+The integration notes' tables in [doc/tables/](doc/tables/) and the table
+rows that name release 1.4.1 are from its build.
 
 Release 1.4.1 carries, against release 1.3, the wire values fitted to the
 kit's extraction and the routed ECO on global-route estimates
@@ -59,15 +81,16 @@ no ECO or metal-change script outside the flow.
 | occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.4.1, sign-off `bench` (top) |
 | lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,847 final cells) | release 1.4.1; `runs/prp_corr-place-lags24.rst` |
 | planned sizes | about 16,000 and 13,000 cells | partition 17,572 synthesized, 18,698 placed; top 15,620 and 17,319; whole processor 85,908 and 92,111 | [doc/plan.rst](doc/plan.rst) "Sizing" |
-| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.363 ns, hold +0.066 ns, 21.60 mW | release 1.4.1 (9c404bd) |
-| top sign-off | `SIGNOFF PASS` | PASS: setup +0.077 ns, hold +0.059 ns, 102.33 mW | release 1.4.1 (9c404bd) |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.256 ns, hold +0.066 ns, 21.62 mW (release 1.4.1: +0.363, +0.066, 21.60) | b617321 build, sign-off |
+| top sign-off | `SIGNOFF PASS` | PASS: setup +0.121 ns, hold +0.057 ns, 102.43 mW (release 1.4.1: +0.077, +0.059, 102.33) | b617321 build, sign-off |
 | clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.606 to 3.897 ns (slow); partition 1.562 to 1.734 ns | release 1.4.1, `scripts/check_clocks.tcl` |
 | skew per domain, both modes | 0.7 ns | partition 0.172; top core flat 0.291, sample 0.386, host 0.318, scan flat 0.586 ns (slow) | release 1.4.1, `scripts/check_clocks.tcl` |
 | hold-buffer area | under 10% a level | partition 2.48%, top 1.97% | release 1.4.1, `scripts/check_hold_buffers.tcl` |
 | hold closure by class | met in both modes | met in every class at both levels | release 1.4.1, `make hold-closure` ([runs/hold-closure.rst](runs/hold-closure.rst) holds release 1.3's record) |
 | standard-cell idle power | at most 15% of full load | top 11.15%, partition 4.9%, whole processor 5.35% | release 1.4.1, `scripts/idle_power` (strict) |
 | static IR drop | 1.25% a level | top 0.19%, partition 0.09% | release 1.4.1, sign-off `ir` |
-| DRC, LVS, antenna | clean | clean at both levels | release 1.4.1, sign-off |
+| DRC, LVS, antenna | clean | clean at both levels | b617321 build and release 1.4.1, sign-off |
+| antenna on the GDS, macros' metal included, a driver or diode counted from the layer that joins it | 200 on every net | partition clean; top one net at 203.2 (`cap_rd_addr[1]`, from Metal3) | b617321 build, `scripts/antenna_gds` |
 | outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.4.1, `scripts/check_outline.tcl` |
 | utilization | partition 52%, top 50% (-2/+6) | partition 53.5%, top 52.9% (placed) | release 1.4.1 build, `make check-floorplan-prp_corr check-floorplan-prp` run on it after its sign-off |
 | mutants and coverage | sign-off bars | pass at both levels at the default draw | release 1.4.1, sign-off |
@@ -150,12 +173,43 @@ outline is the one fixed at the freeze.
   queued LOST report) and completed where verification had to guess.
 - The top's idle share did not rise: 11.15% of full load in release 1.4.1
   against 11.19% in release 1.3 (but see the open item on idle power).
-- CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
-  empty HOME at c7d79ff (about 645 s), which changes only the interface
-  specification after release 1.4.1's records; later commits change only
-  the README.
+- An antenna diode beside every input port of both levels, beside each
+  cell that such a port drives and beside every macro input, kept on its
+  pin's net through every later repair, and a check of each level's GDS
+  that counts a driver or diode only from the metal that joins it, with
+  the SRAMs' and partitions' own metal (`scripts/antenna_gds`, tested on
+  small cases by `make antenna-gds-test`, one of which the kit's own deck
+  passes). On the build of b617321 the partition's GDS passes it and
+  `prof_rd_addr` no longer breaks the rule at the top
+  ([runs/prp-antenna-gds.rst](runs/prp-antenna-gds.rst)).
+- CI (`.ci/run`, which runs `make test`, now with the GDS antenna check's
+  small cases) passed in a fresh clone with an empty HOME at b617321 (about
+  980 s, on a machine that was running sign-off beside it); later commits
+  change only documents, run records and pictures.
 
 ### Open
+
+- The top's GDS on the build of b617321 breaks the antenna rule on one net
+  by `scripts/antenna_gds`: `cap_rd_addr[1]` at the hold cell `hold5562`,
+  203.2 against 200 from Metal3 (the stricter count lets up to 220 stand;
+  the check holds 200). `check_antennas` reads 199.36 for the same pin: the
+  routed ECO repairs antennas only when its count rises and with no margin,
+  where the flow's repair after global routing keeps 30%. A margin in the
+  ECO's repair needs a rebuild of both levels, which has not been run.
+- No release run from an empty build in a fresh clone has been made at
+  b617321, so release 1.4.1 stays the last release signed off, and its top
+  GDS breaks the stricter antenna count on two nets.
+- The diodes of SRAM and partition inputs stand at the first row outside the
+  macro's 20 um halo (22.15 um from the pin at the median, 27.33 um at
+  most at the top), not beside the pin, since the halo holds no rows, and
+  the top's 29 pins at the ends of the centre channel have theirs about
+  755 um away at the band's edge. The GDS check passes these nets on the
+  build of b617321, but a new route could join a diode above the layer
+  that the pin's gate needs.
+- The routed ECO's repair stopped twice with `RSZ-0074` in the top's setup
+  round of b617321, and the round went on with what the repair had changed
+  (+0.087 to +0.122 ns by the flow's extraction, against its aim of
+  0.25 ns).
 
 - The top's idle power rose from 1.468 to 1.562 mW (plan budget 1.52 mW),
   and three budget lines are over: the partitions' clock feed with a head
@@ -168,7 +222,8 @@ outline is the one fixed at the freeze.
 - The top's sign-off setup is +0.077 ns in release 1.4.1, below the 0.15 ns
   that its last routed round aims at: that round predicted +0.242 ns and
   the extraction gave +0.077 ns (error -0.165 ns), on the configuration
-  decode into `u_config/cap_cfg_data`.
+  decode into `u_config/cap_cfg_data`. The build of b617321 reads
+  +0.121 ns, still below the aim.
 - Weaknesses found while mending the top's RTL and not covered by a test:
   a RANGE report is ordered against LOST reports by the cycle in which the
   report unit first sees it, which can lag its event by up to two cycles
@@ -248,11 +303,12 @@ and the machine's `signoff` command, which is the sign-off. Only a
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: model tests, generated cases, the wire value and probe tests, bench, mutants and coverage at both levels, the partition through global placement with its gate and early check, the floorplan and scan tests, and the top's early check |
+| `make test` | the CI set: model tests, generated cases, the wire value, probe and GDS antenna tests, bench, mutants and coverage at both levels, the partition through global placement with its gate and early check, the floorplan and scan tests, and the top's early check |
 | `make probe-test` | the top bench's runs that force signals inside the design, which sign-off's bench rules exclude (a READ of TIME against a mixed Gray time base at a sample reset), built with Verilator outside sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place-prp_corr`, `make final-prp_corr`, `make final-prp` | the flow by stage and level (see `flow/flow.mk`) |
 | `make checks CHECK_STAGE=6_final` | the project's own checks on the routed databases (see `scripts/checks.mk`) |
+| `make antenna-gds-LEVEL` | the antenna check of a level's GDS with its macros' metal (`scripts/antenna_gds`, part of `make checks` at `6_final`); `make antenna-gds-test` runs it on small cases that it must fail and pass |
 | `make scan-sim SCAN_STAGE=6_final` | scan shift through every chain on each level's final netlist |
 | `make exception-proof` | proof of the exceptions inside one clock (see `scripts/proof.mk`) |
 | `make signoff` | rebuilds both levels to GDS, runs both sign-off runs with `--record` and every own check, and fails if any failed |
