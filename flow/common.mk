@@ -72,6 +72,8 @@ export PRP_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# Antenna margin after detailed routing (flow/pin_diodes.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 # Decap cells break M1.b next to some cells, so only plain fill goes in
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -760,12 +760,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   global_route -end_incremental
   route_changed $drc_report
 
-  # Antennas that the new wires brought get diodes and are routed again, as
-  # the flow's own route step does, at most three times
-  for { set pass 0 } { $pass < 3 && [check_antennas] > $antennas_before } { incr pass } {
-    repair_antennas
-    route_changed $drc_report
-  }
+  # Every pin over the antenna margin gets a diode, and its net is routed
+  # again (flow/pin_diodes.tcl)
+  repair_antenna_margin $::env(RUN_LOG_NAME_STEM)_$round [list route_changed $drc_report]
 
   set drc [drc_count $drc_report]
   filler_placement $::env(FILL_CELLS)
@@ -788,6 +785,21 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 }
 
+# Nets that no round routed keep the antenna margin too
+if { [dict size [antenna_margin_pins $::env(REPORTS_DIR)/antenna_margin_check.rpt $::antenna_ratio_margin]] > 0 } {
+  remove_fillers
+  repair_antenna_margin $::env(RUN_LOG_NAME_STEM)_end [list route_changed $drc_report]
+  set drc [drc_count $drc_report]
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(ECO_OUT)
+  set written 1
+  extract $::env(ECO_OUT) ${spef}_antennas
+  set current [figures]
+  report_figures "after the antenna margin" $current
+}
+
 if { $mode eq "func" } {
   write_setup_guard $guard_file $::env(ECO_SETUP_GUARD)
 }
@@ -803,7 +815,7 @@ utl::info FLW 949 [format "%s: worst setup %.3f -> %.3f ns, worst hold %.3f -> %
   [dict get $start fanout] [dict get $current fanout] $changed_total $drc $antennas_before $antennas]
 # Slack and electrical misses that two rounds leave are reported and left to
 # sign-off, so that the level still reaches its GDS and every check runs on
-# it. A routing or antenna fault stops the flow.
+# it. A routing fault or any antenna violation stops the flow.
 set misses {}
 if { [worst $current setup] < 0 } {
   lappend misses "setup"
@@ -821,7 +833,7 @@ set failures {}
 if { $drc > 0 } {
   lappend failures "routing"
 }
-if { $antennas > $antennas_before } {
+if { $antennas > 0 } {
   lappend failures "antenna rules"
 }
 if { [llength $failures] > 0 } {

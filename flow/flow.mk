@@ -83,7 +83,8 @@ place-prp: floorplan-prp
 CTS_COMMON = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/clock_cells.tcl flow/shift_hold.tcl \
   flow/clock_fanout.tcl flow/port_hold.tcl
 ROUTE_COMMON = flow/pre_global_route.tcl flow/post_global_route.tcl flow/pin_diodes.tcl
-ECO_COMMON = flow/port_hold.tcl flow/fastroute.tcl flow/supply_connect.tcl flow/pin_diodes.tcl
+DRT_COMMON = flow/post_detail_route.tcl flow/pin_diodes.tcl
+ECO_COMMON = flow/port_hold.tcl flow/fastroute.tcl flow/supply_connect.tcl $(DRT_COMMON)
 # Hold margin of the ECO on the flow's own extraction. Against sign-off's
 # extraction the flow read the partition's SRAM input hold 0.05 ns better.
 ECO = ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 ECO_SETUP_GUARD=0.6 ECO_SETUP_GUARD_FILE=5_4_eco_setup_nets.txt \
@@ -108,7 +109,7 @@ grt-$(1): cts-$(1)
 
 route-$(1): grt-$(1)
 	$$(STAGE) $$(STAMPS)/$(1)-route.sha256 $(RESULTS_$(1))/5_3_fillcell.odb \
-	  $$(STAMPS)/$(1)-grt.sha256 -- \
+	  $$(STAMPS)/$(1)-grt.sha256 $$(DRT_COMMON) -- \
 	  $(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Timing ECO on the routed database, on extracted parasitics, first in the

@@ -22,6 +22,7 @@
 # Each diode of a port, a gate it drives or a macro input names its pin in the
 # property antenna_port or antenna_pin, so that flow/pin_diodes.tcl can keep
 # the two on one net when a later repair buffers the net.
+source $::env(FLOW_DIR)/pin_diodes.tcl
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -60,102 +61,17 @@ proc outside_pin { iterm offset } {
 
 # Diodes go to the row site nearest to the place asked for that no fixed cell
 # or other diode takes, and are fixed there (FIRM); legalization then moves
-# the cells that they overlap. Left to legalization, the diodes of the
-# partition's input ports landed a median of 56 um from their pins, past the
-# ports' hold cells, and in the nearest free sites 53 um. The gates' diodes
-# go in after the ports' have moved cells, beside where the gates then lie,
-# and the gates are locked meanwhile: left free, the ports' hold cells moved
-# up to 42 um from their diodes.
-set ::diode_rows {}
-set rows_by_y [dict create]
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  set entry [list $y $x [[$row getSite] getWidth] [$row getSiteCount] [$row getOrient] [$row getName]]
-  lappend ::diode_rows $entry
-  dict lappend rows_by_y $y $entry
-}
-set ::diode_sites [dict create]
-set ::rows_by_y $rows_by_y
-set ::row_height [$diode getHeight]
-
-# Marks the row sites that a cell takes
-proc occupy { inst } {
-  set box [$inst getBBox]
-  for { set y [$box yMin] } { $y < [$box yMax] } { incr y $::row_height } {
-    if { ![dict exists $::rows_by_y $y] } {
-      continue
-    }
-    foreach row [dict get $::rows_by_y $y] {
-      lassign $row row_y row_x site_width site_count orient row_name
-      set first [expr {max(0, ([$box xMin] - $row_x) / $site_width)}]
-      set last [expr {min($site_count, ([$box xMax] - $row_x + $site_width - 1) / $site_width)}]
-      for { set k $first } { $k < $last } { incr k } {
-        dict set ::diode_sites $row_name $k 1
-      }
-    }
-  }
-}
-
+# the cells that they overlap (flow/pin_diodes.tcl). Left to legalization,
+# the diodes of the partition's input ports landed a median of 56 um from
+# their pins, past the ports' hold cells, and in the nearest free sites 53 um.
+# The gates' diodes go in after the ports' have moved cells, beside where the
+# gates then lie, and the gates are locked meanwhile: left free, the ports'
+# hold cells moved up to 42 um from their diodes.
+diode_sites_init $block $diode
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} } {
     occupy $inst
   }
-}
-
-proc site_free { row first count } {
-  for { set k $first } { $k < $first + $count } { incr k } {
-    if { [dict exists $::diode_sites $row $k] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc add_diode { block master name net x y } {
-  set best {}
-  set ranked {}
-  foreach row $::diode_rows {
-    lappend ranked [list [expr {abs([lindex $row 0] - $y)}] {*}$row]
-  }
-  foreach candidate [lsort -integer -index 0 $ranked] {
-    lassign $candidate dy row_y row_x site_width site_count orient row_name
-    if { $best ne "" && $dy >= [lindex $best 0] } {
-      break
-    }
-    set sites [expr {([$master getWidth] + $site_width - 1) / $site_width}]
-    set target [expr {round(double($x - $row_x) / $site_width)}]
-    set start [expr {min(max($target, 0), $site_count - $sites)}]
-    for { set step 0 } { $step < $site_count } { incr step } {
-      set cost [expr {$dy + abs($start - $target) * $site_width + $step * $site_width}]
-      if { $best ne "" && $cost >= [lindex $best 0] } {
-        break
-      }
-      set found ""
-      foreach k [list [expr {$start - $step}] [expr {$start + $step}]] {
-        if { $k >= 0 && $k + $sites <= $site_count && [site_free $row_name $k $sites] } {
-          set found $k
-          break
-        }
-      }
-      if { $found ne "" } {
-        set best [list $cost $row_name $found $sites [expr {$row_x + $found * $site_width}] $row_y $orient]
-        break
-      }
-    }
-  }
-  if { $best eq "" } {
-    utl::error FLW 915 "no free row site for diode $name"
-  }
-  lassign $best - row_name first sites site_x site_y orient
-  for { set k $first } { $k < $first + $sites } { incr k } {
-    dict set ::diode_sites $row_name $k 1
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $site_x $site_y
-  $inst setPlacementStatus FIRM
-  [$inst findITerm A] connect $net
-  return $inst
 }
 
 # Partition outputs first, since buffering moves loads to new nets
