@@ -158,16 +158,26 @@ $(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_SHIFT_SDC) $(PRP_CROSSINGS_S
 # Setup round of the top on its routed database (margins in
 # flow/prp/eco_setup.mk, which the stage's hash covers). The file is read
 # rather than included, since an include would move PROJECT_ROOT in
-# flow/sources.mk, which follows the last makefile read.
+# flow/sources.mk, which follows the last makefile read. A functional round
+# that leaves setup worse than it found it is dropped, and the stage passes
+# its input on (flow/prp/eco_setup_keep.sh).
 $(eval $(file < $(FLOW_MK_DIR)/prp/eco_setup.mk))
+LOGS_prp = build/prp/logs/ihp-sg13g2/prp/base
 
 eco-setup-prp: eco-routed-prp
 	$(STAGE) $(STAMPS)/prp-eco-setup.sha256 $(RESULTS_prp)/5_9_eco_setup.odb \
-	  $(STAMPS)/prp-eco-routed.sha256 flow/eco_routed.tcl flow/prp/eco_setup.mk $(ECO_COMMON) $(PRP_SDC) $(PRP_SHIFT_SDC) -- \
+	  $(STAMPS)/prp-eco-routed.sha256 flow/eco_routed.tcl flow/prp/eco_setup.mk flow/prp/eco_setup_keep.sh \
+	  $(ECO_COMMON) $(PRP_SDC) $(PRP_SHIFT_SDC) -- \
 	  sh -c '$(ORFS_prp) $(ECO_SETUP) ECO_MODE=func ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_7_eco_routed.odb \
 	           ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb RUN_LOG_NAME_STEM=5_8_eco_setup_func run && \
-	         $(ORFS_prp) $(ECO_SETUP) ECO_MODE=shift ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb \
-	           ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_9_eco_setup.odb RUN_LOG_NAME_STEM=5_9_eco_setup_shift run && \
+	         choice=$$(flow/prp/eco_setup_keep.sh $(LOGS_prp)/5_8_eco_setup_func.log) && \
+	         if [ "$$choice" = keep ]; then \
+	           $(ORFS_prp) $(ECO_SETUP) ECO_MODE=shift ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb \
+	             ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_9_eco_setup.odb RUN_LOG_NAME_STEM=5_9_eco_setup_shift run; \
+	         else \
+	           rm -f $(LOGS_prp)/5_9_eco_setup_shift.log && \
+	           cp $(RESULTS_prp)/5_7_eco_routed.odb $(RESULTS_prp)/5_9_eco_setup.odb; \
+	         fi && \
 	         cp $(RESULTS_prp)/5_9_eco_setup.odb $(RESULTS_prp)/5_route.odb'
 
 # The flow's own drop analysis at the top stops on its connectivity check
