@@ -159,11 +159,8 @@ $(eval $(call finishing_stages,prp,$(PRP_SDC) $(PRP_SHIFT_SDC) $(PRP_CROSSINGS_S
 # flow/prp/eco_setup.mk, which the stage's hash covers). The file is read
 # rather than included, since an include would move PROJECT_ROOT in
 # flow/sources.mk, which follows the last makefile read. A functional round
-# that leaves setup worse than it found it is dropped
-# (flow/prp/eco_setup_keep.sh), and a round that repairs only the electrical
-# rules (no setup target) runs on the stage's input in its place, since the
-# shift round of the routed ECO before it can leave a slew miss that only a
-# functional round repairs.
+# that leaves setup worse than it found it is dropped, and the stage passes
+# its input on (flow/prp/eco_setup_keep.sh).
 $(eval $(file < $(FLOW_MK_DIR)/prp/eco_setup.mk))
 LOGS_prp = build/prp/logs/ihp-sg13g2/prp/base
 
@@ -174,15 +171,13 @@ eco-setup-prp: eco-routed-prp
 	  sh -c '$(ORFS_prp) $(ECO_SETUP) ECO_MODE=func ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_7_eco_routed.odb \
 	           ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb RUN_LOG_NAME_STEM=5_8_eco_setup_func run && \
 	         choice=$$(flow/prp/eco_setup_keep.sh $(LOGS_prp)/5_8_eco_setup_func.log) && \
-	         functional=5_8_eco_setup_func.odb && \
-	         if [ "$$choice" = drop ]; then \
-	           functional=5_8_eco_electrical_func.odb && \
-	           $(ORFS_prp) $(ECO_SETUP) ECO_SETUP_MARGIN=-100 ECO_MODE=func \
-	             ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_7_eco_routed.odb \
-	             ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/$$functional RUN_LOG_NAME_STEM=5_8_eco_electrical_func run; \
+	         if [ "$$choice" = keep ]; then \
+	           $(ORFS_prp) $(ECO_SETUP) ECO_MODE=shift ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/5_8_eco_setup_func.odb \
+	             ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_9_eco_setup.odb RUN_LOG_NAME_STEM=5_9_eco_setup_shift run; \
+	         else \
+	           rm -f $(LOGS_prp)/5_9_eco_setup_shift.log && \
+	           cp $(RESULTS_prp)/5_7_eco_routed.odb $(RESULTS_prp)/5_9_eco_setup.odb; \
 	         fi && \
-	         $(ORFS_prp) $(ECO_SETUP) ECO_MODE=shift ECO_IN=$(PRP_ROOT)/$(RESULTS_prp)/$$functional \
-	           ECO_OUT=$(PRP_ROOT)/$(RESULTS_prp)/5_9_eco_setup.odb RUN_LOG_NAME_STEM=5_9_eco_setup_shift run && \
 	         cp $(RESULTS_prp)/5_9_eco_setup.odb $(RESULTS_prp)/5_route.odb'
 
 # The flow's own drop analysis at the top stops on its connectivity check

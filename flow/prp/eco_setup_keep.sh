@@ -9,8 +9,8 @@
 # The round repairs on the global route's estimates, and after RSZ-0074 on
 # placement estimates (FLW-0976), which can be far off: at f390013 the
 # round predicted +0.256 ns and its routed result read -0.179 ns against
-# +0.043 ns at its input. In place of a dropped round the stage runs one
-# that repairs only the electrical rules on the stage's input (flow/flow.mk).
+# +0.043 ns at its input. A dropped round leaves the stage's input, which
+# the routed ECO before it has repaired in both modes, as the stage's output.
 set -euo pipefail
 if [[ $# -ne 1 ]]; then
   echo "usage: $0 LOG" >&2
