@@ -156,9 +156,11 @@ proc add_diode { block master name net x y { skip_y "" } } {
 # Metal3, and the Metal2 that ran down to the pin, routed anew, read 222; a
 # diode in the row below, in the pin's column, cleared that pin and the seven
 # others over 180 in one pass.
-# On the GDS of b617321 the kit's count ran 0.24% to 1.94% above
-# check_antennas' on the top's pins over 180, and 0.4% to 0.7% above it in
-# the partition: a margin of 10% holds five times the largest.
+# On the GDS of b617321 the kit's count ran 0.24% to 2.37% above
+# check_antennas' on the top's cell pins over 140, and 0.24% to 0.52% on the
+# partition's: a margin of 10% holds four times the largest. An SRAM's own
+# gates, whose metal its LEF leaves out, read up to 149 there, and the
+# diodes at the SRAM inputs (flow/pre_global_route.tcl) stand for them.
 set ::antenna_ratio_margin 10
 
 # Pins over the margin, by check_antennas' report of every net: a dict of
