@@ -16,8 +16,13 @@ A release build is one ``make signoff`` from an empty build, then ``make
 handoff`` and ``make integration-tables`` on the same build, and its record
 in ``runs/`` gives the run. The tables that hold no build figure give
 constraints, behaviour at the ports and script settings, and are written by
-hand. Release 1.4.1, whose build the generated tables come from, is signed
-off: sign-off passed at both levels and every own script passed.
+hand. The generated tables come from release 1.4.1's build, the last one
+signed off at both levels; its top GDS breaks the antenna rule on two nets
+by the stricter count (``runs/prp-antenna-gds.rst``). The release run at
+f390013, which carries the antenna margin, signed off the partition but not
+the top (its setup round left setup at -0.179 ns and one net open), and its
+``make handoff`` stopped on that net, so it wrote no tables
+(``runs/prp-antenna-margin.rst``). No build is yet fit to hand off.
 
 .. include:: tables/build.rst
 
@@ -102,14 +107,26 @@ kit's antenna deck on a level's GDS, with the metal and gates inside its
 macros, counting each driver or diode only from the layer that joins it;
 ``make checks CHECK_STAGE=6_final`` runs it on both levels.
 
+Inside each level, every antenna repair after detailed routing (the flow's
+route step, in its base and ECO variants, and each round of the routed ECO)
+ends with a pass that keeps every pin at 90% of its limit or less by
+``check_antennas``: each pin above that gets an ``sg13g2_antennanp`` in the
+row below or above its cell, in the pin's column, and its net is routed
+again (``flow/pin_diodes.tcl``). The kit's count on the GDS, with the
+macros' metal, ran up to 2.37% above ``check_antennas`` on the levels' own
+cells, so the margin of 10% leaves each of their nets under 200 in the GDS
+as well; an SRAM's own gates, whose metal its LEF leaves out, rest on the
+diodes at its inputs.
+
 The top's 29 pins at the two ends of the centre channel (``clk_core`` and
 ``rst_core_n`` on the north edge; ``clk_scan``, ``scan_en``, ``scan_mode``
 and the 24 ``scan_in`` on the south) lie about 755 um from the nearest row,
 since the channel between the partitions' halos has none, so their diodes
 stand at the band's edge, beside the cells that they drive. The chip's wire
 to those pins should carry a diode of its own near the pin.
-``runs/prp-antenna-gds.rst`` gives the diodes' distances and the check's
-results on the development build of 7fa8e15.
+``runs/prp-antenna-gds.rst`` gives the diodes' distances, and
+``runs/prp-antenna-margin.rst`` the margin's diodes and the check's results
+on the release run at f390013.
 
 Port timing
 -----------
@@ -475,9 +492,10 @@ The top's models against the routed top:
 Open items
 ----------
 
-* On the development build of b617321 the top's GDS breaks the antenna rule
-  on one net by ``scripts/antenna_gds``: ``cap_rd_addr[1]`` at the hold cell
-  ``hold5562``, 203.2 against 200 from Metal3 (``runs/prp-antenna-gds.rst``).
+* The top is not signed off with the antenna margin: on the release run at
+  f390013 its setup round left setup at -0.179 ns and one open net, and with
+  that round dropped (22e1f8f) its sign-off fails on one slew miss,
+  0.6002 against 0.5952 ns at ``u_ref_ram1/u_macro/A_DIN[7]`` (``runs/prp-antenna-margin.rst``).
 * The top's worst setup slack (table at the top of these notes) is the
   thinnest margin of the block, and ``runs/prp-idle-margin.rst`` gives its
   cause.

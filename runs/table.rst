@@ -535,3 +535,47 @@ clocks before the tree. Area is standard-cell area in um2 without fill.
      - clean
      - 436,884
      - ``prp-antenna-gds.rst``
+   * - antenna margin after detailed routing, release run
+     - f390013, 8 threads
+     - prp_corr
+     - sign-off PASS; GDS antenna check passed
+     - +0.225
+     - 0.0
+     - +0.065 (fast)
+     - 0
+     - clean
+     - 294,675
+     - ``prp-antenna-margin.rst``
+   * - antenna margin after detailed routing, release run
+     - f390013, 8 threads
+     - prp
+     - sign-off FAIL (setup, one open net from the setup round); GDS antenna check passed
+     - -0.179
+     - -0.785
+     - +0.049 (fast)
+     - 0
+     - clean
+     - 437,604
+     - ``prp-antenna-margin.rst``
+   * - setup round dropped when worse, top rebuilt from its setup stage
+     - 22e1f8f, 8 threads
+     - prp
+     - sign-off FAIL (one slew miss, 0.6002 against 0.5952 ns); GDS antenna check passed
+     - +0.043
+     - 0.0
+     - +0.049 (fast)
+     - 0
+     - clean
+     - 437,492
+     - ``prp-antenna-margin.rst``
+   * - electrical-only round in place of the dropped one, top rebuilt from its setup stage
+     - 371d741, 8 threads
+     - prp
+     - final stage; sign-off not run
+     - -0.139 (flow's extraction)
+     - not read
+     - +0.044 (flow's extraction, fast)
+     - 0
+     - not run
+     - not read
+     - ``prp-antenna-margin.rst``

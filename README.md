@@ -19,29 +19,60 @@ that decided something is recorded in [runs/](runs/table.rst).
 
 ## Status
 
-**Antenna diodes at every input (b617321), not yet a release.** Release
-1.4.1's top GDS breaks the kit's antenna rule on two partition inputs
-(`prof_rd_addr`, 246 on Metal4 against 200) when a driver or diode counts
-only from the metal that joins it to the gate, which sign-off's `antenna`
-check (`check_antennas` on the routed database, blind to a macro's own
-metal) does not see. The flow now puts an `sg13g2_antennanp` beside every
-input port of each level, beside each cell that such a port drives and
-beside every macro input, and `scripts/antenna_gds` runs the kit's antenna
-deck, made that strict, on each level's GDS
-([runs/prp-antenna-gds.rst](runs/prp-antenna-gds.rst)). One `make -j2
-signoff` in this checkout's build at b617321 (the partition built from an
-empty build this session, every later stage run again where its inputs'
-content changed) gave `SIGNOFF PASS prp_corr: 29 passed` and `SIGNOFF PASS
-prp: 30 passed`, with the lock check, at setup +0.256 and +0.121 ns. The
-GDS check passed on the partition and found one net of the top over the
-limit (203.2 against 200, under Open), so `make signoff` failed on it;
-every other own check passed. No run from an empty build in a fresh clone
-has been made at b617321. The table below keeps release 1.4.1's figures
-except where a row names b617321, and the routed pictures are from the
-build of b617321.
+**Not signed off at the head.** The head's flow equals 22e1f8f's:
+371d741 is reverted at 70b7740, and the later commits change only a
+comment, documents, run records and pictures. Since
+f390013 every antenna repair after detailed routing, at both levels, ends
+with a pass that keeps each pin at 90% of its limit or less by
+`check_antennas` (`flow/pin_diodes.tcl`), a margin that holds four times
+the largest gap seen between that count and the kit's count on the GDS
+([runs/prp-antenna-margin.rst](runs/prp-antenna-margin.rst)). With it the
+GDS antenna check (`scripts/antenna_gds`) passes on both levels, but the
+top has not reached `SIGNOFF PASS`, in three attempts at its routed setup
+stage:
 
-**Release 1.4.1 (9c404bd) is signed off** (but its top GDS breaks the
-stricter antenna count, above). One `make -j2 signoff` from an
+- **f390013, the release run**: one `make -j2 signoff` from an empty build
+  in a fresh clone beside the locked limits, then `make handoff` and
+  `make integration-tables` on the same build. `SIGNOFF PASS prp_corr: 29
+  passed` (setup +0.225 ns, hold +0.065 ns); `SIGNOFF FAIL prp: 26 passed;
+  failed: routing, lvs, parasitics, slack`. The top's setup round, which
+  repaired on placement estimates after `RSZ-0074`, predicted +0.256 ns
+  and left -0.179 ns (from +0.043 ns at its input), and its routing left
+  one net open (`u_config/net5829`), which fails the other three checks;
+  the flat timing, the top's hold closure, `make handoff` and `make
+  integration-tables` stop on it too. Every other own check passed, the
+  GDS antenna check of both levels among them (0 markers).
+- **22e1f8f**: a setup round that leaves setup worse than its input is
+  dropped and the stage passes its input on. The top rebuilt from its
+  setup stage on a copy of the release run's build: `SIGNOFF FAIL prp: 29
+  passed; failed: electrical`. Setup is met (+0.043 ns, hold +0.049 ns),
+  routing, LVS and DRC are clean, and one pin breaks the slew limit in
+  both modes, `u_ref_ram1/u_macro/A_DIN[7]` at 0.6002 ns against
+  0.5952 ns, a miss that the routed ECO's shift round left and the dropped
+  round had mended. `make handoff` passed on it (the top's models within
+  0.020 ns of its routed timing), and its GDS antenna check found 0
+  markers.
+- **371d741** (reverted at 70b7740): an electrical-only round in place of
+  the dropped one mended that slew in functional mode, but its routing
+  took setup to -0.139 ns by the flow's extraction, and shift mode still
+  counted one slew miss; its sign-off was not run.
+
+What limits the top: each round of the routed ECO routes again the 469
+to 511 nets whose wires the router cannot read back, and the edited
+cells' neighbours, which moves the configuration decode's paths in ways
+that the repair's estimate does not see (0.18 ns of setup lost in the
+round of 371d741, which changed two nets); and the routed ECO's shift
+round repairs hold only, so an electrical miss that it leaves waits for a
+functional round.
+
+So no layout that carries the antenna margin is signed off, and release
+1.4.1 stays the last release signed off. The table below gives the release
+run at f390013 where a row names it, and release 1.4.1's figures
+elsewhere; the routed pictures are from the build of 22e1f8f.
+
+**Release 1.4.1 (9c404bd) is signed off**, but its top GDS breaks the
+antenna rule on two nets by the stricter count (`prof_rd_addr`, 246 on
+Metal4 against 200, [runs/prp-antenna-gds.rst](runs/prp-antenna-gds.rst)). One `make -j2 signoff` from an
 empty build in a fresh clone beside the locked limits, then `make handoff`
 and `make integration-tables` on the same build, gave `SIGNOFF PASS
 prp_corr: 29 passed` and `SIGNOFF PASS prp: 30 passed` (the lock check
@@ -81,23 +112,23 @@ no ECO or metal-change script outside the flow.
 | occasion cycles, eight peers, 64 lags | at most 60,000 | 51,463 | release 1.4.1, sign-off `bench` (top) |
 | lags per partition | 24 to 40, nearest 16,000 placed cells | 24 (17,593 synthesized, 19,847 final cells) | release 1.4.1; `runs/prp_corr-place-lags24.rst` |
 | planned sizes | about 16,000 and 13,000 cells | partition 17,572 synthesized, 18,698 placed; top 15,620 and 17,319; whole processor 85,908 and 92,111 | [doc/plan.rst](doc/plan.rst) "Sizing" |
-| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.256 ns, hold +0.066 ns, 21.62 mW (release 1.4.1: +0.363, +0.066, 21.60) | b617321 build, sign-off |
-| top sign-off | `SIGNOFF PASS` | PASS: setup +0.121 ns, hold +0.057 ns, 102.43 mW (release 1.4.1: +0.077, +0.059, 102.33) | b617321 build, sign-off |
-| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.606 to 3.897 ns (slow); partition 1.562 to 1.734 ns | release 1.4.1, `scripts/check_clocks.tcl` |
-| skew per domain, both modes | 0.7 ns | partition 0.172; top core flat 0.291, sample 0.386, host 0.318, scan flat 0.586 ns (slow) | release 1.4.1, `scripts/check_clocks.tcl` |
-| hold-buffer area | under 10% a level | partition 2.48%, top 1.97% | release 1.4.1, `scripts/check_hold_buffers.tcl` |
-| hold closure by class | met in both modes | met in every class at both levels | release 1.4.1, `make hold-closure` ([runs/hold-closure.rst](runs/hold-closure.rst) holds release 1.3's record) |
-| standard-cell idle power | at most 15% of full load | top 11.15%, partition 4.9%, whole processor 5.35% | release 1.4.1, `scripts/idle_power` (strict) |
-| static IR drop | 1.25% a level | top 0.19%, partition 0.09% | release 1.4.1, sign-off `ir` |
-| DRC, LVS, antenna | clean | clean at both levels | b617321 build and release 1.4.1, sign-off |
-| antenna on the GDS, macros' metal included, a driver or diode counted from the layer that joins it | 200 on every net | partition clean; top one net at 203.2 (`cap_rd_addr[1]`, from Metal3) | b617321 build, `scripts/antenna_gds` |
-| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | release 1.4.1, `scripts/check_outline.tcl` |
+| partition sign-off | `SIGNOFF PASS` | PASS: setup +0.225 ns, hold +0.065 ns, 21.62 mW (release 1.4.1: +0.363, +0.066, 21.60) | f390013 release run, sign-off |
+| top sign-off | `SIGNOFF PASS` | **not met**: FAIL at f390013 (setup -0.179 ns, one open net; hold +0.049 ns, 102.39 mW); FAIL at the 22e1f8f rebuild on one slew miss (0.6002 against 0.5952 ns; setup +0.043 ns, hold +0.049 ns) (release 1.4.1: PASS, +0.077, +0.059, 102.33) | f390013 release run and 22e1f8f top rebuild, sign-off |
+| clk_core insertion | 5.1 ns, 2.7 ns within a partition | top flat 3.517 to 3.827 ns (slow); partition 1.567 to 1.739 ns | f390013 release run, `scripts/check_clocks.tcl` |
+| skew per domain, both modes | 0.7 ns | partition 0.172; top core flat 0.310, sample 0.338, host 0.308, scan flat 0.464 ns (slow) | f390013 release run, `scripts/check_clocks.tcl` |
+| hold-buffer area | under 10% a level | partition 2.44%, top 1.90% | f390013 release run, `scripts/check_hold_buffers.tcl` |
+| hold closure by class | met in both modes | partition met; top not judged at f390013 (the check stops on the open net); release 1.4.1 met in every class at both levels | f390013 release run and release 1.4.1, `make hold-closure` ([runs/hold-closure.rst](runs/hold-closure.rst) holds release 1.3's record) |
+| standard-cell idle power | at most 15% of full load | top 11.11%, partition 4.89%, whole processor 5.36% | f390013 release run, `scripts/idle_power` (strict) |
+| static IR drop | 1.25% a level | top 0.14%, partition 0.10% | f390013 release run, sign-off `ir` |
+| DRC, LVS, antenna | clean | DRC and antenna clean at both levels; LVS clean in the partition, one open net at the top | f390013 release run, sign-off |
+| antenna on the GDS, macros' metal included, a driver or diode counted from the layer that joins it | 200 on every net | clean at both levels (0 markers); the top of 22e1f8f clean too | f390013 release run and 22e1f8f top rebuild, `scripts/antenna_gds` |
+| outline and channels | 3:2, channels at most 40 um | 3,008.64 x 2,007.18 um (6.039 mm2), channels 39.36 um | f390013 release run, `scripts/check_outline.tcl` |
 | utilization | partition 52%, top 50% (-2/+6) | partition 53.5%, top 52.9% (placed) | release 1.4.1 build, `make check-floorplan-prp_corr check-floorplan-prp` run on it after its sign-off |
-| mutants and coverage | sign-off bars | pass at both levels at the default draw | release 1.4.1, sign-off |
-| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | release 1.4.1, `scripts/scan_shift_sim` |
-| four-state reset | no unknown control output | partition pass (2,000 checks), top pass (1,041 checks), no unknown | release 1.4.1, `scripts/four_state_sim` |
-| flat timing across the hierarchy | met | met in both modes at both corners | release 1.4.1, `scripts/flat_timing.tcl` |
-| hand-off views | build from the Makefile | both levels; top models within 0.0171 ns of its routed timing | release 1.4.1, `make handoff` |
+| mutants and coverage | sign-off bars | pass at both levels at the default draw | f390013 release run, sign-off |
+| scan shift through every chain | every chain | partition 4 of 4, top 24 of 24 | f390013 release run, `scripts/scan_shift_sim` |
+| four-state reset | no unknown control output | partition pass (2,000 checks), top pass (1,041 checks), no unknown | f390013 release run, `scripts/four_state_sim` |
+| flat timing across the hierarchy | met | **not met** at f390013: fails in both modes at both corners on the open net; release 1.4.1 met | f390013 release run and release 1.4.1, `scripts/flat_timing.tcl` |
+| hand-off views | build from the Makefile | f390013: the top's model stops on the open net; release 1.4.1: both levels, top models within 0.0171 ns of its routed timing | f390013 release run and release 1.4.1, `make handoff` |
 
 ### RTL
 
@@ -179,37 +210,50 @@ outline is the one fixed at the freeze.
   that counts a driver or diode only from the metal that joins it, with
   the SRAMs' and partitions' own metal (`scripts/antenna_gds`, tested on
   small cases by `make antenna-gds-test`, one of which the kit's own deck
-  passes). On the build of b617321 the partition's GDS passes it and
-  `prof_rd_addr` no longer breaks the rule at the top
-  ([runs/prp-antenna-gds.rst](runs/prp-antenna-gds.rst)).
-- CI (`.ci/run`, which runs `make test`, now with the GDS antenna check's
-  small cases) passed in a fresh clone with an empty HOME at b617321 (about
-  980 s, on a machine that was running sign-off beside it); later commits
+  passes) ([runs/prp-antenna-gds.rst](runs/prp-antenna-gds.rst)).
+- A margin of 10% after every antenna repair on detailed routes, at both
+  levels (f390013): the GDS check, which failed on the top of b617321
+  (`cap_rd_addr[1]`, 203.2), passes at both levels on the release run at
+  f390013 and on the top of 22e1f8f, 0 markers each, and `check_antennas`
+  reads at most 174.95 on the final databases
+  ([runs/prp-antenna-margin.rst](runs/prp-antenna-margin.rst)).
+- CI (`.ci/run`, which runs `make test`) passed in a fresh clone with an
+  empty HOME at 29beba5 (845 s, beside the runs above); later commits
   change only documents, run records and pictures.
 
 ### Open
 
-- The top's GDS on the build of b617321 breaks the antenna rule on one net
-  by `scripts/antenna_gds`: `cap_rd_addr[1]` at the hold cell `hold5562`,
-  203.2 against 200 from Metal3 (the stricter count lets up to 220 stand;
-  the check holds 200). `check_antennas` reads 199.36 for the same pin: the
-  routed ECO repairs antennas only when its count rises and with no margin,
-  where the flow's repair after global routing keeps 30%. A margin in the
-  ECO's repair needs a rebuild of both levels, which has not been run.
-- No release run from an empty build in a fresh clone has been made at
-  b617321, so release 1.4.1 stays the last release signed off, and its top
-  GDS breaks the stricter antenna count on two nets.
+- **The top is not signed off with the antenna margin** (Status above),
+  after three attempts at its routed setup stage. Best figure: the top of
+  22e1f8f, `SIGNOFF FAIL prp: 29 passed; failed: electrical`, one pin
+  0.005 ns over the slew limit (`u_ref_ram1/u_macro/A_DIN[7]`) with setup
+  +0.043 ns. What limits it: the routed ECO's
+  rounds route again the 469 to 511 nets whose wires the router cannot
+  read back and the edited cells' neighbours, which moves the configuration
+  decode's paths in ways that the repair's estimate does not see, and the
+  routed ECO's shift round repairs hold only.
+- No release run from an empty build in a fresh clone has been made with
+  the head's flow (22e1f8f); the release run at f390013 failed at the top,
+  and its `make handoff` and `make integration-tables` stopped on the open
+  net. Release 1.4.1 stays the last release signed off, and its top GDS
+  breaks the stricter antenna count on two nets.
+- The routed ECO looks for routing violations after its routing but not
+  for open nets: the top's setup round at f390013 left `u_config/net5829`
+  open, and only sign-off, the flat timing, the hold closure and the
+  hand-off found it.
 - The diodes of SRAM and partition inputs stand at the first row outside the
   macro's 20 um halo (22.15 um from the pin at the median, 27.33 um at
   most at the top), not beside the pin, since the halo holds no rows, and
   the top's 29 pins at the ends of the centre channel have theirs about
   755 um away at the band's edge. The GDS check passes these nets on the
-  build of b617321, but a new route could join a diode above the layer
-  that the pin's gate needs.
-- The routed ECO's repair stopped twice with `RSZ-0074` in the top's setup
-  round of b617321, and the round went on with what the repair had changed
-  (+0.087 to +0.122 ns by the flow's extraction, against its aim of
-  0.25 ns).
+  release run at f390013, but a new route could join a diode above the
+  layer that the pin's gate needs, and the margin after detailed routing
+  cannot see an SRAM's own gates, whose metal its LEF leaves out (148.9 by
+  the GDS count on b617321, where `check_antennas` read 31.5).
+- The routed ECO's repair stops with `RSZ-0074` in the top's setup round
+  and goes on with placement estimates (`FLW-0976`), whose prediction was
+  0.435 ns above the extraction after routing at f390013 (+0.256 against
+  -0.179 ns).
 
 - The top's idle power rose from 1.468 to 1.562 mW (plan budget 1.52 mW),
   and three budget lines are over: the partitions' clock feed with a head
@@ -222,8 +266,8 @@ outline is the one fixed at the freeze.
 - The top's sign-off setup is +0.077 ns in release 1.4.1, below the 0.15 ns
   that its last routed round aims at: that round predicted +0.242 ns and
   the extraction gave +0.077 ns (error -0.165 ns), on the configuration
-  decode into `u_config/cap_cfg_data`. The build of b617321 reads
-  +0.121 ns, still below the aim.
+  decode into `u_config/cap_cfg_data`. With the antenna margin the routed
+  ECO leaves +0.043 ns by the flow's extraction before the setup round.
 - Weaknesses found while mending the top's RTL and not covered by a test:
   a RANGE report is ordered against LOST reports by the cycle in which the
   report unit first sees it, which can lag its event by up to two cycles
