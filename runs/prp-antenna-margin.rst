@@ -232,17 +232,27 @@ Setup slack +0.043 ns, hold +0.049 ns (fast, both modes), 102.39 mW,
 437,492 um2, 22,598 placed cells, 1.67 mV of static drop; ``routing``,
 ``lvs``, ``parasitics``, ``slack``, ``drc`` and ``antenna`` passed. The one
 failure: a pin over the slew limit in both modes,
-``u_ref_ram1/u_macro/A_DIN[7]`` at 0.6002 ns against 0.5952 ns. The
-routed ECO's shift round had left it (``FLW-0949 shift: ... slew 0 ->
+``u_ref_ram1/u_macro/A_DIN[7]`` at 0.6002 ns against 0.5952 ns, on net
+``net5339``, which the hold cell ``hold5340`` (``sg13g2_dlygate4sd3_1``)
+drives into the SRAM pin, a ``load_slew4182`` buffer and the pin's diode.
+The routed ECO's shift round had left it (``FLW-0949 shift: ... slew 0 ->
 1``): that round repairs only hold, and the setup round's
 ``repair_design`` had mended it in the builds before. ``make handoff``
 passed on this build (hand-off comparison passed, 10 checks at each
 corner within 0.020 ns), and ``scripts/antenna_gds`` on its top GDS, run
 beside it on a copy of the file, found 0 markers in 31 rules (1,041 s).
-The rest of ``make signoff``'s own steps (``make -k checks
-CHECK_STAGE=6_final``, ``make scan-sim``, ``make hold-closure``, ``make
-recovery-figures``) on this build had not ended when this record was
-written, and their results are not in it.
+The rest of ``make signoff``'s own steps then passed on this build
+(``make -k checks CHECK_STAGE=6_final``, ``make scan-sim``, ``make
+hold-closure``, ``make recovery-figures``, each exit status 0), and so
+did ``make handoff`` again and ``make integration-tables``: the GDS antenna
+check at both levels (``prp`` 0 markers, deck ran in 970 s), clocks (top
+core flat 0.310 ns skew, 3.517 to 3.827 ns; scan flat 0.464 ns at the slow
+corner), hold-buffer area (2.44% and 1.90%), idle power (4.9% and 11.1%,
+1.5580 of 14.0218 mW at the top), four-state reset, outline, exception
+proof, flat timing in both modes at both corners, scan shift (4 of 4 and
+24 of 24 chains) and hold closure at both levels in both modes. The tables
+that ``make integration-tables`` wrote on this build were not taken into
+the integration notes, since the build is not signed off.
 
 The change (371d741): in place of a dropped round the stage runs a
 functional round on its input with no setup target (``ECO_SETUP_MARGIN``

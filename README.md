@@ -49,9 +49,10 @@ stage:
   routing, LVS and DRC are clean, and one pin breaks the slew limit in
   both modes, `u_ref_ram1/u_macro/A_DIN[7]` at 0.6002 ns against
   0.5952 ns, a miss that the routed ECO's shift round left and the dropped
-  round had mended. `make handoff` passed on it (the top's models within
-  0.020 ns of its routed timing), and its GDS antenna check found 0
-  markers.
+  round had mended. Every own check of `make signoff` passed on it (the
+  GDS antenna check at both levels, 0 markers; flat timing; hold closure;
+  scan shift), and so did `make handoff` (the top's models within
+  0.020 ns of its routed timing) and `make integration-tables`.
 - **371d741** (reverted at 70b7740): an electrical-only round in place of
   the dropped one mended that slew in functional mode, but its routing
   took setup to -0.139 ns by the flow's extraction, and shift mode still
